@@ -1,0 +1,492 @@
+Ilama-DPD specification
+=======================
+
+Ilama-DPD is the predistorting UWB pulse synthesizer of the automotive ranging
+transceiver. The packet modem hands it four chips per dac_clk cycle. Each chip
+and the three chips before it address a template bank that returns two 10-bit
+pulse samples, and an eight-lane FIR predistorter drives the 80-bit DAC bus at
+998.4 MS/s. During a preamble the block records what it sent and what the
+loopback ADC saw. An LMS trainer then fits new FIR coefficients from the two
+records, and a Goertzel mask monitor checks the captured spectrum against
+limits. Software reaches all of it over a 32-bit AHB-Lite port.
+
+The block is one flat level, ``ilama_dpd``, in IHP SG13G2, with nine 512x32
+SRAMs. This note is the specification. Ports and registers are in the
+interface document (Ilama-DPD interface), the findings of the design reviews in
+the design review record.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - dac_clk
+     - 8.0128 ns (124.8 MHz)
+     - RF synthesizer divider, 998.4 MS/s / 8
+     - transmit, record, trainer, monitor, registers
+   * - adc_clk
+     - 8.0128 ns
+     - loopback ADC divider, phase unknown
+     - ADC input row and capture writer
+   * - hclk
+     - 20 ns
+     - system fabric
+     - AHB-Lite slave
+   * - scan_clk
+     - 40 ns
+     - test pad
+     - every flop in shift, hclk flops in capture
+
+The clocks are asynchronous to each other. The dac_clk domain is the main one.
+
+Transmit pipeline
+-----------------
+
+A beat is accepted at an edge where ``chip_valid`` and ``chip_ready`` are both
+high. Chip i of a beat is in ``chip_data[2i+1:2i]``, chip 0 first in time. The
+codes are 00 blank, 01 for +1 and 11 for -1. The reserved code 10 is taken as
+blank. The pipeline never stalls: in every cycle in which no beat is accepted a
+blank beat enters it. A blank beat keeps the template set of the beat accepted
+last (set 0 after a dac_clk reset), so the tail of a pulse is always read from
+the set of the pulse itself.
+
+We number chips in time order, n = 4m + i for chip i of beat m. The window of
+chip n is the 9-bit bank address
+
+    {set(m), c[n-3], c[n-2], c[n-1], c[n]}
+
+with c[n-3] in bits 7:6 and c[n] in bits 1:0. Bank k serves chip k of every
+beat and feeds lanes 2k and 2k+1. A template word holds lane 2k's sample in
+bits 9:0 and lane 2k+1's sample in bits 19:10, both two's complement. Bits
+31:20 are written as zero and ignored. Software writes the same word into all
+four banks, so the banks differ only in which chip they serve.
+
+The sample of lane l in beat m is x[8m+l]. The FIR computes for each lane
+
+    y[8m+l] = sat10((sum over k of c_k x[8m+l-k] + 512) >>> 10),  k = 0 .. NTAPS-1
+
+where c_k are 12-bit two's complement coefficients (1.0 = 1024), ``>>>`` is an
+arithmetic shift and sat10 clamps to -512 .. 511. Samples with l-k < 0 come
+from beat m-1. After a dac_clk reset the history is zero and both coefficient
+sets are the identity (c_0 = 1024, all others 0). Lane l of ``dac_data`` is
+bits 10l+9:10l.
+
+.. list-table:: Pipeline, edge by edge from the accepting edge
+   :header-rows: 1
+
+   * - edge
+     - registered
+     - unit
+   * - 0
+     - accepted beat (chips, set, pre, last), one copy for each bank
+     - ``dpd_chip_if``
+   * - 1
+     - four windows, latched by the SRAM address pins
+     - ``dpd_window``
+   * - 2
+     - template words, straight from the SRAM outputs
+     - ``dpd_tmpl_bank`` x4
+   * - 3
+     - samples of this beat and of the previous one at the FIR input
+     - ``dpd_fir``
+   * - 4, 5
+     - NTAPS products for each lane, two-stage multiplier
+     - ``dpd_fir``
+   * - 6
+     - sum of products
+     - ``dpd_fir``
+   * - 7
+     - rounding and saturation to 10 bits
+     - ``dpd_fir``
+   * - 8
+     - DAC output register
+     - ``dpd_dac_out``
+
+The latency from the accepting edge to the edge that launches the beat's first
+DAC sample is 8 cycles for every beat, one below the specification's limit of
+9. ``chip_ready`` depends only on the transmit enable and the dac_clk reset, so
+the throughput is four chips in every cycle while transmit is enabled.
+
+Coefficient sets and the swap
+-----------------------------
+
+The FIR holds two physical coefficient sets and an active select. Every beat
+takes the active select with it down the pipeline, so all samples of one beat,
+and of one packet, use one set. A pending set comes from the APPLY command
+(the software-written coefficients) or from the end of a training run. It is
+written into the set not in use and becomes active with the first beat of the
+next packet, which is the first beat accepted after a dac_clk reset or after a
+beat with ``chip_last``. Blank beats between packets keep the old set.
+
+A set that became active at edge E is still read by beats accepted before E
+until edge E+7. A new pending set that arrives in that window is held until
+the window has passed and is then written. A second pending set that arrives
+before the swap replaces the first one. APPLY is refused while a training run
+is active, so a trained set and an applied set never meet.
+
+Transmit enable and drain
+-------------------------
+
+Clearing ``CTRL.TX_EN`` drops ``chip_ready`` at the next edge. Let E be the
+last edge at which ``chip_ready`` was high. The pipeline keeps its clock and
+sends the beat accepted at E and the two blank beats behind it, so
+``dac_data`` follows the pipeline up to edge E+10 and is zero from edge E+11.
+The pipeline clock is then gated off and ``STATUS.TX_DRAINED`` is set.
+Template access is allowed only while ``TX_DRAINED`` is set. Setting
+``TX_EN`` again restarts the clock and raises ``chip_ready``. An enable during
+the drain ends the drain without zeroing the bus. After a drain the pipeline
+holds blank beats only, so nothing stale is sent when transmit resumes.
+
+Preamble record
+---------------
+
+The ARM command arms a record. The first beat accepted with ``chip_pre`` while
+armed (beat B, accepted at edge E_B) starts it. Reference word j, for j = 0 to
+511, is the ``dac_data`` value launched at edge E_B + 8 + j, whatever transmit
+does during the record. Reference sample n is lane n mod 8 of word n div 8.
+
+The three single-port reference banks are written in parallel at one address
+per cycle from their own register. R0 holds lanes 0 to 2 (bits 29:0), R1 lanes
+3 to 5 and R2 lanes 6 and 7 (bits 19:0). Unused bits are written as zero.
+
+The start also crosses to adc_clk over a four-phase request and acknowledge.
+On the request the capture writer stores 512 consecutive words of the ADC
+input row into C0 (samples 0 to 3) and C1 (samples 4 to 7), sample s in bits
+8s+7:8s of its bank, on port A. It then raises the acknowledge, which is the
+completion. The offset of the capture from the reference depends on the
+unknown adc_clk phase and varies by up to two adc_clk cycles from record to
+record. Capture sample m is sample m mod 8 of capture word m div 8.
+
+The record is complete when the reference writer and the capture have both
+finished. ``STATUS.REC_VALID`` is then set. A capture cut by an adc_clk reset
+sets ``STATUS.CAP_FAILED`` and leaves ``REC_VALID`` clear.
+
+Training
+--------
+
+The TRAIN command runs a lag search and then the LMS trainer over the last
+valid record. All arithmetic below is exact integer arithmetic, with ``>>>``
+an arithmetic right shift and satN a clamp to the N-bit two's complement range.
+
+Capture scaling. An 8-bit capture sample a8[m] is brought to the reference's
+10-bit scale and multiplied by the loop-gain normalization G (``GAIN``, 12-bit
+unsigned, 1.0 = 1024):
+
+    a[m] = sat10((a8[m] G + 128) >>> 8)
+
+A loop of gain g is normalized by G = 1024/g, so loop gains of 0.3 to 1.0 need
+G from 1024 to 3413.
+
+Lag search. For j = 0 to 15 the lag is d_j = LOOP_DELAY - 8 + j and
+
+    C_j = sum over n = 0 .. 1023 of r[n] a[n + d_j]
+
+The best index j* is the first j at which C_j is largest, and d = d_{j*}. If j*
+is 0 or 15, or the three correlations around it are equal, the fraction f8 is
+zero and ``LAG.EDGE`` is set for the edge case. Otherwise, with Cm = C_{j*-1},
+C0 = C_{j*} and Cp = C_{j*+1},
+
+    num = Cp - Cm,  den = 2 (2 C0 - Cm - Cp),
+    |f8| = number of q in {1, 2, 3, 4} with 16 |num| >= (2q - 1) den,
+    f8 has the sign of num.
+
+f8 is the parabolic estimate of the sub-sample lag in eighths of a sample,
+rounded half up and clamped to plus or minus four. TRAIN is refused when
+LOOP_DELAY is below 8 or above 240.
+
+Fractional alignment. The loopback can sample up to half a sample off the
+DAC's grid. Left alone, the trainer would fit that delay into its taps, and
+every later pulse would move by the same fraction, which would shift ranging
+timestamps. The reference is therefore delayed by f8/8 of a sample before the
+fit, by linear interpolation:
+
+    nb = r[n-1] if f8 >= 0, else r[n+1]
+    rf[n] = r[n] + ((|f8| (nb - r[n]) + 4) >>> 3)
+
+LMS trainer. The weights W_k (k = 0 .. NTAPS-1) are 24-bit accumulators with
+1.0 = 2^20. Their coefficient view is c_k = sat12((W_k + 512) >>> 10). At the
+start of a run W_k = 1024 c_k of the active FIR set. For each of PASSES+1
+passes and each n from 8 to 3591 in order:
+
+    y[n]  = sat11((sum over k of c_k a[n+d-k] + 512) >>> 10)
+    e[n]  = rf[n] - y[n]
+    W_k  <- sat24(W_k + ((MU e[n] a[n+d-k] + R) >>> SHIFT)),  R = 2^(SHIFT-1), or 0 if SHIFT = 0
+
+The coefficients c_k used for sample n include the updates of samples up to
+n-6 of the same pass and no later one, because the trainer is pipelined; the
+updates of n-5 to n-1 are still in flight. Every pass starts with all updates
+of the previous pass applied. The error energy of pass p, the sum of e[n]^2
+over the pass saturated to 32 bits, goes to ``ERR_ENERGY[p]``. At the end the
+coefficient view of W is written to ``COEF_TRAINED`` and becomes the pending
+FIR set.
+
+The trainer reads one capture sample and one reference sample per cycle, so
+every sample has the same path. From the port B edge that reads a[n+d] to the
+edge that writes the weights updated by it there are 7 cycles, within the
+specification's limit of 8, and each weight's accumulate and saturation take
+one cycle.
+
+Mask monitor
+------------
+
+The MONITOR command runs a Goertzel filter over the 4,096 raw capture samples
+a8[m] of the last valid record, for four bins with coefficients K_b
+(``BIN_COEF``, 16-bit two's complement, 2 cos w in Q2.14):
+
+    s[m] = wrap24(a8[m] + ((K_b s[m-1] + 8192) >>> 14) - s[m-2]),  s[-1] = s[-2] = 0
+
+with wrap24 the two's complement wrap to 24 bits. After m = 4095, with
+s1 = s[4095] and s2 = s[4094],
+
+    t = (K_b s1 + 8192) >>> 14
+    P = s1^2 + s2^2 - t s2
+    POWER[b] = min(2^32 - 1, max(0, P) >>> 16)
+    FLAG[b] = POWER[b] > LIMIT[b]
+
+One engine serves the four bins in turn, so each bin's recurrence has four
+pipelined cycles and no multiplier sits in a one-cycle loop. The monitor takes
+four cycles per sample.
+
+A sequencer gives port B of the capture banks to the lag search, the trainer,
+the monitor and the register port in turn. Only one of them runs at a time.
+
+Buffer ownership
+----------------
+
+The record buffers have one owner state: idle, armed, recording, training or
+monitoring. ARM is taken only when idle. TRAIN and MONITOR are taken only when
+idle with ``REC_VALID`` set. ARM clears ``REC_VALID``. A command that does not
+fit the state is refused: it changes nothing and sets ``STATUS.REFUSED``. A new
+record therefore never overwrites the buffers under the trainer or the
+monitor.
+
+Control and crossings
+---------------------
+
+``dpd_ahb`` is the AHB-Lite slave on hclk. Every register but ``LINK`` lives in
+the dac_clk domain in ``dpd_regs``, and an AHB transfer to it crosses over a
+single four-phase request and acknowledge, with the address, write data and
+read data held stable while they are used. The AHB port inserts wait states
+until the acknowledge returns. Configuration therefore never crosses as
+quasi-static data, and an hclk reset cannot change settings under a running
+unit.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - from
+     - to
+     - what
+     - scheme
+   * - hclk
+     - dac_clk
+     - access request, address and write data
+     - two-flop synchronizer on the request, data held
+   * - dac_clk
+     - hclk
+     - access acknowledge, read data and response
+     - two-flop synchronizer on the acknowledge, data held
+   * - dac_clk
+     - adc_clk
+     - capture request
+     - two-flop synchronizer
+   * - adc_clk
+     - dac_clk
+     - capture completion
+     - two-flop synchronizer
+   * - each domain
+     - the domains it talks to
+     - in-reset flag
+     - two-flop synchronizer, reset to "in reset"
+
+A synchronized in-reset flag is set on the far side's side from the moment
+that domain's reset is asserted until two cycles after it is released, and a
+domain's own reset sets its copies of the other flags, so a domain assumes its
+partners are in reset until it hears otherwise. Every four-phase handshake
+drops its request or acknowledge when the partner's in-reset flag is seen, so
+a lone reset never looks like a request or a completion.
+
+Resets
+------
+
+``dac_rst_n`` and ``adc_rst_n`` are asserted asynchronously and released
+through a two-flop synchronizer in their own domain (``dpd_rst_sync``), which
+test mode bypasses. ``hresetn`` is released synchronously by the fabric, as
+AHB expects, so it resets the hclk domain directly and is timed by recovery
+and removal from its input delay. A transfer in the first cycle after
+``hresetn`` rises is served. The flops that drive SRAM controls and addresses
+take their reset synchronously, so SRAM pins change only at clock edges.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - dac_rst_n
+     - Registers, coefficient sets, owner state and status return to their
+       reset values, ``chip_ready`` falls and ``dac_data`` is zero. SRAM
+       contents are kept but ``REC_VALID`` is clear. An open AHB access to the
+       dac_clk domain ends with ERROR and new ones get ERROR until
+       ``LINK.DAC_IN_RESET`` clears. A running capture is aborted on adc_clk
+       and its completion is dropped.
+   * - adc_rst_n
+     - The ADC input row and capture writer reset and port A stays idle. A
+       running capture fails (``CAP_FAILED``). Transmit, training, monitor and
+       registers are not affected.
+   * - hresetn
+     - The AHB slave returns to idle and an open access is abandoned. A running
+       training or monitor run is aborted and its unfinished results are
+       discarded (``STATUS.ABORTED``), so the last good set is kept. Transmit,
+       the record, registers and coefficient sets are kept.
+
+Minimum reset lengths. A lone reset must last until every partner has seen
+its in-reset flag and dropped its side of every handshake, so that the
+released domain starts with all requests and acknowledges low.
+
+- dac_rst_n: hclk sees the flag within 3 hclk cycles (60 ns) and drops its
+  request one cycle later (80 ns). adc_clk sees it within 3 cycles (24 ns).
+  The request must be low before the dac_clk synchronizers restart, so the
+  minimum is 160 ns (8 hclk cycles, 20 dac_clk cycles), twice the round trip.
+- adc_rst_n: dac_clk sees the flag within 3 cycles and drops its request one
+  cycle later (32 ns). The minimum is 160 ns (20 adc_clk cycles).
+- hresetn: dac_clk sees the flag within 3 cycles and drops its acknowledge one
+  cycle later (32 ns). The minimum is 4 hclk cycles (80 ns).
+
+Clocks and test
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - structure
+   * - dac_clk
+     - transmit, record, trainer, monitor and register flops, nine SRAM clock pins
+     - pin, ``dpd_occ``, tree
+   * - adc_clk
+     - ADC input row, capture writer, port A of C0 and C1
+     - pin, ``dpd_occ``, tree
+   * - hclk
+     - AHB slave
+     - pin, test mux to scan_clk, tree
+   * - scan_clk
+     - every flop in shift, hclk flops in capture
+     - pin, into each controller and the hclk mux
+
+``dpd_occ`` sits next to its clock pin. Its output is a mux that selects
+scan_clk in shift and a latch-based clock gate on the functional clock
+otherwise. In func the gate is held open, so func and capture pass the same
+cells and have the same insertion delay. In capture, after ``scan_en`` falls,
+the controller opens the gate for exactly two functional cycles (launch and
+capture) and closes it again. The mux switches only while both its inputs are
+low: scan_clk is low when ``scan_en`` changes, and the gate is closed. The
+controller's own flops are clocked by the raw functional clock and are not
+scanned.
+
+.. list-table:: Modes (case analysis)
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+   * - func
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+   * - capture
+     - 1
+     - 0
+
+Clock gating is used throughout. ``dpd_clkgate`` wraps sg13g2_slgcp_1 with its
+test enable on ``scan_en``. The transmit pipeline is gated off when drained,
+and the reference writer, capture writer, trainer, monitor and register bank
+while idle. Synthesis infers further gates for multi-bit enables.
+``dpd_sync`` wraps each two-flop synchronizer, and ``dpd_sram_sp`` and
+``dpd_sram_tp`` wrap the SRAMs with ``*_DLY`` tied to 1 and the BIST inputs
+tied off.
+
+Scan is full scan with 32 chains of at most 300 flops. Each chain stays in one
+clock domain, chains are shared out by flop count, and none ends on a
+synchronizer's first stage. ``scan_out`` is gated by ``scan_en``, so it is
+constant in func and capture. Flops are swapped for scan flops after the
+floorplan and stitched by location after the first global placement.
+
+Floorplan
+---------
+
+The core is sized from the cell and macro area at 53% utilization, as a 3:2
+rectangle with the long edges north and south.
+
+- North edge: T0 and T1, the chip pins, then T2 and T3, unrotated with pins
+  facing south. The AHB pins and hclk are in the north-east corner.
+- Centre: window logic under the chip pins, the FIR in four columns with
+  lanes 2k and 2k+1 under bank Tk, flowing south.
+- South edge: the DAC pins, dac_clk and scan_clk in the centre, with the
+  controller and the DAC output row behind them. Reference banks R0 to R2 lie
+  beside them, mirrored so that their pins face north.
+- East end of the middle band: C0 unrotated above C1 mirrored, their pin edges
+  facing a shared channel of about 80 um with the ADC input row, the capture
+  writer and the port B read registers, open to the ADC pins and adc_clk on
+  the east edge.
+- North-east, above the capture banks: ``dpd_ahb``. West of the capture banks:
+  trainer and monitor.
+- West edge: test ports and the dac_clk and adc_clk resets.
+- Channels of at least 40 um between macros. Macros sit flush with the core
+  edge where they meet it.
+
+The grid has Metal5 stripes across the SRAMs' Metal4 supply pins, and
+TopMetal1 and TopMetal2 above. The block's supply pins are on TopMetal2 and
+VDDARRAY joins VDD. Signals use Metal1 to Metal5.
+
+Budgets
+-------
+
+DAC bus. The output delay is 5.2 ns against the dac_clk pin, so 8.0128 - 5.2 -
+0.24 = 2.57 ns remain from pin to pin at the slow corner. A scan flop's
+clock-to-output (0.38 to 0.40 ns), the port buffer (0.16 ns) and the route
+take about 0.57 ns. With the 5% derate, 1.05 (L + 0.57) <= 2.57 leaves an
+insertion delay L of at most 1.88 ns for the DAC output flops, controller
+included, in func and in capture. Port registers must sit within 0.5 ns of the
+domain's mean arrival and the skew limit is 0.6 ns, so every dac_clk sink must
+arrive between about 1.6 and 2.45 ns at the slow corner. The tree is designed
+for it: the controller at the pin, the DAC output row beside it and a buffered
+trunk on Metal4 and Metal5 from the south centre.
+
+SRAM reads. Clock to output is 6.4 to 6.9 ns at the slow corner, 7.0 ns with
+derate, which leaves under 0.8 ns of a cycle. Every SRAM output goes straight
+into a flop along the macro's pin edge, and the SRAM clock pins are placed 0.2
+to 0.4 ns ahead of those flops, within the skew limit.
+
+SRAM inputs. Hold at the slow corner is 0.85 to 0.88 ns on the single-port
+address and data pins and about 1.0 ns on the two-port data pins. Every SRAM
+input is driven by its own register along the pin edge, and we budget 0.9 ns
+and 1.0 ns of hold delay at slow, less the SRAM clock's lead. The reference
+banks are written from their own register, never from the DAC port flops, so
+hold delay never loads the DAC path.
+
+Area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - seven single-port banks, 416.64 x 191.34 um
+     - 0.558 mm2
+   * - two two-port banks, 685.49 x 219.77 um
+     - 0.301 mm2
+   * - 33,000 cells with scan, tree and repair
+     - about 0.78 mm2
+   * - core at 53% utilization
+     - about 3.1 mm2, 2,150 x 1,435 um at 3:2
+
+NTAPS (3 to 5) is set after the first synthesis to come nearest 33,000 cells
+at unchanged throughput. The record of that choice is in runs/.
