@@ -1,0 +1,543 @@
+#!/usr/bin/env python3
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+UTILIZATION = 53.0
+UTILIZATION_TOLERANCE = 2.0
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.02
+CHANNEL_UM = 40.0
+EDGE_UM = 1.0
+CONTROLLER_UM = 100.0
+CAPTURE_CHANNEL_UM = (60.0, 100.0)
+CHAIN_COUNT = 32
+CHAIN_LIMIT = 300
+SIGNAL_LAYERS = ("Metal1", "Metal5")
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+SP_MASTER = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+TP_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+SYNCHRONIZER = re.compile(r"\bstage[12]\b")
+
+AHB_PORTS = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready",
+             "hreadyout", "hrdata", "hresp", "hclk", "hresetn"]
+PORT_SIDES = [
+    ("N", ["chip_valid", "chip_ready", "chip_data", "chip_set", "chip_pre", "chip_last"] + AHB_PORTS),
+    ("S", ["dac_data", "dac_clk", "scan_clk"]),
+    ("E", ["adc_data", "adc_clk"]),
+    ("W", ["test_mode", "scan_en", "scan_in", "scan_out", "dac_rst_n", "adc_rst_n"]),
+]
+
+
+class Failure(Exception):
+    pass
+
+
+# LEF
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            name, body = match.groups()
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            pins = {}
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                use = re.search(r"USE (\w+)", pin.group(2))
+                pins[pin.group(1)] = (direction.group(1) if direction else "INPUT",
+                                      use.group(1) if use else "SIGNAL")
+            cls = re.search(r"CLASS (\w+)", body)
+            masters[name] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "class": cls.group(1) if cls else "CORE",
+                "pins": pins,
+            }
+    return masters
+
+
+# DEF
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((float(x) / units, float(y) / units, int(count_x) * int(step_x) / units))
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for match in re.finditer(r"- (\S+) (\S+)(.*?);", section, re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", rest)
+        components[name] = {
+            "master": master,
+            "placed": place is not None,
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+    for match in re.finditer(r"- (\S+) \+ NET (\S+)(.*?);", section, re.S):
+        name, net, rest = match.groups()
+        if "+ SPECIAL" in rest:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", rest)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", rest)
+        direction = re.search(r"\+ DIRECTION (\w+)", rest)
+        pins[name] = {
+            "net": net,
+            "layer": layer.group(1) if layer else None,
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "direction": direction.group(1) if direction else None,
+        }
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    for match in re.finditer(r"- (\S+)(.*?);", section, re.S):
+        name, rest = match.groups()
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", rest.split("+")[0])
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
+
+
+def base_name(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+class Design:
+    def __init__(self, layout, masters):
+        self.layout = layout
+        self.masters = masters
+        self.pin_net = {}
+        self.driver = {}
+        self.loads = {}
+        for net, terms in layout["nets"].items():
+            for inst, pin in terms:
+                if inst == "PIN":
+                    port = layout["pins"].get(pin)
+                    if port and port["direction"] == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                    continue
+                self.pin_net[(inst, pin)] = net
+                master = masters.get(layout["components"].get(inst, {}).get("master"))
+                if master is None:
+                    raise Failure(f"net {net}: instance {inst} has no LEF master")
+                direction = master["pins"].get(pin, ("INPUT", "SIGNAL"))[0]
+                if direction == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads.setdefault(net, []).append((inst, pin))
+        self.memo = {}
+
+    def master_of(self, inst):
+        return self.layout["components"][inst]["master"]
+
+    def inputs_of(self, inst):
+        pins = self.masters[self.master_of(inst)]["pins"]
+        return [pin for pin, (direction, use) in pins.items()
+                if direction == "INPUT" and use not in ("POWER", "GROUND")
+                and (inst, pin) in self.pin_net]
+
+    # Returns the clock port behind a net and whether a scan mux lies between.
+    def clock_source(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        self.memo[net] = (None, False)
+        result = (None, False)
+        driver = self.driver.get(net)
+        if driver and driver[0] == "PIN":
+            result = (driver[1], False)
+        elif driver:
+            inst = driver[0]
+            master = self.master_of(inst)
+            inputs = self.inputs_of(inst)
+            if "A0" in inputs and "A1" in inputs:
+                first = self.clock_source(self.pin_net[(inst, "A0")])
+                second = self.clock_source(self.pin_net[(inst, "A1")])
+                if first[0] == "scan_clk":
+                    result = (second[0], True)
+                elif second[0] == "scan_clk":
+                    result = (first[0], True)
+            elif "CLK" in inputs and "gcp" in master:
+                result = self.clock_source(self.pin_net[(inst, "CLK")])
+            elif len(inputs) == 1 and "CLK" not in inputs:
+                result = self.clock_source(self.pin_net[(inst, inputs[0])])
+        self.memo[net] = result
+        return result
+
+    # Follows a data net back through buffers and inverters to a flop output
+    # or a port. An odd number of inverters on the way gives None.
+    def data_source(self, net):
+        seen = set()
+        inversions = 0
+        while net not in seen:
+            seen.add(net)
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            inst, pin = driver
+            if inst == "PIN":
+                break
+            master = self.master_of(inst)
+            if re.match(r"sg13g2_(buf|dlygate|inv)", master):
+                inversions += master.startswith("sg13g2_inv")
+                net = self.pin_net.get((inst, "A"))
+                continue
+            break
+        else:
+            return None
+        return driver if inversions % 2 == 0 else None
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def check(self, label, passed, detail=""):
+        print(f"{'PASS' if passed else 'FAIL'}  {label}{'  ' + detail if detail else ''}")
+        if not passed:
+            self.misses += 1
+
+
+def macro_box(component, master):
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def check_outline(report, layout, masters):
+    rows = layout["rows"]
+    if not rows:
+        raise Failure("the DEF has no rows")
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + masters["sg13g2_inv_1"]["height"])
+    width, height = core[2] - core[0], core[3] - core[1]
+    ratio = width / height
+    report.check("outline 3:2, long edges north and south",
+                 width > height and abs(ratio - ASPECT) <= ASPECT_TOLERANCE,
+                 f"core {width:.2f} x {height:.2f} um, ratio {ratio:.3f}")
+
+    cell_area = 0.0
+    macro_area = 0.0
+    for name, component in layout["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise Failure(f"{name}: no LEF for {component['master']}")
+        if re.match(r"sg13g2_(fill|decap)", component["master"]):
+            continue
+        area = master["width"] * master["height"]
+        if master["class"] == "BLOCK":
+            macro_area += area
+        else:
+            cell_area += area
+    utilization = 100.0 * (cell_area + macro_area) / (width * height)
+    report.check(f"utilization {UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE:.0f} points",
+                 abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"{utilization:.1f}% (cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2)")
+    return core
+
+
+def check_macros(report, layout, masters, core, halo):
+    banks = {"template": [], "reference": [], "capture": []}
+    for name, component in layout["components"].items():
+        if component["master"] == TP_MASTER:
+            banks["capture"].append(name)
+        elif component["master"] == SP_MASTER:
+            banks["reference" if "ref" in name.lower() else "template"].append(name)
+    natural = lambda name: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", name)]
+    for group in banks.values():
+        group.sort(key=natural)
+    counts = tuple(len(banks[g]) for g in ("template", "reference", "capture"))
+    report.check("nine SRAMs: 4 template, 3 reference, 2 capture", counts == (4, 3, 2), f"found {counts}")
+    if counts != (4, 3, 2):
+        raise Failure("SRAMs missing, no further macro checks")
+
+    boxes = {}
+    for name in sum(banks.values(), []):
+        component = layout["components"][name]
+        if not component["placed"]:
+            raise Failure(f"{name} is not placed")
+        boxes[name] = macro_box(component, masters[component["master"]])
+    close = lambda a, b: abs(a - b) < 0.01
+
+    for index, name in enumerate(banks["template"]):
+        component = layout["components"][name]
+        report.check(f"T{index} north, unrotated, pins south",
+                     component["orient"] == "N" and close(boxes[name][3], core[3]),
+                     f"{name} {component['orient']} top {boxes[name][3]:.2f}")
+    xs = [boxes[name][0] for name in banks["template"]]
+    report.check("T0 to T3 from west to east", xs == sorted(xs))
+    for index, name in enumerate(banks["reference"]):
+        component = layout["components"][name]
+        report.check(f"R{index} south, mirrored, pins north",
+                     component["orient"] == "FS" and close(boxes[name][1], core[1]),
+                     f"{name} {component['orient']} bottom {boxes[name][1]:.2f}")
+    c0, c1 = banks["capture"]
+    report.check("C0 unrotated above C1 mirrored",
+                 layout["components"][c0]["orient"] == "N" and layout["components"][c1]["orient"] == "FS"
+                 and boxes[c0][1] > boxes[c1][3],
+                 f"{layout['components'][c0]['orient']} / {layout['components'][c1]['orient']}")
+    report.check("capture banks flush with the east core edge",
+                 close(boxes[c0][2], core[2]) and close(boxes[c1][2], core[2]))
+    gap = boxes[c0][1] - boxes[c1][3]
+    report.check(f"capture channel {CAPTURE_CHANNEL_UM[0]:.0f} to {CAPTURE_CHANNEL_UM[1]:.0f} um",
+                 CAPTURE_CHANNEL_UM[0] <= gap <= CAPTURE_CHANNEL_UM[1], f"{gap:.2f} um")
+
+    narrow = []
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            a, b = boxes[first], boxes[second]
+            dx = max(a[0] - b[2], b[0] - a[2])
+            dy = max(a[1] - b[3], b[1] - a[3])
+            if max(dx, dy) < CHANNEL_UM - 0.01:
+                narrow.append(f"{first}/{second} {max(dx, dy):.2f}")
+        box = boxes[first]
+        for side, distance in (("W", box[0] - core[0]), ("S", box[1] - core[1]),
+                               ("E", core[2] - box[2]), ("N", core[3] - box[3])):
+            if not (close(distance, 0.0) or distance >= CHANNEL_UM - 0.01):
+                narrow.append(f"{first}/{side} edge {distance:.2f}")
+    report.check(f"channels of {CHANNEL_UM:.0f} um or flush", not narrow, "; ".join(narrow[:5]))
+
+    intruders = []
+    for name, component in layout["components"].items():
+        master = masters[component["master"]]
+        if master["class"] == "BLOCK" or not component["placed"]:
+            continue
+        x, y = component["x"], component["y"]
+        right, top = x + master["width"], y + master["height"]
+        for macro, box in boxes.items():
+            if x < box[2] + halo and right > box[0] - halo and y < box[3] + halo and top > box[1] - halo:
+                intruders.append(f"{name} at {macro}")
+    report.check(f"no cell within the {halo:g} um keep-out", not intruders,
+                 f"{len(intruders)}: " + "; ".join(intruders[:3]) if intruders else "")
+
+    unplaced = [name for name, c in layout["components"].items() if not c["placed"]]
+    report.check("every instance placed", not unplaced, "; ".join(unplaced[:3]))
+    return banks, boxes
+
+
+def check_pins(report, layout, banks, boxes):
+    die = layout["die"]
+    side_of = {}
+    for side, bases in PORT_SIDES:
+        for base in bases:
+            side_of[base] = side
+    wrong = []
+    unknown = []
+    for name, pin in layout["pins"].items():
+        if pin["x"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        distance, side = min((pin["x"] - die[0], "W"), (die[2] - pin["x"], "E"),
+                             (pin["y"] - die[1], "S"), (die[3] - pin["y"], "N"))
+        if distance > EDGE_UM:
+            side = "inside"
+        expected = side_of.get(base_name(name))
+        if expected is None:
+            unknown.append(name)
+        elif side != expected:
+            wrong.append(f"{name} {side} not {expected}")
+    report.check("every port on its edge", not wrong and not unknown,
+                 "; ".join((wrong + [f"{u} unlisted" for u in unknown])[:5]))
+
+    pins = layout["pins"]
+    middle = (die[0] + die[2]) / 2
+    dac_x = [p["x"] for n, p in pins.items() if base_name(n) == "dac_data" and p["x"] is not None]
+    clocks = [pins[n]["x"] for n in ("dac_clk", "scan_clk") if n in pins and pins[n]["x"] is not None]
+    report.check("dac_clk and scan_clk among the DAC pins at the south centre",
+                 len(clocks) == 2 and dac_x and all(min(dac_x) < x < max(dac_x) for x in clocks)
+                 and all(abs(x - middle) < 0.1 * (die[2] - die[0]) for x in clocks),
+                 " ".join(f"{x:.1f}" for x in clocks))
+    t1, t2 = banks["template"][1], banks["template"][2]
+    chip = [p["x"] for n, p in pins.items() if n.startswith("chip_") and p["x"] is not None]
+    report.check("chip port between T1 and T2",
+                 chip and boxes[t1][2] < min(chip) and max(chip) < boxes[t2][0])
+    ahb = [p["x"] for n, p in pins.items() if base_name(n) in AHB_PORTS and p["x"] is not None]
+    report.check("AHB, hclk and hresetn in the north-east", ahb and min(ahb) > middle)
+    c0, c1 = banks["capture"]
+    adc = [p["y"] for n, p in pins.items() if base_name(n) in ("adc_data", "adc_clk") and p["y"] is not None]
+    report.check("ADC bus and adc_clk in the capture channel",
+                 adc and boxes[c1][3] < min(adc) and max(adc) < boxes[c0][1])
+    high = [n for n, p in pins.items()
+            if p["layer"] not in LAYER_ORDER[LAYER_ORDER.index(SIGNAL_LAYERS[0]):LAYER_ORDER.index(SIGNAL_LAYERS[1]) + 1]]
+    report.check("signal ports on Metal1 to Metal5", not high, "; ".join(high[:5]))
+
+
+def check_chains(report, design, order_file):
+    layout = design.layout
+    scan_flops = [n for n, c in layout["components"].items() if c["master"].startswith("sg13g2_sdf")]
+    plain_flops = [n for n, c in layout["components"].items() if re.match(r"sg13g2_df", c["master"])]
+
+    domain = {}
+    for name in scan_flops + plain_flops:
+        net = design.pin_net.get((name, "CLK"))
+        port, through_mux = design.clock_source(net) if net else (None, False)
+        domain[name] = port if through_mux else None
+    missed = [n for n in plain_flops if domain[n] is not None]
+    report.check("plain flops only on raw clocks (clock controllers)", not missed, "; ".join(missed[:3]))
+    unclocked = [n for n in scan_flops if domain[n] is None]
+    report.check("every scan flop on a scannable clock", not unclocked, "; ".join(unclocked[:3]))
+
+    # Chain order from the netlist, by the flop or port behind each scan input
+    previous = {}
+    for name in scan_flops:
+        net = design.pin_net.get((name, "SCD"))
+        source = design.data_source(net) if net else None
+        if source is None:
+            previous[name] = None
+        elif source[0] == "PIN":
+            previous[name] = source[1]
+        elif source[1] in ("Q", "Q_N") and source[0] in domain:
+            previous[name] = source[0]
+        else:
+            previous[name] = f"{source[0]}/{source[1]}"
+    following = {}
+    for name, before in previous.items():
+        if before is not None:
+            following.setdefault(before, []).append(name)
+
+    chains = []
+    problems = []
+    for index in range(CHAIN_COUNT):
+        chain = []
+        node = f"scan_in[{index}]"
+        while True:
+            nexts = following.get(node, [])
+            if len(nexts) != 1:
+                if len(nexts) > 1:
+                    problems.append(f"{node} feeds {len(nexts)} scan inputs")
+                break
+            node = nexts[0]
+            if node in chain or len(chain) > 10 * CHAIN_LIMIT:
+                problems.append(f"chain {index} loops")
+                break
+            chain.append(node)
+        chains.append(chain)
+
+        out_net = layout["pins"].get(f"scan_out[{index}]", {}).get("net")
+        gate = design.data_source(out_net) if out_net else None
+        ok = False
+        if gate and gate[0] != "PIN" and design.master_of(gate[0]).startswith("sg13g2_and2"):
+            sources = [design.data_source(design.pin_net.get((gate[0], p))) for p in ("A", "B")]
+            names = [s[1] if s and s[0] == "PIN" else (s[0] if s else None) for s in sources]
+            ok = "scan_en" in names and chain and chain[-1] in names
+        if not ok:
+            problems.append(f"scan_out[{index}] not the AND of its chain's end and scan_en")
+    report.check(f"{CHAIN_COUNT} chains from scan_in to scan_out through an AND with scan_en",
+                 not problems, "; ".join(problems[:4]))
+
+    stitched = sum(len(c) for c in chains)
+    report.check("every scan flop in a chain", stitched == len(scan_flops),
+                 f"{stitched} of {len(scan_flops)}")
+    lengths = [len(c) for c in chains]
+    report.check(f"chains of at most {CHAIN_LIMIT} flops", max(lengths) <= CHAIN_LIMIT,
+                 f"longest {max(lengths)}, shortest {min(lengths)}")
+    mixed = [str(i) for i, c in enumerate(chains) if len({domain[n] for n in c}) > 1]
+    report.check("each chain in one clock domain", not mixed, "chains " + " ".join(mixed) if mixed else "")
+    bad_ends = [f"{i}:{c[-1]}" for i, c in enumerate(chains) if c and SYNCHRONIZER.search(c[-1])]
+    report.check("no chain ends on a synchronizer", not bad_ends, "; ".join(bad_ends))
+
+    listed = {}
+    with open(order_file) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 4:
+                raise Failure(f"{order_file}: unparsed line: {line.strip()}")
+            listed.setdefault(int(fields[0]), []).append(fields[3])
+    differ = [str(i) for i in range(CHAIN_COUNT) if listed.get(i, []) != chains[i]]
+    report.check("chain order file matches the netlist", not differ,
+                 "chains " + " ".join(differ[:8]) if differ else "")
+
+
+def check_controllers(report, design):
+    layout = design.layout
+    far = []
+    for port in ("dac_clk", "adc_clk", "hclk"):
+        pin = layout["pins"][port]
+        nets = [pin["net"]]
+        mux = None
+        for net in nets:
+            for inst, term in design.loads.get(net, []):
+                master = design.master_of(inst)
+                if master.startswith("sg13g2_mux2"):
+                    mux = inst
+                elif master.startswith("sg13g2_slgcp") and term == "CLK":
+                    nets.append(design.pin_net.get((inst, "GCLK")))
+            if mux:
+                break
+        if mux is None:
+            far.append(f"{port}: no clock mux")
+            continue
+        component = layout["components"][mux]
+        distance = abs(component["x"] - pin["x"]) + abs(component["y"] - pin["y"])
+        if distance > CONTROLLER_UM:
+            far.append(f"{port}: {mux} {distance:.0f} um away")
+    report.check(f"clock muxes within {CONTROLLER_UM:.0f} um of their pins", not far, "; ".join(far))
+
+
+def check_settings(report, flow_dir):
+    found = []
+    for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
+        with open(path) as handle:
+            for line in handle:
+                if line.strip().startswith("set_routing_layers"):
+                    found.append((os.path.basename(path), line.strip()))
+    signal = [re.search(r"-signal\s+(\S+)-(\S+)", line) for _, line in found]
+    ranges = [m.groups() for m in signal if m]
+    report.check("signal routing on Metal1 to Metal5", bool(ranges) and all(r == SIGNAL_LAYERS for r in ranges),
+                 "; ".join(f"{f}: {line}" for f, line in found) or "no set_routing_layers in the flow")
+    clocks = [re.search(r"-clock\s+(\S+)-(\S+)", line) for _, line in found]
+    tops = [m.group(2) for m in clocks if m]
+    report.check("clock routing no higher than Metal5",
+                 all(t in LAYER_ORDER and LAYER_ORDER.index(t) <= LAYER_ORDER.index(SIGNAL_LAYERS[1]) for t in tops))
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Check a placed ilama_dpd DEF against the floorplan and scan targets.")
+    parser.add_argument("def_file")
+    parser.add_argument("--chains", required=True, help="chain order written by the stitch step")
+    parser.add_argument("--flow", default=os.path.join(os.path.dirname(__file__), "..", "flow"))
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--halo", type=float, default=10.0)
+    args = parser.parse_args()
+
+    lefs = args.lef
+    if not lefs:
+        platform = os.environ.get("PLATFORM_DIR", "")
+        sram = os.environ.get("SRAM_DIR", "")
+        lefs = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
+                os.path.join(sram, "lef", SP_MASTER + ".lef"), os.path.join(sram, "lef", TP_MASTER + ".lef")]
+
+    report = Report()
+    try:
+        masters = read_lef(lefs)
+        layout = read_def(args.def_file)
+        core = check_outline(report, layout, masters)
+        banks, boxes = check_macros(report, layout, masters, core, args.halo)
+        check_pins(report, layout, banks, boxes)
+        design = Design(layout, masters)
+        check_controllers(report, design)
+        check_chains(report, design, args.chains)
+        check_settings(report, args.flow)
+    except Exception as error:
+        print(f"FAIL  check stopped: {type(error).__name__}: {error}")
+        report.misses += 1
+    print(f"{report.misses} miss{'es' if report.misses != 1 else ''}")
+    return 1 if report.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
