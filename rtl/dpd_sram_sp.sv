@@ -28,4 +28,27 @@ module dpd_sram_sp (
     .A_BIST_BM   (32'd0)
   );
 
+`ifndef SYNTHESIS
+  // PIN STABILITY
+  // Enable, write and address must change only at the rising edge, so a value seen at
+  // the falling edge must still be there just before the next rising edge.
+  // A 32-bit marker rather than a flag keeps a randomly initialized simulation from
+  // checking before the first falling edge.
+  localparam logic [31:0] SAMPLED = 32'hA5C3_96E1;
+
+  logic [10:0] pins_at_fall;
+  logic [31:0] fall_mark;
+
+  always_ff @(negedge clk) begin
+    pins_at_fall <= {enable, write, addr};
+    fall_mark <= SAMPLED;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fall_mark == SAMPLED) begin
+      assert ({enable, write, addr} === pins_at_fall);
+    end
+  end
+`endif
+
 endmodule

@@ -49,4 +49,40 @@ module dpd_sram_tp (
     .B_BIST_BM   (32'd0)
   );
 
+`ifndef SYNTHESIS
+  // PIN STABILITY
+  // Enables and addresses must change only at the rising edge of their port clock, so a
+  // value seen at the falling edge must still be there just before the next rising edge.
+  // 32-bit markers rather than flags keep a randomly initialized simulation from
+  // checking before the first falling edge.
+  localparam logic [31:0] SAMPLED = 32'hA5C3_96E1;
+
+  logic [9:0]  write_pins_at_fall;
+  logic [9:0]  read_pins_at_fall;
+  logic [31:0] write_fall_mark;
+  logic [31:0] read_fall_mark;
+
+  always_ff @(negedge wr_clk) begin
+    write_pins_at_fall <= {wr_enable, wr_addr};
+    write_fall_mark <= SAMPLED;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (write_fall_mark == SAMPLED) begin
+      assert ({wr_enable, wr_addr} === write_pins_at_fall);
+    end
+  end
+
+  always_ff @(negedge rd_clk) begin
+    read_pins_at_fall <= {rd_enable, rd_addr};
+    read_fall_mark <= SAMPLED;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (read_fall_mark == SAMPLED) begin
+      assert ({rd_enable, rd_addr} === read_pins_at_fall);
+    end
+  end
+`endif
+
 endmodule

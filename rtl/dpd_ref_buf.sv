@@ -1,0 +1,146 @@
+// Reference writer and read port of the reference banks R0 to R2.
+module dpd_ref_buf (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // WRITER
+  input  logic        ref_start,      // dac_next holds word 0 in this cycle
+  input  logic [79:0] dac_next,
+  output logic        ref_busy,
+  output logic        ref_done,
+
+  // READ PORT
+  input  logic        rd_en,
+  input  logic [8:0]  rd_addr,
+  output logic [79:0] rd_data
+);
+
+  logic [9:0]  word_count;   // words loaded into the pin registers so far
+  logic        load_word;
+  logic [79:0] write_word;
+  logic        read_sampled;
+  logic        read_ready;
+  logic        write_clk;
+  logic        read_clk;
+  logic [31:0] bank_rdata [3];
+
+  assign load_word = ref_start || (ref_busy && !word_count[9]);
+
+  // WRITE SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_busy <= 1'b0;
+      ref_done <= 1'b0;
+      word_count <= '0;
+    end else begin
+      ref_done <= 1'b0;
+      if (ref_start) begin
+        ref_busy <= 1'b1;
+        word_count <= 10'd1;
+      end else if (ref_busy && word_count[9]) begin
+        ref_busy <= 1'b0;
+        ref_done <= 1'b1;
+      end else if (ref_busy) begin
+        word_count <= word_count + 10'd1;
+      end
+    end
+  end
+
+  // WRITE WORD REGISTER
+  // The banks take the word from this register rather than from the DAC output row,
+  // so their hold repair never loads the DAC port nets.
+  dpd_clkgate u_write_gate (
+    .clk         (clk),
+    .enable      (load_word),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_word <= dac_next;
+  end
+
+  // READ PIPELINE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_sampled <= 1'b0;
+      read_ready <= 1'b0;
+    end else begin
+      read_sampled <= rd_en && !load_word;
+      read_ready <= read_sampled;
+    end
+  end
+
+  // Open in reset as well, so that a two-state simulation clears the read register.
+  dpd_clkgate u_read_gate (
+    .clk         (clk),
+    .enable      (read_ready || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+    end else begin
+      rd_data <= {bank_rdata[2][19:0], bank_rdata[1][29:0], bank_rdata[0][29:0]};
+    end
+  end
+
+  // BANK PIN REGISTERS
+  // Each bank has its own copy, placed along its pin edge.
+  logic        pin_enable [3];
+  logic        pin_write [3];
+  logic [8:0]  pin_addr [3];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 3; b++) begin
+      if (!rst_n) begin
+        pin_enable[b] <= 1'b0;
+        pin_write[b] <= 1'b0;
+        pin_addr[b] <= '0;
+      end else if (load_word) begin
+        pin_enable[b] <= 1'b1;
+        pin_write[b] <= 1'b1;
+        pin_addr[b] <= ref_start ? 9'd0 : word_count[8:0];
+      end else if (rd_en) begin
+        pin_enable[b] <= 1'b1;
+        pin_write[b] <= 1'b0;
+        pin_addr[b] <= rd_addr;
+      end else begin
+        pin_enable[b] <= 1'b0;
+        pin_write[b] <= 1'b0;
+      end
+    end
+  end
+
+  // BANKS
+  dpd_sram_sp u_r0 (
+    .clk    (clk),
+    .enable (pin_enable[0]),
+    .write  (pin_write[0]),
+    .addr   (pin_addr[0]),
+    .wdata  ({2'd0, write_word[29:0]}),
+    .rdata  (bank_rdata[0])
+  );
+
+  dpd_sram_sp u_r1 (
+    .clk    (clk),
+    .enable (pin_enable[1]),
+    .write  (pin_write[1]),
+    .addr   (pin_addr[1]),
+    .wdata  ({2'd0, write_word[59:30]}),
+    .rdata  (bank_rdata[1])
+  );
+
+  dpd_sram_sp u_r2 (
+    .clk    (clk),
+    .enable (pin_enable[2]),
+    .write  (pin_write[2]),
+    .addr   (pin_addr[2]),
+    .wdata  ({12'd0, write_word[79:60]}),
+    .rdata  (bank_rdata[2])
+  );
+
+endmodule

@@ -1,0 +1,30 @@
+// Behavioral models of the kit cells that the RTL instantiates, for the project's own simulations.
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module sg13g2_mux2_2 (
+  output wire X,
+  input  wire A0,
+  input  wire A1,
+  input  wire S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
