@@ -1,6 +1,6 @@
 // Lag search, fractional alignment and LMS trainer over the last record.
 module dpd_lms #(
-  parameter int NTAPS = 4
+  parameter int NTAPS = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -3,7 +3,7 @@
 
 module dpd_lms_tb;
 
-  localparam int NTAPS = 4;
+  localparam int NTAPS = 3;
   localparam int WORDS = 512;
   localparam int CFG_WORDS = 36;
   localparam logic [31:0] CFG_TRAILER = 32'h600D_CA5E;   // last configuration word
