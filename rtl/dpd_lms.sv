@@ -89,9 +89,11 @@ module dpd_lms #(
   // CLOCK GATE
   logic gated_clk;
 
+  // The gate is also open in reset, so that a two-state simulation that starts
+  // in reset still clears the flops behind it.
   dpd_clkgate u_gate (
     .clk         (clk),
-    .enable      (start | busy | done),
+    .enable      (start | busy | done | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -71,9 +71,12 @@ module dpd_mask (
   logic [2:0]         staged_flags;
 
   // CLOCK GATES
+  // Both gates are also open in reset. A two-state simulation that starts with
+  // the reset already low gives no reset edge, so the flops behind a closed gate
+  // would keep their random start values.
   dpd_clkgate u_monitor_gate (
     .clk         (clk),
-    .enable      (start | busy),
+    .enable      (start | busy | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (monitor_clk)
   );
@@ -84,7 +87,7 @@ module dpd_mask (
 
   dpd_clkgate u_ring_gate (
     .clk         (clk),
-    .enable      (ring_advance),
+    .enable      (ring_advance | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (ring_clk)
   );
