@@ -64,7 +64,10 @@ with c[n-3] in bits 7:6 and c[n] in bits 1:0. Bank k serves chip k of every
 beat and feeds lanes 2k and 2k+1. A template word holds lane 2k's sample in
 bits 9:0 and lane 2k+1's sample in bits 19:10, both two's complement. Bits
 31:20 are written as zero and ignored. Software writes the same word into all
-four banks, so the banks differ only in which chip they serve.
+four banks, so the banks differ only in which chip they serve. Pulse templates
+peak at no more than plus or minus 500, which leaves the predistorter 2% of
+gain before the output clips. Software writes zero into the all-blank windows
+(addresses 0 and 256), so an idle transmitter sends zero.
 
 The sample of lane l in beat m is x[8m+l]. The FIR computes for each lane
 
@@ -74,7 +77,9 @@ where c_k are 12-bit two's complement coefficients (1.0 = 1024), ``>>>`` is an
 arithmetic shift and sat10 clamps to -512 .. 511. Samples with l-k < 0 come
 from beat m-1. After a dac_clk reset the history is zero and both coefficient
 sets are the identity (c_0 = 1024, all others 0). Lane l of ``dac_data`` is
-bits 10l+9:10l.
+bits 10l+9:10l. After a reset the pipeline holds zeros and the bus is zero
+until ``chip_ready`` first rises; from then on the bus carries the pipeline,
+blank beats included.
 
 .. list-table:: Pipeline, edge by edge from the accepting edge
    :header-rows: 1
@@ -124,8 +129,9 @@ next packet, which is the first beat accepted after a dac_clk reset or after a
 beat with ``chip_last``. Blank beats between packets keep the old set.
 
 A set that became active at edge E is still read by beats accepted before E
-until edge E+7. A new pending set that arrives in that window is held until
-the window has passed and is then written. A second pending set that arrives
+until edge E+7. A load sampled at any edge from E to E+7, the swap edge
+included, is held and written into the free set at edge E+8. A set written at
+an edge is used from the next beat on. A second pending set that arrives
 before the swap replaces the first one. APPLY is refused while a training run
 is active, so a trained set and an applied set never meet.
 
@@ -187,16 +193,16 @@ Lag search. For j = 0 to 15 the lag is d_j = LOOP_DELAY - 8 + j and
     C_j = sum over n = 0 .. 1023 of r[n] a[n + d_j]
 
 The best index j* is the first j at which C_j is largest, and d = d_{j*}. If j*
-is 0 or 15, or the three correlations around it are equal, the fraction f8 is
-zero and ``LAG.EDGE`` is set for the edge case. Otherwise, with Cm = C_{j*-1},
-C0 = C_{j*} and Cp = C_{j*+1},
+is 0 or 15, the fraction f8 is zero and ``LAG.EDGE`` is set. Otherwise, with
+Cm = C_{j*-1}, C0 = C_{j*} and Cp = C_{j*+1},
 
     num = Cp - Cm,  den = 2 (2 C0 - Cm - Cp),
     |f8| = number of q in {1, 2, 3, 4} with 16 |num| >= (2q - 1) den,
     f8 has the sign of num.
 
 f8 is the parabolic estimate of the sub-sample lag in eighths of a sample,
-rounded half up and clamped to plus or minus four. TRAIN is refused when
+rounded half up and clamped to plus or minus four. Because j* is the first
+maximum, Cm < C0 and den is always positive. TRAIN is refused when
 LOOP_DELAY is below 8 or above 240.
 
 Fractional alignment. The loopback can sample up to half a sample off the
@@ -221,7 +227,7 @@ The coefficients c_k used for sample n include the updates of samples up to
 n-6 of the same pass and no later one, because the trainer is pipelined; the
 updates of n-5 to n-1 are still in flight. Every pass starts with all updates
 of the previous pass applied. The error energy of pass p, the sum of e[n]^2
-over the pass saturated to 32 bits, goes to ``ERR_ENERGY[p]``. At the end the
+over the pass clamped to 2^32 - 1, goes to ``ERR_ENERGY[p]``. At the end the
 coefficient view of W is written to ``COEF_TRAINED`` and becomes the pending
 FIR set.
 

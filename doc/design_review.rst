@@ -1,0 +1,221 @@
+Design review record
+====================
+
+The plan was reviewed twice before the RTL was written, each time by readers
+who had only the requirements and the plan. Each row below is a fault shown
+with a concrete case, the change made to the plan, and the test or run that
+covers it. Test names refer to runs of the top-level testbench (``+test=``)
+or of the trainer unit testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR1
+     - After a record both start and done toggles rest at 1. A lone
+       ``adc_rst_n`` clears the adc side, dac_clk sees the done toggle fall and
+       takes it as a completion, and the adc side later sees the start toggle
+       again and writes 512 words under a running trainer. ``dac_rst_n`` alone
+       is the mirror image.
+     - high
+     - Every crossing command is a four-phase level handshake that drops its
+       request when the partner's in-reset flag arrives. The minimum reset
+       length covers the round trip.
+     - ``resets``: record once, then each reset alone at its minimum length,
+       stepped across every cycle of both crossings; port A stays idle and
+       only CAP_FAILED may change.
+   * - DR2
+     - The fabric releases ``hresetn`` and a NONSEQ follows at the next edge
+       while a two-flop synchronizer still holds the slave in reset;
+       ``hreadyout`` is high in reset, so the write completes OKAY and is lost.
+     - high
+     - ``hresetn`` is released synchronously by the fabric and resets the hclk
+       domain directly, timed by recovery and removal. Its synchronized copy
+       only feeds the other domains' in-reset flags.
+     - ``resets``: register write and read, and a template access, in the
+       first cycle after ``hresetn`` rises.
+   * - DR3
+     - With the reference in 10-bit DAC codes and the capture in 8-bit ADC
+       codes, a loop of gain 0.7 needs w0 = 5.7, far outside the 12-bit
+       coefficient range. w0 saturates and the applied set clips every
+       template sample above half scale.
+     - high
+     - The capture is brought to the 10-bit scale and multiplied by a
+       programmed loop-gain normalization. Weights are 24-bit accumulators
+       with rounding, and the FIR takes the rounded, saturated top bits.
+     - Model study over loop gains 0.3 to 1.0; ``loopgain`` run: the trained
+       set stays unsaturated near identity and the FIR output does not clip.
+   * - DR4
+     - The start reaches adc_clk at an unknown phase, so the capture begins 0
+       to 15 samples later from record to record. A fixed ``LOOP_DELAY`` pairs
+       r[n] with a sample up to 8 away, which a short postdistorter cannot
+       absorb.
+     - high
+     - Every training run begins with a lag search over 16 lags centred on
+       ``LOOP_DELAY``; the best lag is used and reported.
+     - ``phase``: adc_clk phase stepped over one period in 16 steps with
+       ``LOOP_DELAY`` fixed; trained set and energies match the reference.
+   * - DR5
+     - With a scan flop, the port buffer and the 5% derate, the DAC row needs
+       an insertion delay of at most 1.88 ns. A capture-only latch gate in the
+       controller would add 0.18 to 0.43 ns and fail ``dac_data`` in capture.
+     - high
+     - The controller's func and capture paths pass the same gate and mux,
+       the gate held open in func. Every dac_clk sink is kept within about
+       1.6 to 2.45 ns, with the trunk on Metal4 and Metal5.
+     - Setup to ``dac_data`` at the slow corner in func and capture after a
+       trial tree; the sign-off setup items in both modes.
+   * - DR6
+     - Transmit is disabled three cycles after a beat with ``chip_last``.
+       Gating the clock at once freezes the accepted chips, the DAC holds a
+       non-zero code, and stale samples come out first on re-enable.
+     - high
+     - ``chip_ready`` falls first, the pipeline runs until the last accepted
+       beat and the two blank beats behind it have left, the DAC register is
+       cleared, and only then is the clock gated.
+     - ``drain``: transmit disabled 0 to 9 cycles after the last accepted
+       beat; every accepted chip appears, the bus is zero from E+11, nothing
+       stale on re-enable.
+   * - DR7
+     - With scan_clk on the west edge, its route to the dac_clk controller at
+       the south centre adds 0.54 to 0.65 ns, so far dac_clk sinks exceed the
+       2.7 ns insertion limit in shift.
+     - high
+     - scan_clk enters at the south centre beside dac_clk; trunks on Metal4
+       and Metal5 carry it to the adc_clk controller and the hclk mux.
+     - Insertion delay per clock and mode at the slow corner from the
+       project's clock report, and the sign-off clock latency in shift.
+   * - DR8
+     - The two-port banks rotated to face the east edge need 1,411 um of a
+       1,435 um core height, and their Metal4 supply pins would run parallel
+       to the Metal5 stripes.
+     - high
+     - C0 unrotated above C1 mirrored at the east end of the middle band, pin
+       edges facing a shared channel open to the east pins.
+     - Floorplan check (overlaps, keep-outs, orientation, pin sides) and the
+       power grid check on the capture banks' supplies.
+   * - DR9
+     - A capture word read once gives eight samples over eight cycles, so
+       sample 7 reaches its update 10 or more cycles after the read.
+     - medium
+     - The trainer reads both buffers every cycle, one sample per read; a
+       sequencer gives port B to one user at a time.
+     - Trainer unit testbench: a marked sample at each word position and each
+       lag modulo 8; read-to-update latency at most 8.
+   * - DR10
+     - After a reset, software applies a stored set and sends packet 1. No
+       beat with ``chip_last`` has passed, so packet 1 goes out with the
+       identity set.
+     - medium
+     - The first beat accepted after a reset also counts as the first beat of
+       a packet.
+     - ``coefficients``: reset, APPLY, one packet compared with the reference
+       using the applied set.
+   * - DR11
+     - SRAM input hold at the slow corner is 0.85 to 1.0 ns. Writing the
+       reference banks from the DAC output row, the earliest dac_clk sinks,
+       leaves -0.7 to -1.0 ns of hold on 80 bits and loads the DAC port nets
+       with delay cells.
+     - medium
+     - Every SRAM input has its own register along the pin edge; the
+       reference banks are written from their own register.
+     - Min-delay report to the SRAM pins at slow and fast after the trial
+       tree, and DAC port slack before and after hold repair.
+   * - DR12
+     - A pending set written within about five cycles after a swap overwrites
+       the register that the previous packet's last beats still use.
+     - medium
+     - Two physical sets selected per beat by a pipelined select; a further
+       set waits until the previous swap has drained.
+     - ``coefficients``: APPLY in each cycle right after a swap; every sample
+       of both packets compared.
+   * - DR13
+     - ``dac_rst_n`` during a template write resets the SRAM control flops
+       asynchronously, inside the macro's hold window, and can write a wrong
+       word.
+     - medium
+     - Flops that drive SRAM controls and addresses take their reset
+       synchronously.
+     - Assertion in the SRAM wrappers that controls and address change only
+       at a clock edge, exercised by the reset runs at every cycle of a
+       template write.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR14
+     - The loopback samples a fraction of a sample off the DAC grid. The lag
+       search removes whole samples only, so the fit spreads its weight over
+       w0 and w1, and every pulse sent after training moves by that fraction,
+       which shifts ranging timestamps.
+     - high
+     - The lag search also estimates the fraction from the three
+       correlations around the peak, and the reference is delayed by it
+       through linear interpolation before the fit.
+     - Model study of the trained set's group delay against the loopback
+       phase: worst 0.21 sample with the alignment, 1.43 without. The
+       parabolic estimate undershoots by up to an eighth of a sample with our
+       pulses, which is the residual. ``phase`` run: group delay within 0.25
+       sample over the phases.
+   * - DR15
+     - A record armed during a long training run overwrites the reference and
+       capture banks that the trainer is reading, and the mixed result is
+       made pending and sent.
+     - high
+     - One owner state for the buffers (idle, armed, recording, training,
+       monitoring); ARM, TRAIN and MONITOR are refused when they conflict,
+       and the refusal is reported in STATUS.
+     - ``commands``: ARM, TRAIN and MONITOR while another owner runs are
+       refused and the running result is unchanged.
+   * - DR16
+     - A lone ``dac_rst_n`` in mid-capture leaves the adc side writing. After
+       a quick re-arm, its completion ends the new record with a capture
+       offset by about 1,600 samples.
+     - high
+     - The dac_clk in-reset flag aborts the capture writer and drops its
+       completion; the minimum reset length includes the abort.
+     - ``resets``: ``dac_rst_n`` at minimum length in mid-capture, immediate
+       re-arm and a new record that is consistent.
+   * - DR17
+     - ``hresetn`` alone returns trainer settings to their reset values while
+       the trainer samples them as quasi-static data, and the mixed result is
+       made pending.
+     - high
+     - All registers but LINK live in the dac_clk domain behind one access
+       handshake, so a hclk reset changes no setting. The hclk in-reset flag
+       aborts a running training or monitor run and discards its results.
+     - ``resets``: ``hresetn`` during training sets ABORTED, leaves no pending
+       set and keeps the configuration.
+   * - DR18
+     - The template set of inserted blank beats was undefined, so the tail of
+       a set-1 pulse could be read from set 0 after a gap.
+     - medium
+     - A blank beat keeps the set of the beat accepted last.
+     - ``gaps``: gaps and packet ends with set 1 while ``chip_set`` toggles
+       with ``chip_valid`` low.
+   * - DR19
+     - A template read issued right after transmit is disabled reaches the
+       bank while the pulse tail is still draining and is sent as a false
+       pulse.
+     - medium
+     - Template access is allowed only once the pipeline has drained
+       (STATUS.TX_DRAINED) and gets ERROR until then.
+     - ``drain``: template access right after clearing TX_EN gets ERROR
+       until TX_DRAINED; the accepted beats drain unchanged.
