@@ -656,8 +656,14 @@ module dpd_lms #(
       if (state == IDLE && start) begin
         energy <= '0;
       end
+      // The pass energies are written by a decoded loop rather than an indexed
+      // part-select, which one RTL reader drops for every pass but the first.
       if (state == LMS_END) begin
-        energy[32*lms_pass +: 32] <= energy_sum;
+        for (int p = 0; p < 8; p++) begin
+          if (lms_pass == 3'(p)) begin
+            energy[32*p +: 32] <= energy_sum;
+          end
+        end
         if (lms_pass == passes) begin
           coef_trained <= weights_view;
           lag <= lag_found;

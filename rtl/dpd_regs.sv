@@ -286,11 +286,15 @@ module dpd_regs #(
           coef_sw[k] <= wdata_q[11:0];
         end
       end
-      if (low_page && (word[5:2] == W_BIN_COEF[5:2])) begin
-        bin_coef[16*bin_slot +: 16] <= wdata_q[15:0];
-      end
-      if (low_page && (word[5:2] == W_LIMIT[5:2])) begin
-        limit[32*bin_slot +: 32] <= wdata_q;
+      // Decoded per bin rather than an indexed part-select, which one RTL
+      // reader handles wrongly on the left-hand side.
+      for (int b = 0; b < 4; b++) begin
+        if (low_page && (word[5:2] == W_BIN_COEF[5:2]) && (bin_slot == 2'(b))) begin
+          bin_coef[16*b +: 16] <= wdata_q[15:0];
+        end
+        if (low_page && (word[5:2] == W_LIMIT[5:2]) && (bin_slot == 2'(b))) begin
+          limit[32*b +: 32] <= wdata_q;
+        end
       end
     end
   end
