@@ -129,6 +129,14 @@ if {$sdc_mode eq "capture"} {
   set_false_path -hold -from $reset_inputs
 }
 
+# SCAN INPUTS IN CAPTURE
+# scan_en=0 deselects the scan data pins in capture as in func, and the tester changes scan_in up to 16 ns after its edge, so
+# the chain inputs need only settle within one dac_clk period after that.
+if {$sdc_mode eq "capture" && [llength $scan_loads]} {
+  set_max_delay [expr {16.0 + 8.0128}] -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+}
+
 # HCLK AND DAC_CLK CROSSINGS
 # The AHB access crosses on a two-flop synchronizer each way, with address, data and response held, so its paths only need a bound.
 # In capture the hclk flops run on scan_clk, which takes the place of hclk.
