@@ -56,4 +56,33 @@ if {$swapped == 0} {
   error "scan_swap: no flop was swapped"
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers low. Every gate
+# that clocks flops directly takes scan_en, so shift reaches all flops; the
+# controllers' gates feed a clock mux, not flops, and keep their tie.
+set gates_tied 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set test_pin [$inst findITerm SCE]
+  if {[$test_pin getNet] eq $scan_enable} {
+    continue
+  }
+  set clocks_flops 0
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    set sink_master [[[$sink getInst] getMaster] getName]
+    if {[[$sink getMTerm] getName] eq "CLK" && $sink_master in $scan_masters} {
+      set clocks_flops 1
+      break
+    }
+  }
+  if {$clocks_flops} {
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr gates_tied
+  }
+}
+puts "scan_swap: $gates_tied inferred clock gates take scan_en"
+
 write_db $out_dir/3_scan_swap.odb
