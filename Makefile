@@ -10,6 +10,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 -include flow/stages.mk
+include checks.mk
 
 # The layout stages may name a placed DEF for the early sign-off run, and their own CI targets.
 EARLY_INPUT ?= $(SYN_DIR)/$(TOP).v

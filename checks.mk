@@ -1,0 +1,85 @@
+# GATE-LEVEL AND RESET CHECKS
+PNR_DIR ?= build/pnr
+CHECK_DIR := $(BUILD)/checks
+CHECK_STAGE ?= 7_detail_place
+CHECK_ODB := $(PNR_DIR)/$(CHECK_STAGE).odb
+CHECK_NETLIST := $(CHECK_DIR)/$(CHECK_STAGE).v
+SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
+SCAN_BREAK_CHAIN ?= 5
+
+CELL_MODELS := \
+  $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := \
+  $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+GATE_MODELS := $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),--model $(model))
+
+.PHONY: check-netlist check-scan-shift check-scan-shift-bad check-occ-pulses check-occ-pulses-bad \
+  check-occ-pulses-sdf check-reset-x check-reset-x-bad checks checks-bad
+
+# The netlist is written again on every call, because it takes under a second and
+# a prerequisite on the database would start the layout stages.
+check-netlist:
+	@test -f $(CHECK_ODB) || { echo "no layout database $(CHECK_ODB)"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	$(call tool_stage_netlist,$(CHECK_ODB),$(CHECK_NETLIST))
+
+# SCAN SHIFT
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+  --bench tests/gates/scan_shift_tb.sv $(GATE_MODELS) --simulator '$(call tool_check_sim,scan_shift_tb)'
+
+check-scan-shift: check-netlist
+	$(SCAN_SHIFT) --work $(CHECK_DIR)/scan_shift
+
+check-scan-shift-bad: check-netlist
+	$(SCAN_SHIFT) --work $(CHECK_DIR)/scan_shift_bad --break-chain $(SCAN_BREAK_CHAIN)
+
+# CLOCK CONTROLLER PULSES
+# check-occ-pulses runs with zero delay. check-occ-pulses-sdf needs a routed
+# stage (CHECK_STAGE) and simulates it with the SDF of the slow corner's late
+# and the fast corner's early delays. OCC_ALLOWANCE_PS is the duty-cycle
+# distortion that an SDF run may show below half a period.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+OCC_ALLOWANCE_PS ?= 0
+OCC_PULSES = $(PYTHON) scripts/occ_pulses.py --netlist $(CHECK_NETLIST) --bench tests/gates/occ_pulses_tb.sv $(GATE_MODELS)
+OCC_SDF_DIR := $(CHECK_DIR)/sdf
+
+check-occ-pulses: check-netlist
+	$(OCC_PULSES) --simulator '$(call tool_check_sim,occ_pulses_tb)' --work $(CHECK_DIR)/occ_pulses
+
+check-occ-pulses-bad: check-netlist
+	$(OCC_PULSES) --simulator '$(call tool_check_sim,occ_pulses_tb)' --work $(CHECK_DIR)/occ_pulses_gate_open --case gate_open
+	$(OCC_PULSES) --simulator '$(call tool_check_sim,occ_pulses_tb)' --work $(CHECK_DIR)/occ_pulses_violate --case violate_protocol
+
+check-occ-pulses-sdf: check-netlist
+	mkdir -p $(OCC_SDF_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(call tool_stage_sdf,$(CHECK_ODB),slow,$(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(call tool_stage_sdf,$(CHECK_ODB),fast,$(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf)
+	$(OCC_PULSES) --sdf $(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf --allowance-ps $(OCC_ALLOWANCE_PS) --work $(CHECK_DIR)/occ_pulses_slow \
+	  --simulator '$(call tool_sdf_sim,occ_pulses_tb,$(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf,max)'
+	$(OCC_PULSES) --sdf $(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf --allowance-ps $(OCC_ALLOWANCE_PS) --work $(CHECK_DIR)/occ_pulses_fast \
+	  --simulator '$(call tool_sdf_sim,occ_pulses_tb,$(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf,min)'
+
+# RESETS FROM AN UNKNOWN STATE
+# The RTL runs with the bench's models of the kit cells it instantiates, the
+# synthesized netlist with the kit's cell models.
+RESET_X = $(PYTHON) scripts/reset_x_check.py --bench tests/gates/reset_x_tb.sv
+RESET_X_RTL = $(RESET_X) $(foreach source,$(RTL_SOURCES) tb/kit_cells_sim.sv,--source $(source)) \
+  $(foreach model,$(SRAM_MODELS),--model $(model)) --simulator '$(call tool_check_sim,reset_x_tb)'
+
+check-reset-x: $(SYN_DIR)/$(TOP).v
+	$(RESET_X_RTL) --work $(CHECK_DIR)/reset_x_rtl
+	$(RESET_X) --source $(SYN_DIR)/$(TOP).v $(GATE_MODELS) --simulator '$(call tool_check_sim,reset_x_tb)' \
+	  --work $(CHECK_DIR)/reset_x_netlist
+
+check-reset-x-bad:
+	$(RESET_X_RTL) --work $(CHECK_DIR)/reset_x_bad --case dac_data_reset --resets all,dac
+
+# ALL CHECKS AND THEIR BAD INPUTS
+checks: check-scan-shift check-occ-pulses check-reset-x
+
+checks-bad: check-scan-shift-bad check-occ-pulses-bad check-reset-x-bad

@@ -1,0 +1,37 @@
+set corner $::env(SDF_CORNER)
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+
+# LIBRARIES OF THE CORNER
+dict set corner_suffix slow {slow_1p08V_125C slow_1p08V_125C}
+dict set corner_suffix fast {fast_1p32V_m40C fast_1p32V_m55C}
+if {![dict exists $corner_suffix $corner]} {
+  error "occ_pulses_sdf: unknown corner $corner"
+}
+lassign [dict get $corner_suffix $corner] cell_suffix sram_suffix
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib
+foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
+}
+
+# EXTRACTION
+# Only a routed layout gives delays worth simulating, so an unrouted one stops
+# here. No constraints are read, because case analysis would drop the arcs of
+# the controllers' muxes.
+read_db $::env(SDF_ODB)
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {!$routed} {
+  error "occ_pulses_sdf: $::env(SDF_ODB) has no routed wires"
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef [file rootname $::env(SDF_FILE)].spef
+read_spef [file rootname $::env(SDF_FILE)].spef
+
+write_sdf -divider . -compute_unused_arcs $::env(SDF_FILE)
