@@ -63,3 +63,18 @@ define tool_equiv
 	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
 endef
+
+# PROJECT CHECKS: NETLISTS OF STAGES AND GATE-LEVEL SIMULATION
+# A check passes the testbench top as the first argument and appends sources
+# and plusargs. RTL and netlists run from X, netlists on the kit's cell models
+# without their specify blocks. An SDF run keeps the blocks and annotates the
+# instance dut with the file's min or max values.
+CHECK_THREADS ?= 4
+CHECK_SEED ?= 1
+
+tool_stage_netlist = STAGE_ODB=$(1) STAGE_NETLIST=$(2) laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit \
+  scripts/stage_netlist.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+tool_check_sim = poppy sim -nospecify --threads $(CHECK_THREADS) --seed $(CHECK_SEED) --top $(1)
+tool_sdf_sim = poppy sim --threads $(CHECK_THREADS) --seed $(CHECK_SEED) --top $(1) -sdf $(3):$(1).dut=$(2)
+tool_stage_sdf = SDF_ODB=$(1) SDF_CORNER=$(2) SDF_FILE=$(3) laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit \
+  scripts/occ_pulses_sdf.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
