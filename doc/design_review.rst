@@ -29,9 +29,9 @@ First review
      - Every crossing command is a four-phase level handshake that drops its
        request when the partner's in-reset flag arrives. The minimum reset
        length covers the round trip.
-     - ``resets``: record once, then each reset alone at its minimum length,
-       stepped across every cycle of both crossings; port A stays idle and
-       only CAP_FAILED may change.
+     - ``record_resets``: record once, then each reset alone at its minimum
+       length, stepped across the cycles of both capture handshakes; port A
+       stays idle and only CAP_FAILED may change.
    * - DR2
      - The fabric releases ``hresetn`` and a NONSEQ follows at the next edge
        while a two-flop synchronizer still holds the slave in reset;
@@ -51,8 +51,8 @@ First review
      - The capture is brought to the 10-bit scale and multiplied by a
        programmed loop-gain normalization. Weights are 24-bit accumulators
        with rounding, and the FIR takes the rounded, saturated top bits.
-     - Model study over loop gains 0.3 to 1.0; ``loopgain`` run: the trained
-       set stays unsaturated near identity and the FIR output does not clip.
+     - Model study over loop gains 0.3 to 1.0; ``loop_gain`` run (gains 0.3,
+       0.5, 0.7 and 1.0): the trained set stays unsaturated near identity.
    * - DR4
      - The start reaches adc_clk at an unknown phase, so the capture begins 0
        to 15 samples later from record to record. A fixed ``LOOP_DELAY`` pairs
@@ -61,8 +61,9 @@ First review
      - high
      - Every training run begins with a lag search over 16 lags centred on
        ``LOOP_DELAY``; the best lag is used and reported.
-     - ``phase``: adc_clk phase stepped over one period in 16 steps with
-       ``LOOP_DELAY`` fixed; trained set and energies match the reference.
+     - ``adc_phase``: adc_clk phase stepped over one period in 16 steps, with a
+       2 ppm offset and ``LOOP_DELAY`` fixed; trained set and energies match
+       the reference.
    * - DR5
      - With a scan flop, the port buffer and the 5% derate, the DAC row needs
        an insertion delay of at most 1.88 ns. A capture-only latch gate in the
@@ -117,7 +118,7 @@ First review
      - medium
      - The first beat accepted after a reset also counts as the first beat of
        a packet.
-     - ``coefficients``: reset, APPLY, one packet compared with the reference
+     - ``coef_swap``: reset, APPLY, one packet compared with the reference
        using the applied set.
    * - DR11
      - SRAM input hold at the slow corner is 0.85 to 1.0 ns. Writing the
@@ -135,8 +136,8 @@ First review
      - medium
      - Two physical sets selected per beat by a pipelined select; a further
        set waits until the previous swap has drained.
-     - ``coefficients``: APPLY in each cycle right after a swap; every sample
-       of both packets compared.
+     - ``coef_swap``: APPLY at 22 steps around a swap; every sample of both
+       packets compared.
    * - DR13
      - ``dac_rst_n`` during a template write resets the SRAM control flops
        asynchronously, inside the macro's hold window, and can write a wrong
@@ -172,8 +173,8 @@ Second review
      - Model study of the trained set's group delay against the loopback
        phase: worst 0.21 sample with the alignment, 1.43 without. The
        parabolic estimate undershoots by up to an eighth of a sample with our
-       pulses, which is the residual. ``phase`` run: group delay within 0.25
-       sample over the phases.
+       pulses, which is the residual. ``adc_phase`` run: group delay within
+       0.15 sample of its value at phase 0 over the phases.
    * - DR15
      - A record armed during a long training run overwrites the reference and
        capture banks that the trainer is reading, and the mixed result is
@@ -191,8 +192,8 @@ Second review
      - high
      - The dac_clk in-reset flag aborts the capture writer and drops its
        completion; the minimum reset length includes the abort.
-     - ``resets``: ``dac_rst_n`` at minimum length in mid-capture, immediate
-       re-arm and a new record that is consistent.
+     - ``record_resets``: ``dac_rst_n`` at minimum length in mid-capture,
+       immediate re-arm and a new record that is consistent.
    * - DR17
      - ``hresetn`` alone returns trainer settings to their reset values while
        the trainer samples them as quasi-static data, and the mixed result is
@@ -201,15 +202,15 @@ Second review
      - All registers but LINK live in the dac_clk domain behind one access
        handshake, so a hclk reset changes no setting. The hclk in-reset flag
        aborts a running training or monitor run and discards its results.
-     - ``resets``: ``hresetn`` during training sets ABORTED, leaves no pending
-       set and keeps the configuration.
+     - ``commands``: ``hresetn`` during training sets ABORTED, leaves no
+       pending set and keeps the configuration.
    * - DR18
      - The template set of inserted blank beats was undefined, so the tail of
        a set-1 pulse could be read from set 0 after a gap.
      - medium
      - A blank beat keeps the set of the beat accepted last.
-     - ``gaps``: gaps and packet ends with set 1 while ``chip_set`` toggles
-       with ``chip_valid`` low.
+     - ``coef_swap``: gaps and packet ends with set 1 while ``chip_set``
+       toggles with ``chip_valid`` low.
    * - DR19
      - A template read issued right after transmit is disabled reaches the
        bank while the pulse tail is still draining and is sent as a false
@@ -217,5 +218,7 @@ Second review
      - medium
      - Template access is allowed only once the pipeline has drained
        (STATUS.TX_DRAINED) and gets ERROR until then.
-     - ``drain``: template access right after clearing TX_EN gets ERROR
-       until TX_DRAINED; the accepted beats drain unchanged.
+     - ``drain``: template writes right after clearing TX_EN; the accepted
+       beats drain unchanged. At the top level the next access arrives after
+       the drain has ended, so the ERROR during the drain was never reached;
+       the ERROR while transmitting is tested in ``commands``.
