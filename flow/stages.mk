@@ -90,3 +90,4 @@ check-floorplan: $(PNR_DIR)/7_detail_place.def $(PNR_DIR)/scan_chains.txt
 
 check-floorplan-bad: $(PNR_DIR)/7_detail_place.def $(PNR_DIR)/scan_chains.txt
 	tests/cases/floorplan_flipped_macro.sh $< $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/cases
+include flow/stages_route.mk
