@@ -84,7 +84,8 @@
    "+test=adc_phase",
    "+test=drain",
    "+test=coef_swap",
-   "+test=commands"
+   "+test=commands",
+   "+test=test_modes"
   ]
  },
  "spec": "doc/plan.rst",

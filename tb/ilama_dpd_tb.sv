@@ -111,6 +111,7 @@ module ilama_dpd_tb;
   int          loop_phase_eighths;     // fractional delay in eighths of a sample
   int          loop_gain_num;
   int          loop_gain_den;
+  bit          adc_hold;               // adc_data held by the run, not by the loop
 
   // CHIP DRIVER
   typedef struct packed {
@@ -212,6 +213,11 @@ module ilama_dpd_tb;
   logic [3:0]  expect_flags;
 
   bit stream_on;
+
+  // TEST MODES
+  bit     count_steps;
+  int     dac_changes;
+  int     scan_steps;
 
   // History buffers are rings indexed by the low bits of an edge count.
   function automatic int ring(input longint index);
@@ -1537,6 +1543,7 @@ module ilama_dpd_tb;
     task run_loop_gain();
       bit ok;
       int gains [4][2] = '{'{3, 10}, '{1, 2}, '{7, 10}, '{1, 1}};
+      bit saturated;
       logic [31:0] status;
       config_passes = 1;
       basic_setup(500);
@@ -1576,6 +1583,17 @@ module ilama_dpd_tb;
         check(words_clamped == 0, $sformatf("gain %0d/%0d: %0d FIR outputs clamped with the trained set", loop_gain_num, loop_gain_den, words_clamped));
         if (g == 3) monitor_and_check("gain 1");
       end
+
+      // OVERSIZED STEP
+      // The weights run into the rails of their 24-bit range, so the coefficient view
+      // saturates at both ends during the passes and in the trained set.
+      config_mu = 200;
+      config_shift = 2;
+      write_reg(STEP, {19'b0, 5'(config_shift), 8'(config_mu)});
+      train_and_check("oversized step", 0);
+      saturated = 0;
+      for (int k = 0; k < ntaps; k++) if (expect_trained[k] == -2048) saturated = 1;
+      check(saturated, "oversized step: no trained coefficient at -2048");
       stop_transmit();
     endtask
 
@@ -1811,6 +1829,7 @@ module ilama_dpd_tb;
       int outcome;
       int previous_trained [MAX_TAPS];
       logic [15:0] read_only [$];
+      logic [15:0] unmapped [$];
       basic_setup(420);
 
       // SIZE, ALIGNMENT AND MAPPING
@@ -1837,9 +1856,10 @@ module ilama_dpd_tb;
       expect_reg(LAG, 0, "LAG after a refused write");
       expect_reg(MASK_FLAGS, 0, "MASK_FLAGS after a refused write");
       expect_reg(CMD, 0, "CMD reads as 0");
-      for (int i = 0; i < 4; i++) begin
+      unmapped = '{16'h0100, 16'h4000, 16'hC800, 16'hCFFC, 16'hD000, 16'hFFFC};
+      foreach (unmapped[i]) begin
         logic [15:0] address;
-        address = (i == 0) ? 16'h0100 : (i == 1) ? 16'h4000 : (i == 2) ? 16'hD000 : 16'hFFFC;
+        address = unmapped[i];
         ahb_transfer(1, address, 32'hDEAD_BEEF, 3'b010, unused, outcome);
         check(outcome == OKAY && ahb_waits == 0, $sformatf("write to unmapped %h: %s with %0d wait states", address, outcome_name(outcome), ahb_waits));
         ahb_transfer(0, address, 0, 3'b010, value, outcome);
@@ -1975,6 +1995,114 @@ module ilama_dpd_tb;
       expect_reset_registers("after dac_rst_n behind training and monitor results");
     endtask
 
+    // CLOCK CONTROLLERS AT THE PORTS
+    // Both start just after a falling edge of scan_clk.
+    task check_capture_pulses(input string when);
+      int changes_before;
+      #2;
+      scan_en = 0;
+      changes_before = dac_changes;
+      repeat (3) begin
+        @(negedge scan_clk);
+        check(scan_out === '0, $sformatf("%s: scan_out must be 0 in capture, got %h", when, scan_out));
+      end
+      check(dac_changes - changes_before == 2, $sformatf("%s: dac_data changed %0d times, the controller gives two pulses",
+                                                 when, dac_changes - changes_before));
+    endtask
+
+    task check_shift_steps(input int pulses, input string when);
+      int changes_before;
+      int steps_before;
+      #2;
+      scan_en = 1;
+      changes_before = dac_changes;
+      steps_before = scan_steps;
+      repeat (pulses) @(posedge scan_clk);
+      @(negedge scan_clk);
+      check(scan_steps - steps_before == pulses && dac_changes - changes_before == pulses,
+            $sformatf("%s: dac_data changed %0d times in %0d scan_clk pulses", when, dac_changes - changes_before, scan_steps - steps_before));
+    endtask
+
+    // While alternating beats fill the pipeline, dac_data changes at every dac_clk domain step.
+    // A capture that runs through the test sequence stores one word per adc_clk domain step,
+    // so the words taken while adc_data holds a marker count those steps.
+    task run_test_modes();
+      logic [31:0] status;
+      logic [63:0] marker;
+      logic [63:0] word;
+      real deadline;
+      bit ok;
+      int first_marker;
+      int markers;
+      int expected_steps;
+      basic_setup(420);
+      start_transmit();
+
+      // ALTERNATING BEATS WITH A RECORD RUNNING
+      arm_record(ok);
+      for (int m = 0; m < 400; m++) beat_queue.push_back(make_beat((m % 2) ? 8'hFF : 8'h55, 0, m == 0, 0));
+      deadline = $realtime + 5000.0;
+      while (record_start_edge < 0 && $realtime < deadline) @(posedge dac_clk);
+      check(record_start_edge >= 0, "test modes: the record did not start");
+      dac_cycles(100);
+      for (int e = 1; e <= 8; e++)
+        check(dac_history[ring(dac_edge - e)] !== dac_history[ring(dac_edge - e - 1)],
+              $sformatf("test modes: dac_data did not change at edge %0d before the shift", dac_edge - e));
+
+      // SHIFT AND CAPTURE
+      // Seven steps in all, because only the eight words already in the pipeline alternate.
+      // Every mode change is made with scan_clk low and just after a dac_clk edge, which is
+      // also 0.2 ns after an adc_clk edge, so the marker covers exactly the test steps.
+      marker = 64'h5AA5_5AA5_5AA5_5AA5;
+      model_on = 0;
+      @(negedge scan_clk);
+      @(posedge dac_clk);
+      #1.5;
+      beat_queue.delete();
+      chip_valid = 0;
+      adc_hold = 1;
+      adc_data = marker;
+      dac_changes = 0;
+      scan_steps = 0;
+      count_steps = 1;
+      test_mode = 1;
+      scan_en = 1;
+      repeat (2) @(posedge scan_clk);
+      @(negedge scan_clk);
+      check(scan_steps == 2 && dac_changes == 2,
+            $sformatf("first shift: dac_data changed %0d times in %0d scan_clk pulses", dac_changes, scan_steps));
+      check_capture_pulses("first capture");
+      check_shift_steps(1, "second shift");
+      check_capture_pulses("second capture");
+      expected_steps = scan_steps + 4;
+      @(posedge dac_clk);
+      #1.5;
+      test_mode = 0;
+      adc_hold = 0;
+      count_steps = 0;
+      check(dac_changes == expected_steps, $sformatf("test modes: dac_data changed %0d times in test mode, expected %0d",
+                                                     dac_changes, expected_steps));
+
+      // WORDS CAPTURED IN TEST MODE
+      wait_status(REC_VALID, 1, 30, "record through the test modes", status);
+      check(status[CAP_FAILED] === 1'b0, $sformatf("record through the test modes: CAP_FAILED set, STATUS %h", status));
+      first_marker = -1;
+      markers = 0;
+      for (int w = 0; w < 512; w++) begin
+        read_cap_word(w, word);
+        if (word === marker) begin
+          if (first_marker < 0) first_marker = w;
+          check(w == first_marker + markers, $sformatf("capture word %0d holds the marker apart from the others", w));
+          markers++;
+        end
+      end
+      check(markers == expected_steps, $sformatf("the capture took %0d adc_clk domain steps in test mode, expected %0d",
+                                                 markers, expected_steps));
+      note($sformatf("test modes: %0d steps per domain, marker in capture words %0d to %0d", expected_steps, first_marker,
+                     first_marker + markers - 1));
+      stop_transmit();
+    endtask
+
   endclass
 
   bench_procedures bench = new;
@@ -1983,11 +2111,15 @@ module ilama_dpd_tb;
     adc_data = '0;
     forever begin
       @(negedge adc_clk);
-      adc_data = loop_enable ? bench.loopback_word(adc_next_edge) : 64'h0;
+      if (!adc_hold) adc_data = loop_enable ? bench.loopback_word(adc_next_edge) : 64'h0;
     end
   end
 
   always @(posedge adc_clk) adc_history[ring(adc_edge)] = adc_data;
+
+  always @(dac_data) if (count_steps) dac_changes++;
+
+  always @(posedge scan_clk) if (count_steps && test_mode === 1'b1 && scan_en === 1'b1) scan_steps++;
 
   initial begin : chip_driver
     beat_t head;
@@ -2170,6 +2302,10 @@ module ilama_dpd_tb;
     ahb_data_phase = 0;
     bench.ahb_idle();
     loop_enable = 1;
+    adc_hold = 0;
+    count_steps = 0;
+    dac_changes = 0;
+    scan_steps = 0;
     loop_delay_samples = 20;
     loop_phase_eighths = 3;
     loop_gain_num = 7;
@@ -2244,6 +2380,7 @@ module ilama_dpd_tb;
       "drain":         bench.run_drain();
       "coef_swap":     bench.run_coef_swap();
       "commands":      bench.run_commands();
+      "test_modes":    bench.run_test_modes();
       default:         bench.fail($sformatf("unknown run %s", test_name));
     endcase
     bench.finish_run();
