@@ -78,3 +78,14 @@ tool_check_sim = poppy sim -nospecify --threads $(CHECK_THREADS) --seed $(CHECK_
 tool_sdf_sim = poppy sim --threads $(CHECK_THREADS) --seed $(CHECK_SEED) --top $(1) -sdf $(3):$(1).dut=$(2)
 tool_stage_sdf = SDF_ODB=$(1) SDF_CORNER=$(2) SDF_FILE=$(3) laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit \
   scripts/occ_pulses_sdf.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+
+# TRAINER UNIT BENCH
+define tool_lms_bench
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique --binary --top-module dpd_lms_tb -j 8 \
+	  tb/kit_cells_sim.sv rtl/dpd_clkgate.sv rtl/dpd_lms.sv tb/dpd_lms_tb.sv -Mdir $(LMS_BENCH_DIR)/obj > $(LMS_BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(LMS_BENCH_DIR)/build.log; exit 1; }
+	$(LMS_BENCH_DIR)/obj/Vdpd_lms_tb > $(LMS_BENCH_DIR)/run.log 2>&1; status=$$?; \
+	  grep -E 'FIGURE|BENCH|MISMATCH' $(LMS_BENCH_DIR)/run.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(LMS_BENCH_DIR)/run.log
+endef
