@@ -13,10 +13,10 @@ include tools/tools.mk
 include checks.mk
 
 # The layout stages may name a placed DEF for the early sign-off run, and their own CI targets.
-EARLY_INPUT ?= $(SYN_DIR)/$(TOP).v
+EARLY_INPUT ?= $(PNR_DIR)/7_detail_place.def
 CI_LAYOUT ?=
 
-.PHONY: all lint elab synth cells equiv sim test signoff-quick signoff-early ci clean-syn
+.PHONY: all lint elab synth cells equiv sim test model-test bench-lms signoff-quick signoff-early check-stage equiv-placed ci clean-syn
 
 all: synth
 
@@ -48,16 +48,38 @@ equiv: $(EQ_NETLIST) $(SYN_DIR)/$(TOP).v
 sim:
 	$(tool_sim)
 
+# MODEL AND TRAINER BENCH
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+LMS_BENCH_DIR := $(BUILD)/bench_lms
+bench-lms:
+	mkdir -p $(LMS_BENCH_DIR)
+	$(tool_lms_bench)
+
 # SIGN-OFF GROUPS RUN IN CI
+SIGNOFF_QUICK_OUT := $(BUILD)/signoff/quick
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_QUICK_OUT)
 
 signoff-early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
 
-test: lint signoff-quick
+# LAYOUT CHECKS AND THE PLACED NETLIST'S EQUIVALENCE
+CHECK_MODES := func shift capture
+check-stage: $(PNR_DIR)/7_detail_place.odb
+	$(foreach mode,$(CHECK_MODES),SDC_MODE=$(mode) CHECK_STAGE=7_detail_place $(PNR) flow/check_stage.tcl \
+	  > $(PNR_DIR)/check_stage.$(mode).log 2>&1 || { grep check_stage $(PNR_DIR)/check_stage.$(mode).log; exit 1; };)
 
-ci: test synth equiv $(CI_LAYOUT) signoff-early
+equiv-placed: check-netlist synth
+	$(MAKE) equiv EQ_NETLIST=$(CHECK_NETLIST) EQ_REMOVED_PORTS=scan_out EQ_DIR=$(BUILD)/eq_placed
+
+test: model-test lint bench-lms signoff-quick
+
+CI_STEPS := model-test lint bench-lms signoff-quick synth pnr-place check-stage equiv-placed \
+  signoff-early check-floorplan check-floorplan-bad checks checks-bad
+ci:
+	$(PYTHON) scripts/ci_steps.py $(CI_STEPS)
 
 clean-syn:
 	rm -rf $(SYN_DIR)

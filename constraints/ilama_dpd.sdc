@@ -90,9 +90,10 @@ if {$sdc_mode eq "func"} {
 
 # SCAN INPUTS IN FUNC
 # The tester holds scan_in still in func, and scan_en=0 deselects the scan data pins but leaves their arcs, so the chain inputs
-# only need a bound. Before the chains are stitched scan_in drives nothing and needs no constraint.
+# only need a bound. The input delay on dac_clk makes the first scan data pins constrained endpoints; the bound then applies. Before the chains are stitched scan_in drives nothing and needs no constraint.
 set scan_loads [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]
 if {$sdc_mode eq "func" && [llength $scan_loads]} {
+  port_delays input {-clock dac_clk} 0.0 0.0 [get_ports scan_in*]
   set_max_delay 8.0128 -ignore_clock_latency -from [get_ports scan_in*]
   set_false_path -hold -from [get_ports scan_in*]
 }
