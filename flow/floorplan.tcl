@@ -13,8 +13,11 @@ source $platform_dir/setRC.tcl
 
 # CORE SIZE
 # Flops are counted at the area of their scan twin, because the swap follows
-# right after this stage. Clock tree and repair come on top of 53%.
+# right after this stage. The core is sized for 53% at the end of the flow:
+# placement repair, the clock trees, hold cells, port buffers and diodes added
+# 9% to the cell area in the first routed run (55.2% final from 53% here).
 set utilization 0.53
+set layout_growth 1.09
 set aspect 1.5
 set margin_x 11.52
 set margin_y 11.34
@@ -41,7 +44,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($cell_area * $layout_growth + $macro_area) / $utilization}]
 set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
 set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
