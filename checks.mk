@@ -59,10 +59,10 @@ check-occ-pulses-sdf: check-netlist
 	mkdir -p $(OCC_SDF_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(call tool_stage_sdf,$(CHECK_ODB),slow,$(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(call tool_stage_sdf,$(CHECK_ODB),fast,$(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf)
-	$(OCC_PULSES) --sdf $(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf --allowance-ps $(OCC_ALLOWANCE_PS) --work $(CHECK_DIR)/occ_pulses_slow \
-	  --simulator '$(call tool_sdf_sim,occ_pulses_tb,$(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf,max)'
-	$(OCC_PULSES) --sdf $(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf --allowance-ps $(OCC_ALLOWANCE_PS) --work $(CHECK_DIR)/occ_pulses_fast \
-	  --simulator '$(call tool_sdf_sim,occ_pulses_tb,$(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf,min)'
+	$(OCC_PULSES) --sdf $(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf) --allowance-ps $(OCC_ALLOWANCE_PS) --work $(CHECK_DIR)/occ_pulses_slow \
+	  --simulator '$(call tool_sdf_sim,occ_pulses_tb,$(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf),max)'
+	$(OCC_PULSES) --sdf $(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf) --allowance-ps $(OCC_ALLOWANCE_PS) --work $(CHECK_DIR)/occ_pulses_fast \
+	  --simulator '$(call tool_sdf_sim,occ_pulses_tb,$(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf),min)'
 
 # RESETS FROM AN UNKNOWN STATE
 # The RTL runs with the bench's models of the kit cells it instantiates, the
