@@ -9,6 +9,8 @@ module ilama_dpd_tb;
   logic        adc_clk;
   logic        hclk;
   logic        scan_clk;
+  logic        scan_clk_free;
+  bit          scan_hold;
   logic        dac_rst_n;
   logic        adc_rst_n;
   logic        hresetn;
@@ -2003,24 +2005,23 @@ module ilama_dpd_tb;
       scan_en = 0;
       changes_before = dac_changes;
       repeat (3) begin
-        @(negedge scan_clk);
+        @(negedge scan_clk_free);
         check(scan_out === '0, $sformatf("%s: scan_out must be 0 in capture, got %h", when, scan_out));
       end
       check(dac_changes - changes_before == 2, $sformatf("%s: dac_data changed %0d times, the controller gives two pulses",
                                                  when, dac_changes - changes_before));
     endtask
 
-    task check_shift_steps(input int pulses, input string when);
+    // Shift with scan_clk stopped: a netlist with chains would load them from scan_in,
+    // so the run only checks that nothing moves without a clock pulse.
+    task check_quiet_shift(input string when);
       int changes_before;
-      int steps_before;
       #2;
       scan_en = 1;
       changes_before = dac_changes;
-      steps_before = scan_steps;
-      repeat (pulses) @(posedge scan_clk);
-      @(negedge scan_clk);
-      check(scan_steps - steps_before == pulses && dac_changes - changes_before == pulses,
-            $sformatf("%s: dac_data changed %0d times in %0d scan_clk pulses", when, dac_changes - changes_before, scan_steps - steps_before));
+      repeat (2) @(negedge scan_clk_free);
+      check(dac_changes == changes_before, $sformatf("%s: dac_data changed %0d times with scan_clk stopped", when,
+                                                     dac_changes - changes_before));
     endtask
 
     // While alternating beats fill the pipeline, dac_data changes at every dac_clk domain step.
@@ -2050,12 +2051,14 @@ module ilama_dpd_tb;
               $sformatf("test modes: dac_data did not change at edge %0d before the shift", dac_edge - e));
 
       // SHIFT AND CAPTURE
-      // Seven steps in all, because only the eight words already in the pipeline alternate.
-      // Every mode change is made with scan_clk low and just after a dac_clk edge, which is
-      // also 0.2 ns after an adc_clk edge, so the marker covers exactly the test steps.
+      // scan_clk is stopped through the whole sequence, so each domain moves only on its
+      // controller's capture pulses: two a capture, four in all. Every mode change is made
+      // just after a dac_clk edge, which is also 0.2 ns after an adc_clk edge, so the
+      // marker covers exactly the capture steps.
       marker = 64'h5AA5_5AA5_5AA5_5AA5;
       model_on = 0;
-      @(negedge scan_clk);
+      @(negedge scan_clk_free);
+      scan_hold = 1;
       @(posedge dac_clk);
       #1.5;
       beat_queue.delete();
@@ -2067,19 +2070,19 @@ module ilama_dpd_tb;
       count_steps = 1;
       test_mode = 1;
       scan_en = 1;
-      repeat (2) @(posedge scan_clk);
-      @(negedge scan_clk);
-      check(scan_steps == 2 && dac_changes == 2,
-            $sformatf("first shift: dac_data changed %0d times in %0d scan_clk pulses", dac_changes, scan_steps));
+      repeat (2) @(negedge scan_clk_free);
+      check(dac_changes == 0, $sformatf("first shift: dac_data changed %0d times with scan_clk stopped", dac_changes));
       check_capture_pulses("first capture");
-      check_shift_steps(1, "second shift");
+      check_quiet_shift("second shift");
       check_capture_pulses("second capture");
-      expected_steps = scan_steps + 4;
+      expected_steps = 4;
       @(posedge dac_clk);
       #1.5;
       test_mode = 0;
       adc_hold = 0;
       count_steps = 0;
+      @(negedge scan_clk_free);
+      scan_hold = 0;
       check(dac_changes == expected_steps, $sformatf("test modes: dac_data changed %0d times in test mode, expected %0d",
                                                      dac_changes, expected_steps));
 
@@ -2120,6 +2123,9 @@ module ilama_dpd_tb;
   always @(dac_data) if (count_steps) dac_changes++;
 
   always @(posedge scan_clk) if (count_steps && test_mode === 1'b1 && scan_en === 1'b1) scan_steps++;
+
+  // The tester's scan clock, stopped while scan_hold is set; the hold changes only while it is low.
+  always @(scan_clk_free or scan_hold) scan_clk = scan_clk_free & ~scan_hold;
 
   initial begin : chip_driver
     beat_t head;
@@ -2294,6 +2300,8 @@ module ilama_dpd_tb;
     adc_clk = 0;
     hclk = 0;
     scan_clk = 0;
+    scan_clk_free = 0;
+    scan_hold = 0;
     test_mode = 0;
     scan_en = 0;
     scan_in = '0;
@@ -2345,7 +2353,7 @@ module ilama_dpd_tb;
       run_dac_clock();
       run_adc_clock();
       run_clock(hclk, 20.0, 1.7);
-      run_clock(scan_clk, 40.0, 0.9);
+      run_clock(scan_clk_free, 40.0, 0.9);
       forever begin
         @(posedge scan_clk);
         scan_in = $urandom;
