@@ -89,3 +89,9 @@ define tool_lms_bench
 	  grep -E 'FIGURE|BENCH|MISMATCH' $(LMS_BENCH_DIR)/run.log; \
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(LMS_BENCH_DIR)/run.log
 endef
+
+# HAND-OFF VIEWS
+# One layout session for each view, with the view and its corner and mode
+# named in the environment by flow/views.mk. The log is kept beside the views.
+tool_view = laypnr -no_init -no_splash -threads $(VIEW_THREADS) -exit flow/views.tcl > $(1) 2>&1 \
+  || { tail -20 $(1); exit 1; }
