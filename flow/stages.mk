@@ -56,6 +56,8 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.key
 	$(PNR) $(pnr_script_$*) > $(PNR_DIR)/$*.log 2>&1 || { tail -20 $(PNR_DIR)/$*.log; rm -f $@; exit 1; }
 
 # STAGE ORDER
+# The netlist is also a make prerequisite, so that a clean checkout runs synthesis first.
+$(PNR_DIR)/1_floorplan.key: $(PNR_NETLIST)
 $(PNR_DIR)/2_pins.key: $(PNR_DIR)/1_floorplan.key
 $(PNR_DIR)/3_scan_swap.key: $(PNR_DIR)/2_pins.key
 $(PNR_DIR)/4_pdn.key: $(PNR_DIR)/3_scan_swap.key

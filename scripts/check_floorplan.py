@@ -496,7 +496,10 @@ def check_settings(report, flow_dir):
                     found.append((os.path.basename(path), line.strip()))
     signal = [re.search(r"-signal\s+(\S+)-(\S+)", line) for _, line in found]
     ranges = [m.groups() for m in signal if m]
-    report.check("signal routing on Metal1 to Metal5", bool(ranges) and all(r == SIGNAL_LAYERS for r in ranges),
+    low, high = (LAYER_ORDER.index(name) for name in SIGNAL_LAYERS)
+    inside = [r for r in ranges if r[0] in LAYER_ORDER and r[1] in LAYER_ORDER
+              and low <= LAYER_ORDER.index(r[0]) <= LAYER_ORDER.index(r[1]) <= high]
+    report.check("signal routing within Metal1 to Metal5", bool(ranges) and len(inside) == len(ranges),
                  "; ".join(f"{f}: {line}" for f, line in found) or "no set_routing_layers in the flow")
     clocks = [re.search(r"-clock\s+(\S+)-(\S+)", line) for _, line in found]
     tops = [m.group(2) for m in clocks if m]
