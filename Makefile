@@ -61,7 +61,7 @@ bench-lms:
 # SIGN-OFF GROUPS RUN IN CI
 SIGNOFF_QUICK_OUT := $(BUILD)/signoff/quick
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_QUICK_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_QUICK_OUT)
 
 signoff-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
