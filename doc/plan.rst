@@ -463,8 +463,14 @@ insertion delay L of at most 1.88 ns for the DAC output flops, controller
 included, in func and in capture. Port registers must sit within 0.5 ns of the
 domain's mean arrival and the skew limit is 0.6 ns, so every dac_clk sink must
 arrive between about 1.6 and 2.45 ns at the slow corner. The tree is designed
-for it: the controller at the pin, the DAC output row beside it and a buffered
-trunk on Metal4 and Metal5 from the south centre.
+for it: the controller sits in a region at the pin, the DAC output row in a
+band behind the DAC pins, and the tree's upper levels run from the controller
+on Metal3 to Metal5, mostly on Metal4 and Metal5. A hand-built trunk with six
+regional taps was tried and gave a longer insertion and later DAC flops than
+the tree builder's own upper levels (run record route_01), so the flow keeps
+the latter. The SRAM clock pins are moved up their branches to lead their
+read flops. scan_clk reaches the adc_clk controller and the hclk mux over
+fixed trunks of strong buffers from its pin at the south centre.
 
 SRAM reads. Clock to output is 6.4 to 6.9 ns at the slow corner, 7.0 ns with
 derate, which leaves under 0.8 ns of a cycle. Every SRAM output goes straight
