@@ -51,16 +51,18 @@ fill; utilization counts cells and the nine SRAMs over the core.
      - 0.66
      - 52%
    * - route_02
-     - NTAPS 3, 38,853 cells
-     - routed, filled, GDS, full sign-off
-     - +0.398
+     - NTAPS 3, 38,788 cells
+     - routed, filled, GDS, whole sign-off (SIGNOFF PASS)
+     - +0.295
      - 0
-     - +0.076
+     - +0.055
      - 0
-     - 0 (router)
-     - 0.69
-     - 52.9%
+     - 0 (router and DRC deck)
+     - 0.688
+     - 53.0%
 
-Records: ntaps (the choice of NTAPS), route_01 (the first routed layout and
-the trial clock tree), route_02 (the core sized for the final utilization
-and the first whole sign-off run).
+Records: ntaps (the choice of NTAPS), place_02 (placed timing on the
+designed floorplan), route_01 (the first routed layout and the trial clock
+tree), route_02 (the core sized for the final utilization and the whole
+sign-off runs). runs/signoff.csv holds the figures that the sign-off command
+recorded from the second whole run of route_02.
