@@ -7,7 +7,7 @@ endif
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= build/syn/ilama_dpd.v
 PNR_SDC ?= constraints/ilama_dpd.sdc
-PNR_THREADS ?= 8
+PNR_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 OPENROAD ?= openroad
