@@ -8,7 +8,7 @@ SLOW_LIBS := \
 LIB_FLAGS := $(foreach lib,$(SLOW_LIBS),--lib $(lib))
 
 SYNTH_THREADS ?= 8
-PNR_THREADS ?= 8
+PNR_THREADS ?= 4
 SIM_SEED ?= 1
 SIM_ARGS ?=
 
