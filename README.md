@@ -61,9 +61,13 @@ Verilator, the IHP SG13G2 kit under `$PDK_ROOT`, and the sign-off command
 |---|---|
 | `make ci` | the test command: model tests, lint, trainer bench, sign-off lock, design, bench, coverage and mutants, synthesis, the flow through placement with its checks, equivalence of the stitched netlist, early sign-off, floorplan and gate-level checks |
 | `make synth` | synthesis and the cell count by unit |
-| `make PNR_THREADS=4 pnr-final` | the layout from the netlist to build/pnr/final.gds |
-| `make PNR_THREADS=4 handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, scan chain order |
+| `make pnr-final` | the layout from the netlist to build/pnr/final.gds |
+| `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, scan chain order |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the own checks |
+
+The layout stages run on four threads, the count of the signed-off layout;
+the thread count is part of each stage's key, so another count rebuilds the
+layout.
 
 RTL freeze: the RTL is frozen at commit 2d3cb35. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
