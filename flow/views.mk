@@ -47,7 +47,7 @@ $(HANDOFF_DIR)/ilama_dpd.lef $(HANDOFF_SPEF) &: $(HANDOFF_DB) flow/views.tcl | $
 
 # CONSTRAINTS
 # One file per mode, written from the committed SDC with that mode read in,
-# so that it stands alone without the sign-off helper.
+# so that it stands alone without the sign-off command's SDC procedures.
 $(HANDOFF_DIR)/ilama_dpd_%.sdc: $(HANDOFF_DIR)/ilama_dpd_slow.spef $(HANDOFF_DB) $(PNR_SDC) flow/views.tcl | $(HANDOFF_WORK)
 	$(call view_session,VIEW=constraints VIEW_MODE=$* VIEW_SDC=$(PNR_SDC),$(HANDOFF_WORK)/constraints_$*.log)
 

@@ -190,7 +190,7 @@ switch $view {
   replay {
     # STAND-ALONE CONSTRAINTS
     # A written SDC is read alone, without the mode, the tree flag or the
-    # sign-off helper, and must give the slacks that the committed SDC gave.
+    # sign-off command's SDC procedures, and must give the slacks that the committed SDC gave.
     set mode $::env(VIEW_MODE)
     load_corner slow
     read_sdc $::env(VIEW_SDC)
