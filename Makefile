@@ -17,7 +17,7 @@ include flow/views.mk
 EARLY_INPUT ?= $(PNR_DIR)/7_detail_place.def
 CI_LAYOUT ?=
 
-.PHONY: all lint elab synth cells equiv sim test model-test bench-lms signoff-quick signoff-early check-stage equiv-placed ci clean-syn
+.PHONY: all lint elab synth cells equiv sim test model-test bench-lms signoff-quick signoff-early check-stage equiv-placed ci clean-syn readme-picture
 
 all: synth
 
@@ -84,3 +84,8 @@ ci:
 
 clean-syn:
 	rm -rf $(SYN_DIR)
+
+# README PICTURE
+# The routed layout's picture, scaled down and reduced to 32 colours (ImageMagick).
+readme-picture: $(PNR_DIR)/final.png
+	convert $< -resize 720x -colors 32 -strip PNG8:doc/img/layout.png

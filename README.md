@@ -11,6 +11,9 @@ SRAMs and 45,058 placed cells.
 
 ![Routed layout](doc/img/layout.png)
 
+The picture of the routed layout is drawn by flow/picture.tcl and scaled
+down by `make readme-picture`.
+
 The sign-off command gives SIGNOFF PASS on the routed layout (run route_02,
 built by the layout scripts of commit 0cdbd97). One of the project's own checks, the
 clock controllers' low phase with SDF, is still a listed miss, so the block
