@@ -52,7 +52,8 @@ First review
        programmed loop-gain normalization. Weights are 24-bit accumulators
        with rounding, and the FIR takes the rounded, saturated top bits.
      - Model study over loop gains 0.3 to 1.0; ``loop_gain`` run (gains 0.3,
-       0.5, 0.7 and 1.0): the trained set stays unsaturated near identity.
+       0.5, 0.7 and 1.0): the trained set stays unsaturated within 64 LSB
+       of identity, and no FIR output clamps with it.
    * - DR4
      - The start reaches adc_clk at an unknown phase, so the capture begins 0
        to 15 samples later from record to record. A fixed ``LOOP_DELAY`` pairs
