@@ -1,5 +1,3 @@
-# Stops the flow on an unconstrained endpoint, a constraint that matches
-# nothing, an illegal macro or an unconnected supply in a stage database.
 source [file join [file dirname [info script]] setup.tcl]
 set stage $::env(CHECK_STAGE)
 set problems {}

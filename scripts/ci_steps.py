@@ -1,4 +1,3 @@
-"""Runs the CI steps as make targets in order and prints a pass/fail count."""
 import subprocess
 import sys
 import time

@@ -1,4 +1,3 @@
-# Worst setup and hold slack by clock on a stage database, for one mode.
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set stage $::env(REPORT_STAGE)
 read_stage $stage
