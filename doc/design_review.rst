@@ -74,7 +74,8 @@ First review
        the gate held open in func. Every dac_clk sink is kept within about
        1.6 to 2.45 ns, with the trunk on Metal4 and Metal5.
      - Setup to ``dac_data`` at the slow corner in func and capture after a
-       trial tree; the sign-off setup items in both modes.
+       trial tree (run route_01: +0.244 ns, DAC flops at 1.79 to 1.81 ns);
+       the sign-off setup items in both modes (route_02: +0.295 ns).
    * - DR6
      - Transmit is disabled three cycles after a beat with ``chip_last``.
        Gating the clock at once freezes the accepted chips, the DAC holds a
@@ -94,7 +95,8 @@ First review
      - scan_clk enters at the south centre beside dac_clk; trunks on Metal4
        and Metal5 carry it to the adc_clk controller and the hclk mux.
      - Insertion delay per clock and mode at the slow corner from the
-       project's clock report, and the sign-off clock latency in shift.
+       project's clock report (route_02: scan_clk 1.587 ns in shift), and
+       the sign-off clock latency in shift.
    * - DR8
      - The two-port banks rotated to face the east edge need 1,411 um of a
        1,435 um core height, and their Metal4 supply pins would run parallel
@@ -130,7 +132,8 @@ First review
      - Every SRAM input has its own register along the pin edge; the
        reference banks are written from their own register.
      - Min-delay report to the SRAM pins at slow and fast after the trial
-       tree, and DAC port slack before and after hold repair.
+       tree, and DAC port slack before and after hold repair (run
+       route_01: -0.47 ns before repair, at least +0.156 ns routed).
    * - DR12
      - A pending set written within about five cycles after a swap overwrites
        the register that the previous packet's last beats still use.
