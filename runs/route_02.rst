@@ -103,9 +103,10 @@ corner dac_clk has 1.724 ns insertion and 0.437 ns skew, adc_clk 1.220 and
 The clock controller check with the layout's SDF shows exactly two pulses
 per capture at slow and at fast, with high phases of 4.032 and 4.015 ns. It
 fails on the low phase between the two pulses, 3.980 ns at slow and 3.997
-ns at fast against half a period of 4.006 ns. The controller's gate and mux
-rise later than they fall; the same cells carry the clock in func, so the
-functional clock has the same low phase. From the layout's SDF at slow, the
+ns at fast against half a period of 4.006 ns. The falling edge passes the
+controller 26 ps later than the rising edge; the same cells carry the clock
+in func, so the functional clock has the same low phase. From the layout's
+SDF at slow, the
 port buffer falls 9 ps later than it rises, the gate rises 23 ps later and
 the mux falls 40 ps later, 26 ps net. A sizing fix was looked at and ruled
 out: at the slow corner both of the kit's muxes fall 20 to 40 ps later than

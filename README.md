@@ -88,7 +88,8 @@ reason from a report, a review or a failing test, named in its commit.
 - The clock controller check with the layout's SDF (requirement 11) finds
   exactly two pulses per capture with full high phases, but the low phase
   between them is 3.980 ns at slow and 3.997 ns at fast, under half a period
-  (4.006 ns). The controller cells rise later than they fall; the functional
+  (4.006 ns). The falling edge passes the controller 26 ps later than the
+  rising edge; the functional
   clock passes the same cells. Listed in signoff/pending.
 - The parabolic sub-sample lag estimate leaves up to 0.21 sample of group
   delay in the trained set in the model study (1.43 without the alignment).
