@@ -106,9 +106,8 @@ fails on the low phase between the two pulses, 3.980 ns at slow and 3.997
 ns at fast against half a period of 4.006 ns. The falling edge passes the
 controller 26 ps later than the rising edge; the same cells carry the clock
 in func, so the functional clock has the same low phase. From the layout's
-SDF at slow, the
-port buffer falls 9 ps later than it rises, the gate rises 23 ps later and
-the mux falls 40 ps later, 26 ps net. A sizing fix was looked at and ruled
+SDF at slow, the port buffer falls 9 ps later than it rises, the gate rises
+23 ps later and the mux falls 40 ps later, 26 ps net. A sizing fix was looked at and ruled
 out: at the slow corner both of the kit's muxes fall 20 to 40 ps later than
 they rise at any load from 5 to 50 fF, so only another mux structure in the
 controller's RTL would balance it. The check stays as it is and the miss
