@@ -428,8 +428,23 @@ floorplan and stitched by location after the first global placement.
 Floorplan
 ---------
 
-The core is sized from the cell and macro area at 53% utilization, as a 3:2
-rectangle with the long edges north and south.
+The outline is frozen with the RTL. We derived it once from the netlist of
+the frozen RTL, at 53% utilization, as a 3:2 rectangle with the long edges
+north and south:
+
+- cells 632,710 um2 (flops at the area of their scan twins) and nine SRAMs
+  859,340 um2
+- the layout adds about 9% to the cell area (placement repair, clock trees,
+  hold cells, port buffers and diodes in the first routed run), so the core
+  needs (632,710 x 1.09 + 859,340) / 0.53 = 2,922,630 um2
+- at 3:2 this is 2093.8 x 1395.8 um, rounded to 4,362 sites of 0.48 um and 369
+  rows of 3.78 um: a core of 2093.76 x 1394.82 um (2,920,418 um2, 1.501:1)
+- margins of 11.52 um and 11.34 um for the power ring give a die of 2116.80 x
+  1417.50 um (3,000,564 um2)
+
+The floorplan gives these numbers directly, so a later netlist change moves
+neither the macros nor the pins. The floorplan check holds the placed design
+to 53% utilization.
 
 - North edge: T0 and T1, the chip pins, then T2 and T3, unrotated with pins
   facing south. The AHB pins and hclk are in the north-east corner.
@@ -495,10 +510,18 @@ Area.
      - 0.558 mm2
    * - two two-port banks, 685.49 x 219.77 um
      - 0.301 mm2
-   * - 33,000 cells with scan, tree and repair
-     - about 0.78 mm2
+   * - 38,800 logic cells after synthesis (NTAPS 3), 0.56 mm2
+     - 0.63 mm2 with scan flops, 0.69 mm2 routed
    * - core at 53% utilization
-     - about 3.1 mm2, 2,150 x 1,435 um at 3:2
+     - 2.92 mm2, 2093.76 x 1394.82 um at 3:2
 
-NTAPS (3 to 5) is set after the first synthesis to come nearest 33,000 cells
-at unchanged throughput. The record of that choice is in runs/.
+Size. The first estimate was 33,000 cells at four taps. NTAPS (3 to 5) was
+set after the first synthesis to come nearest it at unchanged throughput, and
+three taps came nearest. The corrected size of the block is 38,800 cells after
+synthesis (33,700 without buffers, inverters and ties) and 45,058 placed
+cells with scan, clock trees, repair and diodes, at NTAPS 3. The difference
+lies in two units: a tap costs about 5,800 cells in the transmit path against
+the 4,000 of the estimate, and the trainer takes 12,500 cells against 4,500
+planned, for its filter and update multipliers, the 16-lag correlators and the
+error energy flops. The run record "Trial synthesis and the choice of NTAPS"
+gives the counts at each tap count.

@@ -12,22 +12,23 @@ read_sdc $::env(PNR_SDC)
 source $platform_dir/setRC.tcl
 
 # CORE SIZE
-# Flops are counted at the area of their scan twin, because the swap follows
-# right after this stage. The core is sized for 53% at the end of the flow:
-# placement repair, the clock trees, hold cells, port buffers and diodes added
-# 9% to the cell area in the first routed run (55.2% final from 53% here).
-set utilization 0.53
-set layout_growth 1.09
-set aspect 1.5
+# The outline is frozen with the RTL. The core is the one derived in the
+# floorplan section of the specification (4362 sites by 369 rows), so a later
+# netlist change moves neither the macros nor the pins. The start utilization
+# is only reported, and the placed design is held to 53% by the floorplan check.
+set core_width 2093.76
+set core_height 1394.82
 set margin_x 11.52
 set margin_y 11.34
-set site_width 0.48
-set row_height 3.78
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Flops are counted at the area of their scan twin, because the swap follows
+# right after this stage.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -43,14 +44,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-set core_area [expr {($cell_area * $layout_growth + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% before the layout adds cells" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height $start_utilization]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -97,3 +97,9 @@ max = 9
 [[goal]]
 figure = "bench_max_tx_latency_spread_cycles"
 max = 0
+
+# Outline at 53% utilization, frozen with the RTL: die 2116.80 x 1417.50 um
+[[goal]]
+figure = "die_area_um2"
+min = 2990000
+max = 3001000
