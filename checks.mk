@@ -40,11 +40,9 @@ check-scan-shift-bad: check-netlist
 # CLOCK CONTROLLER PULSES
 # check-occ-pulses runs with zero delay. check-occ-pulses-sdf needs a routed
 # stage (CHECK_STAGE) and simulates it with the SDF of the slow corner's late
-# and the fast corner's early delays. OCC_ALLOWANCE_PS is the duty-cycle
-# distortion that an SDF run may show below half a period.
+# and the fast corner's early delays.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-OCC_ALLOWANCE_PS ?= 0
 OCC_PULSES = $(PYTHON) scripts/occ_pulses.py --netlist $(CHECK_NETLIST) --bench tests/gates/occ_pulses_tb.sv $(GATE_MODELS)
 OCC_SDF_DIR := $(CHECK_DIR)/sdf
 
@@ -52,16 +50,17 @@ check-occ-pulses: check-netlist
 	$(OCC_PULSES) --simulator '$(call tool_check_sim,occ_pulses_tb)' --work $(CHECK_DIR)/occ_pulses
 
 check-occ-pulses-bad: check-netlist
-	$(OCC_PULSES) --simulator '$(call tool_check_sim,occ_pulses_tb)' --work $(CHECK_DIR)/occ_pulses_gate_open --case gate_open
-	$(OCC_PULSES) --simulator '$(call tool_check_sim,occ_pulses_tb)' --work $(CHECK_DIR)/occ_pulses_violate --case violate_protocol
+	for case in gate_open stretch_capture violate_protocol runt_on_exit; do \
+	  $(OCC_PULSES) --simulator '$(call tool_check_sim,occ_pulses_tb)' --work $(CHECK_DIR)/occ_pulses_$$case --case $$case || exit 1; \
+	done
 
 check-occ-pulses-sdf: check-netlist
 	mkdir -p $(OCC_SDF_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(call tool_stage_sdf,$(CHECK_ODB),slow,$(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(call tool_stage_sdf,$(CHECK_ODB),fast,$(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf)
-	$(OCC_PULSES) --sdf $(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf) --allowance-ps $(OCC_ALLOWANCE_PS) --work $(CHECK_DIR)/occ_pulses_slow \
+	$(OCC_PULSES) --sdf $(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf) --work $(CHECK_DIR)/occ_pulses_slow \
 	  --simulator '$(call tool_sdf_sim,occ_pulses_tb,$(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf),max)'
-	$(OCC_PULSES) --sdf $(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf) --allowance-ps $(OCC_ALLOWANCE_PS) --work $(CHECK_DIR)/occ_pulses_fast \
+	$(OCC_PULSES) --sdf $(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf) --work $(CHECK_DIR)/occ_pulses_fast \
 	  --simulator '$(call tool_sdf_sim,occ_pulses_tb,$(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf),min)'
 
 # RESETS FROM AN UNKNOWN STATE

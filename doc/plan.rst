@@ -395,6 +395,36 @@ low: scan_clk is low when ``scan_en`` changes, and the gate is closed. The
 controller's own flops are clocked by the raw functional clock and are not
 scanned.
 
+Capture pulses. We read the requirement on the controllers' pulses as follows,
+and the clock controller check holds the gate-level netlist to it with the
+layout's delays at the slow and the fast corner.
+
+- A pulse is a high phase of the controller's output, the phase that every
+  rising-edge flop and latch-based clock gate behind it takes as one clock.
+- Each capture has exactly two pulses, their rising edges one functional
+  period apart (within 1 ps), each high for at least half a period.
+- On entering and on leaving capture, no low phase at the controller's output
+  is shorter than the functional clock's own low phase at the same output,
+  measured in the same simulation with ``test_mode`` and ``scan_en`` low. A
+  change of mode therefore adds no runt.
+
+The low phase is held to the functional one and not to half a period, because
+every cell whose rise and fall delays differ moves the edges of a 50% clock.
+The high and the low phase of one period can both reach half a period only
+where that difference is zero at every corner, which no layout gives.
+
+The tester enters test mode by raising ``test_mode`` with ``scan_en`` low and
+both functional clocks running. The gate closes within one cycle, and the
+controllers then issue one launch and capture pair from the functional state.
+``scan_en`` rises afterwards, while scan_clk is low, and at least a quarter of
+a scan_clk period before the first shift edge. Capture starts when
+``scan_en`` falls while scan_clk is low. The synchronizer and one more flop
+take three functional cycles, so the launch pulse is the third rising edge
+after the first one that samples ``scan_en`` low, between three and four
+periods after the fall, and the capture pulse follows one period later. Test mode ends with ``test_mode`` falling
+after a capture, with ``scan_en`` low, and the gate opens again at the next
+low phase of the functional clock.
+
 .. list-table:: Modes (case analysis)
    :header-rows: 1
 

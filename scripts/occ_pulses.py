@@ -8,15 +8,21 @@ import sys
 from pathlib import Path
 
 # Bad inputs that the check must reject, with the message that shows the cause.
+# Four captures, the one on entry and the one on exit, for each controller.
+CONTROLLERS = 2
+EXPECTED_CAPTURES = 6 * CONTROLLERS
+
 CASES = {
     "gate_open": r"OCC ERROR: dac_clk controller issued (\d+) pulses",
+    "stretch_capture": r"OCC ERROR: dac_clk controller pulses [0-9.]+ ns apart in capture \w+, not one period",
     "violate_protocol": r"OCC ERROR: (dac|adc)_clk controller high for [0-9.]+ ns .* shorter than half a period",
+    "runt_on_exit": r"OCC ERROR: dac_clk controller low for [0-9.]+ ns .* shorter than its functional low phase",
 }
 
 
 def open_gate(text):
-    # The dac_clk controller's gate enable is tied to test_mode, so the gate stays
-    # open through the whole capture window.
+    # The dac_clk controller's gate enable is tied high, so the gate stays
+    # open through every capture window.
     start = text.find(" \\u_dac_occ.u_gate.u_cell ")
     if start < 0:
         raise SystemExit("clock gate u_dac_occ.u_gate.u_cell not in the netlist")
@@ -24,7 +30,7 @@ def open_gate(text):
     pin = re.compile(r"\.GATE\(([^()]*)\)").search(text, start, end)
     if not pin:
         raise SystemExit("clock gate u_dac_occ.u_gate.u_cell has no GATE connection")
-    return text[:pin.start(1)] + "test_mode" + text[pin.end(1):]
+    return text[:pin.start(1)] + "1'b1" + text[pin.end(1):]
 
 
 def main():
@@ -34,8 +40,6 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="cell or macro model, repeatable")
     parser.add_argument("--simulator", required=True, help="simulator command that takes files and plusargs")
     parser.add_argument("--sdf", help="delays of the netlist; without it the run has zero delay")
-    parser.add_argument("--allowance-ps", type=int, default=0,
-                        help="duty-cycle distortion allowed below half a period in an SDF run")
     parser.add_argument("--work", required=True)
     parser.add_argument("--case", choices=sorted(CASES), help="run a bad input, which must fail")
     arguments = parser.parse_args()
@@ -52,12 +56,12 @@ def main():
         raise SystemExit("the simulator command does not read the SDF file")
 
     netlist = Path(arguments.netlist)
-    plusargs = [f"+allowance_ps={arguments.allowance_ps}"]
+    plusargs = []
     if arguments.case == "gate_open":
         netlist = work / "gate_open.v"
         netlist.write_text(open_gate(Path(arguments.netlist).read_text()))
-    elif arguments.case == "violate_protocol":
-        plusargs.append("+violate_protocol")
+    elif arguments.case:
+        plusargs.append(f"+{arguments.case}")
 
     command = shlex.split(arguments.simulator) + [str(Path(arguments.bench).resolve()), str(netlist.resolve())]
     command += [str(Path(model).resolve()) for model in arguments.model] + plusargs
@@ -80,7 +84,9 @@ def main():
         if line.startswith("OCC"):
             print(line)
     captures = sum(1 for line in lines if line.startswith("OCC CAPTURE"))
-    passed = code == 0 and captures > 0 and any(line.startswith("OCC PASS") for line in lines)
+    func_phases = sum(1 for line in lines if line.startswith("OCC FUNC"))
+    passed = code == 0 and captures == EXPECTED_CAPTURES and func_phases == CONTROLLERS
+    passed = passed and any(line.startswith("OCC PASS") for line in lines)
     passed = passed and not any(line.startswith(("OCC ERROR", "OCC FAIL")) for line in lines)
     delays = f"SDF {arguments.sdf}" if arguments.sdf else "zero delay"
     print(f"clock controllers: {'pass' if passed else 'fail'} ({delays}), exit code {code}, log {log_path}")
