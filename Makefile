@@ -17,7 +17,7 @@ include flow/views.mk
 EARLY_INPUT ?= $(PNR_DIR)/7_detail_place.def
 CI_LAYOUT ?=
 
-.PHONY: all lint elab synth cells equiv sim test model-test bench-lms signoff-quick signoff-early check-stage equiv-placed ci clean-syn readme-picture
+.PHONY: all lint elab synth cells equiv sim test model-test bench-lms signoff-quick signoff-early check-stage equiv-placed equiv-final ci clean-syn readme-picture
 
 all: synth
 
@@ -74,6 +74,12 @@ check-stage: $(PNR_DIR)/7_detail_place.odb
 
 equiv-placed: check-netlist synth
 	$(MAKE) equiv EQ_NETLIST=$(CHECK_NETLIST) EQ_REMOVED_PORTS=scan_out EQ_DIR=$(BUILD)/eq_placed
+
+# The finished layout's netlist against the RTL, so that what the benches
+# measured on the RTL holds for the routed block.
+equiv-final: synth
+	$(MAKE) check-netlist CHECK_STAGE=12_finish
+	$(MAKE) equiv EQ_NETLIST=$(CHECK_DIR)/12_finish.v EQ_REMOVED_PORTS=scan_out EQ_DIR=$(BUILD)/eq_final
 
 test: model-test lint bench-lms signoff-quick
 
