@@ -322,7 +322,10 @@ Resets
 
 ``dac_rst_n`` and ``adc_rst_n`` are asserted asynchronously and released
 through a two-flop synchronizer in their own domain (``dpd_rst_sync``), which
-test mode bypasses. ``hresetn`` is released synchronously by the fabric, as
+test mode bypasses. With E0 the first edge of the domain's clock that
+samples the reset high, the synchronizer takes edges E0 and E1, and the domain
+takes part from edge E0 + 2, where its in-reset flag falls. The partners'
+synchronized copies clear two of their own clock edges later. ``hresetn`` is released synchronously by the fabric, as
 AHB expects, so it resets the hclk domain directly and is timed by recovery
 and removal from its input delay. A transfer in the first cycle after
 ``hresetn`` rises is served. The flops that drive SRAM controls and addresses

@@ -63,6 +63,9 @@ module ilama_dpd_tb;
   longint adc_edge;
   real    adc_edge_time [65536];
 
+  // The adc_clk reset synchronizer takes the first two edges that sample adc_rst_n high.
+  localparam int ADC_RELEASE_EDGE = 2;   // first edge of the released domain, counted from 0
+
   task automatic run_dac_clock();
     longint index;
     index = 0;
@@ -1517,6 +1520,88 @@ module ilama_dpd_tb;
       check(after[12:0] === status[12:0], $sformatf("%s: spurious change after the record, STATUS %h then %h", name, status, after));
     endtask
 
+    // A record that starts lead dac_clk edges after adc_rst_n rises. The rise is placed half a
+    // cycle before adc_clk edge 0, the first edge that samples it high, and adc_index returns
+    // the last adc_clk edge before the record's start edge, counted from edge 0.
+    task record_after_adc_release(input int lead, output bit valid, output longint adc_index);
+      logic [31:0] status;
+      longint first_adc;
+      longint release_edge;
+      real start_time;
+      real deadline;
+      bit ok;
+      wait_queue_empty(2000);
+      arm_record(ok);
+      @(posedge adc_clk);
+      #2;
+      adc_rst_n = 0;
+      #160.0;
+      @(posedge adc_clk);
+      #(adc_period / 2.0);
+      adc_rst_n = 1;
+      first_adc = adc_edge + 1;
+
+      // The preamble beat is offered just after edge release_edge + lead - 1.
+      @(posedge dac_clk);
+      release_edge = dac_edge;
+      while (dac_edge < release_edge + lead - 1) @(posedge dac_clk);
+      queue_packet(560, 0, 1, 60);
+      deadline = $realtime + 1000.0;
+      while (record_start_edge < 0 && $realtime < deadline) @(posedge dac_clk);
+      check(record_start_edge == release_edge + lead,
+            $sformatf("adc_rst_n release, lead %0d: the record started at edge %0d, expected %0d", lead,
+                      record_start_edge, release_edge + lead));
+      start_time = dac_origin + record_start_edge * dac_period;
+      adc_index = adc_edge;
+      while (adc_index >= first_adc && adc_edge_time[ring(adc_index)] >= start_time) adc_index--;
+      adc_index -= first_adc;
+
+      deadline = $realtime + 10000.0;
+      do read_status(status);
+      while ((status[ARMED] === 1'b1 || status[RECORDING] === 1'b1) && $realtime < deadline);
+      check(status[ARMED] === 1'b0 && status[RECORDING] === 1'b0,
+            $sformatf("adc_rst_n release, lead %0d: the record does not end, STATUS %h", lead, status));
+      check(status[REC_VALID] !== status[CAP_FAILED],
+            $sformatf("adc_rst_n release, lead %0d: exactly one of REC_VALID and CAP_FAILED must be set, STATUS %h",
+                      lead, status));
+      valid = (status[REC_VALID] === 1'b1);
+    endtask
+
+    // The record control checks the synchronized in-reset flag of adc_clk from the second
+    // edge after the start edge on, and that copy clears one dac_clk edge after it first
+    // samples the flag low. A record is therefore complete exactly when the flag fell before
+    // its start edge, and the last adc_clk edge before the first complete record's start edge
+    // is the edge at which the released domain first took part.
+    task adc_release_sweep();
+      bit valid [5];
+      longint adc_index [5];
+      int first_valid;
+      bit ok;
+      string outcomes;
+      first_valid = -1;
+      outcomes = "";
+      for (int i = 0; i < 5; i++) begin
+        record_after_adc_release(i + 1, valid[i], adc_index[i]);
+        outcomes = {outcomes, valid[i] ? " complete" : " cut"};
+        if (valid[i] && first_valid < 0) begin
+          first_valid = i;
+          fetch_record(0, ok);
+        end
+      end
+      check(first_valid >= 0, $sformatf("adc_rst_n release: records at leads 1 to 5 were%s", outcomes));
+      if (first_valid < 0) return;
+      check(first_valid > 0, $sformatf("adc_rst_n release: the record at lead 1 was complete, so the sweep starts too late (%s)",
+                                       outcomes.substr(1, outcomes.len() - 1)));
+      for (int i = first_valid; i < 5; i++)
+        check(valid[i], $sformatf("adc_rst_n release: a record at lead %0d was cut after one at lead %0d was complete",
+                                  i + 1, first_valid + 1));
+      check(adc_index[first_valid] == ADC_RELEASE_EDGE,
+            $sformatf("adc_rst_n release: the adc_clk domain took part from its edge %0d, expected edge %0d",
+                      adc_index[first_valid], ADC_RELEASE_EDGE));
+      note($sformatf("adc_rst_n release: records at leads 1 to 5 were%s, so the adc_clk domain took part from its edge %0d",
+                     outcomes, adc_index[first_valid]));
+    endtask
+
     task run_record_resets();
       bit ok;
       logic [31:0] status;
@@ -1538,6 +1623,9 @@ module ilama_dpd_tb;
       fetch_record(1, ok);
       read_status(status);
       check(status[REC_VALID] === 1'b1 && status[CAP_FAILED] === 1'b0, $sformatf("new record after dac_rst_n: STATUS %h", status));
+
+      // RECORDS STARTED RIGHT AFTER ADC_RST_N RISES
+      adc_release_sweep();
       stop_transmit();
     endtask
 
