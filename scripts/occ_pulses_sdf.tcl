@@ -3,12 +3,12 @@ set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 
 # LIBRARIES OF THE CORNER
-dict set corner_suffix slow {slow_1p08V_125C slow_1p08V_125C}
-dict set corner_suffix fast {fast_1p32V_m40C fast_1p32V_m55C}
+dict set corner_suffix slow {slow_1p08V_125C slow_1p08V_125C 1.12}
+dict set corner_suffix fast {fast_1p32V_m40C fast_1p32V_m55C 0.88}
 if {![dict exists $corner_suffix $corner]} {
   error "occ_pulses_sdf: unknown corner $corner"
 }
-lassign [dict get $corner_suffix $corner] cell_suffix sram_suffix
+lassign [dict get $corner_suffix $corner] cell_suffix sram_suffix capacitance_scale
 read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib
 foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
@@ -29,9 +29,30 @@ foreach net [[ord::get_db_block] getNets] {
 if {!$routed} {
   error "occ_pulses_sdf: $::env(SDF_ODB) has no routed wires"
 }
+# The platform has one set of rules, so each corner scales the extracted
+# capacitance in the SPEF header, as the sign-off corners do.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef [file rootname $::env(SDF_FILE)].spef
-read_spef [file rootname $::env(SDF_FILE)].spef
+set spef [file rootname $::env(SDF_FILE)].spef
+write_spef $spef.extracted
+set source [open $spef.extracted]
+set target [open $spef w]
+set scaled 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+    puts $target "*C_UNIT $capacitance_scale PF"
+    set scaled 1
+    break
+  }
+  puts $target $line
+}
+if {!$scaled} {
+  error "occ_pulses_sdf: $spef.extracted has no '*C_UNIT 1 PF' line"
+}
+fcopy $source $target
+close $source
+close $target
+file delete $spef.extracted
+read_spef $spef
 
 write_sdf -divider . -compute_unused_arcs $::env(SDF_FILE)
