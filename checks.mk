@@ -82,3 +82,37 @@ check-reset-x-bad:
 checks: check-scan-shift check-occ-pulses check-reset-x
 
 checks-bad: check-scan-shift-bad check-occ-pulses-bad check-reset-x-bad
+
+# SCAN_EN SETTLING
+# Case analysis holds scan_en in every mode, so its tree is timed here on a
+# routed stage (CHECK_STAGE=12_finish) against the controllers' launch edge
+# after a fall and the tester's next scan_clk edge after a rise. The bad input
+# loads the port with SCAN_EN_BAD_LOAD pF, and the check must then report late
+# sinks.
+.PHONY: check-scan-en check-scan-en-bad
+
+SCAN_EN_DIR := $(CHECK_DIR)/scan_en
+SCAN_EN_BAD_DIR := $(CHECK_DIR)/scan_en_bad
+SCAN_EN_BAD_LOAD ?= 20
+SCAN_EN = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SCAN_EN_ODB=$(CHECK_ODB) SCAN_EN_SDC=$(SDC_FILE) \
+  $(PNR) scripts/scan_en_windows.tcl
+
+check-scan-en:
+	@test -f $(CHECK_ODB) || { echo "no layout database $(CHECK_ODB)"; exit 1; }
+	mkdir -p $(SCAN_EN_DIR)
+	rm -f $(SCAN_EN_DIR)/scan_en_windows.rpt
+	SCAN_EN_WORK=$(SCAN_EN_DIR) $(SCAN_EN) > $(SCAN_EN_DIR)/check.log 2>&1 || { tail -20 $(SCAN_EN_DIR)/check.log; exit 1; }
+	cat $(SCAN_EN_DIR)/scan_en_windows.rpt
+
+check-scan-en-bad:
+	@test -f $(CHECK_ODB) || { echo "no layout database $(CHECK_ODB)"; exit 1; }
+	mkdir -p $(SCAN_EN_BAD_DIR)
+	rm -f $(SCAN_EN_BAD_DIR)/scan_en_windows.rpt
+	@SCAN_EN_WORK=$(SCAN_EN_BAD_DIR) SCAN_EN_PORT_LOAD=$(SCAN_EN_BAD_LOAD) $(SCAN_EN) > $(SCAN_EN_BAD_DIR)/check.log 2>&1; \
+	  status=$$?; log=$(SCAN_EN_BAD_DIR)/check.log; \
+	  if [ $$status -ne 0 ] && grep -q '^scan_en_windows: $(SCAN_EN_BAD_LOAD) pF added on the port scan_en$$' $$log \
+	    && grep -q ' late ' $$log && grep -q '^SCAN_EN FAIL$$' $$log; then \
+	    grep -E ' late |^SCAN_EN' $$log; echo "scan_en check: the $(SCAN_EN_BAD_LOAD) pF port load was caught"; \
+	  else \
+	    tail -20 $$log; echo "scan_en check: the $(SCAN_EN_BAD_LOAD) pF port load was not caught (exit code $$status)"; exit 1; \
+	  fi
