@@ -7,7 +7,9 @@ module reset_x_tb;
   localparam real ADC_PERIOD = 8.0128;
   localparam real ADC_PHASE = 3.3;
   localparam real HCLK_PERIOD = 20.0;
-  localparam real RESET_LENGTH = 200.0;  // above the 160 ns minimum and 4 hclk cycles
+  localparam real DAC_RESET_LENGTH = 160.0;
+  localparam real ADC_RESET_LENGTH = 160.0;
+  localparam real HRESET_LENGTH = 4 * HCLK_PERIOD;
   localparam real SETTLE_TIME = 400.0;
   localparam int  READ_TIMEOUT = 100;
 
@@ -105,14 +107,27 @@ module reset_x_tb;
   end
 
   // STIMULUS
+  // The named resets are asserted together, and each is held for exactly the
+  // specification's minimum length, so that a longer reset cannot hide a
+  // handshake that the minimum leaves open.
   task automatic apply_reset(bit dac, bit adc, bit host);
-    if (dac) dac_rst_n = 1'b0;
-    if (adc) adc_rst_n = 1'b0;
-    if (host) hresetn = 1'b0;
-    #(RESET_LENGTH);
-    dac_rst_n = 1'b1;
-    adc_rst_n = 1'b1;
-    hresetn = 1'b1;
+    fork
+      if (dac) begin
+        dac_rst_n = 1'b0;
+        #(DAC_RESET_LENGTH);
+        dac_rst_n = 1'b1;
+      end
+      if (adc) begin
+        adc_rst_n = 1'b0;
+        #(ADC_RESET_LENGTH);
+        adc_rst_n = 1'b1;
+      end
+      if (host) begin
+        hresetn = 1'b0;
+        #(HRESET_LENGTH);
+        hresetn = 1'b1;
+      end
+    join
     #(SETTLE_TIME);
   endtask
 
