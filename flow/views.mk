@@ -85,7 +85,7 @@ $(HANDOFF_DIR)/ilama_dpd_%.lib: $(HANDOFF_SPEF) $(HANDOFF_WORK)/ilama_dpd_undriv
 # kept off the lines that call make, so that make -n does not start it.
 SIGNOFF_ARGS ?=
 SIGNOFF_STAGE := 12_finish
-SIGNOFF_OWN := checks check-occ-pulses-sdf clock-report check-floorplan
+SIGNOFF_OWN := checks check-occ-pulses-sdf check-scan-en clock-report check-floorplan equiv-final
 SIGNOFF_MISSES := $(HANDOFF_WORK)/signoff_misses.txt
 
 signoff: | $(HANDOFF_WORK)
@@ -108,3 +108,80 @@ signoff-own:
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# READ-BACK OF THE VIEWS
+# The LEF is read against the final DEF, the Liberty views against the STA of
+# the same paths in one layout session for each mode and corner, and the chain
+# order against the hand-off netlist and the last shift simulation, which
+# must have run on the finished layout (make check-scan-shift
+# CHECK_STAGE=12_finish). No target here depends on the layout database, so a
+# read-back never starts the layout stages. tool_view_readback is defined in
+# tools/tools.mk.
+VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_BAD_DIR := $(VIEWS_CHECK_DIR)/bad
+VIEWS_CORNERS ?= slow fast
+VIEWS_TOLERANCE_PS ?= 10
+VIEWS_CHECK := $(PYTHON) scripts/check_views.py
+VIEWS_STA := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/sta_$(mode)_$(corner).tsv))
+VIEWS_LIB := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/ilama_dpd_$(mode)_$(corner).lib))
+VIEWS_CHECKS := check-views-lef check-views-liberty check-views-chains
+
+VIEWS_LEF_INPUTS := --def $(PNR_DIR)/final.def --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+VIEWS_CHAIN_INPUTS := --netlist $(HANDOFF_DIR)/ilama_dpd.v --shift-dir $(CHECK_DIR)/scan_shift \
+  --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach master,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,--cell-lef $(SRAM_DIR)/lef/$(master).lef)
+
+# Timed arcs of one mode and corner into the folder given third
+view_readback = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HANDOFF_DIR) VIEW_DB=$(HANDOFF_DB) \
+  VIEW_THREADS=$(VIEW_THREADS) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(HANDOFF_WORK)/ilama_dpd_undriven.sdc \
+  READBACK_FILE=$(3)/sta_$(1)_$(2).tsv $(call tool_view_readback,$(3)/sta_$(1)_$(2).log)
+
+.PHONY: check-views check-views-bad $(VIEWS_CHECKS)
+
+check-views:
+	@passed=0; failed=0; \
+	for goal in $(VIEWS_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$goal; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "MISS $$goal"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "readback: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(VIEWS_CHECK_DIR) $(VIEWS_BAD_DIR):
+	mkdir -p $@
+
+check-views-lef: | $(VIEWS_CHECK_DIR)
+	$(VIEWS_CHECK) lef --lef $(HANDOFF_DIR)/ilama_dpd.lef $(VIEWS_LEF_INPUTS) --report $(VIEWS_CHECK_DIR)/lef.rst
+
+# The timing views were written from the SDC without its driving cell, and
+# the sessions read the same copy.
+check-views-liberty: $(HANDOFF_WORK)/ilama_dpd_undriven.sdc | $(VIEWS_CHECK_DIR)
+	rm -f $(VIEWS_STA)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call view_readback,$(mode),$(corner),$(VIEWS_CHECK_DIR));))
+	$(VIEWS_CHECK) liberty $(foreach lib,$(VIEWS_LIB),--lib $(lib)) $(foreach sta,$(VIEWS_STA),--sta $(sta)) \
+	  --tolerance-ps $(VIEWS_TOLERANCE_PS) --report $(VIEWS_CHECK_DIR)/liberty.rst
+
+check-views-chains: | $(VIEWS_CHECK_DIR)
+	$(VIEWS_CHECK) chains --chains $(HANDOFF_DIR)/scan_chains.txt $(VIEWS_CHAIN_INPUTS) --report $(VIEWS_CHECK_DIR)/chains.rst
+
+# Each changed copy must be rejected on the part that was changed: a pin moved
+# to the opposite edge, a pin deleted, one late clock-to-output arc scaled by
+# 5 %, and two neighbours of a chain swapped.
+check-views-bad: $(HANDOFF_WORK)/ilama_dpd_undriven.sdc | $(VIEWS_BAD_DIR)
+	$(VIEWS_CHECK) move-pin $(HANDOFF_DIR)/ilama_dpd.lef $(VIEWS_BAD_DIR)/moved_pin.lef --pin adc_clk
+	$(VIEWS_CHECK) lef --lef $(VIEWS_BAD_DIR)/moved_pin.lef $(VIEWS_LEF_INPUTS) --report $(VIEWS_BAD_DIR)/moved_pin.rst \
+	  --expect-reject 'pin adc_clk on the'
+	$(VIEWS_CHECK) move-pin $(HANDOFF_DIR)/ilama_dpd.lef $(VIEWS_BAD_DIR)/deleted_pin.lef --pin hclk --drop
+	$(VIEWS_CHECK) lef --lef $(VIEWS_BAD_DIR)/deleted_pin.lef $(VIEWS_LEF_INPUTS) --report $(VIEWS_BAD_DIR)/deleted_pin.rst \
+	  --expect-reject 'pin hclk of the DEF is missing'
+	$(call view_readback,func,slow,$(VIEWS_BAD_DIR))
+	$(VIEWS_CHECK) scale-arc $(HANDOFF_DIR)/ilama_dpd_func_slow.lib $(VIEWS_BAD_DIR)/scaled_arc.lib \
+	  --pin 'dac_data[0]' --clock dac_clk --factor 1.05
+	$(VIEWS_CHECK) liberty --lib $(VIEWS_BAD_DIR)/scaled_arc.lib --sta $(VIEWS_BAD_DIR)/sta_func_slow.tsv \
+	  --tolerance-ps $(VIEWS_TOLERANCE_PS) --report $(VIEWS_BAD_DIR)/scaled_arc.rst --expect-reject 'dac_data[0] clock-to-output late'
+	$(VIEWS_CHECK) swap-flops $(HANDOFF_DIR)/scan_chains.txt $(VIEWS_BAD_DIR)/swapped_flops.txt --chain 5 --position 70
+	$(VIEWS_CHECK) chains --chains $(VIEWS_BAD_DIR)/swapped_flops.txt $(VIEWS_CHAIN_INPUTS) \
+	  --report $(VIEWS_BAD_DIR)/swapped_flops.rst --expect-reject 'chain 5 position 7'
