@@ -226,3 +226,62 @@ Second review
        beats drain unchanged. At the top level the next access arrives after
        the drain has ended, so the ERROR during the drain was never reached;
        the ERROR while transmitting is tested in ``commands``.
+
+Listed weaknesses of the tests
+------------------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. Three of them survive, and no run at the block's ports can
+tell them from the design. We keep them as listed weaknesses, and the design
+and the draw stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - mutant
+     - why no run at the ports sees it
+   * - trainer clock gate held open in func (``u_lms.u_gate``, its test
+       enable inverted)
+     - The gate is closed only while the trainer is idle. Every register
+       behind it that has an enable of its own then reloads its own value,
+       and the read enables and valid flags stay low. The pipeline data
+       registers take meaningless buffer data while idle, but they are used
+       only under the valid flags, and every run primes them with fresh
+       samples before its first valid one. No result, STATUS bit or timing
+       changes. The inverted test enable would close the gate in shift, which
+       only a netlist with stitched chains shows at ``scan_out``, and the RTL
+       ties ``scan_out`` low.
+   * - template bank clock gate held open (``bank_load | ~rst_n`` with the
+       reset term stuck at 1)
+     - Behind the gate are the banks' SRAM pin registers, the macro clocks
+       and the word registers. The gate is closed only while the pipeline is
+       drained and no template access runs. The bank address then rests on
+       the all-blank window with write low, so the open clock reads the same
+       word that the drain or the access last read. After a dac_clk reset the
+       mutant's word registers hold that word where the design's hold zero,
+       but the FIR takes zeros for its first three edges after reset, so
+       ``dac_data`` never shows it. The mutant costs power only.
+   * - top bound of the buffer window in the register bank (``u_regs``)
+     - The register bank's address comes only from the AHB slave, whose
+       decoder forwards an address above 0x8000 only up to 0xC7FF. The bound
+       in the register bank always holds, so it is a second check of the
+       same range. Addresses from 0xC800 get the unmapped answer from the
+       slave, which the ``commands`` run tests.
+
+Other weaknesses found while testing:
+
+- The four-state reset check runs each reset at exactly its minimum length
+  and shows that every control output is known after it. It does not show
+  that a shorter reset fails: a copy of the bench with 16 ns domain resets
+  and a 20 ns ``hresetn`` also passed. The need for the minimum comes from
+  the handshake round trips in the specification and is tested by the
+  ``record_resets`` and ``commands`` runs.
+- The bench's measurement of the adc_clk release (``record_resets``) is exact
+  because the RTL has zero delay and adc_clk trails dac_clk by a fixed phase
+  in that run. The expected edge rests on the record control's latency after
+  its start edge.
+- The scan_en tree that repair built is 27 stages deep, mostly small
+  rebuffer cells behind a port buffer of drive 1. It settles inside both of
+  its windows (check-scan-en), with 2.8 ns left in the 10 ns window after a
+  rise.
