@@ -95,3 +95,7 @@ endef
 # named in the environment by flow/views.mk. The log is kept beside the views.
 tool_view = laypnr -no_init -no_splash -threads $(VIEW_THREADS) -exit flow/views.tcl > $(1) 2>&1 \
   || { tail -20 $(1); exit 1; }
+
+# Read-back of the timing views: one layout session for each mode and corner
+tool_view_readback = laypnr -no_init -no_splash -threads $(VIEW_THREADS) -exit flow/views_readback.tcl > $(1) 2>&1 \
+  || { tail -20 $(1); exit 1; }
