@@ -121,6 +121,7 @@ VIEWS_CHECK_DIR ?= build/views_check
 VIEWS_BAD_DIR := $(VIEWS_CHECK_DIR)/bad
 VIEWS_CORNERS ?= slow fast
 VIEWS_TOLERANCE_PS ?= 10
+VIEWS_SDC ?= $(HANDOFF_WORK)/ilama_dpd_undriven.sdc
 VIEWS_CHECK := $(PYTHON) scripts/check_views.py
 VIEWS_STA := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/sta_$(mode)_$(corner).tsv))
 VIEWS_LIB := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/ilama_dpd_$(mode)_$(corner).lib))
@@ -133,7 +134,7 @@ VIEWS_CHAIN_INPUTS := --netlist $(HANDOFF_DIR)/ilama_dpd.v --shift-dir $(CHECK_D
 
 # Timed arcs of one mode and corner into the folder given third
 view_readback = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HANDOFF_DIR) VIEW_DB=$(HANDOFF_DB) \
-  VIEW_THREADS=$(VIEW_THREADS) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(HANDOFF_WORK)/ilama_dpd_undriven.sdc \
+  VIEW_THREADS=$(VIEW_THREADS) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_SDC) \
   READBACK_FILE=$(3)/sta_$(1)_$(2).tsv $(call tool_view_readback,$(3)/sta_$(1)_$(2).log)
 
 .PHONY: check-views check-views-bad $(VIEWS_CHECKS)
@@ -158,7 +159,7 @@ check-views-lef: | $(VIEWS_CHECK_DIR)
 
 # The timing views were written from the SDC without its driving cell, and
 # the sessions read the same copy.
-check-views-liberty: $(HANDOFF_WORK)/ilama_dpd_undriven.sdc | $(VIEWS_CHECK_DIR)
+check-views-liberty: $(VIEWS_SDC) | $(VIEWS_CHECK_DIR)
 	rm -f $(VIEWS_STA)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call view_readback,$(mode),$(corner),$(VIEWS_CHECK_DIR));))
 	$(VIEWS_CHECK) liberty $(foreach lib,$(VIEWS_LIB),--lib $(lib)) $(foreach sta,$(VIEWS_STA),--sta $(sta)) \
@@ -170,7 +171,7 @@ check-views-chains: | $(VIEWS_CHECK_DIR)
 # Each changed copy must be rejected on the part that was changed: a pin moved
 # to the opposite edge, a pin deleted, one late clock-to-output arc scaled by
 # 5 %, and two neighbours of a chain swapped.
-check-views-bad: $(HANDOFF_WORK)/ilama_dpd_undriven.sdc | $(VIEWS_BAD_DIR)
+check-views-bad: $(VIEWS_SDC) | $(VIEWS_BAD_DIR)
 	$(VIEWS_CHECK) move-pin $(HANDOFF_DIR)/ilama_dpd.lef $(VIEWS_BAD_DIR)/moved_pin.lef --pin adc_clk
 	$(VIEWS_CHECK) lef --lef $(VIEWS_BAD_DIR)/moved_pin.lef $(VIEWS_LEF_INPUTS) --report $(VIEWS_BAD_DIR)/moved_pin.rst \
 	  --expect-reject 'pin adc_clk on the'
