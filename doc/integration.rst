@@ -61,23 +61,213 @@ Pins and supplies
   straps of its own on TopMetal2. SRAM array supplies are joined to VDD
   inside the block.
 
-Clocks, modes and resets
-------------------------
+Clocks at the pins
+------------------
 
 The four clocks are asynchronous to each other and enter through their own
 pins. The block's own clock controllers sit at the dac_clk and adc_clk pins,
-so the top must not add a clock gate or a mux in front of them. The modes are
-set by ``test_mode`` and ``scan_en`` as in the specification, and the tester
-keeps scan_clk low while ``scan_en`` changes.
+so the top must not add a clock gate or a mux in front of them.
 
+The DAC retimes ``dac_data`` on dac_clk, and the block's port budget (output
+delay 5.2 ns max, -0.5 ns min) is taken against dac_clk at this block's pin.
+The top must therefore clock the DAC from the branch that feeds the block's
+dac_clk pin, with the two arrivals matched. The DAC bus leaves 0.295 ns of
+setup slack at slow (sign-off slack, run closure_01) and 0.283 ns of hold
+slack at fast (clock report, run closure_01), so the DAC's clock may arrive at
+most 0.29 ns before and 0.28 ns after the block's pin. ADC inputs are timed
+against adc_clk at the block's pin in the same way.
+
+Insertion delay inside the block, from the clock pin to the clock pins of
+flops and SRAMs, for the top's balancing (clock report, run closure_01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - sinks
+     - latest, slow
+     - mean, slow
+     - latest, fast
+     - mean, fast
+   * - dac_clk, func and capture
+     - 4,649
+     - 1.724 ns
+     - 1.619 ns
+     - 0.751 ns
+     - 0.716 ns
+   * - adc_clk, func and capture
+     - 167
+     - 1.220 ns
+     - 1.199 ns
+     - 0.519 ns
+     - 0.512 ns
+   * - hclk, func
+     - 92
+     - 0.936 ns
+     - 0.917 ns
+     - 0.406 ns
+     - 0.397 ns
+   * - scan_clk, shift
+     - 4,898
+     - 1.587 ns
+     - 1.502 ns
+     - 0.701 ns
+     - 0.666 ns
+   * - scan_clk, capture (hclk flops)
+     - 92
+     - 1.543 ns
+     - 1.524 ns
+     - not reported
+     - not reported
+
+The controllers' gate and mux rise and fall at different speeds, so a 50%
+clock at the pin leaves the block's flops with a longer high phase. The clock
+controller check with the layout's SDF measures the output of each
+controller in func (run closure_01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - controller
+     - corner
+     - high
+     - low
+     - distortion
+     - duty cycle
+   * - dac_clk
+     - slow
+     - 4.032 ns
+     - 3.980 ns
+     - 52 ps
+     - 50.32%
+   * - adc_clk
+     - slow
+     - 4.028 ns
+     - 3.984 ns
+     - 44 ps
+     - 50.27%
+   * - dac_clk
+     - fast
+     - 4.014 ns
+     - 3.998 ns
+     - 16 ps
+     - 50.10%
+   * - adc_clk
+     - fast
+     - 4.014 ns
+     - 3.998 ns
+     - 16 ps
+     - 50.10%
+
+The top's own duty-cycle error at the pins adds to these figures.
+
+Modes and resets
+----------------
+
+The modes are set by ``test_mode`` and ``scan_en`` as in the specification.
 The minimum reset lengths are 160 ns for ``dac_rst_n`` and ``adc_rst_n`` and
 four hclk cycles for ``hresetn``. ``hresetn`` must be released on a rising
 edge of hclk, as AHB requires, since the block uses it without a
-synchronizer.
+synchronizer. A domain released from ``dac_rst_n`` or ``adc_rst_n`` takes
+part from the second edge after the first edge of its clock that samples the
+reset high.
+
+Test
+----
+
+The tester drives dac_clk and adc_clk at 124.8 MHz through the whole test,
+and scan_clk at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - test_mode
+     - scan_en
+     - what the tester does
+   * - enter
+     - rises
+     - 0
+     - Raise ``test_mode`` with both functional clocks running. The
+       controllers close their gates within one cycle and issue one launch
+       and capture pair, which the tester ignores. The hclk flops change to
+       scan_clk on the test mux, and the first shift overwrites their state.
+   * - shift
+     - 1
+     - rises
+     - Raise ``scan_en`` while scan_clk is low and at least a quarter of a
+       scan_clk period (10 ns) before the first shift edge. Shift on
+       scan_clk; ``scan_in`` and ``scan_out`` are timed against the scan_clk
+       pin with 16 ns budgets.
+   * - capture
+     - 1
+     - falls
+     - Lower ``scan_en`` while scan_clk is low. Each controller issues its
+       launch pulse on the third rising edge of its clock after the first
+       edge that samples ``scan_en`` low (three to four periods after the
+       fall) and its capture pulse one period later. The hclk flops capture
+       on one scan_clk pulse that the tester gives in this window. Keep
+       ``scan_en`` low for at least eight functional cycles, so that both
+       pulses have passed and both gates are closed.
+   * - shift again
+     - 1
+     - rises
+     - As above, with scan_clk low and 10 ns before the next shift edge.
+   * - leave
+     - falls
+     - 0
+     - Lower ``test_mode`` after a capture. The gates open at the next low
+       phase of each functional clock and func resumes.
+
+``scan_en`` is held constant in every sign-off mode, so its own tree is timed
+by the project's scan_en check on the routed layout at slow (run
+closure_01). Its slowest arrival is 6.733 ns at a scan flop's scan enable,
+plus 0.432 ns of setup, against 10 ns after a rise and 22.29 ns after a fall
+(three functional periods less the controller synchronizer's clock latency).
+The clock gates' test enables see 6.411 ns and the controller muxes 4.042 ns.
+
+Scan chains. There are 32 chains from ``scan_in[k]`` to ``scan_out[k]``, each
+in one clock domain, 4,876 flops in all. The ten flops of the two controllers
+run on the raw functional clocks and are not scanned. ``scan_out`` is gated by
+``scan_en``, so it is 0 in func and capture. The chain order is a hand-off
+view (scan_chains.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops each
+     - flops
+   * - 30 (all but 9 and 29)
+     - dac_clk
+     - 154 to 155
+     - 4,626
+   * - 9
+     - adc_clk
+     - 158
+     - 158
+   * - 29
+     - hclk
+     - 92
+     - 92
+
+Power
+-----
+
+The sign-off command puts 42.2 mW on the block at the typical corner (1.2 V,
+25 C), from the activity of the testbench's workload run in func (run
+closure_01, every pin annotated). That run streams packets at four chips per
+cycle for about 103,000 dac_clk cycles, with a record, a training run, the
+swap of the trained set at a packet boundary and a monitor run. The nine
+SRAMs take 17.6 mW (42%), the flops 15.6 mW and the clock network 5.1 mW.
+Leakage is 0.01 mW.
 
 Static IR drop
 --------------
 
 The specification allows 3% of the supply for the block and the top
-together. The block's own drop, fed over its TopMetal2 pins, is given in the
-README. The top's grid may take what remains of the 3%.
+together. Fed over its TopMetal2 pins as ideal sources, the block's own drop
+is 0.10% on VDD (1.21 mV) and 0.09% on VSS (1.13 mV) at the workload's power
+(sign-off ir, run closure_01). The top's grid may therefore take up to 2.9%
+to the block's pins.
