@@ -42,10 +42,79 @@ checkout. None of them is kept in the repository.
      - scan_chains.txt
      - chain, position, clock domain and flop of every scan cell
 
-The Liberty views leave out the clock-to-clock bounds of the crossings
-(the timing model cannot express a bound that names only clocks), so paths
-that enter the block on one clock and leave on another must not be timed
-through the model.
+The LEF carries the antenna data of every signal pin for the top's router.
+The GDS holds filler cells but no metal or active fill, so the top's fill
+and its density check cover the block.
+
+Timing views against the layout
+-------------------------------
+
+``make check-views`` times a few port arcs of each interface in the layout,
+in one session for each mode and corner, and reads the same arcs from the
+Liberty views (run release_1_0, 272 arcs). Every arc agrees within 5.2 ps.
+The table gives the arc with the largest difference of each interface in
+func (capture is the same, except that the AHB ports run on scan_clk there).
+Values are in ns, differences are the layout's timing minus the view's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - arc
+     - slow, view
+     - slow, layout
+     - fast, view
+     - fast, layout
+     - largest difference, all modes
+   * - DAC
+     - ``dac_data[0]`` clock to output, late
+     - 2.025
+     - 2.024
+     - 0.859
+     - 0.859
+     - 0.9 ps
+   * - ADC
+     - ``adc_data[0]`` setup
+     - -0.100
+     - -0.100
+     - -0.081
+     - -0.081
+     - 0.0 ps
+   * - chip port
+     - ``chip_data[0]`` setup, falling
+     - 0.575
+     - 0.573
+     - 0.086
+     - 0.083
+     - 3.3 ps
+   * - AHB
+     - ``haddr[0]`` setup
+     - 2.629
+     - 2.624
+     - 1.005
+     - 1.001
+     - 5.2 ps
+   * - scan (shift)
+     - ``scan_out[29]`` clock to output, early
+     - 3.530
+     - 3.532
+     - 1.181
+     - 1.181
+     - 2.1 ps
+
+What the views leave out:
+
+- The clock-to-clock bounds of the crossings. The timing model drops every
+  exception with ``-through`` or ``-to`` (the layout tool warns of it when it
+  writes each func and capture view), so the bounds on the register access
+  and capture handshakes are not in the views, and neither are the bounds on
+  the reset inputs, which the read-back did not compare. The crossings are closed inside the block,
+  so the top needs them only if it times a path that enters the block on one
+  clock and leaves on another, which it must not do through the model.
+- The on-chip variation derate on the delay arcs. The setup and hold arcs
+  carry the block's 5% derate, the clock-to-output arcs do not. The top
+  applies its own derate to the block's delay arcs, which also derates the
+  constraint arcs a second time and errs on the safe side.
 
 Pins and supplies
 -----------------

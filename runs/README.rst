@@ -70,11 +70,23 @@ fill; utilization counts cells and the nine SRAMs over the core.
      - 0 (router and DRC deck)
      - 0.688
      - 53.0%
+   * - release_1_0
+     - NTAPS 3, 38,788 cells
+     - clean checkout to GDS, sign-off and own checks, hand-off views read
+       back, release run (SIGNOFF PASS)
+     - +0.295
+     - 0
+     - +0.055
+     - 0
+     - 0 (router and DRC deck)
+     - 0.688
+     - 53.0%
 
 Records: ntaps (the choice of NTAPS), place_02 (placed timing on the
 designed floorplan), route_01 (the first routed layout and the trial clock
 tree), route_02 (the core sized for the final utilization and the whole
 sign-off runs), closure_01 (the clean run with the specification's reading
-of requirement 11 and every own check). runs/signoff.csv holds the figures
+of requirement 11 and every own check), release_1_0 (release 1.0: sign-off,
+hand-off views, their read-back and the release run). runs/signoff.csv holds the figures
 that the sign-off command recorded from closure_01, equal to those of
 route_02.

@@ -14,16 +14,19 @@ SRAMs and 45,058 placed cells.
 The picture of the routed layout is drawn by flow/picture.tcl and scaled
 down by `make readme-picture`.
 
-The block is signed off. A clean checkout of commit 7589938, built by
-`make signoff` (run closure_01), gives SIGNOFF PASS from the sign-off command
-and passes every own check on the same layout. What stays open is listed
-under Open items.
+This is release 1.0. Its figures come from commit e12af6d, built from a
+clean checkout (run release_1_0): `make signoff` gave SIGNOFF PASS and passed
+every own check, `make handoff` wrote the hand-off views and `make
+check-views` read them back, and `signoff run signoff/ilama_dpd.toml
+--release` gave SIGNOFF PASS with nothing pending. The block is signed off;
+the layout is the one that run closure_01 (commit 7589938) signed off first.
+What stays open is listed under Open items.
 
 ## Targets and results
 
-Figures are from the whole sign-off run of closure_01 (commit 7589938) and
-the project's own checks on the same layout, unless the last column names
-another source. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+Figures are from the release run release_1_0 (commit e12af6d), its whole
+sign-off run and the project's own checks on the same layout, unless the
+last column names another source. closure_01 gave the same figures. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 unless stated.
 
 | target (specification) | required | measured | source |
@@ -68,11 +71,11 @@ The training latency is measured by the trainer unit bench on the RTL. It
 carries to the final layout because equiv-final proves the routed netlist of
 closure_01 equal to the RTL with scan_en low, and the sign-off command proves
 it equal to the synthesized netlist and runs the top-level bench on that
-netlist.
+netlist. release_1_0 repeated both.
 
 runs/signoff.csv holds the figures that the sign-off command recorded from
-closure_01; runs/ has the table of runs and a record of each that decided
-something.
+closure_01, which release_1_0 reproduced within the command's tolerance;
+runs/ has the table of runs and a record of each that decided something.
 
 ## Building
 
@@ -123,6 +126,8 @@ reason from a report, a review or a failing test, named in its commit.
   own.
 - The scan_en tree is 27 stages of small rebuffer cells. It settles inside
   both windows, with 2.8 ns left of the 10 ns after a rise.
+- The GDS has no metal or active fill, and no run checked density; fill is
+  left to the top.
 - The reset check shows that every control output is known after each reset
   at its minimum length, not that a shorter reset fails.
 - The T1 to T3 SRAM clock pins lead their read flops by 0.16 to 0.19 ns,
