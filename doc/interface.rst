@@ -482,3 +482,12 @@ Shift mode has both at 1 and shifts every chain on scan_clk. Capture mode has
 ``test_mode`` at 1 and ``scan_en`` at 0; each clock controller then issues
 exactly two dac_clk or adc_clk pulses after ``scan_en`` falls, and hclk flops
 are clocked by scan_clk. The chain order is a hand-off view of the layout.
+
+``test_mode`` rises and falls with ``scan_en`` low and both functional clocks
+running, and ``scan_en`` changes only while scan_clk is low, at least 10 ns
+before the next scan_clk rising edge. The launch pulse comes on the third
+rising edge of each functional clock after the first edge that samples
+``scan_en`` low, and the capture pulse one period later. Raising
+``test_mode`` also issues one launch and capture pair from the functional
+state. The specification (Clocks and test) gives the pulse rules that the
+controllers meet.
