@@ -194,7 +194,7 @@ Lag search. For j = 0 to 15 the lag is d_j = LOOP_DELAY - 8 + j and
 
 The best index j* is the first j at which C_j is largest, and d = d_{j*}. If j*
 is 0 or 15, the fraction f8 is zero and ``LAG.EDGE`` is set. Otherwise, with
-Cm = C_{j*-1}, C0 = C_{j*} and Cp = C_{j*+1},
+Cm = C_{j*-1}, C0 = C_{j*} and Cp = C_{j*+1}::
 
     num = Cp - Cm,  den = 2 (2 C0 - Cm - Cp),
     |f8| = number of q in {1, 2, 3, 4} with 16 |num| >= (2q - 1) den,
@@ -209,7 +209,7 @@ Fractional alignment. The loopback can sample up to half a sample off the
 DAC's grid. Left alone, the trainer would fit that delay into its taps, and
 every later pulse would move by the same fraction, which would shift ranging
 timestamps. The reference is therefore delayed by f8/8 of a sample before the
-fit, by linear interpolation:
+fit, by linear interpolation::
 
     nb = r[n-1] if f8 >= 0, else r[n+1]
     rf[n] = r[n] + ((|f8| (nb - r[n]) + 4) >>> 3)

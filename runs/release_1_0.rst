@@ -90,6 +90,45 @@ Read-back
   adc_clk with 158, chain 29 on hclk with 92), equal to the chains that the
   shift simulation ran.
 
+.. table:: Chains as built, traced through the hand-off netlist (release_1_0)
+
+   =====  =======  =====  ====================================================  ====================================================
+   chain  domain   flops  first flop                                            last flop
+   =====  =======  =====  ====================================================  ====================================================
+   0      dac_clk  154    ``u_tx.u_dac_out.dac_data[0]$_DFF_PN0_``              ``u_tx.u_fir.result[6]$_DFF_PN0_``
+   1      dac_clk  154    ``u_ref_buf.rd_data[27]$_DFF_PN0_``                   ``u_ref_buf.rd_data[0]$_DFF_PN0_``
+   2      dac_clk  155    ``u_ref_buf.rd_data[1]$_DFF_PN0_``                    ``u_ref_buf.pin_enable[0]$_SDFF_PP0_``
+   3      dac_clk  154    ``u_tx.u_fir.result[30]$_DFF_PN0_``                   ``u_tx.u_fir.lane_sum[3][17]$_DFF_PN0_``
+   4      dac_clk  154    ``u_tx.u_fir.lane_sum[3][15]$_DFF_PN0_``              ``u_tx.u_fir.lane_sum[3][13]$_DFF_PN0_``
+   5      dac_clk  154    ``u_tx.u_fir.lane_sum[3][11]$_DFF_PN0_``              ``u_tx.u_fir.product[3][2][11]$_DFF_PN0_``
+   6      dac_clk  154    ``u_tx.u_fir.product[3][2][10]$_DFF_PN0_``            ``u_tx.u_fir.product[3][1][10]$_DFF_PN0_``
+   7      dac_clk  155    ``u_tx.u_fir.product[3][1][8]$_DFF_PN0_``             ``u_tx.u_fir.product[3][0][15]$_DFF_PN0_``
+   8      dac_clk  154    ``u_tx.u_fir.product[3][0][10]$_DFF_PN0_``            ``u_tx.u_fir.product[3][0][12]$_DFF_PN0_``
+   9      adc_clk  158    ``u_cap_wr.c1_wr_data[3]$_DFF_P_``                    ``u_cap_wr.adc_in_reset$_DFF_PN1_``
+   10     dac_clk  154    ``u_tx.u_fir.high_part[3][0][9]$_DFF_PN0_``           ``u_tx.u_fir.high_part[3][0][7]$_DFF_PN0_``
+   11     dac_clk  154    ``u_tx.u_fir.high_part[3][0][5]$_DFF_PN0_``           ``u_tx.u_fir.high_part[3][0][4]$_DFF_PN0_``
+   12     dac_clk  154    ``u_tx.u_fir.low_part[3][0][14]$_DFF_PN0_``           ``u_tx.u_fir.low_part[3][0][11]$_DFF_PN0_``
+   13     dac_clk  155    ``u_tx.u_fir.low_part[3][0][10]$_DFF_PN0_``           ``u_tx.u_fir.product[4][1][21]$_DFF_PN0_``
+   14     dac_clk  154    ``u_tx.u_fir.high_part[4][1][15]$_DFF_PN0_``          ``u_tx.u_fir.high_part[4][1][13]$_DFF_PN0_``
+   15     dac_clk  154    ``u_tx.u_fir.low_part[4][1][15]$_DFF_PN0_``           ``u_lms.threshold[2]$_DFFE_PN0P_``
+   16     dac_clk  154    ``u_lms.threshold[1]$_DFFE_PN0P_``                    ``u_lms.threshold[0]$_DFFE_PN0P_``
+   17     dac_clk  154    ``u_lms.den[6]$_DFFE_PN0P_``                          ``u_lms.den[7]$_DFFE_PN0P_``
+   18     dac_clk  155    ``u_lms.den[8]$_DFFE_PN0P_``                          ``u_lms.den[11]$_DFFE_PN0P_``
+   19     dac_clk  154    ``u_lms.threshold[12]$_DFFE_PN0P_``                   ``u_lms.den[13]$_DFFE_PN0P_``
+   20     dac_clk  154    ``u_lms.den[14]$_DFFE_PN0P_``                         ``u_lms.den[15]$_DFFE_PN0P_``
+   21     dac_clk  154    ``u_lms.den[16]$_DFFE_PN0P_``                         ``u_lms.den[19]$_DFFE_PN0P_``
+   22     dac_clk  154    ``u_lms.den[20]$_DFFE_PN0P_``                         ``u_lms.threshold[22]$_DFFE_PN0P_``
+   23     dac_clk  155    ``u_lms.den[23]$_DFFE_PN0P_``                         ``u_lms.den[25]$_DFFE_PN0P_``
+   24     dac_clk  154    ``u_lms.den[26]$_DFFE_PN0P_``                         ``u_lms.num_magnitude[31]$_DFFE_PN0P_``
+   25     dac_clk  154    ``u_lms.den[27]$_DFFE_PN0P_``                         ``u_lms.den[28]$_DFFE_PN0P_``
+   26     dac_clk  154    ``u_lms.threshold[29]$_DFFE_PN0P_``                   ``u_lms.den[31]$_DFFE_PN0P_``
+   27     dac_clk  154    ``u_lms.num_magnitude[28]$_DFFE_PN0P_``               ``u_lms.best_minus[24]$_DFFE_PN0P_``
+   28     dac_clk  155    ``u_lms.correlation[0][25]$_DFFE_PN0P_``              ``u_lms.update[0][26]$_DFF_PN0_``
+   29     hclk     92     ``u_ahb.read_data[4]$_DFFE_PN0P_``                    ``u_ahb.read_data[23]$_DFFE_PN0P_``
+   30     dac_clk  154    ``u_tx.g_bank[0].u_bank.sram_wdata[5]$_SDFFE_PP0P_``  ``u_tx.g_bank[0].u_bank.sram_wdata[2]$_SDFFE_PP0P_``
+   31     dac_clk  154    ``u_tx.g_bank[0].u_bank.word[4]$_DFF_PN0_``           ``u_tx.g_bank[0].u_bank.word[0]$_DFF_PN0_``
+   =====  =======  =====  ====================================================  ====================================================
+
 ::
 
     views: LEF matches the DEF in 322 pins, size and obstructions on Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
