@@ -51,8 +51,9 @@ unless stated.
 | scan | chains of at most 300 flops | 32 chains of 92 to 158 flops | floorplan check |
 | scan_en settling | inside both windows (specification, Capture pulses) | 6.733 + 0.432 ns setup, against 10 ns and 22.29 ns | scan_en check |
 | capture mode | closes at both corners through the controllers | setup +0.295 / +1.554 ns, hold +0.164 / +0.055 ns | sign-off slack |
-| controller pulses | two pulses per capture, each high for half a period, no runt on a change of mode | two per capture, spacing exact; high 4.032 ns slow, 4.014 ns fast; shortest low equal to func's | controller check with SDF |
-| duty-cycle distortion at the controllers | reported | 52 ps dac_clk, 44 ps adc_clk at slow; 16 ps at fast | controller check with SDF |
+| controller pulses | two pulses per capture, each high for half a period, no runt on a change of mode | two per capture, spacing exact; shortest low in test mode equal to func's | controller check with SDF |
+| controller high and low phase | reported | dac_clk 4.032 / 3.980 ns slow, 4.014 / 3.998 ns fast; adc_clk 4.028 / 3.984 ns slow, 4.014 / 3.998 ns fast | controller check with SDF |
+| duty-cycle distortion at the controllers | reported | 52 ps dac_clk, 44 ps adc_clk at slow; 16 ps both at fast | controller check with SDF |
 | DRC, LVS | clean | 0 markers, LVS clean | sign-off drc, lvs |
 | RTL lines covered | at least 90% | 97.7% | sign-off coverage |
 | RTL branches covered | at least 90% | 97.1% | sign-off coverage |
