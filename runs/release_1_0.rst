@@ -47,6 +47,14 @@ runs/signoff.csv: ``PASS record 19 of 19 items passed``, so this build
 reproduced the recorded figures of closure_01 within the command's
 tolerance. Nothing stands in signoff/pending.
 
+``make signoff SIGNOFF_ARGS="-j 8"`` was then run once more, on a fresh clone
+of commit 82bc791 (the README of release 1.0) with build/ empty, from 08:45
+to 09:07 UTC (21 min 41 s). It ended with ``PASS record 19 of 19 items
+passed``, ``SIGNOFF PASS ilama_dpd: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`` and ``own checks: 6 passed, 0 failed``, so a clean
+checkout reproduces the README's figures within the sign-off record's
+tolerance.
+
 Hand-off views
 --------------
 
