@@ -42,7 +42,7 @@ $(HANDOFF_DIR)/scan_chains.txt: $(PNR_DIR)/scan_chains.txt | $(HANDOFF_WORK)
 	cp $< $@
 
 # ABSTRACT AND PARASITICS
-$(HANDOFF_DIR)/ilama_dpd.lef $(HANDOFF_SPEF) &: $(HANDOFF_DB) flow/views.tcl | $(HANDOFF_WORK)
+$(HANDOFF_DIR)/ilama_dpd.lef $(HANDOFF_SPEF) &: $(HANDOFF_DB) flow/views.tcl flow/spef_scale.tcl | $(HANDOFF_WORK)
 	$(call view_session,VIEW=abstract,$(HANDOFF_WORK)/abstract.log)
 
 # CONSTRAINTS

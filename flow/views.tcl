@@ -3,6 +3,7 @@ set sram_dir $::env(SRAM_DIR)
 set out_dir $::env(VIEW_OUT)
 set view $::env(VIEW)
 set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+source [file join [file dirname [info script]] spef_scale.tcl]
 
 set_thread_count $::env(VIEW_THREADS)
 
@@ -128,30 +129,11 @@ switch $view {
     file rename -force $lef [file join $out_dir ilama_dpd.lef]
 
     # PARASITICS
-    # The typical SPEF is the extraction itself, and the other corners differ
-    # only in the capacitance unit of their header.
+    # The typical SPEF is the extraction itself.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef [spef_of typ]
     foreach corner {slow fast} {
-      set scale [dict get $corner_views $corner capacitance]
-      set source [open [spef_of typ]]
-      set target [open [spef_of $corner].part w]
-      set found 0
-      while {[gets $source line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-          puts $target "*C_UNIT $scale PF"
-          set found 1
-          break
-        }
-        puts $target $line
-      }
-      if {!$found} {
-        error "views: [spef_of typ] has no '*C_UNIT 1 PF' line"
-      }
-      fcopy $source $target
-      close $source
-      close $target
-      file rename -force [spef_of $corner].part [spef_of $corner]
+      write_scaled_spef [spef_of typ] [spef_of $corner] [dict get $corner_views $corner capacitance]
     }
   }
 

@@ -1,5 +1,6 @@
 set corner $::env(SDF_CORNER)
 set platform_dir $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] .. flow spef_scale.tcl]
 set sram_dir $::env(SRAM_DIR)
 
 # LIBRARIES OF THE CORNER
@@ -35,23 +36,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 set spef [file rootname $::env(SDF_FILE)].spef
 write_spef $spef.extracted
-set source [open $spef.extracted]
-set target [open $spef w]
-set scaled 0
-while {[gets $source line] >= 0} {
-  if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-    puts $target "*C_UNIT $capacitance_scale PF"
-    set scaled 1
-    break
-  }
-  puts $target $line
-}
-if {!$scaled} {
-  error "occ_pulses_sdf: $spef.extracted has no '*C_UNIT 1 PF' line"
-}
-fcopy $source $target
-close $source
-close $target
+write_scaled_spef $spef.extracted $spef $capacitance_scale
 file delete $spef.extracted
 read_spef $spef
 

@@ -1,4 +1,5 @@
 set platform_dir $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] .. flow spef_scale.tcl]
 set sram_dir $::env(SRAM_DIR)
 set work_dir $::env(SCAN_EN_WORK)
 set odb $::env(SCAN_EN_ODB)
@@ -71,23 +72,7 @@ extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 set extracted [file join $work_dir extracted.spef]
 set spef [file join $work_dir slow.spef]
 write_spef $extracted
-set source [open $extracted]
-set target [open $spef w]
-set scaled 0
-while {[gets $source line] >= 0} {
-  if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-    puts $target "*C_UNIT 1.12 PF"
-    set scaled 1
-    break
-  }
-  puts $target $line
-}
-if {!$scaled} {
-  error "scan_en_windows: $extracted has no '*C_UNIT 1 PF' line"
-}
-fcopy $source $target
-close $source
-close $target
+write_scaled_spef $extracted $spef 1.12
 file delete $extracted
 read_spef $spef
 
