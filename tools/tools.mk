@@ -99,3 +99,15 @@ tool_view = laypnr -no_init -no_splash -threads $(VIEW_THREADS) -exit flow/views
 # Read-back of the timing views: one layout session for each mode and corner
 tool_view_readback = laypnr -no_init -no_splash -threads $(VIEW_THREADS) -exit flow/views_readback.tcl > $(1) 2>&1 \
   || { tail -20 $(1); exit 1; }
+
+# ECO: NEXT-STATE PROOF OF THE REGISTER PAIRS
+# The new netlist and the database's, both with the registers that the other
+# lacks cut to ports, compared register by register with scan_en held low.
+# Exit 2 with a list of points that differ is the expected answer of a
+# functional change, and the derivation reads the report; any other exit
+# but 0 fails.
+define tool_eco_proof
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/eco_pairs.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && { eqcheck --config job.yaml > proof.out 2>&1; status=$$?; \
+	  grep -E 'Verdict|differ' proof.out; test $$status -eq 0 -o $$status -eq 2; }
+endef
