@@ -37,10 +37,115 @@ ECO_RTL_SOURCES = $(sort $(wildcard $(ECO_TREE)/rtl/*.sv))
 # The patched copy's netlist is the ECO's synthesized netlist (files.synth).
 eco-synth: $(ECO_SYN_DIR)/$(TOP).v
 
+$(ECO_SYN_DIR)/$(TOP).v: SYN_DIR := $(ECO_SYN_DIR)
+$(ECO_SYN_DIR)/$(TOP).v: RTL_SOURCES = $(ECO_RTL_SOURCES)
 $(ECO_SYN_DIR)/$(TOP).v: $(ECO_TREE)/.stamp $(SDC_FILE) tools/synth.tcl
-	$(MAKE) --no-print-directory synth SYN_DIR=$(ECO_SYN_DIR) RTL_SOURCES="$(ECO_RTL_SOURCES)"
+	mkdir -p $(SYN_DIR)
+	$(tool_synth)
+	cp $(SDC_FILE) $(SYN_DIR)/$(TOP).sdc
+	$(PYTHON) scripts/count_cells.py $@ $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --rst $(SYN_DIR)/cells_by_unit.rst
 
 # The sign-off groups of the ECO configuration that CI runs on the copy
 ECO_SIGNOFF_QUICK_OUT := $(BUILD)/signoff/eco1_quick
 eco-signoff-quick: $(ECO_TREE)/.stamp
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(ECO_SIGNOFF_QUICK_OUT)
+
+# ECO LAYOUT STAGES
+# The stages start from the finished database of the release flow and keep a
+# checkpoint each. As in the release flow, a stage's key holds a hash of its
+# scripts, inputs and settings and of the previous key, and is rewritten only
+# when that hash changes.
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_START := $(PNR_DIR)/12_finish.odb
+ECO_FILL_WINDOW_UM ?= 20
+ECO_SETTINGS := $(PNR) | $(PNR_THREADS) | $(PLATFORM_DIR) | $(SRAM_DIR) | $(ECO_FILL_WINDOW_UM)
+ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+ECO_SCAN_TWINS := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+  sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+ECO_PATCH := $(PYTHON) scripts/eco_patch.py
+ECO_PROOF_DIR := $(ECO_PNR_DIR)/proof
+
+eco_stage_env = ECO_NAME=$(ECO) ECO_OUT=$(ECO_PNR_DIR) ECO_START=$(ECO_START) ECO_FILL_WINDOW_UM=$(ECO_FILL_WINDOW_UM) \
+  PNR_OUT=$(ECO_PNR_DIR) PNR_SDC=$(PNR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PNR_THREADS=$(PNR_THREADS)
+
+# Hash of the files given first and the key given second into the target
+define eco_key
+	@mkdir -p $(@D)
+	@{ echo '$(ECO_SETTINGS)'; sha256sum $(1); cat $(2) /dev/null; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: eco-force eco-proof eco-pnr eco-final
+eco-force:
+
+# DERIVATION
+# The registers of the new netlist and the database are paired by name and
+# their next states proved equal; the cones of the pairs that differ and of
+# the added registers are copied into the plan of the patch.
+$(ECO_PNR_DIR)/proof.key: eco-force $(ECO_SYN_DIR)/$(TOP).v $(ECO_START)
+	$(call eco_key,$(ECO_SYN_DIR)/$(TOP).v $(ECO_START) scripts/eco_patch.py scripts/eco_netlist.py \
+	  scripts/stage_netlist.tcl tools/eqcheck/eco_pairs.yaml $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/final.def,)
+
+$(ECO_PNR_DIR)/plan.tsv: $(ECO_PNR_DIR)/proof.key
+	rm -rf $(ECO_PROOF_DIR) && mkdir -p $(ECO_PROOF_DIR)/in
+	$(call tool_stage_netlist,$(ECO_START),$(ECO_PROOF_DIR)/start.v)
+	$(PYTHON) scripts/strip_ports.py $(ECO_PROOF_DIR)/start.v $(ECO_PROOF_DIR)/start_unscanned.v scan_out
+	$(PYTHON) scripts/strip_ports.py $(ECO_SYN_DIR)/$(TOP).v $(ECO_PROOF_DIR)/new_unscanned.v scan_out
+	$(ECO_PATCH) cut --new $(ECO_PROOF_DIR)/new_unscanned.v --old $(ECO_PROOF_DIR)/start_unscanned.v \
+	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --out-new $(ECO_PROOF_DIR)/in/new.v --out-old $(ECO_PROOF_DIR)/in/old.v \
+	  --registers $(ECO_PROOF_DIR)/registers.json
+	$(call tool_eco_proof,$(ECO_PROOF_DIR))
+	$(ECO_PATCH) derive --new $(ECO_SYN_DIR)/$(TOP).v --old $(ECO_PROOF_DIR)/start.v --old-def $(PNR_DIR)/final.def \
+	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --registers $(ECO_PROOF_DIR)/registers.json \
+	  --proof-report $(ECO_PROOF_DIR)/report.json --chains $(PNR_DIR)/scan_chains.txt \
+	  --chains-out $(ECO_PNR_DIR)/scan_chains.txt --plan $(ECO_PNR_DIR)/plan.json \
+	  --derivation $(ECO_PNR_DIR)/derivation.txt --prefix $(ECO) $(foreach twin,$(ECO_SCAN_TWINS),--scan-twin $(twin))
+
+$(ECO_PNR_DIR)/scan_chains.txt: $(ECO_PNR_DIR)/plan.tsv
+	test -f $@
+
+eco-proof: $(ECO_PNR_DIR)/plan.tsv
+
+# STAGES
+$(ECO_PNR_DIR)/1_patch.key: eco-force $(ECO_PNR_DIR)/plan.tsv
+	$(call eco_key,flow/eco/common.tcl flow/eco/patch.tcl $(ECO_PNR_DIR)/plan.tsv $(PNR_SDC),$(ECO_PNR_DIR)/proof.key)
+$(ECO_PNR_DIR)/2_repair.key: eco-force $(ECO_PNR_DIR)/1_patch.key
+	$(call eco_key,flow/eco/common.tcl flow/eco/repair.tcl,$(ECO_PNR_DIR)/1_patch.key)
+$(ECO_PNR_DIR)/3_route.key: eco-force $(ECO_PNR_DIR)/2_repair.key
+	$(call eco_key,flow/eco/common.tcl flow/eco/route.tcl,$(ECO_PNR_DIR)/2_repair.key)
+$(ECO_PNR_DIR)/4_finish.key: eco-force $(ECO_PNR_DIR)/3_route.key
+	$(call eco_key,flow/eco/common.tcl flow/eco/finish.tcl,$(ECO_PNR_DIR)/3_route.key)
+
+eco_stage = $(eco_stage_env) $(2) $(PNR) flow/eco/$(1).tcl > $(ECO_PNR_DIR)/$(1)$(3).log 2>&1 \
+  || { tail -20 $(ECO_PNR_DIR)/$(1)$(3).log; rm -f $@; exit 1; }
+
+$(ECO_PNR_DIR)/1_patch.odb: $(ECO_PNR_DIR)/1_patch.key
+	$(call eco_stage,patch)
+
+$(ECO_PNR_DIR)/2_repair.odb: $(ECO_PNR_DIR)/2_repair.key | $(ECO_PNR_DIR)/1_patch.odb
+	$(foreach mode,$(REPAIR_MODES),$(call eco_stage,repair,REPAIR_MODE=$(mode),_$(mode));)
+
+$(ECO_PNR_DIR)/3_route.odb: $(ECO_PNR_DIR)/3_route.key | $(ECO_PNR_DIR)/2_repair.odb
+	$(call eco_stage,route)
+
+$(ECO_PNR_DIR)/4_finish.odb: $(ECO_PNR_DIR)/4_finish.key | $(ECO_PNR_DIR)/3_route.odb
+	$(call eco_stage,finish)
+
+$(ECO_PNR_DIR)/final.def: $(ECO_PNR_DIR)/4_finish.odb
+	test -f $@
+
+$(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.def flow/stream_gds.py
+	$(KLAYOUT) -zz -r flow/stream_gds.py \
+	  -rd def_file=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(ECO_LEFS)" \
+	  -rd gds="$(STDCELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds" \
+	  > $(ECO_PNR_DIR)/gds.log 2>&1 || { tail -20 $(ECO_PNR_DIR)/gds.log; rm -f $@; exit 1; }
+
+$(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(ECO_PNR_DIR)/final_picture.log 2>&1 || { tail -20 $(ECO_PNR_DIR)/final_picture.log; rm -f $@; exit 1; }
+
+eco-pnr: $(ECO_PNR_DIR)/4_finish.odb
+
+eco-final: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds

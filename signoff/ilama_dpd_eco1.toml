@@ -8,6 +8,59 @@ design = "eco/eco1/design.json"
 synth = "build/eco1/syn/ilama_dpd.v"
 def = "build/eco1/pnr/final.def"
 gds = "build/eco1/pnr/final.gds"
+
+# ECO ON THE RELEASE 1.0 LAYOUT
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+layers = ["TopVia1", "TopVia2", "TopMetal1", "TopMetal2"]
+except = [
+  "rebuffer3829",
+  "rebuffer5838",
+  "u_regs._3653_",
+  "u_regs._3654_",
+  "u_regs._3655_",
+  "u_regs._3656_",
+  "u_regs._3657_",
+  "u_regs._3658_",
+  "u_regs._3659_",
+  "u_regs._3661_",
+  "u_regs._3662_",
+  "u_regs._3663_",
+  "u_regs._3664_",
+  "u_regs._3666_",
+  "u_regs._3667_",
+  "u_regs._3668_",
+  "u_regs._3669_",
+  "u_regs._3670_",
+  "u_regs._3671_",
+  "u_regs._3672_",
+  "u_regs._3673_",
+  "u_regs._3674_",
+]
+reason = "the listed cells drove only the old read data of STATUS bit 13, which the patch replaced; they are swept as dead gates"
+
+# ECO TARGETS
+# The patch derivation copies 177 gates and adds one scan flop; repair may add
+# buffers on the new nets and on the two full register nets that the patch
+# loads. Fill cells are not counted. The router reroutes the 303 touched nets
+# and moves neighbours to make room: the trial round of the ECO flow rerouted
+# 412 nets in all, and the bound keeps a tenth over that.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_removed"
+max = 22
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
 # MODES
 [[mode]]
 name = "func"
