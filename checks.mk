@@ -66,13 +66,16 @@ check-occ-pulses-sdf: check-netlist
 # RESETS FROM AN UNKNOWN STATE
 # The RTL runs with the bench's models of the kit cells it instantiates, the
 # synthesized netlist with the kit's cell models.
+# An ECO names its own RTL and netlist in RESET_X_SOURCES and RESET_X_NETLIST.
+RESET_X_SOURCES ?= $(RTL_SOURCES)
+RESET_X_NETLIST ?= $(SYN_DIR)/$(TOP).v
 RESET_X = $(PYTHON) scripts/reset_x_check.py --bench tests/gates/reset_x_tb.sv
-RESET_X_RTL = $(RESET_X) $(foreach source,$(RTL_SOURCES) tb/kit_cells_sim.sv,--source $(source)) \
+RESET_X_RTL = $(RESET_X) $(foreach source,$(RESET_X_SOURCES) tb/kit_cells_sim.sv,--source $(source)) \
   $(foreach model,$(SRAM_MODELS),--model $(model)) --simulator '$(call tool_check_sim,reset_x_tb)'
 
-check-reset-x: $(SYN_DIR)/$(TOP).v
+check-reset-x: $(RESET_X_NETLIST)
 	$(RESET_X_RTL) --work $(CHECK_DIR)/reset_x_rtl
-	$(RESET_X) --source $(SYN_DIR)/$(TOP).v $(GATE_MODELS) --simulator '$(call tool_check_sim,reset_x_tb)' \
+	$(RESET_X) --source $(RESET_X_NETLIST) $(GATE_MODELS) --simulator '$(call tool_check_sim,reset_x_tb)' \
 	  --work $(CHECK_DIR)/reset_x_netlist
 
 check-reset-x-bad:

@@ -149,3 +149,40 @@ $(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/final.def flow/picture.tcl
 eco-pnr: $(ECO_PNR_DIR)/4_finish.odb
 
 eco-final: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds
+
+# OWN CHECKS ON THE ECO LAYOUT
+# The checks of the release take the ECO's database, DEF, netlist and chain
+# file through their variables, so that none of them starts a layout stage
+# of the release flow.
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+ECO_CHECK_STAGE := $(ECO)_finish
+ECO_FINAL_NETLIST := $(ECO_CHECK_DIR)/$(ECO_CHECK_STAGE).v
+ECO_CHECK_VARS = CHECK_ODB=$(ECO_PNR_DIR)/4_finish.odb CHECK_STAGE=$(ECO_CHECK_STAGE) CHECK_DIR=$(ECO_CHECK_DIR) \
+  SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt CLOCK_DB=$(ECO_PNR_DIR)/4_finish.odb CLOCK_STAGE=$(ECO_CHECK_STAGE) \
+  CLOCK_DIR=$(ECO_DIR)/cts FLOORPLAN_DEF=$(ECO_PNR_DIR)/final.def FLOORPLAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
+  RESET_X_SOURCES="$(ECO_RTL_SOURCES)" RESET_X_NETLIST=$(ECO_FINAL_NETLIST)
+ECO_OWN := check-netlist checks check-occ-pulses-sdf check-scan-en clock-report check-floorplan eco-equiv-final
+
+.PHONY: eco-signoff-own eco-equiv-final
+
+# The routed netlist of the ECO against the patched RTL
+eco-equiv-final: SYN_DIR := $(ECO_SYN_DIR)
+eco-equiv-final: RTL_SOURCES = $(ECO_RTL_SOURCES)
+eco-equiv-final: EQ_NETLIST := $(ECO_FINAL_NETLIST)
+eco-equiv-final: EQ_REMOVED_PORTS := scan_out
+eco-equiv-final: EQ_DIR := $(ECO_DIR)/eq_final
+eco-equiv-final: $(ECO_SYN_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory check-netlist $(ECO_CHECK_VARS)
+	$(tool_equiv)
+
+eco-signoff-own:
+	@passed=0; failed=0; \
+	for goal in $(ECO_OWN); do \
+	  if $(MAKE) --no-print-directory $$goal $(ECO_CHECK_VARS); then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "MISS $$goal"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "own checks of $(ECO): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

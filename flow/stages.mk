@@ -87,8 +87,11 @@ pnr-place: $(PNR_DIR)/7_detail_place.def
 
 pnr-picture: $(PNR_DIR)/7_detail_place.png
 
-check-floorplan: $(PNR_DIR)/7_detail_place.def $(PNR_DIR)/scan_chains.txt
-	$(PYTHON) scripts/check_floorplan.py $< --chains $(PNR_DIR)/scan_chains.txt
+# An ECO names its own DEF and chain file in FLOORPLAN_DEF and FLOORPLAN_CHAINS.
+FLOORPLAN_DEF ?= $(PNR_DIR)/7_detail_place.def
+FLOORPLAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+check-floorplan: $(FLOORPLAN_DEF) $(FLOORPLAN_CHAINS)
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) --chains $(FLOORPLAN_CHAINS)
 
 check-floorplan-bad: $(PNR_DIR)/7_detail_place.def $(PNR_DIR)/scan_chains.txt
 	tests/cases/floorplan_flipped_macro.sh $< $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/cases

@@ -86,13 +86,15 @@ pnr-final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 
 pnr-final-picture: $(PNR_DIR)/final.png
 
-clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb
+# An ECO names its own database in CLOCK_DB.
+CLOCK_DB ?= $(PNR_DIR)/$(CLOCK_STAGE).odb
+clock-report: $(CLOCK_DB)
 	@mkdir -p $(CLOCK_DIR)
 	@failed=0; \
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 	  stem=$(CLOCK_STAGE)_$${mode}_$${corner}; \
 	  rm -f $(CLOCK_DIR)/$$stem.txt; \
-	  $(call clock_run,$<,$$mode,$$corner,$$stem) || failed=1; \
+	  $(call clock_run,$(CLOCK_DB),$$mode,$$corner,$$stem) || failed=1; \
 	  cat $(CLOCK_DIR)/$$stem.txt 2>/dev/null || { echo "MISS $$mode $$corner: no report"; failed=1; }; \
 	done; done; \
 	exit $$failed

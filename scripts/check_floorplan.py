@@ -475,6 +475,9 @@ def check_controllers(report, design):
                     mux = inst
                 elif master.startswith("sg13g2_slgcp") and term == "CLK":
                     nets.append(design.pin_net.get((inst, "GCLK")))
+                elif master.startswith(("sg13g2_buf_", "sg13g2_inv_")) and term == "A":
+                    # the port buffer and the tree's inverters of a routed layout
+                    nets.append(design.pin_net.get((inst, "X" if "buf" in master else "Y")))
             if mux:
                 break
         if mux is None:
