@@ -11,8 +11,8 @@ PYTHON ?= python3
 include tools/tools.mk
 -include flow/stages.mk
 include checks.mk
-include flow/views.mk
 include eco/eco.mk
+include flow/views.mk
 
 # The layout stages may name a placed DEF for the early sign-off run, and their own CI targets.
 EARLY_INPUT ?= $(PNR_DIR)/7_detail_place.def

@@ -3,10 +3,26 @@
 # tool_view is defined in tools/tools.mk.
 PNR_DIR ?= build/pnr
 PNR_SDC ?= constraints/ilama_dpd.sdc
-HANDOFF_DIR ?= build/handoff
-HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_DB := $(PNR_DIR)/12_finish.odb
 VIEW_THREADS ?= 4
+
+# RELEASES
+# Release 1.0 is the layout of the release flow, and release 1.1 that of
+# ECO 1 on it. RELEASE picks the views to build and read back.
+RELEASES := 1.0 1.1
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+HANDOFF_LAYOUT := $(PNR_DIR)
+HANDOFF_DB := $(PNR_DIR)/12_finish.odb
+HANDOFF_SHIFT_DIR := $(CHECK_DIR)/scan_shift
+else ifeq ($(RELEASE),1.1)
+HANDOFF_LAYOUT := $(ECO_PNR_DIR)
+HANDOFF_DB := $(ECO_PNR_DIR)/4_finish.odb
+HANDOFF_SHIFT_DIR := $(ECO_CHECK_DIR)/scan_shift
+else
+$(error RELEASE must be one of $(RELEASES))
+endif
+HANDOFF_DIR ?= $(BUILD)/handoff/$(RELEASE)
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
@@ -19,26 +35,30 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/ilama_dpd.gds $(HANDOFF_DIR)/ilama_dpd.lef $(HAN
 view_session = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HANDOFF_DIR) VIEW_DB=$(HANDOFF_DB) \
   VIEW_THREADS=$(VIEW_THREADS) $(1) $(call tool_view,$(2))
 
-.PHONY: handoff handoff-replay-bad signoff signoff-own
+.PHONY: handoff handoff-release handoff-replay-bad signoff signoff-own
 
 HANDOFF_REPLAY := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/replay_$(mode).ok)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPLAY)
+# Both releases, each in a make call of its own
+handoff:
+	$(foreach release,$(RELEASES),$(MAKE) --no-print-directory handoff-release RELEASE=$(release) &&) true
+
+handoff-release: $(HANDOFF_VIEWS) $(HANDOFF_REPLAY)
 	@ls -l $(HANDOFF_VIEWS)
 
 $(HANDOFF_WORK):
 	mkdir -p $@
 
 # COPIES OF THE LAYOUT OUTPUTS
-$(HANDOFF_DIR)/ilama_dpd.gds: $(PNR_DIR)/final.gds | $(HANDOFF_WORK)
+$(HANDOFF_DIR)/ilama_dpd.gds: $(HANDOFF_LAYOUT)/final.gds | $(HANDOFF_WORK)
 	cp $< $@
 
 # The netlist is written with the final DEF.
-$(HANDOFF_DIR)/ilama_dpd.v: $(PNR_DIR)/final.def | $(HANDOFF_WORK)
-	test -s $(PNR_DIR)/final.v
-	cp $(PNR_DIR)/final.v $@
+$(HANDOFF_DIR)/ilama_dpd.v: $(HANDOFF_LAYOUT)/final.def | $(HANDOFF_WORK)
+	test -s $(HANDOFF_LAYOUT)/final.v
+	cp $(HANDOFF_LAYOUT)/final.v $@
 
-$(HANDOFF_DIR)/scan_chains.txt: $(PNR_DIR)/scan_chains.txt | $(HANDOFF_WORK)
+$(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_LAYOUT)/scan_chains.txt | $(HANDOFF_WORK)
 	cp $< $@
 
 # ABSTRACT AND PARASITICS
@@ -79,23 +99,27 @@ $(HANDOFF_DIR)/ilama_dpd_%.lib: $(HANDOFF_SPEF) $(HANDOFF_WORK)/ilama_dpd_undriv
 	  VIEW_SDC=$(HANDOFF_WORK)/ilama_dpd_undriven.sdc,$(HANDOFF_WORK)/timing_$*.log)
 
 # SIGN-OFF
-# The layout is rebuilt from the committed sources, and the sign-off run and
-# the project's own scripts follow on the finished database. Every step runs
-# after an earlier failure, and the target fails if any step did. The run is
-# kept off the lines that call make, so that make -n does not start it.
+# Both levels are rebuilt from the committed sources: release 1.0 with its
+# sign-off run and own checks on the finished database, then ECO 1 on that
+# database with its own run and checks. Every step runs after an earlier
+# failure, and the target fails if any step did. The runs are kept off the
+# lines that call make, so that make -n does not start them.
 SIGNOFF_ARGS ?=
 SIGNOFF_STAGE := 12_finish
 SIGNOFF_OWN := checks check-occ-pulses-sdf check-scan-en clock-report check-floorplan equiv-final
-SIGNOFF_MISSES := $(HANDOFF_WORK)/signoff_misses.txt
+SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
 
-signoff: | $(HANDOFF_WORK)
+signoff:
 	$(MAKE) synth
 	$(MAKE) pnr-final
 	@rm -f $(SIGNOFF_MISSES)
-	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || echo "signoff run" >> $(SIGNOFF_MISSES)
-	-$(MAKE) signoff-own || echo "own checks" >> $(SIGNOFF_MISSES)
-	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff failed:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
-	@echo "signoff: the sign-off run and every own check passed"
+	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || echo "signoff run of release 1.0" >> $(SIGNOFF_MISSES)
+	-$(MAKE) signoff-own || echo "own checks of release 1.0" >> $(SIGNOFF_MISSES)
+	-$(MAKE) eco-final || echo "layout of $(ECO)" >> $(SIGNOFF_MISSES)
+	-signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || echo "signoff run of $(ECO)" >> $(SIGNOFF_MISSES)
+	-$(MAKE) eco-signoff-own || echo "own checks of $(ECO)" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff failed:" $$(cat $(SIGNOFF_MISSES) | paste -sd ','); exit 1; fi
+	@echo "signoff: both levels' sign-off runs and every own check passed"
 
 signoff-own:
 	@passed=0; failed=0; \
@@ -117,7 +141,7 @@ signoff-own:
 # CHECK_STAGE=12_finish). No target here depends on the layout database, so a
 # read-back never starts the layout stages. tool_view_readback is defined in
 # tools/tools.mk.
-VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check/$(RELEASE)
 VIEWS_BAD_DIR := $(VIEWS_CHECK_DIR)/bad
 VIEWS_CORNERS ?= slow fast
 VIEWS_TOLERANCE_PS ?= 10
@@ -127,8 +151,8 @@ VIEWS_STA := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$
 VIEWS_LIB := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/ilama_dpd_$(mode)_$(corner).lib))
 VIEWS_CHECKS := check-views-lef check-views-liberty check-views-chains
 
-VIEWS_LEF_INPUTS := --def $(PNR_DIR)/final.def --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-VIEWS_CHAIN_INPUTS := --netlist $(HANDOFF_DIR)/ilama_dpd.v --shift-dir $(CHECK_DIR)/scan_shift \
+VIEWS_LEF_INPUTS := --def $(HANDOFF_LAYOUT)/final.def --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+VIEWS_CHAIN_INPUTS := --netlist $(HANDOFF_DIR)/ilama_dpd.v --shift-dir $(HANDOFF_SHIFT_DIR) \
   --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach master,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,--cell-lef $(SRAM_DIR)/lef/$(master).lef)
 
@@ -137,9 +161,38 @@ view_readback = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HAN
   VIEW_THREADS=$(VIEW_THREADS) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_SDC) \
   READBACK_FILE=$(3)/sta_$(1)_$(2).tsv $(call tool_view_readback,$(3)/sta_$(1)_$(2).log)
 
-.PHONY: check-views check-views-bad $(VIEWS_CHECKS)
+.PHONY: check-views check-views-release check-views-bad check-views-pins check-views-pins-bad $(VIEWS_CHECKS)
 
+# Both releases, and the pins of 1.1 against those of 1.0
 check-views:
+	@passed=0; failed=0; \
+	for release in $(RELEASES); do \
+	  if $(MAKE) --no-print-directory check-views-release RELEASE=$$release; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "MISS release $$release"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if $(MAKE) --no-print-directory check-views-pins; then passed=$$((passed + 1)); \
+	else echo "MISS check-views-pins"; failed=$$((failed + 1)); fi; \
+	echo "readback of both releases: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The pins of release 1.1 must equal those of release 1.0. The bad input
+# moves one pin of the 1.1 abstract.
+PINS_REFERENCE := $(BUILD)/handoff/1.0/ilama_dpd.lef
+PINS_CANDIDATE := $(BUILD)/handoff/1.1/ilama_dpd.lef
+check-views-pins:
+	mkdir -p $(BUILD)/views_check
+	$(VIEWS_CHECK) same-pins --lef $(PINS_CANDIDATE) --reference $(PINS_REFERENCE) --report $(BUILD)/views_check/pins_1.1.rst
+
+check-views-pins-bad:
+	mkdir -p $(BUILD)/views_check/bad
+	$(VIEWS_CHECK) move-pin $(PINS_CANDIDATE) $(BUILD)/views_check/bad/moved_pin_1.1.lef --pin dac_clk
+	$(VIEWS_CHECK) same-pins --lef $(BUILD)/views_check/bad/moved_pin_1.1.lef --reference $(PINS_REFERENCE) \
+	  --report $(BUILD)/views_check/bad/pins_1.1.rst --expect-reject 'pin dac_clk differs'
+
+check-views-release:
 	@passed=0; failed=0; \
 	for goal in $(VIEWS_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$goal; then \
@@ -148,7 +201,7 @@ check-views:
 	    echo "MISS $$goal"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	echo "readback: $$passed passed, $$failed failed"; \
+	echo "readback of release $(RELEASE): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 $(VIEWS_CHECK_DIR) $(VIEWS_BAD_DIR):

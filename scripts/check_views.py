@@ -999,6 +999,32 @@ def swap_flops(arguments):
     return 0
 
 
+# PINS OF TWO RELEASES
+def same_pins(arguments):
+    reference, reference_pins, _ = read_lef(arguments.reference)
+    candidate, candidate_pins, _ = read_lef(arguments.lef)
+    findings = Findings()
+    findings.check(candidate["name"] == reference["name"],
+                   f"macro {candidate['name']} against {reference['name']}")
+    findings.check(candidate["size"] == reference["size"],
+                   f"size {candidate['size']} against {reference['size']}")
+    for name in sorted(set(reference_pins) - set(candidate_pins)):
+        findings.check(False, f"pin {name} of the reference is missing")
+    for name in sorted(set(candidate_pins) - set(reference_pins)):
+        findings.check(False, f"pin {name} is not in the reference")
+    rows = []
+    for name in sorted(set(reference_pins) & set(candidate_pins)):
+        old, new = reference_pins[name], candidate_pins[name]
+        same = (old["direction"], old["use"], sorted(old["shapes"])) == (new["direction"], new["use"], sorted(new["shapes"]))
+        findings.check(same, f"pin {name} differs from the reference in direction, use or shapes")
+        rows.append((name, len(new["shapes"]), "same" if same else "differs"))
+    write_report(arguments.report, "Pins against the reference release",
+                 [f"{len(candidate_pins)} pins of {arguments.lef} against {len(reference_pins)} of "
+                  f"{arguments.reference}.\n", rst_table(["pin", "shapes", "result"], rows)])
+    return finish(findings, arguments.expect_reject,
+                  f"views: {len(candidate_pins)} pins equal to the reference's in direction, use and shapes")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read the block's hand-off views back against the layout.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1025,7 +1051,13 @@ def main():
     chains.add_argument("--report", required=True)
     chains.set_defaults(run=check_chains)
 
-    for command in (lef, liberty, chains):
+    pins = commands.add_parser("same-pins", help="pins of a LEF abstract against an earlier release's")
+    pins.add_argument("--lef", required=True)
+    pins.add_argument("--reference", required=True)
+    pins.add_argument("--report", required=True)
+    pins.set_defaults(run=same_pins)
+
+    for command in (lef, liberty, chains, pins):
         command.add_argument("--expect-reject", metavar="TEXT",
                              help="pass only if a finding names TEXT, for a changed input")
 
