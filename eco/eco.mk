@@ -186,3 +186,17 @@ eco-signoff-own:
 	done; \
 	echo "own checks of $(ECO): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The paired proof must report a register whose cone changed beyond the
+# patch: one gate of the transmit path is changed in a copy of the new netlist.
+ECO_PROOF_BAD_DIR := $(ECO_PNR_DIR)/proof_bad
+.PHONY: eco-proof-bad
+eco-proof-bad: $(ECO_PNR_DIR)/plan.tsv
+	rm -rf $(ECO_PROOF_BAD_DIR) && mkdir -p $(ECO_PROOF_BAD_DIR)/in
+	$(ECO_PATCH) mutate --netlist $(ECO_PROOF_DIR)/new_unscanned.v --out $(ECO_PROOF_BAD_DIR)/new_changed.v --unit u_tx.
+	$(ECO_PATCH) cut --new $(ECO_PROOF_BAD_DIR)/new_changed.v --old $(ECO_PROOF_DIR)/start_unscanned.v \
+	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --out-new $(ECO_PROOF_BAD_DIR)/in/new.v --out-old $(ECO_PROOF_BAD_DIR)/in/old.v \
+	  --registers $(ECO_PROOF_BAD_DIR)/registers.json
+	$(call tool_eco_proof,$(ECO_PROOF_BAD_DIR))
+	$(ECO_PATCH) points --proof-report $(ECO_PROOF_BAD_DIR)/report.json --expect-others \
+	  $(foreach name,$(shell $(ECO_PATCH) points --proof-report $(ECO_PROOF_DIR)/report.json 2>/dev/null | sed -n 's/^eco_patch: differs \(.*\):.*/\1/p'),--expected '$(name)')

@@ -663,6 +663,40 @@ def command_derive(arguments):
     return 0
 
 
+# BAD INPUT OF THE PROOF
+# A copy of the new netlist with one gate of another unit swapped for a gate
+# of another function. The paired proof must then report a register that the
+# change does not explain.
+
+def command_mutate(arguments):
+    text = open(arguments.netlist).read()
+    pattern = re.compile(r"^(\s*)sg13g2_nand2_1(\s+\\?" + re.escape(arguments.unit) + r"\S*\s*\()", re.M)
+    match = pattern.search(text)
+    if not match:
+        raise SystemExit(f"eco_patch: no nand2 gate in {arguments.unit} to change")
+    text = text[:match.start()] + match.group(1) + "sg13g2_nor2_1" + match.group(2) + text[match.end():]
+    with open(arguments.out, "w") as output:
+        output.write(text)
+    name = match.group(2).strip().rstrip("(").strip()
+    print(f"eco_patch: {arguments.out} is {arguments.netlist} with {name} changed from nand2 to nor2")
+    return 0
+
+
+def command_points(arguments):
+    points = Patch.differing_points(None, arguments.proof_report)
+    for name, point in points:
+        print(f"eco_patch: differs {name}:{point}")
+    expected = set(arguments.expected)
+    others = [name for name, _ in points if name not in expected]
+    if arguments.expect_others:
+        if others:
+            print(f"eco_patch: the proof found {len(others)} differing points beyond the change, as it must")
+            return 0
+        print("eco_patch: the proof found no differing point beyond the change")
+        return 1
+    return 1 if others else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -675,6 +709,18 @@ def main():
     cut.add_argument("--out-old", required=True)
     cut.add_argument("--registers", required=True)
     cut.set_defaults(run=command_cut)
+
+    mutate = commands.add_parser("mutate", help="copy of a netlist with one gate of a unit changed")
+    mutate.add_argument("--netlist", required=True)
+    mutate.add_argument("--out", required=True)
+    mutate.add_argument("--unit", required=True)
+    mutate.set_defaults(run=command_mutate)
+
+    points = commands.add_parser("points", help="the differing points of a paired proof")
+    points.add_argument("--proof-report", required=True)
+    points.add_argument("--expected", action="append", default=[])
+    points.add_argument("--expect-others", action="store_true")
+    points.set_defaults(run=command_points)
 
     derive = commands.add_parser("derive", help="derive the patch from the proof's differing points")
     derive.add_argument("--new", required=True)
