@@ -200,3 +200,15 @@ eco-proof-bad: $(ECO_PNR_DIR)/plan.tsv
 	$(call tool_eco_proof,$(ECO_PROOF_BAD_DIR))
 	$(ECO_PATCH) points --proof-report $(ECO_PROOF_BAD_DIR)/report.json --expect-others \
 	  $(foreach name,$(shell $(ECO_PATCH) points --proof-report $(ECO_PROOF_DIR)/report.json 2>/dev/null | sed -n 's/^eco_patch: differs \(.*\):.*/\1/p'),--expected '$(name)')
+
+# PICTURE OF THE PATCH
+# The region of the new cells, with each new cell outlined, scaled down and
+# reduced to 32 colours (ImageMagick) for the run record.
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR_DIR)/final.def flow/eco/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PICTURE_DEF=$< PICTURE_START=$(ECO_PNR_DIR)/start_instances.txt \
+	  PICTURE_PNG=$(ECO_PNR_DIR)/final.png PICTURE_ZOOM_PNG=$(ECO_PNR_DIR)/patch.png PICTURE_MARKS=$(ECO_PNR_DIR)/patch_marks.txt \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/eco/picture.tcl > $(ECO_PNR_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_PNR_DIR)/picture.log; exit 1; }
+	convert $(ECO_PNR_DIR)/patch.png -fill none -stroke '#ff00ff' -strokewidth 4 \
+	  -draw "$$(tr '\n' ' ' < $(ECO_PNR_DIR)/patch_marks.txt)" -resize 800x -colors 32 -strip PNG8:runs/img/$(ECO)_patch.png
