@@ -47,6 +47,11 @@ define tool_sim
 	poppy sim -f tb/bench.f --top $(TB_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
 endef
 
+# Top-level testbench of a patched copy of the tree, run inside the copy because the
+# file list names its sources from the tree's root. Arguments: the copy, the plusargs.
+SIM_THREADS ?= 4
+tool_tree_sim = (cd $(1) && poppy sim -f tb/bench.f --top $(TB_TOP) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(2))
+
 # Equivalence of a netlist and the RTL
 # The checker refuses paths through symbolic links and inputs in its working folder,
 # so the job runs in the real folder with its inputs one level below. Scan outputs
