@@ -190,6 +190,17 @@ have taken effect. ``hreadyout`` is high and no transfer is taken while
 ``hresetn`` is low. A transfer whose address phase is in the first cycle after
 ``hresetn`` rises is served normally.
 
+An access to the dac_clk domain is carried out at a single dac_clk rising
+edge, the fourth one after the hclk rising edge that ends the first cycle of
+its data phase. A write takes effect at that edge. A read returns the
+registers as they were before it, so it does not see what that edge changes.
+A write to ``CTRL.TX_EN`` is seen at ``chip_ready`` one dac_clk edge later.
+The count holds when at least one idle hclk cycle separates the transfer's
+address phase from the end of the previous transfer to the dac_clk domain.
+With no idle cycle the access may wait for the previous acknowledge to clear.
+A dac_clk edge within 1 ns of that hclk edge can move the access by one
+dac_clk edge, because the request synchronizer may then resolve either way.
+
 Register map
 ------------
 
@@ -370,6 +381,10 @@ value of STEP is MU = 32, SHIFT = 7. The template word address w is the window
    * - 12
      - REFUSED
      - sticky, write 1 to clear: a command was refused
+   * - 13
+     - MASK_FAIL
+     - from release 1.1; sticky, write 1 to clear: a monitor run ended with a
+       MASK_FLAGS bit set
 
 Commands
 --------
@@ -395,12 +410,18 @@ sets ``STATUS.REFUSED``.
    * - MONITOR
      - idle, REC_VALID set
      - clears MON_VALID, sets MONITORING; at the end writes POWER and
-       MASK_FLAGS and sets MON_VALID
+       MASK_FLAGS and sets MON_VALID, and from release 1.1 sets MASK_FAIL
+       if a flag is set
    * - APPLY
      - not TRAINING
      - makes COEF_SW pending
 
 A CMD write with no bit or several bits set is refused.
+
+A monitor run takes 16,493 dac_clk cycles. MON_VALID is set at the
+16,493rd dac_clk edge after the edge that carries out the MONITOR write, and
+MASK_FAIL is set at the same edge. A later run without a flag leaves
+MASK_FAIL set.
 
 Where requests meet
 -------------------
@@ -442,6 +463,12 @@ Where requests meet
      - transmitted as usual, no record
    * - transmit disabled during a record
      - the record goes on and stores the bus as sent, zeros after the drain
+   * - a monitor run that ends with a flag, and a write of 1 to MASK_FAIL
+       carried out at the same dac_clk edge (from release 1.1)
+     - MASK_FAIL stays set, because the set wins
+   * - a STATUS write with bit 13 at 0, such as one that clears ABORTED or
+       REFUSED (from release 1.1)
+     - MASK_FAIL is kept; a STATUS write clears only the bits written as 1
 
 Resets in the middle of traffic
 -------------------------------
@@ -469,6 +496,11 @@ Resets in the middle of traffic
    * - hresetn during training or monitoring
      - the run is aborted, its results are discarded, ABORTED is set; pending
        and active sets are kept
+   * - hresetn during a monitor run (from release 1.1)
+     - the aborted run does not set MASK_FAIL, and MASK_FAIL keeps its value
+   * - dac_rst_n during a monitor run (from release 1.1)
+     - the run is lost and MASK_FAIL is clear after the reset, like every
+       other STATUS bit
 
 Minimum reset lengths: ``dac_rst_n`` and ``adc_rst_n`` low for at least 160
 ns, ``hresetn`` low for at least 4 hclk cycles. The derivation is in the
