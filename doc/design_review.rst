@@ -227,6 +227,81 @@ Second review
        the drain has ended, so the ERROR during the drain was never reached;
        the ERROR while transmitting is tested in ``commands``.
 
+Review of ECO 1 (release 1.1)
+-----------------------------
+
+ECO 1 adds STATUS.MASK_FAIL to the routed database of release 1.0 (interface
+document, STATUS, from release 1.1). The plan of the change was reviewed
+before the scripts were written. The test or run named in each row is in the
+run record of ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+   * - E1
+     - The sign-off command reads design files from the project's root, so
+       a copied design file that keeps its paths tests the release 1.0 RTL
+       and bench.
+     - A committed design file of the ECO names the patched copy of the
+       tree in build/ for its RTL, bench, data and model.
+     - The ECO configuration's bench has the tenth run, ``mask_fail``, which
+       only the patched bench knows, and its rtl and equiv checks compare
+       the ECO's netlists with the patched RTL. CI runs its lock, design,
+       bench, coverage and mutants on the copy.
+   * - E2
+     - Six new runs would take the bench past its limit of twelve.
+     - One new run, ``mask_fail``, and the reset cases (``hresetn`` and
+       ``dac_rst_n`` in a monitor run, each followed by an access in the
+       first cycle it allows) inside the existing ``resets`` run.
+     - Ten runs pass in the sign-off command, under its time limit.
+   * - E3
+     - A bound on nets_rerouted derived only from the touched nets fails,
+       because the router moves neighbours and antenna repair reroutes more.
+     - The bound comes from a measured trial round, with the reason in the
+       configuration: 412 nets against 303 touched, bound 450.
+     - The goals of the recorded sign-off run of the ECO.
+   * - E4
+     - Matching registers by name finds only the new flop. The STATUS read
+       data keeps its name while its function changes, so the new flop
+       would be swept as dead.
+     - Every pair of registers with one name is proved for its next state
+       with scan_en held low, and the cones of the pairs that differ are
+       copied with those of the new registers.
+     - The proof finds ``u_regs.access_rdata[13]`` and nothing else, with no
+       point undecided; ``eco-proof-bad`` shows it finding a gate changed
+       outside the patch; equiv-final proves the ECO's routed netlist equal
+       to the patched RTL.
+   * - E5
+     - A clear cannot be placed on the set's edge from the documents, so a
+       copy in which the clear wins can pass.
+     - The interface document gives the dac_clk edge at which a register
+       write takes effect and the edge at which a monitor run sets
+       MON_VALID. The ``mask_fail`` run sweeps the clear one dac_clk period
+       at a time from three edges before the set to three after.
+     - The run sees the bit kept for clears up to the set's edge and cleared
+       after it. The copy in which the clear wins fails with "a clear at the
+       set's edge won", and the copy whose bit is not sticky with "an
+       unflagged monitor run cleared MASK_FAIL" (``eco-bench-bad``).
+   * - E6
+     - A ninth sink on a full leaf breaks the fanout limit, and new scan or
+       data links can break hold, which is +0.055 ns at fast.
+     - The new flop takes a leaf with room (6 sinks before), and the new
+       cells' nets are repaired for limits and hold before routing, with the
+       start cells locked.
+     - Sign-off electrical and slack of the ECO: no limit broken, fast hold
+       +0.055 ns as before; clock report with 4,650 dac_clk sinks.
+   * - E7
+     - The floorplan check and the clock report depend on the release
+       flow's stage files, so they judge release 1.0 or restart its layout.
+     - The checks take the ECO's database, DEF, netlist and chain file
+       through variables that start no stage of the release flow.
+     - ``make eco-signoff-own``: every own check runs on the ECO layout.
+
 Listed weaknesses of the tests
 ------------------------------
 

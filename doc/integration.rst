@@ -9,8 +9,9 @@ and budgets in the specification.
 Views
 -----
 
-``make handoff`` builds the views below under build/handoff/ from a clean
-checkout. None of them is kept in the repository.
+``make handoff`` builds the views below from a clean checkout, for release
+1.0 under build/handoff/1.0 and for release 1.1 under build/handoff/1.1.
+None of them is kept in the repository. Release 1.1 is the current one.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +297,8 @@ plus 0.432 ns of setup, against 10 ns after a rise and 22.29 ns after a fall
 The clock gates' test enables see 6.411 ns and the controller muxes 4.042 ns.
 
 Scan chains. There are 32 chains from ``scan_in[k]`` to ``scan_out[k]``, each
-in one clock domain, 4,876 flops in all. The ten flops of the two controllers
+in one clock domain, 4,876 flops in all in release 1.0 and 4,877 in release
+1.1. The ten flops of the two controllers
 run on the raw functional clocks and are not scanned. ``scan_out`` is gated by
 ``scan_en``, so it is 0 in func and capture. The chain order is a hand-off
 view (scan_chains.txt).
@@ -340,3 +342,25 @@ together. Fed over its TopMetal2 pins as ideal sources, the block's own drop
 is 0.10% on VDD (1.21 mV) and 0.09% on VSS (1.13 mV) at the workload's power
 (sign-off ir, run closure_01). The top's grid may therefore take up to 2.9%
 to the block's pins.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, patched into the routed layout. What
+the top sees change:
+
+- STATUS bit 13, MASK_FAIL, is new: sticky, write 1 to clear, set by a
+  monitor run that ends with a mask flag (interface document, STATUS). A
+  STATUS write with bit 13 at 0 leaves it as it is.
+- Chain 27 (dac_clk) is one flop longer, 155 flops. The new flop
+  ``u_regs.mask_fail`` stands at position 60, between
+  ``u_regs.access_rdata[13]`` and ``u_regs.addr_q[15]``. The tester's
+  patterns must take the new chain order from scan_chains.txt of release
+  1.1.
+- The pins, the outline and the supply grid's top layers are unchanged. The
+  LEF's 322 pins equal release 1.0's in direction, use and shapes
+  (``make check-views``).
+- The worst setup slack, at the DAC port, moves from +0.2947 to +0.2944 ns;
+  every other worst slack of the sign-off run is unchanged to the
+  picosecond (run eco1_01). The dac_clk tree has one sink more, with the same
+  insertion delay and 1 ps more skew at slow.

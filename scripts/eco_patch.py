@@ -227,7 +227,8 @@ class Design:
 
     def all_keys(self):
         index = defaultdict(list)
-        nets = set(self.driver) | set(self.loads)
+        # Sorted, so that the candidates of a key come in one order in every run
+        nets = sorted(set(self.driver) | set(self.loads))
         for net in nets:
             index[self.key(net)].append(net)
         return index

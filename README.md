@@ -14,17 +14,26 @@ SRAMs and 45,058 placed cells.
 The picture of the routed layout is drawn by flow/picture.tcl and scaled
 down by `make readme-picture`.
 
-This is release 1.0. Its figures come from commit e12af6d, built from a
-clean checkout (run release_1_0): `make signoff` gave SIGNOFF PASS and passed
-every own check, `make handoff` wrote the hand-off views and `make
-check-views` read them back, and `signoff run signoff/ilama_dpd.toml
---release` gave SIGNOFF PASS with nothing pending. The block is signed off;
-the layout is the one that run closure_01 (commit 7589938) signed off first.
-What stays open is listed under Open items.
+This is release 1.1: release 1.0 with functional ECO 1, which adds the
+sticky mask-fail bit STATUS.MASK_FAIL (bit 13). The change is made as
+patches to a copy of the frozen sources and as a scripted ECO on the routed
+database of release 1.0, so `make pnr-final` still rebuilds release 1.0 and
+`make signoff` signs off both levels. The figures of release 1.1 come from
+commit 9c683c8, built from a clean checkout (run release_1_1): `make signoff`
+gave SIGNOFF PASS for both configurations and passed every own check on both
+layouts, `make handoff` and `make check-views` wrote and read back the views
+of both releases, and `signoff run ... --release` gave SIGNOFF PASS for both.
+The section Release 1.1 below gives what the ECO changed, and what stays
+open is listed under Open items.
+
+Release 1.0 came from commit e12af6d (run release_1_0); the layout is the
+one that run closure_01 (commit 7589938) signed off first.
 
 ## Targets and results
 
-Figures are from the release run release_1_0 (commit e12af6d), its whole
+The table is release 1.0's. Release 1.1 meets every row with the same
+figures, except for those that the section Release 1.1 lists. Figures are
+from the release run release_1_0 (commit e12af6d), its whole
 sign-off run and the project's own checks on the same layout, unless the
 last column names another source. closure_01 gave the same figures. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 unless stated.
@@ -78,6 +87,37 @@ runs/signoff.csv holds the figures that the sign-off command recorded from
 closure_01, which release_1_0 reproduced within the command's tolerance;
 runs/ has the table of runs and a record of each that decided something.
 
+## Release 1.1
+
+ECO 1 is described in the interface document (STATUS, from release 1.1),
+derived and recorded in runs/eco1.rst, and reviewed in the design review
+record (Review of ECO 1). Figures are from run release_1_1 (commit 9c683c8)
+and its sign-off run of signoff/ilama_dpd_eco1.toml, unless stated.
+
+| item | required | measured | source |
+|---|---|---|---|
+| start | the finished database of release 1.0 | 12_finish of the release flow, rebuilt in the same run | ECO stages |
+| registers whose next state changed | proved, scan_en low | 1 of 4,886 pairs (`u_regs.access_rdata[13]`), none undecided; 1 register added | derivation |
+| cells moved | 0 | 0 | sign-off frozen, goals |
+| cells added | at most 200 (derivation 179 and repair) | 186 (178 gates, 1 scan flop, 7 repair buffers) | sign-off frozen, goals |
+| cells removed | at most 22 (derivation) | 22 dead gates, listed under the frozen exceptions | sign-off frozen, goals |
+| nets rerouted | at most 450 (trial round 412) | 412 | sign-off frozen, goals |
+| ports, pins, pin order, outline, placement, TopVia1 to TopMetal2 | unchanged | unchanged | sign-off frozen |
+| setup, func and capture | slack >= 0 | +0.294 ns at slow (+0.295 before) | sign-off slack |
+| hold | slack >= 0 | +0.164 ns slow, +0.055 ns fast, as before | sign-off slack |
+| dac_clk tree | skew 0.6 ns, insertion 2.7 ns at most | 4,650 sinks, insertion 1.724 ns, skew 0.438 ns at slow (0.437 before) | clock report |
+| scan | chains of at most 300 flops | chain 27 has 155 flops, 4,877 in all; all 32 shift | floorplan check, scan shift |
+| DRC, LVS, IR drop | clean, within 3% | clean, 0.10% VDD | sign-off drc, lvs, ir |
+| equivalence | the routed netlist equal to the patched RTL | proved, scan_en held low | eco-equiv-final |
+| bench | at most 12 runs | 10 runs pass | sign-off bench |
+| lines, branches covered | 90% | 97.7%, 97.2% | sign-off coverage |
+| mutants, all and control | 85%, 70% | 93.3%, 95% | sign-off mutants |
+| bad copies of the change | each fails | not sticky and clear-wins copies fail the mask_fail run | eco-bench-bad |
+| pins against release 1.0 | equal | 322 pins equal | check-views-pins |
+
+The ECO's layout stages run in under a minute after the proof. The
+patch picture with each new cell outlined is runs/img/eco1_patch.png.
+
 ## Building
 
 The project needs the installed tools named in tools/README.rst (the
@@ -87,16 +127,20 @@ Verilator, the IHP SG13G2 kit under `$PDK_ROOT`, and the sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lint, trainer bench, sign-off lock, design, bench, coverage and mutants, synthesis, the flow through placement with its checks, equivalence of the stitched netlist, early sign-off, floorplan and gate-level checks |
+| `make ci` | the test command: model tests, lint, trainer bench, sign-off lock, design, bench, coverage and mutants of both configurations, synthesis, the flow through placement with its checks, equivalence of the stitched netlist, early sign-off, floorplan and gate-level checks, and the ECO's bad copies |
 | `make synth` | synthesis and the cell count by unit |
-| `make pnr-final` | the layout from the netlist to build/pnr/final.gds |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the own checks (gate-level and reset checks, controller check with SDF, scan_en check, clock report, floorplan check, equiv-final) |
-| `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode (each replayed alone), Liberty per mode and corner, scan chain order |
-| `make check-views` | the hand-off LEF, Liberty views and chain order read back against the layout, after `make signoff` and `make handoff` |
-| `signoff run signoff/ilama_dpd.toml --release` | the release run on the hand-off state |
+| `make pnr-final` | the layout of release 1.0 from the netlist to build/pnr/final.gds |
+| `make eco-tree`, `make eco-synth` | the patched copy of the tree in build/eco1/tree, and its synthesis |
+| `make eco-proof` | the paired next-state proof against release 1.0 and the derivation of the patch |
+| `make eco-final` | the ECO stages on the release 1.0 database, to build/eco1/pnr/final.gds |
+| `make signoff` | both levels from a clean checkout: release 1.0 with its whole sign-off run and own checks (gate-level and reset checks, controller check with SDF, scan_en check, clock report, floorplan check, equiv-final), then ECO 1 with its run and the same checks on its layout (`make eco-signoff-own`) |
+| `make handoff` | for releases 1.0 and 1.1: GDS, LEF, netlist, SPEF per corner, SDC per mode (each replayed alone), Liberty per mode and corner, scan chain order |
+| `make check-views` | the hand-off LEF, Liberty views and chain order of both releases read back against their layouts, and the pins of 1.1 against 1.0's |
+| `signoff run signoff/ilama_dpd.toml --release`, `signoff run signoff/ilama_dpd_eco1.toml --release` | the release runs |
 
 Every own check has a target ending in `-bad` that passes only when the
-check rejects a changed input.
+check rejects a changed input; for the ECO these are `eco-bench-bad`,
+`eco-proof-bad` and `check-views-pins-bad`.
 
 The layout stages run on four threads, the count of the signed-off layout;
 the thread count is part of each stage's key, so another count rebuilds the
@@ -112,8 +156,27 @@ reason from a report, a review or a failing test, named in its commit.
 - doc/design_review.rst: the review findings, fixes and the tests that cover them
 - doc/integration.rst: notes for the chip top
 - tools/README.rst: the tools, their versions and which one runs each step
+- runs/: the table of runs and the record of each that decided something
 
 ## Open items
+
+ECO 1:
+
+- The derivation reuses a database net only where its logic has the same
+  structure as the new netlist's, so the patch copies 178 gates for a
+  one-bit change, most of them the address decode of the read data. A
+  functional match would copy fewer.
+- Two register nets of the database had no copy with room under the fanout
+  limit. Repair buffered them, which moved some of their old loads onto two
+  new buffers.
+- The derivation handles registers whose data changed and registers that
+  were added. A change at a clear pin, at a clock gate or at an output port,
+  or a removed register, stops it with an error. Where no clock leaf has
+  room it stops as well, with no new leaf buffer.
+- The mutant draw of the sign-off command lands on none of the new lines.
+  The new bit is tested by the mask_fail run and its two bad copies.
+
+Release 1.0:
 
 - Three mutants survive, within the bars: the trainer's clock gate and the
   template bank gate held open, which cost only power, and the top bound of
