@@ -190,16 +190,16 @@ have taken effect. ``hreadyout`` is high and no transfer is taken while
 ``hresetn`` is low. A transfer whose address phase is in the first cycle after
 ``hresetn`` rises is served normally.
 
-An access to the dac_clk domain is carried out at a single dac_clk rising
-edge, the fourth one after the hclk rising edge that ends the first cycle of
-its data phase. A write takes effect at that edge. A read returns the
-registers as they were before it, so it does not see what that edge changes.
-A write to ``CTRL.TX_EN`` is seen at ``chip_ready`` one dac_clk edge later.
-The count holds when at least one idle hclk cycle separates the transfer's
-address phase from the end of the previous transfer to the dac_clk domain.
-With no idle cycle the access may wait for the previous acknowledge to clear.
-A dac_clk edge within 1 ns of that hclk edge can move the access by one
-dac_clk edge, because the request synchronizer may then resolve either way.
+An access to the dac_clk domain is carried out at a single rising edge of
+dac_clk, the fourth after the hclk rising edge that ends the first cycle of
+its data phase. A write takes effect at that edge, and a read returns the
+values from before it. A write to ``CTRL.TX_EN`` is therefore seen at
+``chip_ready`` one dac_clk edge later. The count holds when at least one idle
+hclk cycle lies between the end of the previous transfer to the dac_clk
+domain and the address phase. Without it, the access can wait for the
+previous acknowledge to clear. A dac_clk edge within 1 ns of that hclk edge
+can move the access by one dac_clk edge, because the request synchronizer may
+then resolve either way.
 
 Register map
 ------------
@@ -383,8 +383,8 @@ value of STEP is MU = 32, SHIFT = 7. The template word address w is the window
      - sticky, write 1 to clear: a command was refused
    * - 13
      - MASK_FAIL
-     - from release 1.1; sticky, write 1 to clear: a monitor run ended with a
-       MASK_FLAGS bit set
+     - sticky, write 1 to clear: a monitor run ended with a MASK_FLAGS bit
+       set (from release 1.1)
 
 Commands
 --------
@@ -419,9 +419,9 @@ sets ``STATUS.REFUSED``.
 A CMD write with no bit or several bits set is refused.
 
 A monitor run takes 16,493 dac_clk cycles. MON_VALID is set at the
-16,493rd dac_clk edge after the edge that carries out the MONITOR write, and
-MASK_FAIL is set at the same edge. A later run without a flag leaves
-MASK_FAIL set.
+16,493rd dac_clk edge after the edge that carries out the MONITOR write. From
+release 1.1, MASK_FAIL is set at the same edge when a flag is set, and a
+later run without a flag leaves it set.
 
 Where requests meet
 -------------------
@@ -468,7 +468,7 @@ Where requests meet
      - MASK_FAIL stays set, because the set wins
    * - a STATUS write with bit 13 at 0, such as one that clears ABORTED or
        REFUSED (from release 1.1)
-     - MASK_FAIL is kept; a STATUS write clears only the bits written as 1
+     - MASK_FAIL is kept, as a STATUS write clears only the bits written as 1
 
 Resets in the middle of traffic
 -------------------------------
@@ -499,8 +499,8 @@ Resets in the middle of traffic
    * - hresetn during a monitor run (from release 1.1)
      - the aborted run does not set MASK_FAIL, and MASK_FAIL keeps its value
    * - dac_rst_n during a monitor run (from release 1.1)
-     - the run is lost and MASK_FAIL is clear after the reset, like every
-       other STATUS bit
+     - the run is lost, and MASK_FAIL is 0 after the reset because all of
+       STATUS returns to its reset value
 
 Minimum reset lengths: ``dac_rst_n`` and ``adc_rst_n`` low for at least 160
 ns, ``hresetn`` low for at least 4 hclk cycles. The derivation is in the

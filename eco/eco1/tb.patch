@@ -131,7 +131,7 @@
      endtask
  
      // DR1: each reset alone, stepped across the capture handshake, and a new record after dac_rst_n.
-@@ -2194,6 +2268,207 @@
+@@ -2194,6 +2268,235 @@
        stop_transmit();
      endtask
  
@@ -148,6 +148,12 @@
 +      if (data_edge - dac_edge_time(last_edge) < EDGE_MARGIN_NS || dac_edge_time(last_edge + 1) - data_edge < EDGE_MARGIN_NS)
 +        return -1;
 +      return last_edge + ACCESS_EDGE;
++    endfunction
++
++    function bit inside_phase(input real data_edge, input real low, input real high);
++      real phase;
++      phase = dac_edge_time(access_edge(data_edge) - ACCESS_EDGE + 1) - data_edge;
++      return phase >= low && phase < high;
 +    endfunction
 +
 +    function real hclk_edge_from(input real base, input real time_ns);
@@ -169,7 +175,8 @@
 +    endtask
 +
 +    // Each CTRL write is carried out at the edge that the access rule gives, so chip_ready
-+    // follows at the next edge. The writes fall at different dac_clk phases.
++    // follows at the next edge. The writes fall at different dac_clk phases, and every
++    // second one follows the write before it with the single idle hclk cycle of the master.
 +    task check_access_edge();
 +      real base;
 +      real data_edge;
@@ -178,12 +185,20 @@
 +      logic [31:0] unused;
 +      int outcome;
 +      bit level;
++      real previous_end;
++      @(posedge hclk);
++      base = $realtime;
++      previous_end = 0.0;
 +      for (int i = 0; i < 8; i++) begin
 +        level = (i % 2 == 0);
-+        @(posedge hclk);
-+        base = $realtime;
-+        data_edge = base + (6 + i) * HCLK_PERIOD;
-+        while (access_edge(data_edge) < 0) data_edge += HCLK_PERIOD;
++        if (level) begin
++          data_edge = hclk_edge_from(base, $realtime) + 6.0 * HCLK_PERIOD;
++          while (access_edge(data_edge) < 0 || !inside_phase(data_edge, 1.0 + 0.75 * i, 2.5 + 0.75 * i))
++            data_edge += HCLK_PERIOD;
++        end else begin
++          data_edge = hclk_edge_from(base, $realtime) + 2.0 * HCLK_PERIOD;
++          while (access_edge(data_edge) < 0) data_edge += HCLK_PERIOD;
++        end
 +        planned = access_edge(data_edge);
 +        fork
 +          timed_transfer(1, CTRL, 32'(level), data_edge, unused, outcome);
@@ -198,8 +213,9 @@
 +        check(seen == planned + 1,
 +              $sformatf("CTRL.TX_EN %0d carried out at edge %0d by the access rule, but chip_ready changed at edge %0d",
 +                        level, planned, seen));
-+        note($sformatf("CTRL.TX_EN %0d: first dac_clk edge %.3f ns after the data-phase edge, chip_ready changed at edge %0d",
-+                       level, dac_edge_time(planned - ACCESS_EDGE + 1) - data_edge, seen));
++        note($sformatf("CTRL.TX_EN %0d: first dac_clk edge %.3f ns after the data-phase edge, %.0f ns after the transfer before, chip_ready changed at edge %0d",
++                       level, dac_edge_time(planned - ACCESS_EDGE + 1) - data_edge, data_edge - previous_end, seen));
++        previous_end = $realtime - 2.0;
 +      end
 +    endtask
 +
@@ -254,6 +270,20 @@
 +            $sformatf("%s: the monitor run was refused or did not end, STATUS %h", what, status));
 +    endtask
 +
++    // A monitor run with every limit at its maximum, which leaves MASK_FAIL as it was.
++    task unflagged_monitor(input bit mask_fail_before);
++      logic [31:0] status;
++      for (int b = 0; b < 4; b++) write_reg(LIMIT + 16'(4 * b), 32'hFFFF_FFFF);
++      command(CMD_MONITOR, 0, "MONITOR without a flag");
++      wait_status(MON_VALID, 1, 400, "monitor run without a flag", status);
++      expect_reg(MASK_FLAGS, 0, "MASK_FLAGS of the run without a flag");
++      if (mask_fail_before)
++        check(status[MASK_FAIL] === 1'b1, $sformatf("an unflagged monitor run cleared MASK_FAIL, STATUS %h", status));
++      else
++        check(status[MASK_FAIL] === 1'b0, $sformatf("an unflagged monitor run set MASK_FAIL, STATUS %h", status));
++      for (int b = 0; b < 4; b++) write_reg(LIMIT + 16'(4 * b), bin_limit[b]);
++    endtask
++
 +    // RELEASE 1.1: STATUS.MASK_FAIL
 +    task run_mask_fail();
 +      bit ok;
@@ -301,6 +331,9 @@
 +            $sformatf("writing 1 to MASK_FAIL must clear it and keep REFUSED, STATUS %h", status));
 +      write_reg(STATUS, 32'h1 << REFUSED);
 +
++      // A RUN WITHOUT A FLAG DOES NOT SET IT
++      unflagged_monitor(0);
++
 +      // SET AGAIN, SEEN FROM THE EDGE AFTER
 +      timed_monitor(1, 0, "flagged run, STATUS read at the edge after the set", value, status);
 +      check(value[MONITORING] === 1'b0 && value[MON_VALID] === 1'b1 && value[MASK_FAIL] === 1'b1,
@@ -308,12 +341,7 @@
 +      check(status[MASK_FAIL] === 1'b1, $sformatf("a flagged monitor run did not set MASK_FAIL, STATUS %h", status));
 +
 +      // A RUN WITHOUT A FLAG KEEPS IT
-+      for (int b = 0; b < 4; b++) write_reg(LIMIT + 16'(4 * b), 32'hFFFF_FFFF);
-+      command(CMD_MONITOR, 0, "MONITOR without a flag");
-+      wait_status(MON_VALID, 1, 400, "monitor run without a flag", status);
-+      expect_reg(MASK_FLAGS, 0, "MASK_FLAGS of the run without a flag");
-+      check(status[MASK_FAIL] === 1'b1, $sformatf("an unflagged monitor run cleared MASK_FAIL, STATUS %h", status));
-+      for (int b = 0; b < 4; b++) write_reg(LIMIT + 16'(4 * b), bin_limit[b]);
++      unflagged_monitor(1);
 +
 +      // CLEAR SWEPT ACROSS THE SET'S EDGE
 +      // The runs go from the earliest clear on, so the bit is set before each clear that
@@ -339,7 +367,7 @@
    endclass
  
    bench_procedures bench = new;
-@@ -2350,6 +2625,7 @@
+@@ -2350,6 +2653,7 @@
              bench.fail($sformatf("AHB ERROR at %h: one-cycle ERROR response", request_address));
            bench.check(!$isunknown({ready_sample, resp_sample}), $sformatf("AHB %h: hreadyout or hresp unknown", request_address));
            @(posedge hclk);
@@ -347,7 +375,7 @@
            if (ready_sample === 1'b1) begin
              reply_outcome = (resp_sample === 1'b1) ? ERROR : OKAY;
              reply_data = data_sample;
-@@ -2384,6 +2660,8 @@
+@@ -2384,6 +2688,8 @@
      adc_ppm = 0.0;
      adc_period = dac_period;
      adc_shift_ns = 0.0;
@@ -356,7 +384,7 @@
      dac_clk = 0;
      adc_clk = 0;
      hclk = 0;
-@@ -2440,7 +2718,7 @@
+@@ -2440,7 +2746,7 @@
      fork
        run_dac_clock();
        run_adc_clock();
@@ -365,7 +393,7 @@
        run_clock(scan_clk_free, 40.0, 0.9);
        forever begin
          @(posedge scan_clk);
-@@ -2477,6 +2755,7 @@
+@@ -2477,6 +2783,7 @@
        "coef_swap":     bench.run_coef_swap();
        "commands":      bench.run_commands();
        "test_modes":    bench.run_test_modes();
