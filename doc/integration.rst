@@ -360,7 +360,7 @@ the top sees change:
 - The pins, the outline and the supply grid's top layers are unchanged. The
   LEF's 322 pins equal release 1.0's in direction, use and shapes
   (``make check-views``).
-- The worst setup slack, at the DAC port, moves from +0.2947 to +0.2944 ns;
-  every other worst slack of the sign-off run is unchanged to the
-  picosecond (run eco1_01). The dac_clk tree has one sink more, with the same
-  insertion delay and 1 ps more skew at slow.
+- The worst setup slack, at the DAC port, moves from +0.2947 to +0.2942 ns;
+  every other worst setup and hold slack of the sign-off run is unchanged to the
+  picosecond (run release_1_1). The dac_clk tree has one sink more, with
+  the same insertion delay and 2 ps more skew at slow.

@@ -82,11 +82,49 @@ fill; utilization counts cells and the nine SRAMs over the core.
      - 0.688
      - 53.0%
 
+   * - eco1_trial
+     - ECO 1 on release 1.0, 39,049 cells synthesized
+     - ECO stages from the release database to GDS, sign-off without the
+       bench groups
+     - +0.294
+     - 0
+     - +0.055
+     - 0
+     - 0 (router and DRC deck)
+     - 0.689
+     - 53.0%
+   * - eco1 at 9c683c8
+     - as eco1_trial
+     - clean checkout, both levels signed off (SIGNOFF PASS) with every own
+       check; release steps stopped after the derivation was found to vary
+       from run to run
+     - +0.294
+     - 0
+     - +0.055
+     - 0
+     - 0 (router and DRC deck)
+     - 0.689
+     - 53.0%
+   * - release_1_1
+     - release 1.0 and ECO 1
+     - clean checkout, both levels signed off with every own check, views of
+       both releases read back, both release runs (SIGNOFF PASS)
+     - +0.294
+     - 0
+     - +0.055
+     - 0
+     - 0 (router and DRC deck)
+     - 0.689
+     - 53.0%
+
 Records: ntaps (the choice of NTAPS), place_02 (placed timing on the
 designed floorplan), route_01 (the first routed layout and the trial clock
 tree), route_02 (the core sized for the final utilization and the whole
 sign-off runs), closure_01 (the clean run with the specification's reading
 of requirement 11 and every own check), release_1_0 (release 1.0: sign-off,
-hand-off views, their read-back and the release run). runs/signoff.csv holds the figures
-that the sign-off command recorded from closure_01, equal to those of
-route_02.
+hand-off views, their read-back and the release run), eco1 (ECO 1: the
+derivation, the trial round, the first clean run and the recorded run),
+release_1_1 (release 1.1 from one clean checkout). runs/signoff.csv holds
+the figures that the sign-off command recorded from closure_01 for
+ilama_dpd, equal to those of route_02, and from release_1_1 for
+ilama_dpd_eco1.

@@ -16,3 +16,20 @@ ilama_dpd,setup_slack_ns,0.294689
 ilama_dpd,synth_cells,38788
 ilama_dpd,timed_endpoints,44428
 ilama_dpd,wire_length_um,2.14462e+06
+ilama_dpd_eco1,bench_cycles,103222
+ilama_dpd_eco1,bench_tx_chips_per_cycle,4
+ilama_dpd_eco1,bench_tx_latency_cycles,8
+ilama_dpd_eco1,bench_tx_latency_spread_cycles,0
+ilama_dpd_eco1,cell_area_um2,689223
+ilama_dpd_eco1,core_area_um2,2.92042e+06
+ilama_dpd_eco1,die_area_um2,3.00056e+06
+ilama_dpd_eco1,excepted_endpoints,18966
+ilama_dpd_eco1,exceptions,18
+ilama_dpd_eco1,hold_slack_ns,0.054724
+ilama_dpd_eco1,max_delays_ns,32.0256
+ilama_dpd_eco1,period_ns,8.0128
+ilama_dpd_eco1,power_mw,42.1827
+ilama_dpd_eco1,setup_slack_ns,0.29424
+ilama_dpd_eco1,synth_cells,39049
+ilama_dpd_eco1,timed_endpoints,44437
+ilama_dpd_eco1,wire_length_um,2.17649e+06

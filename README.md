@@ -19,7 +19,7 @@ sticky mask-fail bit STATUS.MASK_FAIL (bit 13). The change is made as
 patches to a copy of the frozen sources and as a scripted ECO on the routed
 database of release 1.0, so `make pnr-final` still rebuilds release 1.0 and
 `make signoff` signs off both levels. The figures of release 1.1 come from
-commit 9c683c8, built from a clean checkout (run release_1_1): `make signoff`
+commit 94d0cc9, built from a clean checkout (run release_1_1): `make signoff`
 gave SIGNOFF PASS for both configurations and passed every own check on both
 layouts, `make handoff` and `make check-views` wrote and read back the views
 of both releases, and `signoff run ... --release` gave SIGNOFF PASS for both.
@@ -90,8 +90,8 @@ runs/ has the table of runs and a record of each that decided something.
 ## Release 1.1
 
 ECO 1 is described in the interface document (STATUS, from release 1.1),
-derived and recorded in runs/eco1.rst, and reviewed in the design review
-record (Review of ECO 1). Figures are from run release_1_1 (commit 9c683c8)
+derived and recorded in the run record eco1, and reviewed in the design review
+record (Review of ECO 1). Figures are from run release_1_1 (commit 94d0cc9)
 and its sign-off run of signoff/ilama_dpd_eco1.toml, unless stated.
 
 | item | required | measured | source |
@@ -101,12 +101,14 @@ and its sign-off run of signoff/ilama_dpd_eco1.toml, unless stated.
 | cells moved | 0 | 0 | sign-off frozen, goals |
 | cells added | at most 200 (derivation 179 and repair) | 186 (178 gates, 1 scan flop, 7 repair buffers) | sign-off frozen, goals |
 | cells removed | at most 22 (derivation) | 22 dead gates, listed under the frozen exceptions | sign-off frozen, goals |
-| nets rerouted | at most 450 (trial round 412) | 412 | sign-off frozen, goals |
+| nets rerouted | at most 450 (trial round 412) | 424 | sign-off frozen, goals |
 | ports, pins, pin order, outline, placement, TopVia1 to TopMetal2 | unchanged | unchanged | sign-off frozen |
-| setup, func and capture | slack >= 0 | +0.294 ns at slow (+0.295 before) | sign-off slack |
+| setup, func and capture | slack >= 0 | +0.294 ns at slow (+0.295 before); shift +5.491 ns as before | sign-off slack |
 | hold | slack >= 0 | +0.164 ns slow, +0.055 ns fast, as before | sign-off slack |
-| dac_clk tree | skew 0.6 ns, insertion 2.7 ns at most | 4,650 sinks, insertion 1.724 ns, skew 0.438 ns at slow (0.437 before) | clock report |
+| dac_clk tree | skew 0.6 ns, insertion 2.7 ns at most | 4,650 sinks, insertion 1.724 ns, skew 0.439 ns at slow (0.437 before) | clock report |
+| scan_en settling | inside both windows | 6.739 + 0.432 ns setup against 10 ns (6.733 before) | scan_en check |
 | scan | chains of at most 300 flops | chain 27 has 155 flops, 4,877 in all; all 32 shift | floorplan check, scan shift |
+| own checks on the ECO layout | pass | 7 of 7 (scan shift, controllers with and without SDF, resets on the patched RTL and the routed netlist, scan_en, clock report, floorplan, eco-equiv-final) | make eco-signoff-own |
 | DRC, LVS, IR drop | clean, within 3% | clean, 0.10% VDD | sign-off drc, lvs, ir |
 | equivalence | the routed netlist equal to the patched RTL | proved, scan_en held low | eco-equiv-final |
 | bench | at most 12 runs | 10 runs pass | sign-off bench |
@@ -115,8 +117,9 @@ and its sign-off run of signoff/ilama_dpd_eco1.toml, unless stated.
 | bad copies of the change | each fails | not sticky and clear-wins copies fail the mask_fail run | eco-bench-bad |
 | pins against release 1.0 | equal | 322 pins equal | check-views-pins |
 
-The ECO's layout stages run in under a minute after the proof. The
-patch picture with each new cell outlined is runs/img/eco1_patch.png.
+The proof and the ECO's layout stages ran in 40 s, and two clean runs of
+them gave byte-equal final DEFs. The patch picture, with each new cell
+outlined, is runs/img/eco1_patch.png.
 
 ## Building
 
