@@ -42,8 +42,8 @@ command with ``-j 8``. The run started at 15:28:24 UTC.
      - 10 min 15 s
    * - ``signoff run signoff/ilama_dpd_eco1.toml -j 8 --release``
      - ``SIGNOFF PASS ilama_dpd_eco1: 31 passed; not applicable: rebuilt,
-       levels, faults``, with ``record`` comparing the 17 figures just
-       recorded
+       levels, faults``, with ``record 19 of 19`` against the figures that
+       make signoff had just recorded
      - 16 min 46 s
 
 ``--record`` wrote the 17 figures of ilama_dpd_eco1 into runs/signoff.csv
