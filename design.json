@@ -85,7 +85,8 @@
    "+test=drain",
    "+test=coef_swap",
    "+test=commands",
-   "+test=test_modes"
+   "+test=test_modes",
+   "+test=mask_fail"
   ]
  },
  "spec": "doc/plan.rst",

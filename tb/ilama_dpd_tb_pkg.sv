@@ -40,12 +40,21 @@ package ilama_dpd_tb_pkg;
   localparam int PENDING     = 10;
   localparam int ABORTED     = 11;
   localparam int REFUSED     = 12;
+  localparam int MASK_FAIL   = 13;
 
   // COMMANDS
   localparam logic [31:0] CMD_ARM     = 32'h1;
   localparam logic [31:0] CMD_TRAIN   = 32'h2;
   localparam logic [31:0] CMD_MONITOR = 32'h4;
   localparam logic [31:0] CMD_APPLY   = 32'h8;
+
+  // DAC_CLK TIMING OF AN ACCESS AND OF A MONITOR RUN
+  // An access is carried out at the fourth dac_clk edge after the hclk edge that ends
+  // the first cycle of its data phase, and MON_VALID is set MONITOR_CYCLES edges after
+  // the edge that carries out MONITOR.
+  localparam int  ACCESS_EDGE    = 4;
+  localparam int  MONITOR_CYCLES = 16493;
+  localparam real EDGE_MARGIN_NS = 1.0;
 
   // TRANSFER OUTCOMES
   localparam int OKAY      = 0;
