@@ -74,3 +74,15 @@ scheme = "qualified"
 from = ["u_regs.access_rdata", "u_regs.access_error"]
 to = ["u_ahb.read_data", "u_ahb.state"]
 reason = "held by the dac_clk side while its acknowledge is high, and taken when the synchronized acknowledge rises"
+
+# FAULTS
+# STATUS.MASK_FAIL (bit 13) sits on lines where the mutant draw has landed no
+# mutant, so these two bad copies show that the bench's mask_fail run catches
+# a wrong bit.
+[[fault]]
+patch = "tests/faults/mask_fail_not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mask_fail_clear_wins.patch"
+fails = "bench"
