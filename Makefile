@@ -12,7 +12,6 @@ include tools/tools.mk
 -include flow/stages.mk
 include checks.mk
 include eco/eco.mk
-include eco/eco1/bench_bad.mk
 include flow/views.mk
 
 # The layout stages may name a placed DEF for the early sign-off run, and their own CI targets.
@@ -83,10 +82,10 @@ equiv-final: synth
 	$(MAKE) check-netlist CHECK_STAGE=12_finish
 	$(MAKE) equiv EQ_NETLIST=$(CHECK_DIR)/12_finish.v EQ_REMOVED_PORTS=scan_out EQ_DIR=$(BUILD)/eq_final
 
-test: model-test lint bench-lms signoff-quick eco-signoff-quick
+test: model-test lint bench-lms signoff-quick
 
 CI_STEPS := model-test lint bench-lms signoff-quick synth pnr-place check-stage equiv-placed \
-  signoff-early check-floorplan check-floorplan-bad checks checks-bad eco-signoff-quick eco-bench-bad
+  signoff-early check-floorplan check-floorplan-bad checks checks-bad
 ci:
 	$(PYTHON) scripts/ci_steps.py $(CI_STEPS)
 

@@ -1,16 +1,21 @@
-# FUNCTIONAL ECO 1 (RELEASE 1.1)
-# The release 1.0 sources stay as they are. The change is a set of patches in
-# eco/eco1 that are applied to a copy of the tree in build/, and the copy is
-# synthesized by the project's own synthesis script. Patches are applied with
-# no fuzz, and any reject fails the target.
-ECO := eco1
+# FUNCTIONAL ECO STAGES
+# A functional ECO is a set of patches in eco/NAME (rtl.patch, model.patch,
+# tb.patch), applied to a copy of the tree in build/ and synthesized by the
+# project's own synthesis script, with its sign-off configuration in
+# signoff/ilama_dpd_NAME.toml. The stages below derive the change from the
+# copy's netlist and patch it into the finished database of the release flow.
+# They are kept for the next change: main holds no ECO now (ECO 1 of release
+# 1.1 is part of the RTL), so every target here needs ECO=NAME on the command
+# line. Patches are applied with no fuzz, and any reject fails the target.
+ECO ?=
+ifneq ($(ECO),)
 ECO_DIR := $(BUILD)/$(ECO)
 ECO_TREE := $(ECO_DIR)/tree
 ECO_TREE_DIRS := rtl tb model tests
 ECO_PATCHES := $(wildcard eco/$(ECO)/rtl.patch eco/$(ECO)/model.patch eco/$(ECO)/tb.patch)
 ECO_TREE_SOURCES := $(foreach dir,$(ECO_TREE_DIRS),$(shell git ls-files $(dir) 2>/dev/null || find $(dir) -type f))
 ECO_SYN_DIR := $(ECO_DIR)/syn
-ECO_CONFIG := signoff/ilama_dpd_eco1.toml
+ECO_CONFIG := signoff/ilama_dpd_$(ECO).toml
 
 # A tree made from the committed sources and a list of patches, in the folder
 # given first. Its stamp holds the hashes of the patches.
@@ -46,7 +51,7 @@ $(ECO_SYN_DIR)/$(TOP).v: $(ECO_TREE)/.stamp $(SDC_FILE) tools/synth.tcl
 	$(PYTHON) scripts/count_cells.py $@ $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --rst $(SYN_DIR)/cells_by_unit.rst
 
 # The sign-off groups of the ECO configuration that CI runs on the copy
-ECO_SIGNOFF_QUICK_OUT := $(BUILD)/signoff/eco1_quick
+ECO_SIGNOFF_QUICK_OUT := $(BUILD)/signoff/$(ECO)_quick
 eco-signoff-quick: $(ECO_TREE)/.stamp
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(ECO_SIGNOFF_QUICK_OUT)
 
@@ -212,3 +217,10 @@ eco-picture: $(ECO_PNR_DIR)/final.def flow/eco/picture.tcl
 	  || { tail -20 $(ECO_PNR_DIR)/picture.log; exit 1; }
 	convert $(ECO_PNR_DIR)/patch.png -fill none -stroke '#ff00ff' -strokewidth 4 \
 	  -draw "$$(tr '\n' ' ' < $(ECO_PNR_DIR)/patch_marks.txt)" -resize 800x -colors 32 -strip PNG8:runs/img/$(ECO)_patch.png
+
+else
+ECO_TARGETS := eco-tree eco-synth eco-signoff-quick eco-proof eco-pnr eco-final eco-signoff-own eco-equiv-final eco-proof-bad eco-picture
+.PHONY: $(ECO_TARGETS)
+$(ECO_TARGETS):
+	@echo "$@: name the change with ECO=NAME (patches in eco/NAME); main holds none"; exit 1
+endif

@@ -5,22 +5,16 @@ PNR_DIR ?= build/pnr
 PNR_SDC ?= constraints/ilama_dpd.sdc
 VIEW_THREADS ?= 4
 
-# RELEASES
-# Release 1.0 is the layout of the release flow, and release 1.1 that of
-# ECO 1 on it. RELEASE picks the views to build and read back.
-RELEASES := 1.0 1.1
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+# RELEASE
+# Main builds one release: the layout of the release flow, release 2.0 while
+# it is in development. Releases 1.0 and 1.1 are rebuilt from commit ec745d2
+# (make signoff, make handoff); the pins of release 1.1 stay in a committed
+# pin list, flow/pins/release_1_1.pins, which scripts/check_views.py pin-list
+# wrote from the abstract of release 1.1 at that commit.
+RELEASE := 2.0
 HANDOFF_LAYOUT := $(PNR_DIR)
 HANDOFF_DB := $(PNR_DIR)/12_finish.odb
 HANDOFF_SHIFT_DIR := $(CHECK_DIR)/scan_shift
-else ifeq ($(RELEASE),1.1)
-HANDOFF_LAYOUT := $(ECO_PNR_DIR)
-HANDOFF_DB := $(ECO_PNR_DIR)/4_finish.odb
-HANDOFF_SHIFT_DIR := $(ECO_CHECK_DIR)/scan_shift
-else
-$(error RELEASE must be one of $(RELEASES))
-endif
 HANDOFF_DIR ?= $(BUILD)/handoff/$(RELEASE)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 
@@ -39,9 +33,7 @@ view_session = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HAND
 
 HANDOFF_REPLAY := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/replay_$(mode).ok)
 
-# Both releases, each in a make call of its own
-handoff:
-	$(foreach release,$(RELEASES),$(MAKE) --no-print-directory handoff-release RELEASE=$(release) &&) true
+handoff: handoff-release
 
 handoff-release: $(HANDOFF_VIEWS) $(HANDOFF_REPLAY)
 	@ls -l $(HANDOFF_VIEWS)
@@ -99,9 +91,8 @@ $(HANDOFF_DIR)/ilama_dpd_%.lib: $(HANDOFF_SPEF) $(HANDOFF_WORK)/ilama_dpd_undriv
 	  VIEW_SDC=$(HANDOFF_WORK)/ilama_dpd_undriven.sdc,$(HANDOFF_WORK)/timing_$*.log)
 
 # SIGN-OFF
-# Both levels are rebuilt from the committed sources: release 1.0 with its
-# sign-off run and own checks on the finished database, then ECO 1 on that
-# database with its own run and checks. Every step runs after an earlier
+# The layout is rebuilt from the committed sources, then the sign-off run and
+# the own checks on the finished database. Every step runs after an earlier
 # failure, and the target fails if any step did. The runs are kept off the
 # lines that call make, so that make -n does not start them.
 SIGNOFF_ARGS ?=
@@ -113,13 +104,10 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) pnr-final
 	@rm -f $(SIGNOFF_MISSES)
-	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || echo "signoff run of release 1.0" >> $(SIGNOFF_MISSES)
-	-$(MAKE) signoff-own || echo "own checks of release 1.0" >> $(SIGNOFF_MISSES)
-	-$(MAKE) eco-final || echo "layout of $(ECO)" >> $(SIGNOFF_MISSES)
-	-signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || echo "signoff run of $(ECO)" >> $(SIGNOFF_MISSES)
-	-$(MAKE) eco-signoff-own || echo "own checks of $(ECO)" >> $(SIGNOFF_MISSES)
+	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || echo "signoff run" >> $(SIGNOFF_MISSES)
+	-$(MAKE) signoff-own || echo "own checks" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff failed:" $$(cat $(SIGNOFF_MISSES) | paste -sd ','); exit 1; fi
-	@echo "signoff: both levels' sign-off runs and every own check passed"
+	@echo "signoff: the sign-off run and every own check passed"
 
 signoff-own:
 	@passed=0; failed=0; \
@@ -163,34 +151,30 @@ view_readback = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HAN
 
 .PHONY: check-views check-views-release check-views-bad check-views-pins check-views-pins-bad $(VIEWS_CHECKS)
 
-# Both releases, and the pins of 1.1 against those of 1.0
+# The release's views, and its pins against those of release 1.1
 check-views:
 	@passed=0; failed=0; \
-	for release in $(RELEASES); do \
-	  if $(MAKE) --no-print-directory check-views-release RELEASE=$$release; then \
+	for goal in check-views-release check-views-pins; do \
+	  if $(MAKE) --no-print-directory $$goal; then \
 	    passed=$$((passed + 1)); \
 	  else \
-	    echo "MISS release $$release"; failed=$$((failed + 1)); \
+	    echo "MISS $$goal"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	if $(MAKE) --no-print-directory check-views-pins; then passed=$$((passed + 1)); \
-	else echo "MISS check-views-pins"; failed=$$((failed + 1)); fi; \
-	echo "readback of both releases: $$passed passed, $$failed failed"; \
+	echo "readback of release $(RELEASE) and its pins: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The pins of release 1.1 must equal those of release 1.0. The bad input
-# moves one pin of the 1.1 abstract.
-PINS_REFERENCE := $(BUILD)/handoff/1.0/ilama_dpd.lef
-PINS_CANDIDATE := $(BUILD)/handoff/1.1/ilama_dpd.lef
-check-views-pins:
-	mkdir -p $(BUILD)/views_check
-	$(VIEWS_CHECK) same-pins --lef $(PINS_CANDIDATE) --reference $(PINS_REFERENCE) --report $(BUILD)/views_check/pins_1.1.rst
+# The pins of the release must equal those of release 1.1, kept in the
+# committed pin list. The bad input moves one pin of the release's abstract.
+PINS_REFERENCE := flow/pins/release_1_1.pins
+PINS_CANDIDATE := $(HANDOFF_DIR)/ilama_dpd.lef
+check-views-pins: | $(VIEWS_CHECK_DIR)
+	$(VIEWS_CHECK) same-pins --lef $(PINS_CANDIDATE) --reference $(PINS_REFERENCE) --report $(VIEWS_CHECK_DIR)/pins_1.1.rst
 
-check-views-pins-bad:
-	mkdir -p $(BUILD)/views_check/bad
-	$(VIEWS_CHECK) move-pin $(PINS_CANDIDATE) $(BUILD)/views_check/bad/moved_pin_1.1.lef --pin dac_clk
-	$(VIEWS_CHECK) same-pins --lef $(BUILD)/views_check/bad/moved_pin_1.1.lef --reference $(PINS_REFERENCE) \
-	  --report $(BUILD)/views_check/bad/pins_1.1.rst --expect-reject 'pin dac_clk differs'
+check-views-pins-bad: | $(VIEWS_BAD_DIR)
+	$(VIEWS_CHECK) move-pin $(PINS_CANDIDATE) $(VIEWS_BAD_DIR)/moved_pin_dac_clk.lef --pin dac_clk
+	$(VIEWS_CHECK) same-pins --lef $(VIEWS_BAD_DIR)/moved_pin_dac_clk.lef --reference $(PINS_REFERENCE) \
+	  --report $(VIEWS_BAD_DIR)/pins_1.1.rst --expect-reject 'pin dac_clk differs'
 
 check-views-release:
 	@passed=0; failed=0; \

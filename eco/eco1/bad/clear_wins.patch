@@ -1,19 +1,0 @@
---- a/rtl/dpd_regs.sv
-+++ b/rtl/dpd_regs.sv
-@@ -379,12 +379,11 @@
-         refused <= 1'b0;
-       end
- 
--      // Release 1.1: set where MON_VALID is set and a mask flag is up; a set
--      // and a clear at one edge leave it set.
--      if (mask_done && (|flags)) begin
--        mask_fail <= 1'b1;
--      end else if (status_clear && wdata_q[13]) begin
-+      // Bad copy: a clear at the edge of a set wins.
-+      if (status_clear && wdata_q[13]) begin
-         mask_fail <= 1'b0;
-+      end else if (mask_done && (|flags)) begin
-+        mask_fail <= 1'b1;
-       end
-     end
-   end
