@@ -14,25 +14,31 @@ SRAMs and 45,058 placed cells.
 The picture of the routed layout is drawn by flow/picture.tcl and scaled
 down by `make readme-picture`.
 
-This is release 1.1: release 1.0 with functional ECO 1, which adds the
-sticky mask-fail bit STATUS.MASK_FAIL (bit 13). The change is made as
-patches to a copy of the frozen sources and as a scripted ECO on the routed
-database of release 1.0, so `make pnr-final` still rebuilds release 1.0 and
-`make signoff` signs off both levels. The figures of release 1.1 come from
-commit 94d0cc9, built from a clean checkout (run release_1_1): `make signoff`
-gave SIGNOFF PASS for both configurations and passed every own check on both
-layouts, `make handoff` and `make check-views` wrote and read back the views
-of both releases, and `signoff run ... --release` gave SIGNOFF PASS for both.
-The section Release 1.1 below gives what the ECO changed, and what stays
-open is listed under Open items.
+Release 1.1 is the signed-off release: release 1.0 with functional ECO 1,
+which adds the sticky mask-fail bit STATUS.MASK_FAIL (bit 13). Its figures
+come from commit 94d0cc9, built from a clean checkout (run release_1_1):
+`make signoff` gave SIGNOFF PASS for both configurations and passed every
+own check on both layouts, `make handoff` and `make check-views` wrote and
+read back the views of both releases, and `signoff run ... --release` gave
+SIGNOFF PASS for both. Releases 1.0 and 1.1 are rebuilt from commit ec745d2
+with `make signoff`; their records stay in runs/. Release 1.0 came from
+commit e12af6d (run release_1_0); the layout is the one that run closure_01
+(commit 7589938) signed off first.
 
-Release 1.0 came from commit e12af6d (run release_1_0); the layout is the
-one that run closure_01 (commit 7589938) signed off first.
+Main is working towards release 2.0, a new base layout of the same block
+for the same chip: the function of release 1.1, the same outline, pins and
+pin order and the same locked limits, with less power on the workload and
+far fewer cells added by the layout's repair. ECO 1 is now part of the RTL
+(rtl/dpd_regs.sv) and of the bench, which is locked; its two bad copies are
+fault entries of the sign-off configuration. The layout on main is not
+signed off yet: what is still open for release 2.0 is listed under Open
+items.
 
 ## Targets and results
 
 The table is release 1.0's. Release 1.1 meets every row with the same
-figures, except for those that the section Release 1.1 lists. Figures are
+figures, except for those that the section Release 1.1 lists. Neither
+table describes the layout that main builds now. Figures are
 from the release run release_1_0 (commit e12af6d), its whole
 sign-off run and the project's own checks on the same layout, unless the
 last column names another source. closure_01 gave the same figures. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
@@ -92,7 +98,10 @@ runs/ has the table of runs and a record of each that decided something.
 ECO 1 is described in the interface document (STATUS, from release 1.1),
 derived and recorded in the run record eco1, and reviewed in the design review
 record (Review of ECO 1). Figures are from run release_1_1 (commit 94d0cc9)
-and its sign-off run of signoff/ilama_dpd_eco1.toml, unless stated.
+and its sign-off run of the ECO configuration (signoff/ilama_dpd_eco1.toml at
+that commit), unless stated. The ECO configuration, its patches and the make
+targets that applied them left main when ECO 1 went into the RTL; the ECO
+stage scripts and the derivation stay for the next change.
 
 | item | required | measured | source |
 |---|---|---|---|
@@ -114,7 +123,7 @@ and its sign-off run of signoff/ilama_dpd_eco1.toml, unless stated.
 | bench | at most 12 runs | 10 runs pass | sign-off bench |
 | lines, branches covered | 90% | 97.7%, 97.2% | sign-off coverage |
 | mutants, all and control | 85%, 70% | 93.3%, 95% | sign-off mutants |
-| bad copies of the change | each fails | not sticky and clear-wins copies fail the mask_fail run | eco-bench-bad |
+| bad copies of the change | each fails | not sticky and clear-wins copies fail the mask_fail run | eco-bench-bad (now the sign-off faults) |
 | pins against release 1.0 | equal | 322 pins equal | check-views-pins |
 
 The proof and the ECO's layout stages ran in 40 s, and two clean runs of
@@ -130,27 +139,27 @@ Verilator, the IHP SG13G2 kit under `$PDK_ROOT`, and the sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lint, trainer bench, sign-off lock, design, bench, coverage and mutants of both configurations, synthesis, the flow through placement with its checks, equivalence of the stitched netlist, early sign-off, floorplan and gate-level checks, and the ECO's bad copies |
+| `make ci` | the test command: model tests, lint, trainer bench, sign-off lock, design, bench, coverage and mutants, synthesis, the flow through placement with its checks, equivalence of the stitched netlist, early sign-off, floorplan and gate-level checks |
 | `make synth` | synthesis and the cell count by unit |
-| `make pnr-final` | the layout of release 1.0 from the netlist to build/pnr/final.gds |
-| `make eco-tree`, `make eco-synth` | the patched copy of the tree in build/eco1/tree, and its synthesis |
-| `make eco-proof` | the paired next-state proof against release 1.0 and the derivation of the patch |
-| `make eco-final` | the ECO stages on the release 1.0 database, to build/eco1/pnr/final.gds |
-| `make signoff` | both levels from a clean checkout: release 1.0 with its whole sign-off run and own checks (gate-level and reset checks, controller check with SDF, scan_en check, clock report, floorplan check, equiv-final), then ECO 1 with its run and the same checks on its layout (`make eco-signoff-own`) |
-| `make handoff` | for releases 1.0 and 1.1: GDS, LEF, netlist, SPEF per corner, SDC per mode (each replayed alone), Liberty per mode and corner, scan chain order |
-| `make check-views` | the hand-off LEF, Liberty views and chain order of both releases read back against their layouts, and the pins of 1.1 against 1.0's |
-| `signoff run signoff/ilama_dpd.toml --release`, `signoff run signoff/ilama_dpd_eco1.toml --release` | the release runs |
+| `make pnr-final` | the layout from the netlist to build/pnr/final.gds |
+| `make signoff` | from a clean checkout: the layout, the whole sign-off run and the own checks on the finished database (gate-level and reset checks, controller check with SDF, scan_en check, clock report, floorplan check, equiv-final) |
+| `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode (each replayed alone), Liberty per mode and corner, scan chain order, in build/handoff/2.0 |
+| `make check-views` | the hand-off LEF, Liberty views and chain order read back against the layout, and the pins against release 1.1's committed pin list (flow/pins/release_1_1.pins) |
+| `signoff run signoff/ilama_dpd.toml --release` | the release run |
+| `make eco-final ECO=NAME` and the other eco-* targets | the functional ECO stages for a change kept as patches in eco/NAME; main holds none |
 
 Every own check has a target ending in `-bad` that passes only when the
-check rejects a changed input; for the ECO these are `eco-bench-bad`,
-`eco-proof-bad` and `check-views-pins-bad`.
+check rejects a changed input, among them `check-views-pins-bad`. The two
+bad copies of STATUS.MASK_FAIL are fault entries of the sign-off
+configuration (tests/faults), which the bench must catch.
 
 The layout stages run on four threads, the count of the signed-off layout;
 the thread count is part of each stage's key, so another count rebuilds the
 layout.
 
-RTL freeze: the RTL is frozen at commit 2d3cb35. A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+RTL freeze: the RTL of release 1.0 was frozen at commit 2d3cb35, and ECO 1
+went into it for release 2.0. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Documents
 
@@ -162,6 +171,14 @@ reason from a report, a review or a failing test, named in its commit.
 - runs/: the table of runs and the record of each that decided something
 
 ## Open items
+
+Release 2.0 (main), none of it done yet:
+
+- power analysis of the folded design (run record power_01), RTL clock
+  gating of the holding registers, planned distributions for scan_en and
+  the dac_clk domain reset, repair buffering on data nets traced to its
+  cause, shared tie cells, spare cells, the cell accounting by class, and
+  the release's sign-off, views and records.
 
 ECO 1:
 
@@ -177,7 +194,8 @@ ECO 1:
   or a removed register, stops it with an error. Where no clock leaf has
   room it stops as well, with no new leaf buffer.
 - The mutant draw of the sign-off command lands on none of the new lines.
-  The new bit is tested by the mask_fail run and its two bad copies.
+  The new bit is tested by the mask_fail run and its two bad copies, now
+  fault entries of the sign-off configuration.
 
 Release 1.0:
 
