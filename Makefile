@@ -92,6 +92,30 @@ ci:
 clean-syn:
 	rm -rf $(SYN_DIR)
 
+# POWER
+# The sign-off command's power of the workload run, broken down by class,
+# unit, register group and SRAM. The bad input breaks one line of the
+# instance table, which the breakdown must refuse.
+POWER_DIR := $(BUILD)/signoff/power
+POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py --activity $(POWER_DIR)/activity/activity.tcl \
+  --netlist $(POWER_DIR)/layout/final.v
+.PHONY: power power-breakdown power-breakdown-bad
+
+power:
+	signoff run $(SIGNOFF_CONFIG) --only power -j 4 --out $(POWER_DIR)
+	$(MAKE) power-breakdown
+
+power-breakdown:
+	$(POWER_BREAKDOWN) --instances $(POWER_DIR)/power/instances.tsv --report $(POWER_DIR)/breakdown.rst > /dev/null
+	sed -n '1,/^By unit/p' $(POWER_DIR)/breakdown.rst
+
+power-breakdown-bad:
+	mkdir -p $(POWER_DIR)/bad
+	awk -F'\t' 'NR == 100 { $$3 = "n/a" } { print }' OFS='\t' $(POWER_DIR)/power/instances.tsv > $(POWER_DIR)/bad/instances.tsv
+	@if $(POWER_BREAKDOWN) --instances $(POWER_DIR)/bad/instances.tsv --report $(POWER_DIR)/bad/breakdown.rst \
+	  > $(POWER_DIR)/bad/breakdown.log 2>&1; then echo "power breakdown: a broken line was read"; exit 1; \
+	else cat $(POWER_DIR)/bad/breakdown.log; fi
+
 # README PICTURE
 # The routed layout's picture, scaled down and reduced to 32 colours (ImageMagick).
 readme-picture: $(PNR_DIR)/final.png
