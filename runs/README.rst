@@ -116,15 +116,25 @@ fill; utilization counts cells and the nine SRAMs over the core.
      - 0 (router and DRC deck)
      - 0.689
      - 53.0%
+   * - power_01
+     - ECO 1 folded into the RTL, 39,058 cells synthesized
+     - release flow to GDS, sign-off power group only (42.282 mW)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
 
-Records: ntaps (the choice of NTAPS), place_02 (placed timing on the
-designed floorplan), route_01 (the first routed layout and the trial clock
-tree), route_02 (the core sized for the final utilization and the whole
-sign-off runs), closure_01 (the clean run with the specification's reading
-of requirement 11 and every own check), release_1_0 (release 1.0: sign-off,
+Records: ntaps (the choice of NTAPS), place_02 (placed timing on the designed
+floorplan), route_01 (the first routed layout and the trial clock tree),
+route_02 (the core sized for the final utilization and the whole sign-off
+runs), closure_01 (the clean run with the specification's reading of
+requirement 11 and every own check), release_1_0 (release 1.0: sign-off,
 hand-off views, their read-back and the release run), eco1 (ECO 1: the
 derivation, the trial round, the first clean run and the recorded run),
-release_1_1 (release 1.1 from one clean checkout). runs/signoff.csv holds
-the figures that the sign-off command recorded from closure_01 for
-ilama_dpd, equal to those of route_02, and from release_1_1 for
-ilama_dpd_eco1.
+release_1_1 (release 1.1 from one clean checkout), power_01 (where the power
+of the folded design goes). runs/signoff.csv holds the figures that the
+sign-off command recorded from closure_01 for ilama_dpd, equal to those of
+route_02, and from release_1_1 for ilama_dpd_eco1.
