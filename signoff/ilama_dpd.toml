@@ -75,6 +75,13 @@ from = ["u_regs.access_rdata", "u_regs.access_error"]
 to = ["u_ahb.read_data", "u_ahb.state"]
 reason = "held by the dac_clk side while its acknowledge is high, and taken when the synchronized acknowledge rises"
 
+# RELEASE 2.0 TARGETS
+# Power of the workload run over the whole run, with no [power] window
+# (release 1.1: 42.18 mW). The specification derives it under Budgets.
+[[goal]]
+figure = "power_mw"
+max = 40.5
+
 # FAULTS
 # STATUS.MASK_FAIL (bit 13) sits on lines where the mutant draw has landed no
 # mutant, so these two bad copies show that the bench's mask_fail run catches
