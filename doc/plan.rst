@@ -558,3 +558,28 @@ the 4,000 of the estimate, and the trainer takes 12,500 cells against 4,500
 planned, for its filter and update multipliers, the 16-lag correlators and the
 error energy flops. The run record "Trial synthesis and the choice of NTAPS"
 gives the counts at each tap count.
+
+Release 2.0 targets. Release 2.0 is a new base layout with the function of
+release 1.1, the same outline, pins and pin order, and the same limits. Its
+own targets are below; each is a goal of the sign-off configuration or an own
+check, and none is widened after the run that judges it.
+
+- Power at most 40.5 mW on the workload run, over the whole run (release 1.1:
+  42.18 mW). The listed holding registers (339 flops) draw 1.62 mW clocked
+  every cycle and about 0.27 mW gated, so gating saves about 1.35 mW. Their
+  share of the clock tree is about 0.36 mW, and about half of it stops with
+  the gates at the roots of their branches. The repair cells on data nets
+  draw about 1.3 mW, and removing their excess over the fanout floor saves
+  about 0.4 mW. That is about 1.9 mW in all, which leaves 0.2 mW of margin.
+  No SRAM clock gating is counted, and the sign-off SRAM power is an
+  estimate (run record power_01).
+- At most 7,800 buffers, inverters and delay cells in the final netlist,
+  whichever stage inserted them and clones included, with the clock tree
+  cells and port buffers counted apart (release 1.0: 8,996, of which 3,007
+  came from synthesis). The fanout limit of 8 needs at least 3,097 buffers on
+  the nets as they are (scan_en 704, the dac_clk reset 627, 649 other nets
+  1,753, ports 13), and hold keeps 712 delay cells, so the floor is about
+  6,800.
+- At most 6 buffer levels on scan_en and on the dac_clk domain reset after
+  its test mux. With a fanout of 8, five levels reach 32,768 sinks, and the
+  sixth leaves room for the port's own buffer.
