@@ -360,3 +360,65 @@ Other weaknesses found while testing:
   rebuffer cells behind a port buffer of drive 1. It settles inside both of
   its windows (check-scan-en), with 2.8 ns left in the 10 ns window after a
   rise.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 is a new base layout of the block with the function of release
+1.1, less power on the workload and fewer repair cells (specification,
+Budgets, release 2.0 targets). Its plan was reviewed against the
+requirements and the released layout with its reports before the work
+started. The runs named here are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - Gating the reference and capture SRAM clocks while their owner is
+       idle breaks the register port's reads of the record buffers, which
+       happen only in idle. An enable taken from the owner would also reach
+       the adc_clk gate of the capture banks' port A unsynchronized.
+     - No SRAM clock is gated in this release. A later gate takes its enable
+       from the port's own next access, in that port's clock.
+     - The locked workload run reads the record buffers in idle, and the
+       sign-off crossings check finds no new crossing.
+   * - R2
+     - By the kit's Liberty an SRAM gate saves at most 0.11 mW, but the
+       sign-off power multiplies pin duties and would show 1.3 to 1.5 mW
+       saved, so a power goal of 38.5 mW could pass only through the model.
+     - No SRAM gating is credited. The goal is 40.5 mW from register gating,
+       the gated share of the tree and the data-net repair cells, and the
+       sign-off SRAM figure is marked as an estimate.
+     - Run record power_01, and the power figure of the release run.
+   * - R3
+     - The fanout limit of 8 needs at least 3,097 buffers on the nets as they
+       are, plus 712 hold and input delay cells, so a bound of 3,000 layout
+       repair cells could be met only by moving buffering into synthesis or
+       by cloning drivers.
+     - Every buffer, inverter and delay cell of the final netlist counts,
+       whichever stage inserted it, against a goal of 7,800 over a floor of
+       about 6,800.
+     - The cell accounting by class on the release layout.
+   * - R4
+     - The sign-off command holds scan_en constant in every mode, so only the
+       project's scan_en check times the new tree.
+     - The scan_en check is the named check for the scan_en distribution.
+     - check-scan-en on the finished layout of the release.
+   * - R5
+     - Spare scan flops outside the chains fail the floorplan and scan_en
+       checks.
+     - Both checks exempt spare_* cells with the reason stated, and only
+       where the spare is tied off. A copy with an unchained functional flop
+       still fails them.
+     - The floorplan and scan_en checks and their bad inputs.
+   * - R6
+     - Retiring the ECO 1 configuration removes its bad copies, the only runs
+       that show a wrong MASK_FAIL is caught.
+     - Both bad copies are fault entries of the sign-off configuration.
+     - The sign-off faults check: both copies fail the bench (2 of 2 items,
+       run on the folded design at commit 29913cd).
