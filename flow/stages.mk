@@ -8,12 +8,13 @@ PNR_DIR ?= build/pnr
 PNR_NETLIST ?= build/syn/ilama_dpd.v
 PNR_SDC ?= constraints/ilama_dpd.sdc
 PNR_THREADS ?= 4
+PIN_LIST ?= flow/pins/release_1_1.pins
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-export PNR_NETLIST PNR_SDC PNR_THREADS PLATFORM_DIR SRAM_DIR
+export PNR_NETLIST PNR_SDC PNR_THREADS PLATFORM_DIR SRAM_DIR PIN_LIST
 export PNR_OUT := $(PNR_DIR)
 
 PNR_SETTINGS := $(PNR) | $(PNR_THREADS) | $(PLATFORM_DIR) | $(SRAM_DIR)
@@ -28,6 +29,7 @@ pnr_script_6_scan_stitch := flow/scan_stitch.tcl
 pnr_script_7_detail_place := flow/detail_place.tcl
 
 pnr_inputs_1_floorplan := $(PNR_NETLIST) $(PNR_SDC) flow/scan_domains.tcl
+pnr_inputs_2_pins := $(PIN_LIST)
 pnr_inputs_3_scan_swap := flow/scan_domains.tcl
 pnr_inputs_6_scan_stitch := flow/scan_domains.tcl
 
