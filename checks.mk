@@ -119,3 +119,52 @@ check-scan-en-bad:
 	  else \
 	    tail -20 $$log; echo "scan_en check: the $(SCAN_EN_BAD_LOAD) pF port load was not caught (exit code $$status)"; exit 1; \
 	  fi
+
+# SPARE FLOPS IN THE SCAN CHECKS
+# A spare flop is left out of the chains and of the scan_en sinks only where
+# its clock and scan enable are tied. Each check gets a copy with one
+# functional flop taken out of its chain, and a copy where that flop is also
+# renamed spare_*, and must refuse both.
+.PHONY: check-floorplan-spares-bad check-scan-en-spares-bad
+
+check-floorplan-spares-bad: $(FLOORPLAN_DEF) $(FLOORPLAN_CHAINS)
+	$(PYTHON) tests/cases/floorplan_unchained_flop.py $(FLOORPLAN_DEF) $(FLOORPLAN_CHAINS) $(CHECK_DIR)/floorplan_spares_bad
+
+SPARES_BAD_DIR := $(CHECK_DIR)/scan_en_spares_bad
+
+check-scan-en-spares-bad:
+	@test -f $(CHECK_ODB) || { echo "no layout database $(CHECK_ODB)"; exit 1; }
+	mkdir -p $(SPARES_BAD_DIR)
+	UNCHAINED_ODB=$(CHECK_ODB) UNCHAINED_CHAINS=$(SCAN_CHAINS) UNCHAINED_DIR=$(SPARES_BAD_DIR) \
+	  $(PNR) tests/cases/scan_en_unchained_flop.tcl > $(SPARES_BAD_DIR)/copies.log 2>&1 || { tail -20 $(SPARES_BAD_DIR)/copies.log; exit 1; }
+	@for case in unchained renamed; do \
+	  flop=$$(cat $(SPARES_BAD_DIR)/$$case.flop) || exit 1; log=$(SPARES_BAD_DIR)/$$case.log; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SCAN_EN_ODB=$(SPARES_BAD_DIR)/$$case.odb SCAN_EN_SDC=$(SDC_FILE) \
+	    SCAN_EN_WORK=$(SPARES_BAD_DIR)/$$case $(PNR) scripts/scan_en_windows.tcl > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qF "scan_en_windows: $$flop/SCE is not driven by the scan_en tree" $$log; then \
+	    echo "scan_en check: the $$case copy was refused, $$flop takes no scan_en"; \
+	  else \
+	    tail -20 $$log; echo "scan_en check: the $$case copy with $$flop out of its chain was not refused (exit code $$status)"; exit 1; \
+	  fi; \
+	done
+
+# CELL ACCOUNTING
+# Cells of a final netlist by class, the buffers, inverters and delay cells
+# outside the clock tree and the port buffers against their bound, and the
+# buffer stages of the scan_en and dac_clk reset distributions. CELL_BOUNDS=
+# leaves the bounds unchecked. The bad inputs are a copy with a cell of no
+# class and a copy over the bound.
+.PHONY: cell-accounting cell-accounting-bad
+
+CELL_NETLIST ?= $(PNR_DIR)/final.v
+CELL_REPORT ?= $(PNR_DIR)/cell_accounting.rst
+CELL_BOUNDS ?= --max --max-levels
+CELL_LIBS := $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+
+cell-accounting:
+	@test -f $(CELL_NETLIST) || { echo "no netlist $(CELL_NETLIST)"; exit 1; }
+	$(PYTHON) scripts/cell_accounting.py $(CELL_NETLIST) $(CELL_LIBS) --rst $(CELL_REPORT) $(CELL_BOUNDS)
+
+cell-accounting-bad:
+	@test -f $(CELL_NETLIST) || { echo "no netlist $(CELL_NETLIST)"; exit 1; }
+	$(PYTHON) tests/cases/cell_accounting_bad.py $(CELL_NETLIST) $(CHECK_DIR)/cell_accounting_bad $(CELL_LIBS)

@@ -196,6 +196,20 @@ class Design:
             return None
         return driver if inversions % 2 == 0 else None
 
+    def tied(self, inst, pin, masters=("sg13g2_tielo", "sg13g2_tiehi")):
+        net = self.pin_net.get((inst, pin))
+        driver = self.driver.get(net) if net else None
+        return driver is not None and driver[0] != "PIN" and self.master_of(driver[0]) in masters
+
+    # A spare flop is added after the stitch and stays outside every chain:
+    # its clock is tied low, so it cannot shift, and its scan enable is tied.
+    # The name alone is not enough, so a functional flop called spare_* is
+    # still held to the chains.
+    def spare_flop(self, inst):
+        output = self.pin_net.get((inst, "Q"))
+        return (inst.startswith("spare_") and self.tied(inst, "CLK", ("sg13g2_tielo",))
+                and self.tied(inst, "SCE") and not self.loads.get(output))
+
 
 class Report:
     def __init__(self):
@@ -205,6 +219,9 @@ class Report:
         print(f"{'PASS' if passed else 'FAIL'}  {label}{'  ' + detail if detail else ''}")
         if not passed:
             self.misses += 1
+
+    def note(self, text):
+        print(f"NOTE  {text}")
 
 
 def macro_box(component, master):
@@ -377,6 +394,9 @@ def check_chains(report, design, order_file):
     layout = design.layout
     scan_flops = [n for n, c in layout["components"].items() if c["master"].startswith("sg13g2_sdf")]
     plain_flops = [n for n, c in layout["components"].items() if re.match(r"sg13g2_df", c["master"])]
+    spares = {n for n in scan_flops if design.spare_flop(n)}
+    scan_flops = [n for n in scan_flops if n not in spares]
+    report.note(f"{len(spares)} spare flops left out of the chains, clock and scan enable tied")
 
     domain = {}
     for name in scan_flops + plain_flops:

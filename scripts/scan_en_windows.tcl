@@ -118,10 +118,45 @@ if {[info exists ::env(SCAN_EN_PORT_LOAD)] && $::env(SCAN_EN_PORT_LOAD) > 0} {
 set classes {scan_flop clock_gate mux}
 set sinks {scan_flop {} clock_gate {} mux {}}
 set tied_gates {}
+
+# A spare flop is outside every chain, with its clock tied low and its scan
+# enable tied, so it is no sink. The name alone does not exempt a flop.
+proc tie_driven {iterm masters} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [expr {[[[$other getInst] getMaster] getName] in $masters}]
+    }
+  }
+  return 0
+}
+
+proc spare_flop {name} {
+  if {![string match spare_* $name]} {
+    return 0
+  }
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set output [[$inst findITerm Q] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
+    return 0
+  }
+  return [expr {[tie_driven [$inst findITerm CLK] sg13g2_tielo]
+    && [tie_driven [$inst findITerm SCE] {sg13g2_tielo sg13g2_tiehi}]}]
+}
+
+set spare_flops {}
 foreach pin [get_pins -quiet */SCE] {
   set cell [get_cells -of_objects $pin]
   set ref [get_property $cell ref_name]
-  if {[string match sg13g2_sdf* $ref]} {
+  if {[string match sg13g2_sdf* $ref] && [spare_flop [get_full_name $cell]]} {
+    lappend spare_flops [get_full_name $cell]
+  } elseif {[string match sg13g2_sdf* $ref]} {
     dict lappend sinks scan_flop $pin
   } elseif {[string match sg13g2_slgcp_* $ref]} {
     if {[dict exists $tree_loads [get_full_name $pin]]} {
@@ -254,6 +289,7 @@ lappend lines [format "fall window 3 x %.4f ns - %.3f ns synchronizer clock late
 lappend lines "scan_en tree: [dict size $tree_nets] nets, [expr {[llength $tree_drivers] - 1}] buffers and inverters"
 lappend lines "other loads, held to no window: $other_loads"
 lappend lines "controller gates with SCE tied low, left out: [lsort $tied_gates]"
+lappend lines "spare flops outside the chains, CLK and SCE tied, left out: [llength $spare_flops]"
 lappend lines ""
 lappend lines [format "%-10s %-5s %6s %8s %6s %8s %8s  %-7s %s" class edge count arrival setup window margin result "worst pin"]
 set failed 0
