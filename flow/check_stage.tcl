@@ -28,12 +28,59 @@ sta::redirect_file_end
 set channel [open $log]
 set text [string trim [read $channel]]
 close $channel
+
+# A spare flop's clock is tied low, so it is an unclocked register by design.
+# Its pin is let through only where the flop is named spare_*, a tie cell
+# drives its clock and its output drives nothing, so a functional flop that
+# lost its clock is still reported.
+proc tied_spare_clock {pin} {
+  if {![regexp {^(spare_[^/]+)/CLK$} $pin -> name]} {
+    return 0
+  }
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set output [$inst findITerm Q]
+  if {$clock eq "NULL" || ([$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1)} {
+    return 0
+  }
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tielo [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set kept {}
+set spares 0
+set unclocked {}
+foreach line [split $text "\n"] {
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+    set unclocked $line
+    continue
+  }
+  if {$unclocked ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[tied_spare_clock $pin]} {
+      incr spares
+    } else {
+      lappend kept "  $pin (unclocked)"
+    }
+    continue
+  }
+  set unclocked ""
+  lappend kept $line
+}
+puts "check_stage: $mode: $spares tied spare flops left out of the unclocked registers"
+set text [string trim [join $kept "\n"]]
 if {$text ne ""} {
   lappend problems "$mode: check_setup reports:\n$text"
 }
 
 # MACROS
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
