@@ -18,7 +18,7 @@ include flow/views.mk
 EARLY_INPUT ?= $(PNR_DIR)/7_detail_place.def
 CI_LAYOUT ?=
 
-.PHONY: all lint elab synth cells equiv sim test model-test bench-lms signoff-quick signoff-early check-stage equiv-placed equiv-final ci clean-syn readme-picture
+.PHONY: all lint elab synth cells equiv sim test model-test bench-lms signoff-quick signoff-early check-stage check-stage-spares-bad equiv-placed equiv-final ci clean-syn readme-picture
 
 all: synth
 
@@ -72,6 +72,17 @@ CHECK_MODES := func shift capture
 check-stage: $(PNR_DIR)/7_detail_place.odb
 	$(foreach mode,$(CHECK_MODES),SDC_MODE=$(mode) CHECK_STAGE=7_detail_place $(PNR) flow/check_stage.tcl \
 	  > $(PNR_DIR)/check_stage.$(mode).log 2>&1 || { grep check_stage $(PNR_DIR)/check_stage.$(mode).log; exit 1; };)
+
+# The spare exemption must not pass a flop that is only named spare_: a
+# copy with a functional flop renamed and its clock cut must still fail.
+check-stage-spares-bad: $(PNR_DIR)/7_detail_place.odb
+	BAD_STAGE=check_spare_bad $(PNR) tests/cases/check_stage_spare_clock.tcl > $(PNR_DIR)/check_spare_bad.copy.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/check_spare_bad.copy.log; exit 1; }
+	@if SDC_MODE=func CHECK_STAGE=check_spare_bad $(PNR) flow/check_stage.tcl > $(PNR_DIR)/check_spare_bad.log 2>&1; then \
+	  echo "check_stage: the renamed flop without a clock was passed"; exit 1; \
+	elif grep -q 'spare_renamed_flop/CLK (unclocked)' $(PNR_DIR)/check_spare_bad.log; then \
+	  echo "check_stage: spare_renamed_flop/CLK reported as unclocked, the copy was refused"; \
+	else tail -20 $(PNR_DIR)/check_spare_bad.log; echo "check_stage: failed, but not on the renamed flop"; exit 1; fi
 
 equiv-placed: check-netlist synth
 	$(MAKE) equiv EQ_NETLIST=$(CHECK_NETLIST) EQ_REMOVED_PORTS=scan_out EQ_DIR=$(BUILD)/eq_placed
