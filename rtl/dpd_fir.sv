@@ -4,7 +4,9 @@ module dpd_fir #(
 ) (
   input  logic                  clk,
   input  logic                  pipe_clk,
+  input  logic                  pipe_enable,   // pipe_clk runs at the next edge
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // BEAT
   input  logic                  packet_start,
@@ -35,6 +37,7 @@ module dpd_fir #(
   logic [2:0]          swap_hold;
 
   logic [2:1]          select_pipe;   // set select of the beat at edges 1 and 2
+  logic                beat_reload;   // select_pipe[2] changed at the last edge
   logic [7:1]          start_pipe;    // record start bit at edges 1 to 7
   logic                select_edge0;
   logic [1:0]          fill_count;    // pipeline edges since reset, up to 3
@@ -84,16 +87,38 @@ module dpd_fir #(
   end
 
   // COEFFICIENT SETS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each set has its own gate, open only for a load into it. The gates are
+  // also open in reset, so that a two-state simulation applies the identity.
+  logic set0_clk;
+  logic set1_clk;
+
+  dpd_clkgate u_set0_gate (
+    .clk         (clk),
+    .enable      ((load_taken & active_select) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (set0_clk)
+  );
+
+  dpd_clkgate u_set1_gate (
+    .clk         (clk),
+    .enable      ((load_taken & ~active_select) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (set1_clk)
+  );
+
+  always_ff @(posedge set0_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_set0 <= IDENTITY;
+    end else begin
+      coef_set0 <= coef_new;
+    end
+  end
+
+  always_ff @(posedge set1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       coef_set1 <= IDENTITY;
-    end else if (load_taken) begin
-      if (active_select) begin
-        coef_set0 <= coef_new;
-      end else begin
-        coef_set1 <= coef_new;
-      end
+    end else begin
+      coef_set1 <= coef_new;
     end
   end
 
@@ -102,10 +127,12 @@ module dpd_fir #(
     if (!rst_n) begin
       select_edge0 <= 1'b0;
       select_pipe <= '0;
+      beat_reload <= 1'b0;
       start_pipe <= '0;
     end else begin
       select_edge0 <= next_select;
       select_pipe <= {select_pipe[1], select_edge0};
+      beat_reload <= select_pipe[2] ^ select_pipe[1];
       start_pipe <= {start_pipe[6:1], beat_start};
     end
   end
@@ -157,14 +184,27 @@ module dpd_fir #(
   end
 
   // The beat's coefficients are registered beside its samples, so that the
-  // multipliers start from flops.
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
+  // multipliers start from flops. They are clocked only at the pipeline edge
+  // after select_pipe[2] changes. That is enough because no load writes the set
+  // that select_pipe[2] names: loads go to the inactive set, and after a swap
+  // they wait seven edges, while select_pipe[2] takes the new select two
+  // pipeline edges after the swap and the pipeline runs on through the drain.
+  // The gate hangs on clk beside the pipeline gate rather than behind it, so
+  // that no gate is cascaded.
+  logic beat_clk;
+
+  dpd_clkgate u_beat_gate (
+    .clk         (clk),
+    .enable      ((pipe_enable & beat_reload) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_beat <= IDENTITY;
-    end else if (select_pipe[2]) begin
-      coef_beat <= coef_set1;
     end else begin
-      coef_beat <= coef_set0;
+      coef_beat <= select_pipe[2] ? coef_set1 : coef_set0;
     end
   end
 

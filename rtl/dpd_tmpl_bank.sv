@@ -1,6 +1,7 @@
 // One template bank with its pin registers and word register.
 module dpd_tmpl_bank (
   input  logic        bank_clk,
+  input  logic        wdata_clk,     // runs only for a template write and in reset
   input  logic        rst_n,
   input  logic [8:0]  addr,
   input  logic        write,
@@ -22,14 +23,18 @@ module dpd_tmpl_bank (
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
       sram_addr <= 9'd0;
-      sram_wdata <= 20'd0;
     end else begin
       sram_enable <= 1'b1;
       sram_write <= write;
       sram_addr <= addr;
-      if (write) begin
-        sram_wdata <= wdata;
-      end
+    end
+  end
+
+  always_ff @(posedge wdata_clk) begin
+    if (!rst_n) begin
+      sram_wdata <= 20'd0;
+    end else begin
+      sram_wdata <= wdata;
     end
   end
 

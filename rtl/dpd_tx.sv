@@ -51,6 +51,7 @@ module dpd_tx #(
   logic        bank_load;
   logic        bank_clk;
   logic        bank_gate_enable;
+  logic        wdata_clk;
   logic        dac_zero;
 
   logic [7:0]  beat_chips;
@@ -89,6 +90,14 @@ module dpd_tx #(
     .gated_clk   (bank_clk)
   );
 
+  // The write data registers of all four banks load only on a template write.
+  dpd_clkgate u_wdata_gate (
+    .clk         (clk),
+    .enable      (bank_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
   // EDGE 0
   dpd_chip_if u_chip_if (
     .clk          (clk),
@@ -115,6 +124,7 @@ module dpd_tx #(
   dpd_window u_window (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .beat_chips      (beat_chips),
     .beat_set        (beat_set),
     .beat_history    (beat_history),
@@ -137,6 +147,7 @@ module dpd_tx #(
   for (genvar k = 0; k < 4; k++) begin : g_bank
     dpd_tmpl_bank u_bank (
       .bank_clk   (bank_clk),
+      .wdata_clk  (wdata_clk),
       .rst_n      (rst_n),
       .addr       (bank_addr[9*k +: 9]),
       .write      (bank_write),
@@ -151,7 +162,9 @@ module dpd_tx #(
   ) u_fir (
     .clk             (clk),
     .pipe_clk        (pipe_clk),
+    .pipe_enable     (pipe_enable),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .packet_start    (packet_start),
     .beat_start      (rec_start),
     .samples         (bank_words),

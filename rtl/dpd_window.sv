@@ -2,6 +2,7 @@
 module dpd_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // BEAT ENTERING THE PIPELINE
   input  logic [7:0]  beat_chips,
@@ -80,12 +81,22 @@ module dpd_window (
   end
 
   // READ DATA
+  // Clocked only by the edge that ends a template read, and in reset.
+  logic read_clk;
+
   assign read_word = bank_words[20*access_bank +: 20];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dpd_clkgate u_read_gate (
+    .clk         (clk),
+    .enable      ((access_stage[2] && !access_write) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= 20'd0;
-    end else if (access_stage[2] && !access_write) begin
+    end else begin
       read_data <= read_word;
     end
   end
