@@ -313,24 +313,38 @@ module dpd_regs #(
 
   // The trained set is copied one cycle after done. This takes the new set whether the
   // trainer writes its result at the edge of done or at the edge before.
+  logic pending_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_wait <= 1'b0;
       trained_copy <= 1'b0;
-      for (int k = 0; k < NTAPS; k++) begin
-        pending_set[12*k +: 12] <= (k == 0) ? IDENTITY : 12'd0;
-      end
     end else begin
       trained_copy <= lms_done;
-      if (apply_take) begin
-        pending_set <= sw_set;
-        load_wait <= 1'b1;
-      end else if (trained_copy) begin
-        pending_set <= coef_trained;
+      if (apply_take || trained_copy) begin
         load_wait <= 1'b1;
       end else if (coef_load) begin
         load_wait <= 1'b0;
       end
+    end
+  end
+
+  dpd_clkgate u_pending_gate (
+    .clk         (clk),
+    .enable      (apply_take || trained_copy || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < NTAPS; k++) begin
+        pending_set[12*k +: 12] <= (k == 0) ? IDENTITY : 12'd0;
+      end
+    end else if (apply_take) begin
+      pending_set <= sw_set;
+    end else begin
+      pending_set <= coef_trained;
     end
   end
 
@@ -492,32 +506,30 @@ module dpd_regs #(
   // The acknowledge is raised only while the request is still up and hclk is out of reset,
   // and it falls as soon as either goes.
   logic answer;
+  logic request_take;
+  logic template_end;
+  logic buffer_end;
 
   assign answer = req_sync && !h_in_reset_sync;
+  assign request_take = (state == IDLE) && answer;
+  assign template_end = (state == TMPL_WAIT) && tmpl_done;
+  assign buffer_end = (state == BUFFER_READ) && (wait_count == BUFFER_WAIT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      addr_q <= '0;
-      write_q <= 1'b0;
-      wdata_q <= '0;
       wait_count <= '0;
       access_ack <= 1'b0;
-      access_rdata <= '0;
       access_error <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (answer) begin
             state <= EXEC;
-            addr_q <= access_addr;
-            write_q <= access_write;
-            wdata_q <= access_wdata;
           end
         end
 
         EXEC: begin
-          access_rdata <= write_q ? 32'd0 : register_value;
           access_error <= refuse_error;
           if (template_go) begin
             state <= TMPL_WAIT;
@@ -534,7 +546,6 @@ module dpd_regs #(
 
         TMPL_WAIT: begin
           if (tmpl_done) begin
-            access_rdata <= write_q ? 32'd0 : tmpl_rdata;
             if (answer) begin
               state <= ACK;
               access_ack <= 1'b1;
@@ -547,7 +558,6 @@ module dpd_regs #(
         BUFFER_READ: begin
           wait_count <= wait_count + 2'd1;
           if (wait_count == BUFFER_WAIT) begin
-            access_rdata <= buffer_value;
             if (answer) begin
               state <= ACK;
               access_ack <= 1'b1;
@@ -569,6 +579,50 @@ module dpd_regs #(
           access_ack <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // ACCESS REGISTERS
+  // Address and write data are clocked only when a request is taken, and the read data
+  // only in EXEC and at the end of a template or buffer read. Both gates are open in reset.
+  logic request_clk;
+  logic rdata_clk;
+
+  dpd_clkgate u_request_gate (
+    .clk         (clk),
+    .enable      (request_take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_q <= '0;
+      write_q <= 1'b0;
+      wdata_q <= '0;
+    end else begin
+      addr_q <= access_addr;
+      write_q <= access_write;
+      wdata_q <= access_wdata;
+    end
+  end
+
+  dpd_clkgate u_rdata_gate (
+    .clk         (clk),
+    .enable      (exec || template_end || buffer_end || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_rdata <= '0;
+    end else if (exec) begin
+      access_rdata <= write_q ? 32'd0 : register_value;
+    end else if (template_end) begin
+      access_rdata <= write_q ? 32'd0 : tmpl_rdata;
+    end else begin
+      access_rdata <= buffer_value;
     end
   end
 
