@@ -28,22 +28,38 @@ module dpd_ref_buf (
   assign load_word = ref_start || (ref_busy && !word_count[9]);
 
   // WRITE SEQUENCE
+  // The count moves only on the edges that load a word, so it has its own gate.
+  logic count_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_busy <= 1'b0;
       ref_done <= 1'b0;
-      word_count <= '0;
     end else begin
       ref_done <= 1'b0;
       if (ref_start) begin
         ref_busy <= 1'b1;
-        word_count <= 10'd1;
       end else if (ref_busy && word_count[9]) begin
         ref_busy <= 1'b0;
         ref_done <= 1'b1;
-      end else if (ref_busy) begin
-        word_count <= word_count + 10'd1;
       end
+    end
+  end
+
+  dpd_clkgate u_count_gate (
+    .clk         (clk),
+    .enable      (load_word || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= '0;
+    end else if (ref_start) begin
+      word_count <= 10'd1;
+    end else begin
+      word_count <= word_count + 10'd1;
     end
   end
 
@@ -89,28 +105,46 @@ module dpd_ref_buf (
   end
 
   // BANK PIN REGISTERS
-  // Each bank has its own copy, placed along its pin edge.
+  // Each bank has its own copy, placed along its pin edge. The addresses share one
+  // gate, open for a write, a read and in reset.
   logic        pin_enable [3];
   logic        pin_write [3];
   logic [8:0]  pin_addr [3];
+  logic        addr_clk;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 3; b++) begin
       if (!rst_n) begin
         pin_enable[b] <= 1'b0;
         pin_write[b] <= 1'b0;
-        pin_addr[b] <= '0;
       end else if (load_word) begin
         pin_enable[b] <= 1'b1;
         pin_write[b] <= 1'b1;
-        pin_addr[b] <= ref_start ? 9'd0 : word_count[8:0];
       end else if (rd_en) begin
         pin_enable[b] <= 1'b1;
         pin_write[b] <= 1'b0;
-        pin_addr[b] <= rd_addr;
       end else begin
         pin_enable[b] <= 1'b0;
         pin_write[b] <= 1'b0;
+      end
+    end
+  end
+
+  dpd_clkgate u_addr_gate (
+    .clk         (clk),
+    .enable      (load_word || rd_en || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
+    for (int b = 0; b < 3; b++) begin
+      if (!rst_n) begin
+        pin_addr[b] <= '0;
+      end else if (load_word) begin
+        pin_addr[b] <= ref_start ? 9'd0 : word_count[8:0];
+      end else begin
+        pin_addr[b] <= rd_addr;
       end
     end
   end
