@@ -61,20 +61,21 @@ module dpd_cap_wr (
   // CAPTURE STATE
   // A request that falls before the completion, or a dac_clk reset, ends the capture
   // at once and sends no completion.
+  logic write_step;
+
   assign start = (state == IDLE) && req_sync && !dac_in_reset_sync;
   assign stop = !req_sync || dac_in_reset_sync;
+  assign write_step = (state == WRITE) && !stop && !word_count[9];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       cap_ack <= 1'b0;
-      word_count <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
             state <= WRITE;
-            word_count <= '0;
           end
         end
 
@@ -84,8 +85,6 @@ module dpd_cap_wr (
           end else if (word_count[9]) begin
             state <= DONE;
             cap_ack <= 1'b1;
-          end else begin
-            word_count <= word_count + 10'd1;
           end
         end
 
@@ -101,6 +100,26 @@ module dpd_cap_wr (
           cap_ack <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // WORD COUNT
+  logic count_clk;
+
+  dpd_clkgate u_count_gate (
+    .clk         (clk),
+    .enable      (start || write_step || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= '0;
+    end else if (start) begin
+      word_count <= '0;
+    end else begin
+      word_count <= word_count + 10'd1;
     end
   end
 
@@ -127,15 +146,28 @@ module dpd_cap_wr (
   end
 
   // PORT A PIN REGISTERS
+  logic addr_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c0_wr_en <= 1'b0;
-      c0_wr_addr <= '0;
-    end else if ((state == WRITE) && !stop && !word_count[9]) begin
-      c0_wr_en <= 1'b1;
-      c0_wr_addr <= word_count[8:0];
     end else begin
-      c0_wr_en <= 1'b0;
+      c0_wr_en <= write_step;
+    end
+  end
+
+  dpd_clkgate u_addr_gate (
+    .clk         (clk),
+    .enable      (write_step || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
+    if (!rst_n) begin
+      c0_wr_addr <= '0;
+    end else begin
+      c0_wr_addr <= word_count[8:0];
     end
   end
 

@@ -410,6 +410,7 @@ module ilama_dpd #(
   dpd_cap_rd u_cap_rd (
     .clk        (dac_clk_ctl),
     .rst_n      (dac_rst_n_sync),
+    .scan_en    (scan_en),
     .rd_en      (cap_rd_en),
     .rd_addr    (cap_rd_addr),
     .rd_data    (cap_rd_data),
