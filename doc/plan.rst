@@ -445,9 +445,128 @@ low phase of the functional clock.
      - 0
 
 Clock gating is used throughout. ``dpd_clkgate`` wraps sg13g2_slgcp_1 with its
-test enable on ``scan_en``. The transmit pipeline is gated off when drained,
-and the reference writer, capture writer, trainer, monitor and register bank
-while idle. Synthesis infers further gates for multi-bit enables.
+test enable on ``scan_en``, so every gate behind the clock controllers is open
+in shift. Each gate sits at the root of its own branch, so the clock tree below
+it stops with its registers, and the registers behind it have no hold
+multiplexer. A gate opens on every edge at which its registers would take a
+new value without it, so gating changes the contents of no register.
+All gates but the clock controllers' and ``u_ref_buf.u_write_gate`` are also
+open while their domain is in reset, so that a two-state simulation that
+starts in reset applies the reset values. The SRAM clocks are gated only with
+the transmit pipeline (``bank_clk``). The record buffers keep their clocks,
+because the register port reads them while the writers are idle.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+     - closed while
+   * - ``u_dac_occ.u_gate``, ``u_adc_occ.u_gate``
+     - the whole dac_clk and adc_clk domains
+     - ``test_mode`` low, or the launch and capture pulses
+     - in test mode, outside the two capture pulses
+   * - ``u_tx.u_pipe_gate``
+     - pipeline edges 0 to 8: chip history, FIR and DAC output row (1,727)
+     - ``pipe_enable``
+     - transmit is drained and ``TX_EN`` is clear
+   * - ``u_tx.u_bank_gate``
+     - pin and word registers of the four template banks (124), and their SRAM clocks
+     - ``bank_load``
+     - transmit is drained and no template access runs
+   * - ``u_tx.u_wdata_gate``
+     - ``sram_wdata`` of the four template banks (80)
+     - ``bank_write``
+     - no template write is issued
+   * - ``u_tx.u_fir.u_set0_gate``
+     - ``coef_set0`` (36)
+     - ``load_taken`` with set 1 active
+     - set 0 is not loaded
+   * - ``u_tx.u_fir.u_set1_gate``
+     - ``coef_set1`` (36)
+     - ``load_taken`` with set 0 active
+     - set 1 is not loaded
+   * - ``u_tx.u_fir.u_beat_gate``
+     - ``coef_beat`` (36)
+     - ``pipe_enable`` and ``beat_reload``, the pipeline edge after
+       ``select_pipe[2]`` changes
+     - the set select at edge 2 is unchanged
+   * - ``u_tx.u_window.u_read_gate``
+     - ``read_data`` (20)
+     - ``access_stage[2]`` of a template read
+     - no template read ends
+   * - ``u_regs.u_config_gate``
+     - configuration registers: ``CTRL``, trainer and monitor settings,
+       ``COEF_SW`` (265)
+     - ``config_load``, a write to the low page
+     - no register is written
+   * - ``u_regs.u_request_gate``
+     - ``addr_q``, ``write_q`` and ``wdata_q`` (47)
+     - ``request_take``, the synchronized request seen in ``IDLE``
+     - no access request is taken
+   * - ``u_regs.u_rdata_gate``
+     - ``access_rdata`` (32)
+     - ``EXEC``, or the end of a template or buffer read
+     - no access is executed or ends
+   * - ``u_regs.u_pending_gate``
+     - ``pending_set`` (36)
+     - ``apply_take`` or ``trained_copy``
+     - no APPLY and no trained set arrive
+   * - ``u_ref_buf.u_write_gate``
+     - ``write_word`` (80)
+     - ``load_word``
+     - no record is written
+   * - ``u_ref_buf.u_count_gate``
+     - ``word_count`` (10)
+     - ``load_word``
+     - no record is written
+   * - ``u_ref_buf.u_addr_gate``
+     - ``pin_addr`` of R0 to R2 (27)
+     - ``load_word`` or ``rd_en``
+     - no record is written and no reference read is requested
+   * - ``u_ref_buf.u_read_gate``
+     - ``rd_data`` (80)
+     - ``read_ready``, the edge after a bank read
+     - no reference read returns
+   * - ``u_cap_rd.u_addr_gate``
+     - ``b_addr`` (9)
+     - ``rd_en``
+     - no capture read is requested
+   * - ``u_cap_rd.u_read_gate``
+     - ``rd_data`` (64)
+     - ``read_ready``, the edge after a port B read, and the first edge
+       after reset
+     - no capture read returns
+   * - ``u_lms.u_gate``
+     - trainer (1,232)
+     - ``start``, ``busy`` or ``done``
+     - no training runs
+   * - ``u_mask.u_monitor_gate``
+     - monitor control and results (333)
+     - ``start`` or ``busy``
+     - no monitor run is active
+   * - ``u_mask.u_ring_gate``
+     - Goertzel ring (278)
+     - ``phase`` is ``RUN`` or ``STORE``
+     - the recurrence does not advance
+   * - ``u_cap_wr.u_row_gate`` (adc_clk)
+     - ADC input row and port A write data (128)
+     - ``start``, or ``state`` is ``WRITE``
+     - no capture runs
+   * - ``u_cap_wr.u_count_gate`` (adc_clk)
+     - ``word_count`` (10)
+     - ``start`` or ``write_step``
+     - no capture runs
+   * - ``u_cap_wr.u_addr_gate`` (adc_clk)
+     - ``c0_wr_addr`` (9)
+     - ``write_step``
+     - no capture word is written
+   * - 12 gates inferred by synthesis in ``u_ahb`` (hclk)
+     - ``access_wdata`` and ``read_data``, 5 or 6 bits each (64)
+     - the enables of the RTL
+     - no access is started or answered
+
 ``dpd_sync`` wraps each two-flop synchronizer, and ``dpd_sram_sp`` and
 ``dpd_sram_tp`` wrap the SRAMs with ``*_DLY`` tied to 1 and the BIST inputs
 tied off.
