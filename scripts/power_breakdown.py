@@ -26,11 +26,13 @@ PORT_NAME = re.compile(r"^(input|output)\d+$")
 HOLD_NAME = re.compile(r"^hold\d+$")
 REPAIR_NAME = re.compile(r"^(rebuffer|fanout|load_slew|split|wire|max_cap|max_length|remap)\d+$")
 CLASSES = ["SRAM", "flip-flops", "clock tree", "clock gates", "combinational", "layout buffers",
-           "hold cells", "port buffers", "tie cells", "physical cells"]
+           "hold cells", "port buffers", "tie cells", "spare cells", "physical cells"]
 
 
 def cell_class(name, cell):
     top_level = "." not in name
+    if top_level and name.startswith("spare_"):
+        return "spare cells"
     if SRAM.match(cell):
         return "SRAM"
     if FLOP.match(cell):
