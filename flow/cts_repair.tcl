@@ -59,8 +59,16 @@ if {$mode eq "func"} {
 # margin of 0.1 ns keeps it after extraction. In capture the scan inputs still
 # reach the scan data pins of dac_clk and adc_clk flops 16 ns into an 8 ns
 # cycle, which no repair can meet.
-if {$mode ne "shift"} {
-  repair_timing -setup -setup_margin 0.05
+# Setup repair sizes no cell down. Sizing down for area in func left weak
+# drivers on the reset paths that only capture times (dac_rst_n to the
+# template bank addresses, 0.7 ns short), so that capture then resized some
+# 2,000 cells, and on nets that the repair on global routes split again.
+# Capture shares the func logic and is repaired only when it misses the
+# margin. On a clean design the repair still moves cells off the sagging
+# rails, which stretched SRAM output nets past their 64 fF limit.
+set setup_margin 0.05
+if {$mode eq "func" || ($mode eq "capture" && [worst_slack -max] < $setup_margin)} {
+  repair_timing -setup -setup_margin $setup_margin -skip_size_down
 }
 # The DAC port nets and their buffers are left alone in shift, where the
 # tester's strobe gives them little hold slack of their own. Padding them

@@ -52,7 +52,15 @@ report_tns -digits 3
 # their legalization.
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_design
+  # Electrical repair runs only when a limit is broken. On clean routes it
+  # still gives some 300 nets of seven or eight loads behind a size-1 driver
+  # a buffer each, for sharper edges that no limit asks for.
+  set broken [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+    + [sta::max_fanout_violation_count]}]
+  puts "groute: $broken slew, capacitance and fanout violations on the global routes"
+  if {$broken} {
+    repair_design
+  }
   repair_timing -setup -setup_margin 0.02
 }
 # The DAC port nets and their buffers are left alone in shift, where the
@@ -89,5 +97,7 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+source [file join [file dirname [info script]] fanout_trees.tcl]
+check_fanout_trees
 
 write_db $out_dir/10_groute.odb

@@ -110,7 +110,22 @@ foreach flop [lsort -unique $row_flops] {
 puts "place: [llength [lsort -unique $row_flops]] DAC output flops held behind the DAC pins"
 
 # GLOBAL PLACEMENT
+# The repair inside timing-driven placement leaves the tie nets and the two
+# static trees alone. Their chains would only be taken out again, by the tie
+# repair and by the planned trees at detailed placement.
+source [file join [file dirname [info script]] fanout_trees.tcl]
+set static_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    lappend static_nets [[[output_iterm $inst] getNet] getName]
+  }
+}
+foreach root [list [scan_enable_root] [dac_reset_root]] {
+  lappend static_nets [$root getName] {*}[lmap net [lindex [tree_loads $root] 2] {$net getName}]
+}
+set_dont_touch [get_nets $static_nets]
 global_placement -timing_driven -density 0.62 -random_seed 1
+unset_dont_touch [get_nets $static_nets]
 estimate_parasitics -placement
 report_design_area
 

@@ -31,8 +31,9 @@ pnr_script_7_detail_place := flow/detail_place.tcl
 pnr_inputs_1_floorplan := $(PNR_NETLIST) $(PNR_SDC) flow/scan_domains.tcl
 pnr_inputs_2_pins := $(PIN_LIST)
 pnr_inputs_3_scan_swap := flow/scan_domains.tcl
+pnr_inputs_5_place := flow/fanout_trees.tcl
 pnr_inputs_6_scan_stitch := flow/scan_domains.tcl
-pnr_inputs_7_detail_place := flow/ties.tcl flow/spares.tcl
+pnr_inputs_7_detail_place := flow/ties.tcl flow/spares.tcl flow/fanout_trees.tcl
 
 pnr_previous_2_pins := 1_floorplan
 pnr_previous_3_scan_swap := 2_pins

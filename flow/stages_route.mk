@@ -7,7 +7,7 @@ pnr_script_12_finish := flow/finish.tcl
 
 # The repair stages also run once per mode, as listed below.
 pnr_inputs_9_cts_repair := flow/stages_route.mk
-pnr_inputs_10_groute := flow/stages_route.mk
+pnr_inputs_10_groute := flow/stages_route.mk flow/fanout_trees.tcl
 
 pnr_previous_8_cts := 7_detail_place
 pnr_previous_9_cts_repair := 8_cts

@@ -31,6 +31,7 @@ CLASSES = [
     ("clock", "clock tree cells (clkbuf_*, trunks, SRAM clock delays, buffers, inverters and muxes on clock paths)"),
     ("port", "port buffers (input*, output*, *_port*)"),
     ("hold", "hold and delay cells (hold*, other sg13g2_dlygate*)"),
+    ("tree", "planned distributions of scan_en and the dac_clk reset (scan_en_tree_*, dac_reset_tree_*)"),
     ("repair", "layout repair buffers (rebuffer*, fanout*, load_slew*, split*, wire*, max_cap*, max_length*, clone*)"),
     ("remap", "logic rebuilt by the layout repair (remap*)"),
     ("scan", "scan output gates (scan_out_gate_*)"),
@@ -46,6 +47,7 @@ PORT_NAME = re.compile(r"^(input\d+|output\d+)$|_port")
 HOLD_NAME = re.compile(r"^hold\d+$")
 REPAIR_NAME = re.compile(r"^(rebuffer|fanout|load_slew|split|wire|max_cap|max_length|clone)\d+$")
 REMAP_NAME = re.compile(r"^remap\d+$")
+TREE_NAME = re.compile(r"^(scan_en|dac_reset)_tree_\d+_\d+$")
 SCAN_NAME = re.compile(r"^scan_out_gate_\d+$")
 ECO_NAME = re.compile(r"^eco\d+_cell\d+$")
 # Synthesis numbers its own cells (_123_), names registers after their
@@ -186,6 +188,8 @@ def classify(name, master, on_clock_path):
         return "port"
     if HOLD_NAME.match(leaf):
         return "hold"
+    if TREE_NAME.match(leaf):
+        return "tree"
     if REPAIR_NAME.match(leaf):
         return "repair"
     if REMAP_NAME.match(leaf):

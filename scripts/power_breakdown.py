@@ -24,7 +24,7 @@ DELAY = re.compile(r"^sg13g2_dlygate")
 CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|clkload|scan_clk_trunk_|sram_clock_delay_|(dac|adc|hclk|scan)_clk_port|hclk_port)")
 PORT_NAME = re.compile(r"^(input|output)\d+$")
 HOLD_NAME = re.compile(r"^hold\d+$")
-REPAIR_NAME = re.compile(r"^(rebuffer|fanout|load_slew|split|wire|max_cap|max_length|remap)\d+$")
+REPAIR_NAME = re.compile(r"^(rebuffer|fanout|load_slew|split|wire|max_cap|max_length|remap|clone)\d+$|^(scan_en|dac_reset)_tree_\d+_\d+$")
 CLASSES = ["SRAM", "flip-flops", "clock tree", "clock gates", "combinational", "layout buffers",
            "hold cells", "port buffers", "tie cells", "spare cells", "physical cells"]
 
