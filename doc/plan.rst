@@ -577,6 +577,24 @@ synchronizer's first stage. ``scan_out`` is gated by ``scan_en``, so it is
 constant in func and capture. Flops are swapped for scan flops after the
 floorplan and stitched by location after the first global placement.
 
+Spare cells. From release 2.0 the block carries spare cells for metal-only
+changes. There are 31 clusters on an 8 by 6 grid over the standard-cell area,
+leaving out the SRAMs with their keep-outs, the clock controller regions and
+the DAC output row. Each cluster holds two sg13g2_nand2_1, two sg13g2_nor2_1,
+an sg13g2_inv_2, an sg13g2_buf_2, an sg13g2_mux2_1, an sg13g2_a21oi_1 and an
+sg13g2_sdfrbpq_1, with three tie cells of its own: 372 cells, under 1% of
+the placed cells. Every input is tied and every output is left open. The
+spare flop's clock, data, scan data and scan enable are tied low and its
+reset is tied high, so it never changes. Spare cells are named spare_* and
+are placed after the chains are stitched, so they stay out of every chain:
+a spare flop holds no state that a test could observe, and an ECO that uses
+one stitches it in with its new function. The floorplan, scan_en and stage
+checks exempt a spare flop only where it is tied off in this way.
+
+SRAM tie-offs. Neighbouring tied pins of one SRAM share a tie cell, at most
+8 pins within 40 um along the pin edge, which keeps each tie net under
+80 um of route and inside the fanout limit.
+
 Floorplan
 ---------
 
