@@ -218,13 +218,17 @@ foreach pass {1 2} {
         puts "cts: [pin_name $iterm] has no tree buffer left to climb"
         break
       }
+      if {[llength [$upper getITerms]] > 8} {
+        puts "cts: [pin_name $iterm] stays below [$upper getName], which drives 8 pins already"
+        break
+      }
       $iterm disconnect
       $iterm connect $upper
       estimate_parasitics -placement
     }
     if {[lead_of $iterm] > $lead_high} {
       insert_buffer -buffer_cell $leaf_cell -load_pins [pin_name $iterm] \
-        -buffer_name sram_clock_delay_$lead_index -net_name sram_clock_delay_$lead_index
+        -buffer_name sram_clock_delay_$lead_index -net_name sram_clock_delay_${lead_index}_net
       incr lead_index
       estimate_parasitics -placement
     }

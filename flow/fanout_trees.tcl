@@ -194,7 +194,7 @@ proc place_cell {master_name name location net items} {
   set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   [$inst findITerm A] connect $net
   [output_iterm $inst] connect $output
   foreach item $items {
