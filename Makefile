@@ -96,7 +96,7 @@ equiv-final: synth
 test: model-test lint bench-lms signoff-quick
 
 CI_STEPS := model-test lint bench-lms signoff-quick synth pnr-place check-stage equiv-placed \
-  signoff-early check-floorplan check-floorplan-bad checks checks-bad
+  signoff-early check-floorplan check-floorplan-bad check-floorplan-spares-bad check-stage-spares-bad checks checks-bad
 ci:
 	$(PYTHON) scripts/ci_steps.py $(CI_STEPS)
 

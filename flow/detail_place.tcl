@@ -14,6 +14,7 @@ source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] fanout_trees.tcl]
 build_fanout_tree [scan_enable_root] scan_en_tree
 build_fanout_tree [dac_reset_root] dac_reset_tree
+global_connect
 estimate_parasitics -placement
 repair_design
 
