@@ -50,8 +50,12 @@ $(HANDOFF_DIR)/ilama_dpd.v: $(HANDOFF_LAYOUT)/final.def | $(HANDOFF_WORK)
 	test -s $(HANDOFF_LAYOUT)/final.v
 	cp $(HANDOFF_LAYOUT)/final.v $@
 
-$(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_LAYOUT)/scan_chains.txt | $(HANDOFF_WORK)
-	cp $< $@
+$(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_LAYOUT)/scan_chains.txt $(HANDOFF_DIR)/ilama_dpd.v | $(HANDOFF_WORK)
+	cp $< $@.new
+	$(VIEWS_CHECK) spares --netlist $(HANDOFF_DIR)/ilama_dpd.v --chains $@.new \
+	  --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach master,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,--cell-lef $(SRAM_DIR)/lef/$(master).lef)
+	mv $@.new $@
 
 # ABSTRACT AND PARASITICS
 $(HANDOFF_DIR)/ilama_dpd.lef $(HANDOFF_SPEF) &: $(HANDOFF_DB) flow/views.tcl flow/spef_scale.tcl | $(HANDOFF_WORK)
@@ -223,3 +227,6 @@ check-views-bad: $(VIEWS_SDC) | $(VIEWS_BAD_DIR)
 	$(VIEWS_CHECK) swap-flops $(HANDOFF_DIR)/scan_chains.txt $(VIEWS_BAD_DIR)/swapped_flops.txt --chain 5 --position 70
 	$(VIEWS_CHECK) chains --chains $(VIEWS_BAD_DIR)/swapped_flops.txt $(VIEWS_CHAIN_INPUTS) \
 	  --report $(VIEWS_BAD_DIR)/swapped_flops.rst --expect-reject 'chain 5 position 7'
+	awk '!/^#/ && !done { done = 1; next } { print }' $(HANDOFF_DIR)/scan_chains.txt > $(VIEWS_BAD_DIR)/dropped_flop.txt
+	$(VIEWS_CHECK) chains --chains $(VIEWS_BAD_DIR)/dropped_flop.txt $(VIEWS_CHAIN_INPUTS) \
+	  --report $(VIEWS_BAD_DIR)/dropped_flop.rst --expect-reject 'scan flops of the netlist are in no chain'

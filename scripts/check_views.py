@@ -810,6 +810,39 @@ def read_shift_results(directory):
     return lengths, netlists, results, passed
 
 
+# A spare flop stays out of the chains. It counts as one only where it is
+# named spare_*, tie cells drive its clock and scan enable and its output
+# drives nothing, so a functional flop that lost its chain is still found.
+def tied_spare(netlist, name):
+    if not name.startswith("spare_"):
+        return False
+    for pin in ("CLK", "SCE"):
+        driver = netlist.driver.get(netlist.pins.get((name, pin)))
+        if driver is None or driver[0] == "PORT" or not netlist.masters.get(driver[0], "").startswith("sg13g2_tie"):
+            return False
+    output = netlist.pins.get((name, "Q"))
+    return output is None or not any(net == output for (other, pin), net in netlist.pins.items()
+                                     if (other, pin) != (name, "Q"))
+
+
+SPARE_LINE = re.compile(r"^# outside the chains: (\S+)$")
+
+
+def chain_file_spares(path):
+    return [match.group(1) for match in map(SPARE_LINE.match, read_text(path).splitlines()) if match]
+
+
+def list_spares(arguments):
+    netlist = Netlist(arguments.netlist, read_cell_pins(arguments.cell_lef))
+    spares = sorted(name for (name, pin) in netlist.pins if pin == "SCD" and tied_spare(netlist, name))
+    lines = ["# Spare flops, tied off for metal-only changes, are outside every chain.\n"]
+    lines += [f"# outside the chains: {name}\n" for name in spares]
+    with open(arguments.chains, "a") as handle:
+        handle.write("".join(lines))
+    print(f"views: {len(spares)} spare flops named outside the chains in {arguments.chains}")
+    return 0
+
+
 def check_chains(arguments):
     findings = Findings()
     chains = read_chain_file(arguments.chains)
@@ -824,8 +857,14 @@ def check_chains(arguments):
     findings.check(len(listed) == len(set(listed)), f"{len(listed) - len(set(listed))} flops listed twice")
     missing = sorted(set(listed) - set(netlist.masters))
     findings.check(not missing, f"{len(missing)} listed flops are not in the netlist, such as {missing[:3]}")
-    left_out = sorted(scan_flops - set(listed))
+    spares = {name for name in scan_flops if tied_spare(netlist, name)}
+    left_out = sorted(scan_flops - set(listed) - spares)
     findings.check(not left_out, f"{len(left_out)} scan flops of the netlist are in no chain, such as {left_out[:3]}")
+    listed_spares = sorted(spares & set(listed))
+    findings.check(not listed_spares, f"{len(listed_spares)} spare flops are listed in a chain, such as {listed_spares[:3]}")
+    outside = set(chain_file_spares(arguments.chains))
+    findings.check(outside == spares, f"the chain file names {len(outside)} spare flops outside the chains, "
+                                      f"the netlist has {len(spares)} tied off")
 
     # The shift simulation must have run on this netlist.
     digest = hashlib.sha256(Path(arguments.netlist).read_bytes()).hexdigest()
@@ -1110,6 +1149,12 @@ def main():
     pins.add_argument("--reference", required=True)
     pins.add_argument("--report", required=True)
     pins.set_defaults(run=same_pins)
+
+    spares = commands.add_parser("spares", help="name the tied-off spare flops outside the chains in a chain file")
+    spares.add_argument("--netlist", required=True)
+    spares.add_argument("--cell-lef", action="append", required=True)
+    spares.add_argument("--chains", required=True, help="chain file, appended to")
+    spares.set_defaults(run=list_spares)
 
     pin_list = commands.add_parser("pin-list", help="write the pins of a LEF abstract as a committed pin list")
     pin_list.add_argument("--lef", required=True)

@@ -13,6 +13,19 @@ foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 read_db $odb
 set block [ord::get_db_block]
 
+# The copy rewires cells of the planned scan_en tree, which the layout keeps
+# dont_touch.
+foreach inst [$block getInsts] {
+  if {[string match scan_en_tree_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  if {[string match scan_en_tree_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # CHAIN
 set entries {}
 set handle [open $chains]
