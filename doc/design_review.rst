@@ -385,8 +385,9 @@ started. The runs named here are recorded in runs/.
        the adc_clk gate of the capture banks' port A unsynchronized.
      - No SRAM clock is gated in this release. A later gate takes its enable
        from the port's own next access, in that port's clock.
-     - The locked workload run reads the record buffers in idle, and the
-       sign-off crossings check finds no new crossing.
+     - The locked workload run reads the record buffers in idle and passes,
+       and the sign-off crossings check passes (11 of 11) on the release
+       2.0 netlist (run release_2_0).
    * - R2
      - By the kit's Liberty an SRAM gate saves at most 0.11 mW, but the
        sign-off power multiplies pin duties and would show 1.3 to 1.5 mW
@@ -394,7 +395,8 @@ started. The runs named here are recorded in runs/.
      - No SRAM gating is credited. The goal is 40.5 mW from register gating,
        the gated share of the tree and the data-net repair cells, and the
        sign-off SRAM figure is marked as an estimate.
-     - Run record power_01, and the power figure of the release run.
+     - Run record power_01, and the power figure of the release run: 39.844
+       mW against the goal of 40.5 mW (run release_2_0).
    * - R3
      - The fanout limit of 8 needs at least 3,097 buffers on the nets as they
        are, plus 712 hold and input delay cells, so a bound of 3,000 layout
@@ -403,22 +405,27 @@ started. The runs named here are recorded in runs/.
      - Every buffer, inverter and delay cell of the final netlist counts,
        whichever stage inserted it, against a goal of 7,800 over a floor of
        about 6,800.
-     - The cell accounting by class on the release layout.
+     - The cell accounting by class on the release layout: 8,253 against
+       7,800, a missed target listed as open (run release_2_0).
    * - R4
      - The sign-off command holds scan_en constant in every mode, so only the
        project's scan_en check times the new tree.
      - The scan_en check is the named check for the scan_en distribution.
-     - check-scan-en on the finished layout of the release.
+     - check-scan-en on the finished layout of the release: 1.199 ns plus
+       0.348 ns of setup against 10 ns (run release_2_0).
    * - R5
      - Spare scan flops outside the chains fail the floorplan and scan_en
        checks.
      - Both checks exempt spare_* cells with the reason stated, and only
        where the spare is tied off. A copy with an unchained functional flop
        still fails them.
-     - The floorplan and scan_en checks and their bad inputs.
+     - The floorplan, scan_en and stage checks pass with 31 spares exempt,
+       and their bad copies (an unchained functional flop, and one renamed
+       spare_* but still wired) are refused (check-floorplan-spares-bad,
+       check-scan-en-spares-bad, check-stage-spares-bad).
    * - R6
      - Retiring the ECO 1 configuration removes its bad copies, the only runs
        that show a wrong MASK_FAIL is caught.
      - Both bad copies are fault entries of the sign-off configuration.
      - The sign-off faults check: both copies fail the bench (2 of 2 items,
-       run on the folded design at commit 29913cd).
+       on the folded design at commit 29913cd and in the release run).

@@ -10,8 +10,9 @@ Views
 -----
 
 ``make handoff`` builds the views below from a clean checkout, for release
-1.0 under build/handoff/1.0 and for release 1.1 under build/handoff/1.1.
-None of them is kept in the repository. Release 1.1 is the current one.
+2.0 under build/handoff/2.0. None of them is kept in the repository.
+Release 2.0 is the current one. The views of releases 1.0 and 1.1 are built
+at commit ec745d2.
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +365,30 @@ the top sees change:
   every other worst setup and hold slack of the sign-off run is unchanged to the
   picosecond (run release_1_1). The dac_clk tree has one sink more, with
   the same insertion delay and 2 ps more skew at slow.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout with the function of release 1.1. What the
+top sees change:
+
+- The pins, their order, the outline and the supply pins are those of
+  release 1.1. The flow places every signal pin from a committed list of
+  release 1.1's pins, and the LEF's 322 pins equal it in direction, use and
+  shapes (``make check-views``).
+- Power on the workload run is 39.8 mW at the typical corner (run
+  release_2_0), against 42.2 mW. The flops take 13.6 mW, the clock network
+  4.8 mW and the SRAMs 17.6 mW. The SRAM figure multiplies pin duties and is
+  an estimate; no SRAM clock is gated.
+- The scan chains hold 4,879 flops: 30 dac_clk chains of 154 and 155 flops,
+  chain 9 (adc_clk) of 158 and chain 30 (hclk) of 92. The tester's patterns
+  must take the chain order of release 2.0 from scan_chains.txt.
+- 31 spare clusters of 12 cells (spare_*) stand on a grid over the
+  standard-cell area, for metal-only changes. Their inputs are tied and
+  their outputs open, and the spare flops' clocks are tied low. The chain
+  order names each spare flop as outside the chains.
+- scan_en reaches every sink in at most 1.199 ns at slow, plus 0.348 ns of
+  setup, so the tester's quarter period before the first shift edge keeps
+  8.45 ns of margin.
+- The worst setup slack is +0.153 ns, on a reference bank read inside the
+  block, and the DAC port keeps +0.298 ns. Hold is +0.051 ns at fast.

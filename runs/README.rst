@@ -126,6 +126,19 @@ fill; utilization counts cells and the nine SRAMs over the core.
      - not run
      - not recorded
      - not recorded
+   * - release_2_0
+     - ECO 1 folded, clock gates on holding registers, 38,017 cells
+       synthesized, planned scan_en and reset trees, spares, shared ties
+     - clean checkout, sign-off (SIGNOFF PASS) and every own check, views
+       read back, release run (SIGNOFF PASS); 8,253 buffers, inverters and
+       delay cells against 7,800
+     - +0.153
+     - 0
+     - +0.051
+     - 0
+     - 0 (router and DRC deck)
+     - 0.687
+     - 53.0%
 
 Records: ntaps (the choice of NTAPS), place_02 (placed timing on the designed
 floorplan), route_01 (the first routed layout and the trial clock tree),
@@ -135,6 +148,7 @@ requirement 11 and every own check), release_1_0 (release 1.0: sign-off,
 hand-off views, their read-back and the release run), eco1 (ECO 1: the
 derivation, the trial round, the first clean run and the recorded run),
 release_1_1 (release 1.1 from one clean checkout), power_01 (where the power
-of the folded design goes). runs/signoff.csv holds the figures that the
-sign-off command recorded from closure_01 for ilama_dpd, equal to those of
-route_02, and from release_1_1 for ilama_dpd_eco1.
+of the folded design goes), release_2_0 (release 2.0 from one clean checkout,
+with its causes, fixes and before-and-after tables). runs/signoff.csv holds
+the figures that the sign-off command recorded from release_2_0 for ilama_dpd
+(those of closure_01 until then), and from release_1_1 for ilama_dpd_eco1.
