@@ -7,38 +7,70 @@ eight-lane FIR and drives the DAC at 998.4 MS/s. During a preamble it records
 what it sent and what the loopback ADC saw, trains new FIR coefficients with
 an LMS postdistorter, and checks the captured spectrum against a mask. It is
 one flat block, `ilama_dpd`, in IHP SG13G2 at 124.8 MHz, with nine 512x32
-SRAMs and 45,058 placed cells.
+SRAMs and 43,068 placed cells (release 2.0).
 
 ![Routed layout](doc/img/layout.png)
 
 The picture of the routed layout is drawn by flow/picture.tcl and scaled
 down by `make readme-picture`.
 
-Release 1.1 is the signed-off release: release 1.0 with functional ECO 1,
-which adds the sticky mask-fail bit STATUS.MASK_FAIL (bit 13). Its figures
-come from commit 94d0cc9, built from a clean checkout (run release_1_1):
-`make signoff` gave SIGNOFF PASS for both configurations and passed every
-own check on both layouts, `make handoff` and `make check-views` wrote and
-read back the views of both releases, and `signoff run ... --release` gave
-SIGNOFF PASS for both. Releases 1.0 and 1.1 are rebuilt from commit ec745d2
-with `make signoff`; their records stay in runs/. Release 1.0 came from
-commit e12af6d (run release_1_0); the layout is the one that run closure_01
-(commit 7589938) signed off first.
+Release 2.0 is the signed-off release: a new base layout with the function of
+release 1.1 (ECO 1 folded into the RTL), the same outline, pins and pin order
+and the same locked limits, with clock gates on the registers that held
+their value, planned distributions for scan_en and the dac_clk reset, less
+repair buffering, shared SRAM tie cells and spare cells. From a clean clone
+of commit 282b91e (run release_2_0), `make signoff SIGNOFF_ARGS="-j 8
+--record"` gave SIGNOFF PASS with every own check passed, and `signoff run
+signoff/ilama_dpd.toml --release` gave SIGNOFF PASS (31 passed). At commit 043b5a4
+the same checkout rebuilt a byte-equal final DEF and passed `make signoff`
+(record 19 of 19), `make handoff`, `make check-views` and the release run
+again.
+One target of the release is missed and stays open: 8,253 buffers,
+inverters and delay cells against 7,800 (see Open items).
 
-Main is working towards release 2.0, a new base layout of the same block
-for the same chip: the function of release 1.1, the same outline, pins and
-pin order and the same locked limits, with less power on the workload and
-far fewer cells added by the layout's repair. ECO 1 is now part of the RTL
-(rtl/dpd_regs.sv) and of the bench, which is locked; its two bad copies are
-fault entries of the sign-off configuration. The layout on main is not
-signed off yet: what is still open for release 2.0 is listed under Open
-items.
+Release 1.1 (release 1.0 with ECO 1, which added STATUS.MASK_FAIL) came from
+commit 94d0cc9 (run release_1_1) and release 1.0 from commit e12af6d (run
+release_1_0). Both are rebuilt from commit ec745d2 with `make signoff`, and
+their records stay in runs/.
 
-## Targets and results
+## Release 2.0 against release 1.1
+
+Figures of release 2.0 are from run release_2_0 (commit 282b91e), its
+sign-off run and the project's own checks on the same layout; those of
+release 1.1 from run release_1_1, with the power classes of power_01 (the
+same function on the release 1.1 flow). Timing is at the slow corner with
+5% OCV unless stated.
+
+| figure | target | release 1.1 | release 2.0 | source |
+|---|---|---|---|---|
+| power, workload run (typical) | at most 40.5 mW | 42.18 mW | 39.844 mW | sign-off power, goal |
+| flip-flops / clock tree / SRAM power | reported | 15.60 / 5.23 / 17.63 mW | 13.57 / 4.80 / 17.65 mW | `make power` breakdown |
+| buffers, inverters, delay cells (clock tree, ports, spares apart) | at most 7,800 | 8,930 | 8,253 (missed) | `make cell-accounting` |
+| scan_en tree levels | at most 6 | 26 | 5 (712 cells) | cell accounting |
+| dac_clk reset tree levels | at most 6 | 18 | 5 (638 cells) | cell accounting |
+| scan_en settling | inside 10 ns and 22.23 ns | 6.739 + 0.432 ns | 1.199 + 0.348 ns | scan_en check |
+| setup, func and capture | slack >= 0 | +0.294 ns | +0.153 ns | sign-off slack |
+| setup, shift | slack >= 0 | +5.491 ns | +5.400 ns | sign-off slack |
+| hold, slow / fast | slack >= 0 | +0.164 / +0.055 ns | +0.164 / +0.051 ns | sign-off slack |
+| dac_clk skew / insertion | 0.6 / 2.7 ns | 0.439 / 1.724 ns | 0.467 / 1.817 ns | clock report |
+| clock gates | reported | 23 | 37 | synthesis |
+| tie cells | reported | 1,355 | 270 (and 93 in spare clusters) | cell accounting |
+| spare cells | at most 1% of cells | none | 372 in 31 clusters (0.84%) | cell accounting |
+| pins against release 1.1 | equal | | 322 equal | check-views-pins |
+| IR drop VDD / VSS | within 3% | 0.10% / 0.09% | 0.11% / 0.07% | sign-off ir |
+| DRC, LVS | clean | clean | clean | sign-off drc, lvs |
+| lines / branches covered | 90% | 97.7% / 97.2% | 97.8% / 97.3% | sign-off coverage |
+| mutants, all / control | 85% / 70% | 93.3% / 95% | 96.7% / 90% | sign-off mutants |
+| synthesized cells | about 33,000 (estimate) | 39,049 | 38,017 | sign-off size |
+
+The run record release_2_0 gives the causes and fixes, report lines and the
+steps with their times; power_01 gives where the power went before.
+
+## Targets and results of release 1.0
 
 The table is release 1.0's. Release 1.1 meets every row with the same
-figures, except for those that the section Release 1.1 lists. Neither
-table describes the layout that main builds now. Figures are
+figures, except for those that the section Release 1.1 lists. Release 2.0's
+figures are in the table above. Figures are
 from the release run release_1_0 (commit e12af6d), its whole
 sign-off run and the project's own checks on the same layout, unless the
 last column names another source. closure_01 gave the same figures. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
@@ -146,10 +178,15 @@ Verilator, the IHP SG13G2 kit under `$PDK_ROOT`, and the sign-off command
 | `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode (each replayed alone), Liberty per mode and corner, scan chain order, in build/handoff/2.0 |
 | `make check-views` | the hand-off LEF, Liberty views and chain order read back against the layout, and the pins against release 1.1's committed pin list (flow/pins/release_1_1.pins) |
 | `signoff run signoff/ilama_dpd.toml --release` | the release run |
+| `make power` | the sign-off power group and its breakdown by class, unit, register group and SRAM |
+| `make cell-accounting` | the final netlist's cells by class against 7,800 buffers, inverters and delay cells, and the levels of scan_en and the dac_clk reset against 6 |
 | `make eco-final ECO=NAME` and the other eco-* targets | the functional ECO stages for a change kept as patches in eco/NAME; main holds none |
 
 Every own check has a target ending in `-bad` that passes only when the
-check rejects a changed input, among them `check-views-pins-bad`. The two
+check rejects a changed input, among them `check-views-pins-bad`,
+`cell-accounting-bad`, `power-breakdown-bad` and the spare exemption's
+`check-floorplan-spares-bad`, `check-scan-en-spares-bad` and
+`check-stage-spares-bad`. The two
 bad copies of STATUS.MASK_FAIL are fault entries of the sign-off
 configuration (tests/faults), which the bench must catch.
 
@@ -172,13 +209,28 @@ report, a review or a failing test, named in its commit.
 
 ## Open items
 
-Release 2.0 (main), none of it done yet:
+Release 2.0:
 
-- power analysis of the folded design (run record power_01), RTL clock
-  gating of the holding registers, planned distributions for scan_en and
-  the dac_clk domain reset, repair buffering on data nets traced to its
-  cause, shared tie cells, spare cells, the cell accounting by class, and
-  the release's sign-off, views and records.
+- Buffers, inverters and delay cells: 8,253 against the target of 7,800.
+  Timing-driven placement inserts about 3,300 rebuffer cells on data nets
+  and synthesis gives 3,050 buffers and inverters. Three different attempts
+  missed the target (run record release_2_0): planned trees with repair
+  limited to real misses, a placement density of 0.75 (overflow) and
+  placement without its timing repair (setup +0.076 ns). The target stays
+  open with the best figure of the signed-off layout.
+- Setup slack fell from +0.294 to +0.153 ns. The worst path reads reference
+  bank R0 into `u_ref_buf.rd_data`, whose flops sit near the die centre with
+  four repair inverters on the data. Hold at fast fell by 4 ps, to +0.051
+  ns, and removal of dac_rst_n in shift has less margin than in release 1.1.
+- The control mutant score fell from 95% to 90%: mutant 109 (`write_q` never
+  reset) survives, since the register is always written before it is read.
+- The template bank reads that repeat the last address were sized (about
+  1.96 mW by the kit's read energy) and not removed, since the kit's
+  Liberty does not state that the SRAM holds its output with its enable low.
+- The sign-off SRAM power is an estimate that multiplies pin duties; no
+  SRAM clock is gated and none is credited.
+- The router's noise estimate flags the root net of the reset tree; the
+  sign-off command has no noise check.
 
 ECO 1:
 
