@@ -148,23 +148,110 @@ check-scan-en-spares-bad:
 	  fi; \
 	done
 
+# SPARE CELLS
+# Every spare outside SPARES_USED (one instance name a line, none when empty)
+# must keep its dont_touch flag, its inputs on its cluster's tie nets as the
+# placement wired them and its output without a net. A used spare must drive
+# a load. The bad inputs are copies with one flag cleared or one input on
+# the wrong tie, and a used list that names a spare without a load.
+.PHONY: check-spares check-spares-bad
+
+SPARES_USED ?=
+SPARES_CLUSTERS ?= 31  # placed in release 2.0
+SPARES_CHECK_DIR := $(CHECK_DIR)/spares
+SPARES_CHECK_BAD_DIR := $(CHECK_DIR)/spares_bad
+SPARES_CHECK = SPARES_CLUSTERS=$(SPARES_CLUSTERS) $(PNR) flow/check_spares.tcl
+
+check-spares:
+	@test -f $(CHECK_ODB) || { echo "no layout database $(CHECK_ODB)"; exit 1; }
+	$(if $(SPARES_USED),@test -f $(SPARES_USED) || { echo "no list of used spares $(SPARES_USED)"; exit 1; })
+	mkdir -p $(SPARES_CHECK_DIR)
+	SPARES_ODB=$(CHECK_ODB) SPARES_USED=$(SPARES_USED) $(SPARES_CHECK) > $(SPARES_CHECK_DIR)/check.log 2>&1 \
+	  || { grep check_spares $(SPARES_CHECK_DIR)/check.log || tail -20 $(SPARES_CHECK_DIR)/check.log; exit 1; }
+	grep '^check_spares: .* unused dont_touch and tied$$' $(SPARES_CHECK_DIR)/check.log
+
+check-spares-bad:
+	@test -f $(CHECK_ODB) || { echo "no layout database $(CHECK_ODB)"; exit 1; }
+	rm -rf $(SPARES_CHECK_BAD_DIR) && mkdir -p $(SPARES_CHECK_BAD_DIR)
+	SPARES_ODB=$(CHECK_ODB) SPARES_BAD_DIR=$(SPARES_CHECK_BAD_DIR) $(PNR) tests/cases/spares_untied.tcl \
+	  > $(SPARES_CHECK_BAD_DIR)/copies.log 2>&1 || { tail -20 $(SPARES_CHECK_BAD_DIR)/copies.log; exit 1; }
+	@for case in untouched_spare untouched_tie_net moved_input used_unconnected; do \
+	  dir=$(SPARES_CHECK_BAD_DIR); odb=$$dir/$$case.odb; test -f $$odb || odb=$(CHECK_ODB); \
+	  expect=$$(cat $$dir/$$case.expect) && test -n "$$expect" || exit 1; \
+	  SPARES_ODB=$$odb SPARES_USED=$$dir/$$case.used $(SPARES_CHECK) > $$dir/$$case.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qxF "check_spares: $$expect" $$dir/$$case.log; then \
+	    echo "check_spares: the $$case case was refused: $$expect"; \
+	  else \
+	    tail -20 $$dir/$$case.log; echo "check_spares: the $$case case was not refused on '$$expect' (exit code $$status)"; exit 1; \
+	  fi; \
+	done
+
+# MASK LAYERS OF A METAL-ONLY CHANGE
+# Two GDS files are compared layer by layer under the top cell, and every
+# layer that differs is listed with its name from the kit's layer properties.
+# The list fails on a layer outside MASK_ALLOWED. A bare name there allows its
+# drawing purpose only, so a moved pin or label (Metal2.pin, Metal2.text)
+# fails unless it is named in full. The bad inputs are a copy of the old GDS
+# with one filler moved 0.05 um off the site grid, which changes Activ,
+# GatPoly, Cont and Metal1.pin, a cut-off copy and a file without the top.
+.PHONY: mask-list mask-list-bad
+
+# The Python that carries KLayout's module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+MASK_OLD ?= $(PNR_DIR)/final.gds
+MASK_NEW ?=
+MASK_ALLOWED ?= Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+MASK_THREADS ?= 4
+MASK_LIST ?= $(CHECK_DIR)/mask_list.rst
+MASK_BAD_DIR := $(CHECK_DIR)/mask_list_bad
+MASK_OPTIONS = --top $(TOP) --threads $(MASK_THREADS) --allow $(MASK_ALLOWED)
+
+mask-list:
+	@test -n "$(MASK_NEW)" || { echo "name the changed GDS in MASK_NEW"; exit 1; }
+	@for gds in $(MASK_OLD) $(MASK_NEW); do test -f $$gds || { echo "no GDS $$gds"; exit 1; }; done
+	mkdir -p $(dir $(MASK_LIST))
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(MASK_OLD) $(MASK_NEW) $(MASK_OPTIONS) --rst $(MASK_LIST)
+
+mask-list-bad:
+	@test -f $(MASK_OLD) || { echo "no GDS $(MASK_OLD)"; exit 1; }
+	rm -rf $(MASK_BAD_DIR) && mkdir -p $(MASK_BAD_DIR)
+	$(KLAYOUT_PYTHON) tests/cases/mask_moved_filler.py $(MASK_OLD) $(MASK_BAD_DIR)/moved_filler.gds
+	head -c 1000000 $(MASK_OLD) > $(MASK_BAD_DIR)/cut_off.gds
+	@for case in moved_filler:'differs outside the allowed list on .*GatPoly.drawing' \
+	  cut_off:'cannot read .*cut_off.gds' no_top:'.*has no cell $(TOP)$$'; do \
+	  name=$${case%%:*}; expect=$${case#*:}; gds=$(MASK_BAD_DIR)/$$name.gds; log=$(MASK_BAD_DIR)/$$name.log; \
+	  test $$name = no_top && gds=$(STDCELL_GDS); \
+	  $(KLAYOUT_PYTHON) scripts/mask_diff.py $(MASK_OLD) $$gds $(MASK_OPTIONS) > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^mask_diff: FAIL: $$expect" $$log; then \
+	    grep -v ' against ' $$log; echo "mask list: the $$name case was refused"; \
+	  else \
+	    tail -20 $$log; echo "mask list: the $$name case was not refused (exit code $$status)"; exit 1; \
+	  fi; \
+	done
+
 # CELL ACCOUNTING
 # Cells of a final netlist by class, the buffers, inverters and delay cells
 # outside the clock tree and the port buffers against their bound, and the
 # buffer stages of the scan_en and dac_clk reset distributions. CELL_BOUNDS=
-# leaves the bounds unchecked. The bad inputs are a copy with a cell of no
-# class and a copy over the bound.
+# leaves the bounds unchecked. With CELL_DEF, the spare gates used and left
+# in each cluster are added from the final DEF. The bad inputs are a copy
+# with a cell of no class, a copy over the bound, a DEF without nets, and a
+# DEF with one spare inverter on a net, which must count as used.
 .PHONY: cell-accounting cell-accounting-bad
 
 CELL_NETLIST ?= $(PNR_DIR)/final.v
+CELL_DEF ?= $(patsubst %.v,%.def,$(CELL_NETLIST))
 CELL_REPORT ?= $(PNR_DIR)/cell_accounting.rst
 CELL_BOUNDS ?= --max --max-levels
 CELL_LIBS := $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+CELL_DEF_OPTION = $(if $(CELL_DEF),--def $(CELL_DEF))
 
 cell-accounting:
 	@test -f $(CELL_NETLIST) || { echo "no netlist $(CELL_NETLIST)"; exit 1; }
-	$(PYTHON) scripts/cell_accounting.py $(CELL_NETLIST) $(CELL_LIBS) --rst $(CELL_REPORT) $(CELL_BOUNDS)
+	$(if $(CELL_DEF),@test -f $(CELL_DEF) || { echo "no DEF $(CELL_DEF)"; exit 1; })
+	$(PYTHON) scripts/cell_accounting.py $(CELL_NETLIST) $(CELL_LIBS) $(CELL_DEF_OPTION) --rst $(CELL_REPORT) $(CELL_BOUNDS)
 
 cell-accounting-bad:
 	@test -f $(CELL_NETLIST) || { echo "no netlist $(CELL_NETLIST)"; exit 1; }
-	$(PYTHON) tests/cases/cell_accounting_bad.py $(CELL_NETLIST) $(CHECK_DIR)/cell_accounting_bad $(CELL_LIBS)
+	$(if $(CELL_DEF),@test -f $(CELL_DEF) || { echo "no DEF $(CELL_DEF)"; exit 1; })
+	$(PYTHON) tests/cases/cell_accounting_bad.py $(CELL_NETLIST) $(CHECK_DIR)/cell_accounting_bad $(CELL_DEF_OPTION) $(CELL_LIBS)

@@ -177,8 +177,9 @@ zero-wait OKAY. Only word transfers are supported:
 - Registers in the dac_clk domain, the templates and the record buffers are
   reached over a clock crossing. ``hreadyout`` is low from the data phase on
   until the access is done, which takes about 4 to 7 hclk cycles.
-- ``LINK`` and unmapped addresses answer with no wait state. Unmapped
-  addresses read as zero and ignore writes.
+- ``LINK`` answers with no wait state. From release 2.1, a transfer to an
+  address that the register map does not name gets ERROR and has no effect.
+  Up to release 2.0 it read as zero and ignored writes, with a zero-wait OKAY.
 - An ERROR response is two cycles long (``hresp`` high with ``hreadyout`` low,
   then both high), as AHB-Lite requires. ``hresp`` is low in every other
   cycle.
@@ -207,6 +208,12 @@ Register map
 Addresses are byte offsets on ``haddr[15:0]``. All registers are 32 bits wide.
 Bits not named read as zero and ignore writes. Coefficient slots at or above
 NTAPS read as zero and ignore writes.
+
+The map does not name these ranges of ``haddr[15:0]``: 0x0034 to 0x003C,
+0x0074 to 0x007C, 0x0094 to 0x009C, 0x00A4 to 0x00BC, 0x00F4 to 0x00FC,
+0x0100 to 0x7FFF and 0xC800 to 0xFFFF. The named words that read as zero
+(unnamed bits, and the coefficient slots at or above NTAPS) are mapped, so
+they answer OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +446,16 @@ Where requests meet
      - ERROR
    * - write to a read-only register or a record buffer
      - ERROR, no effect
+   * - NONSEQ or SEQ transfer to an address that the register map does not
+       name (from release 2.1)
+     - ERROR, no effect; the two-cycle response starts in the first data-phase
+       cycle, also while the dac_clk domain is in reset
+   * - IDLE or BUSY transfer to an address that the register map does not
+       name
+     - zero-wait OKAY, as for any IDLE or BUSY transfer
+   * - transfer whose address phase falls in the second cycle of an ERROR
+       response
+     - taken and served normally
    * - write to LOOP_DELAY, STEP, PASSES or GAIN while TRAINING
      - ERROR, no effect
    * - write to BIN_COEF or LIMIT while MONITORING

@@ -282,6 +282,16 @@ until the acknowledge returns. Configuration therefore never crosses as
 quasi-static data, and an hclk reset cannot change settings under a running
 unit.
 
+``dpd_ahb`` decodes the address on hclk. A transfer to ``LINK`` is answered
+there, and a transfer to any other named word goes to the dac_clk domain.
+From release 2.1, a transfer to an address that the register map does not
+name goes straight to the two-cycle ERROR response and sends no request. It
+has no effect and does not depend on the dac_clk domain, so it gets ERROR
+also while that domain is in reset. Release 2.0 and earlier read such an
+address as zero and ignored writes. The change is an integration request: a
+wrong address in firmware must raise the fabric's bus error instead of
+reading zero.
+
 .. list-table:: Crossings
    :header-rows: 1
 

@@ -267,6 +267,83 @@ def dac_reset_net(cells, driver):
     return found[0]
 
 
+# SPARE CELLS
+# A spare gate is used when its output pin is on a net of the DEF's NETS
+# section. Routing points are numbers, so only connections match a spare's
+# name there.
+SPARE_NAME = re.compile(r"^(spare_\d+_\d+)_(\w+)$")
+DEF_CONNECTION = re.compile(r"\(\s*(spare_\d+_\d+_\w+)\s+(\w+)\s*\)")
+
+
+def read_spares(path, directions):
+    masters = {}
+    connected = set()
+    sections = set()
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if section is None:
+                match = re.match(r"^(COMPONENTS|NETS)\s+\d+\s*;", text)
+                if match:
+                    section = match.group(1)
+                    sections.add(section)
+                continue
+            if text.startswith("END "):
+                section = None
+            elif section == "COMPONENTS":
+                match = re.match(r"^-\s+(spare_\S+)\s+(\S+)", text)
+                if match:
+                    masters[match.group(1)] = match.group(2)
+            elif "spare_" in text:
+                connected.update(DEF_CONNECTION.findall(text))
+    missing = {"COMPONENTS", "NETS"} - sections
+    if missing:
+        raise Failure(f"{path}: no {' or '.join(sorted(missing))} section")
+
+    clusters = defaultdict(dict)
+    types = []
+    ties = 0
+    for name, master in masters.items():
+        match = SPARE_NAME.match(name)
+        if match is None:
+            raise Failure(f"{path}: spare {name} is in no cluster")
+        cluster, suffix = match.groups()
+        if suffix.startswith("tie_"):
+            ties += 1
+            continue
+        if master not in directions:
+            raise Failure(f"{path}: cell {master} of {name} is in no Liberty file given")
+        outputs = [pin for pin, direction in directions[master].items() if direction == "output"]
+        if not outputs:
+            raise Failure(f"{path}: {name} ({master}) has no output pin")
+        kind = re.sub(r"_\d+$", "", suffix)
+        if kind not in types:
+            types.append(kind)
+        clusters[cluster][suffix] = (kind, any((name, pin) in connected for pin in outputs))
+    if not clusters:
+        raise Failure(f"{path}: no spare gates")
+    return clusters, types, ties
+
+
+def spare_rows(clusters, types):
+    rows = []
+    left_total = Counter()
+    used_total = Counter()
+    for cluster in sorted(clusters, key=lambda name: [int(part) for part in name.split("_")[1:]]):
+        gates = clusters[cluster]
+        used = sorted(suffix for suffix, (kind, is_used) in gates.items() if is_used)
+        left = Counter(kind for kind, is_used in gates.values() if not is_used)
+        left_total.update(left)
+        used_total.update(kind for kind, is_used in gates.values() if is_used)
+        rows.append([cluster, ", ".join(used) or "-"] + [str(left[kind]) for kind in types]
+                    + [str(sum(left.values()))])
+    rows.append(["total used", str(sum(used_total.values()))] + [str(used_total[kind]) for kind in types]
+                + [str(sum(used_total.values()))])
+    rows.append(["total left", "-"] + [str(left_total[kind]) for kind in types] + [str(sum(left_total.values()))])
+    return rows, sum(used_total.values()), sum(left_total.values())
+
+
 # REPORT
 def rst_table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
@@ -281,6 +358,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lib", action="append", required=True, help="Liberty file for pin directions")
     parser.add_argument("--rst", help="write the tables as reStructuredText")
+    parser.add_argument("--def", dest="def_file", help="final DEF, for the spare cells used and left by cluster")
     parser.add_argument("--max", type=int, nargs="?", const=BUFFER_BOUND,
                         help=f"fail when the buffers, inverters and delay cells pass this bound ({BUFFER_BOUND})")
     parser.add_argument("--max-levels", type=int, nargs="?", const=LEVEL_BOUND,
@@ -313,6 +391,9 @@ def main():
         scan_levels = levels_from(SCAN_ENABLE, cells, loads)
         mux, reset_net = dac_reset_net(cells, driver)
         reset_levels = levels_from(reset_net, cells, loads)
+        if args.def_file:
+            clusters, spare_types, spare_ties = read_spares(args.def_file, directions)
+            spare_table, spares_used, spares_left = spare_rows(clusters, spare_types)
     except (Failure, OSError) as error:
         print(f"cell_accounting: FAIL: {error}")
         return 1
@@ -331,6 +412,14 @@ def main():
           f"({from_synthesis} from synthesis, {figure - from_synthesis} from the layout), bound {BUFFER_BOUND}")
     for row in level_rows:
         print(f"levels: {row[1]} buffer stages to the farthest of {row[2]} sinks, {row[0]}, bound {LEVEL_BOUND}")
+    if args.def_file:
+        spare_header = ["cluster", "used"] + [f"{kind} left" for kind in spare_types] + ["left"]
+        print(f"spare cells of {args.def_file}")
+        print("  " + " ".join(f"{value:>10}" for value in ["cluster", "used"] + spare_types + ["left"]))
+        for row in spare_table:
+            print("  " + " ".join(f"{value:>10}" for value in row))
+        print(f"spares: {len(clusters)} clusters, {spares_used + spares_left} spare gates and {spare_ties} ties, "
+              f"{spares_used} used, {spares_left} left")
 
     if args.rst:
         lines = ["Cell accounting", "===============", "", f"Netlist ``{args.netlist}``.", ""]
@@ -339,6 +428,11 @@ def main():
                       f"spares: {figure} ({from_synthesis} from synthesis, {figure - from_synthesis} from the "
                       f"layout), bound {BUFFER_BOUND}.", ""]
         lines += rst_table(["distribution", "buffer stages", "sinks", "bound"], level_rows)
+        if args.def_file:
+            lines += ["", "Spare cells", "-----------", "",
+                      f"DEF ``{args.def_file}``: {len(clusters)} clusters, {spares_used} spare gates used and "
+                      f"{spares_left} left. A gate is used when its output is on a net.", ""]
+            lines += rst_table(spare_header, spare_table)
         with open(args.rst, "w") as handle:
             handle.write("\n".join(lines) + "\n")
 
