@@ -4,9 +4,8 @@
 # project's own synthesis script, with its sign-off configuration in
 # signoff/ilama_dpd_NAME.toml. The stages below derive the change from the
 # copy's netlist and patch it into the finished database of the release flow.
-# They are kept for the next change: main holds no ECO now (ECO 1 of release
-# 1.1 is part of the RTL), so every target here needs ECO=NAME on the command
-# line. Patches are applied with no fuzz, and any reject fails the target.
+# The Makefile names the change in development (ECO 2); ECO= leaves it out.
+# Patches are applied with no fuzz, and any reject fails the target.
 ECO ?=
 ifneq ($(ECO),)
 ECO_DIR := $(BUILD)/$(ECO)
@@ -16,6 +15,13 @@ ECO_PATCHES := $(wildcard eco/$(ECO)/rtl.patch eco/$(ECO)/model.patch eco/$(ECO)
 ECO_TREE_SOURCES := $(foreach dir,$(ECO_TREE_DIRS),$(shell git ls-files $(dir) 2>/dev/null || find $(dir) -type f))
 ECO_SYN_DIR := $(ECO_DIR)/syn
 ECO_CONFIG := signoff/ilama_dpd_$(ECO).toml
+
+# An ECO's own settings: ECO_MODE = metal maps the change onto the spare
+# cells (flow/eco/metal_*.tcl), and ECO_UNIT names the only unit whose
+# registers may change.
+ECO_MODE := cells
+ECO_UNIT :=
+-include eco/$(ECO)/settings.mk
 
 # A tree made from the committed sources and a list of patches, in the folder
 # given first. Its stamp holds the hashes of the patches.
@@ -90,7 +96,8 @@ eco-force:
 # the added registers are copied into the plan of the patch.
 $(ECO_PNR_DIR)/proof.key: eco-force $(ECO_SYN_DIR)/$(TOP).v $(ECO_START)
 	$(call eco_key,$(ECO_SYN_DIR)/$(TOP).v $(ECO_START) scripts/eco_patch.py scripts/eco_netlist.py \
-	  scripts/stage_netlist.tcl tools/eqcheck/eco_pairs.yaml $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/final.def,)
+	  scripts/eco_spares.py scripts/stage_netlist.tcl tools/eqcheck/eco_pairs.yaml $(PNR_DIR)/scan_chains.txt \
+	  $(PNR_DIR)/final.def $(wildcard eco/$(ECO)/settings.mk),)
 
 $(ECO_PNR_DIR)/plan.tsv: $(ECO_PNR_DIR)/proof.key
 	rm -rf $(ECO_PROOF_DIR) && mkdir -p $(ECO_PROOF_DIR)/in
@@ -101,18 +108,70 @@ $(ECO_PNR_DIR)/plan.tsv: $(ECO_PNR_DIR)/proof.key
 	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --out-new $(ECO_PROOF_DIR)/in/new.v --out-old $(ECO_PROOF_DIR)/in/old.v \
 	  --registers $(ECO_PROOF_DIR)/registers.json
 	$(call tool_eco_proof,$(ECO_PROOF_DIR))
+ifeq ($(ECO_MODE),metal)
+	$(PYTHON) scripts/eco_spares.py --new $(ECO_PROOF_DIR)/new_unscanned.v --old $(ECO_PROOF_DIR)/start_unscanned.v \
+	  --old-def $(PNR_DIR)/final.def $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
+	  --registers $(ECO_PROOF_DIR)/registers.json --proof-report $(ECO_PROOF_DIR)/report.json --unit $(ECO_UNIT) \
+	  --hold scan_en=0 --hold test_mode=0 --plan $@ --derivation $(ECO_PNR_DIR)/derivation.txt --prefix $(ECO)
+	cp $(PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/scan_chains.txt
+else
 	$(ECO_PATCH) derive --new $(ECO_SYN_DIR)/$(TOP).v --old $(ECO_PROOF_DIR)/start.v --old-def $(PNR_DIR)/final.def \
 	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --registers $(ECO_PROOF_DIR)/registers.json \
 	  --proof-report $(ECO_PROOF_DIR)/report.json --chains $(PNR_DIR)/scan_chains.txt \
 	  --chains-out $(ECO_PNR_DIR)/scan_chains.txt --plan $(ECO_PNR_DIR)/plan.json \
 	  --derivation $(ECO_PNR_DIR)/derivation.txt --prefix $(ECO) $(foreach twin,$(ECO_SCAN_TWINS),--scan-twin $(twin))
+endif
 
 $(ECO_PNR_DIR)/scan_chains.txt: $(ECO_PNR_DIR)/plan.tsv
 	test -f $@
 
 eco-proof: $(ECO_PNR_DIR)/plan.tsv
 
+# Paired proof of a patched database (first) against the new netlist, in the
+# folder given second: every register must be equal.
+define eco_proof_patched
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(call tool_stage_netlist,$(1),$(2)/patched.v)
+	$(PYTHON) scripts/strip_ports.py $(2)/patched.v $(2)/patched_unscanned.v scan_out
+	$(ECO_PATCH) cut --new $(ECO_PROOF_DIR)/new_unscanned.v --old $(2)/patched_unscanned.v \
+	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --out-new $(2)/in/new.v --out-old $(2)/in/old.v --registers $(2)/registers.json
+	$(call tool_eco_proof,$(2))
+	$(ECO_PATCH) points --proof-report $(2)/report.json
+	@echo "eco proof: every paired register of $(1) has the new netlist's next state"
+endef
+
 # STAGES
+eco_stage = $(eco_stage_env) $(2) $(PNR) flow/eco/$(1).tcl > $(ECO_PNR_DIR)/$(1)$(3).log 2>&1 \
+  || { tail -20 $(ECO_PNR_DIR)/$(1)$(3).log; rm -f $@; exit 1; }
+
+ifeq ($(ECO_MODE),metal)
+# Metal-only: the patch connects spares, a check takes the place of the
+# repairs, and the route changes wires only.
+$(ECO_PNR_DIR)/1_patch.key: eco-force $(ECO_PNR_DIR)/plan.tsv
+	$(call eco_key,flow/eco/common.tcl flow/eco/metal_patch.tcl $(ECO_PNR_DIR)/plan.tsv $(PNR_SDC),$(ECO_PNR_DIR)/proof.key)
+$(ECO_PNR_DIR)/2_check.key: eco-force $(ECO_PNR_DIR)/1_patch.key
+	$(call eco_key,flow/eco/common.tcl flow/eco/metal_check.tcl,$(ECO_PNR_DIR)/1_patch.key)
+$(ECO_PNR_DIR)/3_route.key: eco-force $(ECO_PNR_DIR)/2_check.key
+	$(call eco_key,flow/eco/common.tcl flow/eco/metal_route.tcl,$(ECO_PNR_DIR)/2_check.key)
+$(ECO_PNR_DIR)/4_finish.key: eco-force $(ECO_PNR_DIR)/3_route.key
+	$(call eco_key,flow/eco/common.tcl flow/eco/metal_finish.tcl,$(ECO_PNR_DIR)/3_route.key)
+
+$(ECO_PNR_DIR)/1_patch.odb: $(ECO_PNR_DIR)/1_patch.key
+	$(call eco_stage,metal_patch)
+
+# The patched database's next state must equal the new netlist's on every
+# register before any wire is drawn.
+$(ECO_PNR_DIR)/2_check.done: $(ECO_PNR_DIR)/2_check.key | $(ECO_PNR_DIR)/1_patch.odb
+	$(call eco_proof_patched,$(ECO_PNR_DIR)/1_patch.odb,$(ECO_PNR_DIR)/proof_patched)
+	$(foreach mode,$(REPAIR_MODES),$(call eco_stage,metal_check,CHECK_MODE=$(mode),_$(mode));)
+	grep -h '^eco check' $(foreach mode,$(REPAIR_MODES),$(ECO_PNR_DIR)/metal_check_$(mode).log) | tee $@
+
+$(ECO_PNR_DIR)/3_route.odb: $(ECO_PNR_DIR)/3_route.key | $(ECO_PNR_DIR)/2_check.done
+	$(call eco_stage,metal_route)
+
+$(ECO_PNR_DIR)/4_finish.odb: $(ECO_PNR_DIR)/4_finish.key | $(ECO_PNR_DIR)/3_route.odb
+	$(call eco_stage,metal_finish)
+else
 $(ECO_PNR_DIR)/1_patch.key: eco-force $(ECO_PNR_DIR)/plan.tsv
 	$(call eco_key,flow/eco/common.tcl flow/eco/patch.tcl $(ECO_PNR_DIR)/plan.tsv $(PNR_SDC),$(ECO_PNR_DIR)/proof.key)
 $(ECO_PNR_DIR)/2_repair.key: eco-force $(ECO_PNR_DIR)/1_patch.key
@@ -121,9 +180,6 @@ $(ECO_PNR_DIR)/3_route.key: eco-force $(ECO_PNR_DIR)/2_repair.key
 	$(call eco_key,flow/eco/common.tcl flow/eco/route.tcl,$(ECO_PNR_DIR)/2_repair.key)
 $(ECO_PNR_DIR)/4_finish.key: eco-force $(ECO_PNR_DIR)/3_route.key
 	$(call eco_key,flow/eco/common.tcl flow/eco/finish.tcl,$(ECO_PNR_DIR)/3_route.key)
-
-eco_stage = $(eco_stage_env) $(2) $(PNR) flow/eco/$(1).tcl > $(ECO_PNR_DIR)/$(1)$(3).log 2>&1 \
-  || { tail -20 $(ECO_PNR_DIR)/$(1)$(3).log; rm -f $@; exit 1; }
 
 $(ECO_PNR_DIR)/1_patch.odb: $(ECO_PNR_DIR)/1_patch.key
 	$(call eco_stage,patch)
@@ -136,6 +192,7 @@ $(ECO_PNR_DIR)/3_route.odb: $(ECO_PNR_DIR)/3_route.key | $(ECO_PNR_DIR)/2_repair
 
 $(ECO_PNR_DIR)/4_finish.odb: $(ECO_PNR_DIR)/4_finish.key | $(ECO_PNR_DIR)/3_route.odb
 	$(call eco_stage,finish)
+endif
 
 $(ECO_PNR_DIR)/final.def: $(ECO_PNR_DIR)/4_finish.odb
 	test -f $@
@@ -167,6 +224,26 @@ ECO_CHECK_VARS = CHECK_ODB=$(ECO_PNR_DIR)/4_finish.odb CHECK_STAGE=$(ECO_CHECK_S
   CLOCK_DIR=$(ECO_DIR)/cts FLOORPLAN_DEF=$(ECO_PNR_DIR)/final.def FLOORPLAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
   RESET_X_SOURCES="$(ECO_RTL_SOURCES)" RESET_X_NETLIST=$(ECO_FINAL_NETLIST)
 ECO_OWN := check-netlist checks check-occ-pulses-sdf check-scan-en clock-report check-floorplan eco-equiv-final
+
+# A metal-only ECO also checks the spares that it leaves, and lists the
+# masks that differ from the start layout.
+ifeq ($(ECO_MODE),metal)
+ECO_SPARES_USED := $(ECO_PNR_DIR)/spares_used.txt
+ECO_MASK_LIST := $(ECO_CHECK_DIR)/mask_list.rst
+ECO_CHECK_VARS += SPARES_USED=$(ECO_SPARES_USED) MASK_NEW=$(ECO_PNR_DIR)/final.gds MASK_LIST=$(ECO_MASK_LIST)
+ECO_OWN += eco-spares-used check-spares mask-list
+endif
+
+.PHONY: eco-spares-used eco-cell-accounting
+eco-spares-used: $(ECO_PNR_DIR)/plan.tsv
+	awk -F'\t' '$$1 == "spare" { print $$2 }' $< > $(ECO_SPARES_USED)
+	test -s $(ECO_SPARES_USED)
+
+# Cell accounting of the ECO's final netlist with the spares used and left
+# in each cluster, reported against the bounds of the release flow.
+eco-cell-accounting: $(ECO_PNR_DIR)/final.def
+	$(MAKE) --no-print-directory cell-accounting CELL_NETLIST=$(ECO_PNR_DIR)/final.v CELL_DEF=$(ECO_PNR_DIR)/final.def \
+	  CELL_REPORT=$(ECO_PNR_DIR)/cell_accounting.rst CELL_BOUNDS=
 
 .PHONY: eco-signoff-own eco-equiv-final
 
@@ -207,11 +284,18 @@ eco-proof-bad: $(ECO_PNR_DIR)/plan.tsv
 	  $(foreach name,$(shell $(ECO_PATCH) points --proof-report $(ECO_PROOF_DIR)/report.json 2>/dev/null | sed -n 's/^eco_patch: differs \(.*\):.*/\1/p'),--expected '$(name)')
 
 # PICTURE OF THE PATCH
-# The region of the new cells, with each new cell outlined, scaled down and
-# reduced to 32 colours (ImageMagick) for the run record.
+# The region of the new cells, or of the used spares and the registers that
+# they feed, with each of them outlined, scaled down and reduced to 32
+# colours (ImageMagick) for the run record.
 .PHONY: eco-picture
+ifeq ($(ECO_MODE),metal)
+ECO_PICTURE_CELLS := PICTURE_CELLS=$(ECO_PNR_DIR)/picture_cells.txt
+else
+ECO_PICTURE_CELLS :=
+endif
 eco-picture: $(ECO_PNR_DIR)/final.def flow/eco/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PICTURE_DEF=$< PICTURE_START=$(ECO_PNR_DIR)/start_instances.txt \
+	awk -F'\t' '$$1 == "spare" || $$1 == "reconnect" { print $$2 }' $(ECO_PNR_DIR)/plan.tsv > $(ECO_PNR_DIR)/picture_cells.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PICTURE_DEF=$< PICTURE_START=$(ECO_PNR_DIR)/start_instances.txt $(ECO_PICTURE_CELLS) \
 	  PICTURE_PNG=$(ECO_PNR_DIR)/final.png PICTURE_ZOOM_PNG=$(ECO_PNR_DIR)/patch.png PICTURE_MARKS=$(ECO_PNR_DIR)/patch_marks.txt \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/eco/picture.tcl > $(ECO_PNR_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_PNR_DIR)/picture.log; exit 1; }
@@ -222,5 +306,5 @@ else
 ECO_TARGETS := eco-tree eco-synth eco-signoff-quick eco-proof eco-pnr eco-final eco-signoff-own eco-equiv-final eco-proof-bad eco-picture
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS):
-	@echo "$@: name the change with ECO=NAME (patches in eco/NAME); main holds none"; exit 1
+	@echo "$@: name the change with ECO=NAME (patches in eco/NAME)"; exit 1
 endif

@@ -130,3 +130,30 @@ proc connect_pin {block inst_name pin net_name} {
   }
   $iterm connect [find_net $block $net_name]
 }
+
+# Marks a net as edited inside an incremental global-route session by
+# connecting its pins again. Pins of dont_touch cells are left alone, except
+# the driver's. The flags of that driver and of the net are cleared for the
+# reconnection and set again.
+proc mark_edited {block name} {
+  set net [find_net $block $name]
+  set net_flag [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set marked 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set flag [$inst isDoNotTouch]
+    if {$flag && ![$iterm isOutputSignal]} {
+      continue
+    }
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $flag
+    incr marked
+  }
+  $net setDoNotTouch $net_flag
+  if {$marked == 0} {
+    error "eco: no pin of $name could be connected again"
+  }
+}

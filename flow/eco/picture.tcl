@@ -9,24 +9,40 @@ foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 
-# NEW CELLS
-# Every instance that the start database lacks, fill aside, is marked on the
-# zoomed picture afterwards. Its outline in the picture's pixels goes to a
-# file, because the layout viewer cannot highlight without a window.
-set channel [open $::env(PICTURE_START)]
-set start {}
-foreach name [split [read $channel] "\n"] {
-  dict set start $name 1
+# MARKED CELLS
+# Every instance that the start database lacks, fill aside, or the cells
+# named in PICTURE_CELLS (the spares that a metal-only patch uses and the
+# registers that it feeds), is marked on the zoomed picture afterwards. Its
+# outline in the picture's pixels goes to a file, because the layout viewer
+# cannot highlight without a window.
+set marked {}
+if {[info exists ::env(PICTURE_CELLS)]} {
+  set channel [open $::env(PICTURE_CELLS)]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "picture: no instance $name"
+    }
+    lappend marked $inst
+  }
+  close $channel
+} else {
+  set channel [open $::env(PICTURE_START)]
+  set start {}
+  foreach name [split [read $channel] "\n"] {
+    dict set start $name 1
+  }
+  close $channel
+  foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+      lappend marked $inst
+    }
+  }
 }
-close $channel
 set xs {}
 set ys {}
 set boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start $name] || [string match sg13g2_fill* [[$inst getMaster] getName]]} {
-    continue
-  }
+foreach inst $marked {
   set box [$inst getBBox]
   lappend xs [$box xMin] [$box xMax]
   lappend ys [$box yMin] [$box yMax]
@@ -38,7 +54,7 @@ set area [list [expr {[tcl::mathfunc::min {*}$xs] / double($unit) - $margin}] \
   [expr {[tcl::mathfunc::min {*}$ys] / double($unit) - $margin}] \
   [expr {[tcl::mathfunc::max {*}$xs] / double($unit) + $margin}] \
   [expr {[tcl::mathfunc::max {*}$ys] / double($unit) + $margin}]]
-puts "picture: [llength $boxes] new cells within $area um"
+puts "picture: [llength $boxes] cells marked within $area um"
 
 lassign $area x0 y0 x1 y1
 set width 2000

@@ -1,0 +1,2 @@
+ECO_MODE := metal
+ECO_UNIT := u_ahb
