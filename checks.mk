@@ -157,7 +157,8 @@ check-scan-en-spares-bad:
 .PHONY: check-spares check-spares-bad
 
 SPARES_USED ?=
-SPARES_CLUSTERS ?= 31  # placed in release 2.0
+# The clusters placed in release 2.0
+SPARES_CLUSTERS ?= 31
 SPARES_CHECK_DIR := $(CHECK_DIR)/spares
 SPARES_CHECK_BAD_DIR := $(CHECK_DIR)/spares_bad
 SPARES_CHECK = SPARES_CLUSTERS=$(SPARES_CLUSTERS) $(PNR) flow/check_spares.tcl
