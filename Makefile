@@ -11,6 +11,9 @@ PYTHON ?= python3
 include tools/tools.mk
 -include flow/stages.mk
 include checks.mk
+
+# The change in development on main: ECO 2 of release 2.1
+ECO ?= eco2
 include eco/eco.mk
 include flow/views.mk
 
@@ -93,10 +96,10 @@ equiv-final: synth
 	$(MAKE) check-netlist CHECK_STAGE=12_finish
 	$(MAKE) equiv EQ_NETLIST=$(CHECK_DIR)/12_finish.v EQ_REMOVED_PORTS=scan_out EQ_DIR=$(BUILD)/eq_final
 
-test: model-test lint bench-lms signoff-quick
+test: model-test lint bench-lms signoff-quick eco-signoff-quick
 
-CI_STEPS := model-test lint bench-lms signoff-quick synth pnr-place check-stage equiv-placed \
-  signoff-early check-floorplan check-floorplan-bad check-floorplan-spares-bad check-stage-spares-bad checks checks-bad
+CI_STEPS := model-test lint bench-lms signoff-quick eco-signoff-quick synth pnr-place check-stage equiv-placed \
+  signoff-early check-floorplan check-floorplan-bad check-floorplan-spares-bad check-stage-spares-bad check-spares check-spares-bad checks checks-bad
 ci:
 	$(PYTHON) scripts/ci_steps.py $(CI_STEPS)
 
