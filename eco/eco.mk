@@ -109,10 +109,7 @@ $(ECO_PNR_DIR)/plan.tsv: $(ECO_PNR_DIR)/proof.key
 	  --registers $(ECO_PROOF_DIR)/registers.json
 	$(call tool_eco_proof,$(ECO_PROOF_DIR))
 ifeq ($(ECO_MODE),metal)
-	$(PYTHON) scripts/eco_spares.py --new $(ECO_PROOF_DIR)/new_unscanned.v --old $(ECO_PROOF_DIR)/start_unscanned.v \
-	  --old-def $(PNR_DIR)/final.def $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
-	  --registers $(ECO_PROOF_DIR)/registers.json --proof-report $(ECO_PROOF_DIR)/report.json --unit $(ECO_UNIT) \
-	  --hold scan_en=0 --hold test_mode=0 --plan $@ --derivation $(ECO_PNR_DIR)/derivation.txt --prefix $(ECO)
+	$(ECO_SPARES) --unit $(ECO_UNIT) --plan $@ --derivation $(ECO_PNR_DIR)/derivation.txt
 	cp $(PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/scan_chains.txt
 else
 	$(ECO_PATCH) derive --new $(ECO_SYN_DIR)/$(TOP).v --old $(ECO_PROOF_DIR)/start.v --old-def $(PNR_DIR)/final.def \
@@ -282,6 +279,28 @@ eco-proof-bad: $(ECO_PNR_DIR)/plan.tsv
 	$(call tool_eco_proof,$(ECO_PROOF_BAD_DIR))
 	$(ECO_PATCH) points --proof-report $(ECO_PROOF_BAD_DIR)/report.json --expect-others \
 	  $(foreach name,$(shell $(ECO_PATCH) points --proof-report $(ECO_PROOF_DIR)/report.json 2>/dev/null | sed -n 's/^eco_patch: differs \(.*\):.*/\1/p'),--expected '$(name)')
+
+# The mapping onto spares must stop where the change is not metal-only: with
+# the spares searched within 50 um only, and with the change's unit named
+# wrongly, each run must end on its message and write no plan.
+ECO_SPARES = $(PYTHON) scripts/eco_spares.py --new $(ECO_PROOF_DIR)/new_unscanned.v \
+  --old $(ECO_PROOF_DIR)/start_unscanned.v --old-def $(PNR_DIR)/final.def $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+  $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --registers $(ECO_PROOF_DIR)/registers.json \
+  --proof-report $(ECO_PROOF_DIR)/report.json --hold scan_en=0 --hold test_mode=0 --prefix $(ECO)
+ECO_SPARES_BAD_DIR := $(ECO_PNR_DIR)/spares_bad
+.PHONY: eco-spares-bad
+eco-spares-bad: $(ECO_PNR_DIR)/plan.tsv
+	rm -rf $(ECO_SPARES_BAD_DIR) && mkdir -p $(ECO_SPARES_BAD_DIR)
+	@for case in near:'--radius-um 50':'the ECO is not metal-only' unit:'--radius-um 500 --unit u_regs':'lies outside u_regs'; do \
+	  name=$${case%%:*}; rest=$${case#*:}; options=$${rest%%:*}; expect=$${rest#*:}; \
+	  $(ECO_SPARES) --unit $(ECO_UNIT) $$options --plan $(ECO_SPARES_BAD_DIR)/$$name.tsv \
+	    --derivation $(ECO_SPARES_BAD_DIR)/$$name.txt > $(ECO_SPARES_BAD_DIR)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "$$expect" $(ECO_SPARES_BAD_DIR)/$$name.log && ! [ -e $(ECO_SPARES_BAD_DIR)/$$name.tsv ]; then \
+	    echo "eco spares: the $$name case stopped: $$(tail -1 $(ECO_SPARES_BAD_DIR)/$$name.log)"; \
+	  else \
+	    tail -5 $(ECO_SPARES_BAD_DIR)/$$name.log; echo "eco spares: the $$name case did not stop on '$$expect'"; exit 1; \
+	  fi; \
+	done
 
 # PICTURE OF THE PATCH
 # The region of the new cells, or of the used spares and the registers that
