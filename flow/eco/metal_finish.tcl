@@ -41,3 +41,14 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -group_path_count 1 -digits 3
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Paths through the patch
+foreach name [plan_field touched] {
+  if {[string match spare_*_tie_* $name]} {
+    continue
+  }
+  foreach corner {slow fast} {
+    report_checks -through [get_nets $name] -path_delay max -corner $corner -digits 3 -format end
+    report_checks -through [get_nets $name] -path_delay min -corner $corner -digits 3 -format end
+  }
+}
