@@ -139,6 +139,51 @@ fill; utilization counts cells and the nine SRAMs over the core.
      - 0 (router and DRC deck)
      - 0.687
      - 53.0%
+   * - eco2_dev
+     - ECO 2 on release 2.0, 38,062 cells synthesized
+     - derivation from random patterns alone and the patch stage; the paired
+       proof of the patched database refused the two-net candidate (failed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.687
+     - 53.0%
+   * - eco2_trial
+     - as eco2_dev, with the exhaustive check
+     - ECO stages to GDS, sign-off frozen group alone: 10 nets rerouted, no
+       cell changed
+     - +0.153
+     - 0
+     - +0.051
+     - 0
+     - 0 (router)
+     - 0.687
+     - 53.0%
+   * - eco2_full
+     - as eco2_trial
+     - whole sign-off run of ilama_dpd_eco2: 31 passed, record failed (no
+       row yet)
+     - +0.153
+     - 0
+     - +0.051
+     - 0
+     - 0 (router and DRC deck)
+     - 0.687
+     - 53.0%
+   * - release_2_1
+     - release 2.0 and ECO 2
+     - clean checkout a6c97c5, both layouts, ECO 2 signed off (SIGNOFF PASS)
+       with every own check of both, views of both read back, release run
+       of 2.1 (SIGNOFF PASS, 32)
+     - +0.153
+     - 0
+     - +0.051
+     - 0
+     - 0 (router and DRC deck)
+     - 0.687
+     - 53.0%
 
 Records: ntaps (the choice of NTAPS), place_02 (placed timing on the designed
 floorplan), route_01 (the first routed layout and the trial clock tree),
@@ -149,6 +194,9 @@ hand-off views, their read-back and the release run), eco1 (ECO 1: the
 derivation, the trial round, the first clean run and the recorded run),
 release_1_1 (release 1.1 from one clean checkout), power_01 (where the power
 of the folded design goes), release_2_0 (release 2.0 from one clean checkout,
-with its causes, fixes and before-and-after tables). runs/signoff.csv holds
-the figures that the sign-off command recorded from release_2_0 for ilama_dpd
-(those of closure_01 until then), and from release_1_1 for ilama_dpd_eco1.
+with its causes, fixes and before-and-after tables), eco2 (ECO 2 in the
+metal layers: the derivation onto spares, the trial round and release_2_1,
+release 2.1 from one clean checkout). runs/signoff.csv holds
+the figures that the sign-off command recorded from release_2_1 for ilama_dpd
+(equal to those of release_2_0) and ilama_dpd_eco2, and from release_1_1 for
+ilama_dpd_eco1.

@@ -33,3 +33,20 @@ ilama_dpd_eco1,setup_slack_ns,0.29424
 ilama_dpd_eco1,synth_cells,39049
 ilama_dpd_eco1,timed_endpoints,44437
 ilama_dpd_eco1,wire_length_um,2.17649e+06
+ilama_dpd_eco2,bench_cycles,103222
+ilama_dpd_eco2,bench_tx_chips_per_cycle,4
+ilama_dpd_eco2,bench_tx_latency_cycles,8
+ilama_dpd_eco2,bench_tx_latency_spread_cycles,0
+ilama_dpd_eco2,cell_area_um2,687235
+ilama_dpd_eco2,core_area_um2,2.92042e+06
+ilama_dpd_eco2,die_area_um2,3.00056e+06
+ilama_dpd_eco2,excepted_endpoints,19022
+ilama_dpd_eco2,exceptions,18
+ilama_dpd_eco2,hold_slack_ns,0.051436
+ilama_dpd_eco2,max_delays_ns,32.0256
+ilama_dpd_eco2,period_ns,8.0128
+ilama_dpd_eco2,power_mw,39.8448
+ilama_dpd_eco2,setup_slack_ns,0.152798
+ilama_dpd_eco2,synth_cells,38062
+ilama_dpd_eco2,timed_endpoints,44495
+ilama_dpd_eco2,wire_length_um,2.16769e+06
