@@ -429,3 +429,86 @@ started. The runs named here are recorded in runs/.
      - Both bad copies are fault entries of the sign-off configuration.
      - The sign-off faults check: both copies fail the bench (2 of 2 items,
        on the folded design at commit 29913cd and in the release run).
+
+Review of ECO 2 (release 2.1)
+-----------------------------
+
+ECO 2 makes a transfer to an unmapped address answer ERROR (interface
+document, Where requests meet), in the metal layers alone on the release 2.0
+database. Its plan was reviewed before the work started, and four findings
+came out of it. The runs named here are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+   * - E2-1
+     - A fault entry with no build step is planted in the copy's sources,
+       but the ECO bench reads the patched tree in build/, which keeps the
+       clean file. The bench passes on every bad copy and the faults check
+       fails, for ECO 1's two entries and ECO 2's own.
+     - Every fault entry of the ECO configuration remakes the patched tree
+       after planting (``make eco-tree ECO=eco2``). ECO 2's bad copies are
+       planted where the tree is made from: two as patches of the ECO's RTL
+       patch, one in ``rtl/dpd_ahb.sv`` outside its hunk.
+     - The faults check of ilama_dpd_eco2: each of the five entries turns the
+       bench from pass to fail (5 of 5 items, runs eco2_full and
+       release_2_1).
+   * - E2-2
+     - The spares and their tie nets are dont_touch in the finished
+       database, so the patch cannot take a spare input off its tie, and a
+       final unset in the repair stage would clear the flag on every spare.
+     - The patch stage clears the flag only on the spares that it uses and
+       on the tie nets that they leave, connects them and sets it again. The
+       later stages clear a flag only inside one reconnection, on the driver
+       of a touched net, and set it again at once.
+     - check-spares on the 2.1 database: 1 spare used, 278 gates unused,
+       all dont_touch and tied. check-spares-bad refuses a cleared spare, a
+       cleared tie net, an input on the wrong tie and a used spare with no
+       load.
+   * - E2-3
+     - The repair stage of the cell ECO opens only the nets of new cells, so
+       with none it repairs nothing, and where a net breaks a limit its
+       repair inserts a buffer (cells_added 1 against 0). The route stage's
+       antenna repair inserts diodes.
+     - In the metal-only mode no repair runs. The stage after the patch
+       checks slew, capacitance, fanout, setup and hold in func, capture and
+       shift on global-route parasitics and fails on any violation. The
+       router cures antennas with metal bridges only, and the route and
+       finish stages fail on any antenna violation left.
+     - The frozen and goals checks (cells added, removed, moved and resized
+       all 0, 10 nets rerouted against 12) and the antenna and electrical
+       checks of the sign-off run of ilama_dpd_eco2 (runs eco2_full and
+       release_2_1). The check stage gave setup +0.186 ns, hold +0.093 ns
+       and no limit violation in the three modes.
+   * - E2-4
+     - Some words next to a hole answer ERROR already for a write (MASK_FLAGS
+       at 0x00F0, CAP1 at 0xC7FC) or in a busy state, so a hole grown onto
+       them is invisible to those accesses, and a bench that expects OKAY
+       there fails on correct RTL.
+     - Neighbour words are read in a stated quiet state (transmit off and
+       drained, nothing armed, recording, training or monitoring), and only
+       the read-write neighbours COEF_SW[4] and BIN_COEF[0] are written. The
+       off-by-one bad copy grows the range from 0xC800 onto 0xC7FC, which
+       the bench reads.
+     - The unmapped run passes on the patched RTL (11 runs in all) and fails
+       on the bad copy with "read of c7fc gave ERROR ..., expected OKAY"
+       (faults check of ilama_dpd_eco2).
+
+Weaknesses found while the change was made:
+
+- The first candidate of the mapping onto spares came from random patterns
+  alone and agreed with the new next state on 39,898 of them, yet the
+  paired proof of the patched database refused it. The mapping now checks
+  each candidate on every assignment of its sources (2**29 for ECO 2) and
+  feeds counterexamples back, and the proof of the patched database stays
+  in the stage chain.
+- The mapping handles one changed register and trees of at most four spare
+  gates; a larger change stops it with a message (eco-spares-bad shows both
+  stops it is meant to take).
+- The unmapped run compares buffers only at the 132 word indices that its
+  writes can reach, not every word of every buffer.

@@ -9,10 +9,11 @@ and budgets in the specification.
 Views
 -----
 
-``make handoff`` builds the views below from a clean checkout, for release
-2.0 under build/handoff/2.0. None of them is kept in the repository.
-Release 2.0 is the current one. The views of releases 1.0 and 1.1 are built
-at commit ec745d2.
+``make handoff`` builds the views below from a clean checkout, for releases
+2.0 and 2.1 under build/handoff/2.0 and build/handoff/2.1. None of them is
+kept in the repository. Release 2.1 is the current one, and its folder also
+holds mask_list.rst, the mask layers that differ from release 2.0. The
+views of releases 1.0 and 1.1 are built at commit ec745d2.
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +393,29 @@ top sees change:
   8.45 ns of margin.
 - The worst setup slack is +0.153 ns, on a reference bank read inside the
   block, and the DAC port keeps +0.298 ns. Hold is +0.051 ns at fast.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with ECO 2, made in the metal layers alone. What
+the top sees change:
+
+- A NONSEQ or SEQ transfer to an address that the register map does not
+  name now gets the two-cycle ERROR response and has no effect (interface
+  document, AHB-Lite port and Register map). Release 2.0 answered it with a
+  zero-wait OKAY and read zero. A wrong address in firmware therefore shows
+  as a bus error at the fabric. Software that reads a whole register page in
+  one burst, or probes words beyond the map, must expect ERROR there.
+- ``LINK``, the named words that read as zero, IDLE and BUSY transfers and
+  badly formed transfers answer as in release 2.0.
+- Every cell of release 2.0 keeps its master and place, fill included, and
+  the supply grid on TopVia1 to TopMetal2 is unchanged. Only Metal1 to
+  Metal4 and Via1 to Via3 differ from release 2.0 (mask_list.rst, run
+  release_2_1), so only those masks need to be ordered again.
+- The pins, their order, the outline and the chain order are those of
+  release 2.0 (``make check-views``). The input paths from the AHB port to
+  the transfer state now pass the spare mux, so the views of 2.1 are the
+  ones to time the port with. The patch uses one spare mux2
+  (spare_7_5_mux2); the other 278 spare gates stay tied and free for a later
+  change.
+

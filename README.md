@@ -7,31 +7,64 @@ eight-lane FIR and drives the DAC at 998.4 MS/s. During a preamble it records
 what it sent and what the loopback ADC saw, trains new FIR coefficients with
 an LMS postdistorter, and checks the captured spectrum against a mask. It is
 one flat block, `ilama_dpd`, in IHP SG13G2 at 124.8 MHz, with nine 512x32
-SRAMs and 43,068 placed cells (release 2.0).
+SRAMs and 43,068 placed cells (releases 2.0 and 2.1).
 
 ![Routed layout](doc/img/layout.png)
 
 The picture of the routed layout is drawn by flow/picture.tcl and scaled
 down by `make readme-picture`.
 
-Release 2.0 is the signed-off release: a new base layout with the function of
-release 1.1 (ECO 1 folded into the RTL), the same outline, pins and pin order
-and the same locked limits, with clock gates on the registers that held
-their value, planned distributions for scan_en and the dac_clk reset, less
-repair buffering, shared SRAM tie cells and spare cells. From a clean clone
-of commit 282b91e (run release_2_0), `make signoff SIGNOFF_ARGS="-j 8
---record"` gave SIGNOFF PASS with every own check passed, and `signoff run
-signoff/ilama_dpd.toml --release` gave SIGNOFF PASS (31 passed). At commit 043b5a4
-the same checkout rebuilt a byte-equal final DEF and passed `make signoff`
-(record 19 of 19), `make handoff`, `make check-views` and the release run
-again.
-One target of the release is missed and stays open: 8,253 buffers,
-inverters and delay cells against 7,800 (see Open items).
+Release 2.1 is the signed-off release: release 2.0 with ECO 2, under which
+an AHB transfer to an address that the register map does not name answers
+the two-cycle ERROR instead of a zero-wait OKAY (interface document, Where
+requests meet). The change was made in the metal layers alone: one spare
+mux2 of release 2.0 takes the new next state of the transfer state, and no
+cell was added, removed, moved or resized. Main's RTL, model and bench stay
+those of release 2.0; ECO 2 is the set of patches in eco/eco2, which make
+applies to a copy of the tree. From a clean clone of commit a6c97c5 (run
+release_2_1), `make signoff SIGNOFF_ARGS="-j 8 --record"` built release 2.0
+and then ECO 2, and signoff/ilama_dpd_eco2.toml gave SIGNOFF PASS with every
+own check of both releases passed, and `signoff run
+signoff/ilama_dpd_eco2.toml --release` gave SIGNOFF PASS (32 passed). The
+sign-off run of release 2.0 in that checkout stopped on files that an
+interrupted earlier run had left in its folder; it was run again there with
+its own folder cleared, and gave SIGNOFF PASS (30 passed, its recorded figures unchanged from run release_2_0); the release run of release 2.0
+there gave SIGNOFF PASS (31 passed). The same commit builds
+release 2.0 (build/pnr, `make pnr-final`) and release 2.1 (build/eco2/pnr,
+`make eco-final`).
 
-Release 1.1 (release 1.0 with ECO 1, which added STATUS.MASK_FAIL) came from
-commit 94d0cc9 (run release_1_1) and release 1.0 from commit e12af6d (run
-release_1_0). Both are rebuilt from commit ec745d2 with `make signoff`, and
-their records stay in runs/.
+Release 2.0 came from commit 282b91e (run release_2_0). One of its targets
+is missed and stays open in both releases: 8,253 buffers, inverters and
+delay cells against 7,800 (see Open items, and the row buffer_count of
+tb/pending). Release 1.1 (release 1.0 with ECO 1, which added
+STATUS.MASK_FAIL) came from commit 94d0cc9 (run release_1_1) and release
+1.0 from commit e12af6d (run release_1_0). Both are rebuilt from commit
+ec745d2 with `make signoff`, and their records stay in runs/.
+
+## Release 2.1 against release 2.0
+
+Both columns are from run release_2_1 (commit a6c97c5): the sign-off runs of
+signoff/ilama_dpd.toml and signoff/ilama_dpd_eco2.toml and the own checks on
+the same layouts. Timing is at the slow corner with 5% OCV unless stated.
+
+| figure | target | release 2.0 | release 2.1 | source |
+|---|---|---|---|---|
+| unmapped address | ERROR (from 2.1) | zero-wait OKAY, reads 0 | two-cycle ERROR | unmapped run, faults |
+| cells added / removed / moved / resized | 0 | | 0 / 0 / 0 / 0 | sign-off frozen, goals |
+| nets rerouted | at most 12 (trial: 10) | | 10 | sign-off frozen, goals |
+| spare gates used / left | reported | 0 / 279 | 1 mux2 / 278 | check-spares, eco-cell-accounting |
+| masks changed | Metal1-5, Via1-4 only | | Metal1-4, Via1-3 (7 layers) | mask list |
+| setup, func and capture | slack >= 0 | +0.153 ns | +0.153 ns | sign-off slack |
+| setup / hold through the patch (hclk) | slack >= 0 | | +5.736 / +1.068 ns (fast hold +0.405 ns) | finish stage |
+| hold, slow / fast | slack >= 0 | +0.164 / +0.051 ns | +0.164 / +0.051 ns | sign-off slack |
+| power, workload run (typical) | at most 40.5 mW | 39.844 mW | 39.845 mW | sign-off power, goal |
+| DRC, LVS, antennas | clean | clean | clean | sign-off drc, lvs, antenna |
+| pins, chain order | equal to 2.0 | 322 pins equal to release 1.1's list | the same, chain order equal | check-views |
+| bench runs | pass | 10 | 11 (unmapped added) | sign-off bench |
+| utilization | 53% within 2 points | 52.1% (placed) | 53.0% (final DEF) | floorplan check |
+
+The run record eco2 gives the derivation, the trial round, the patch
+picture and the sign-off report lines.
 
 ## Release 2.0 against release 1.1
 
@@ -88,7 +121,7 @@ unless stated.
 | uncertainty | 240 ps setup (hclk 600), 50 ps hold | as required | sign-off sdc |
 | skew per domain | at most 0.6 ns | 0.437 ns (dac_clk), 0.417 ns (scan_clk in shift) | clock report |
 | insertion delay | at most 2.7 ns, controllers included | 1.724 ns (dac_clk), 1.587 ns (scan_clk) | clock report |
-| utilization | 53% | 53.0% | floorplan check, clock report |
+| utilization | 53% | 53.0% (release 2.0: 52.1% on the placed DEF, within the band; run release_2_1) | floorplan check, clock report |
 | outline | 3:2, long edges north and south, frozen | die 2116.80 x 1417.50 um, core 2093.76 x 1394.82 um (1.501) | sign-off goals, floorplan check |
 | signal layers | Metal1 to Metal5 | Metal1 to Metal5, none above | sign-off routing |
 | grid | Metal5, TopMetal1, TopMetal2 | as required, supply pins on TopMetal2 | sign-off grid |
@@ -171,31 +204,37 @@ Verilator, the IHP SG13G2 kit under `$PDK_ROOT`, and the sign-off command
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lint, trainer bench, sign-off lock, design, bench, coverage and mutants, synthesis, the flow through placement with its checks, equivalence of the stitched netlist, early sign-off, floorplan and gate-level checks |
+| `make ci` | the test command: model tests, lint, trainer bench, sign-off lock, design, bench, coverage and mutants of release 2.0 and of ECO 2's patched copy, synthesis, the flow through placement with its checks, equivalence of the stitched netlist, early sign-off, floorplan, spare and gate-level checks |
 | `make synth` | synthesis and the cell count by unit |
-| `make pnr-final` | the layout from the netlist to build/pnr/final.gds |
-| `make signoff` | from a clean checkout: the layout, the whole sign-off run and the own checks on the finished database (gate-level and reset checks, controller check with SDF, scan_en check, clock report, floorplan check, equiv-final) |
-| `make handoff` | GDS, LEF, netlist, SPEF per corner, SDC per mode (each replayed alone), Liberty per mode and corner, scan chain order, in build/handoff/2.0 |
-| `make check-views` | the hand-off LEF, Liberty views and chain order read back against the layout, and the pins against release 1.1's committed pin list (flow/pins/release_1_1.pins) |
-| `signoff run signoff/ilama_dpd.toml --release` | the release run |
+| `make pnr-final` | the layout of release 2.0 from the netlist to build/pnr/final.gds |
+| `make eco-final` | ECO 2 on the finished database of release 2.0: paired proof, mapping onto spares, patch, check, route and finish, to build/eco2/pnr/final.gds |
+| `make signoff` | from a clean checkout: release 2.0's layout, its whole sign-off run and own checks (gate-level and reset checks, controller check with SDF, scan_en check, clock report, floorplan check, equiv-final), then ECO 2's layout, the sign-off run of signoff/ilama_dpd_eco2.toml and its own checks (the same, with eco-equiv-final, the spare check and the mask list) |
+| `make handoff` | for releases 2.0 and 2.1: GDS, LEF, netlist, SPEF per corner, SDC per mode (each replayed alone), Liberty per mode and corner, scan chain order, and for 2.1 the list of changed masks, in build/handoff/RELEASE |
+| `make check-views` | each release's LEF, Liberty views and chain order read back against its layout, its pins against release 1.1's committed pin list (flow/pins/release_1_1.pins), and the chain order of 2.1 against 2.0's |
+| `signoff run signoff/ilama_dpd_eco2.toml --release` | the release run of release 2.1 (signoff/ilama_dpd.toml for 2.0) |
 | `make power` | the sign-off power group and its breakdown by class, unit, register group and SRAM |
-| `make cell-accounting` | the final netlist's cells by class against 7,800 buffers, inverters and delay cells, and the levels of scan_en and the dac_clk reset against 6 |
-| `make eco-final ECO=NAME` and the other eco-* targets | the functional ECO stages for a change kept as patches in eco/NAME; main holds none |
+| `make cell-accounting` | the final netlist's cells by class against 7,800 buffers, inverters and delay cells, and the levels of scan_en and the dac_clk reset against 6; `make eco-cell-accounting` reports ECO 2's netlist with the spares used and left per cluster |
+| `make check-spares`, `make mask-list` | every unused spare still dont_touch and tied; the GDS layers that differ between two layouts, only Metal1 to Metal5 and Via1 to Via4 allowed |
+| `make eco-proof`, `eco-pnr`, `eco-picture` and the other eco-* targets | the ECO stages for the change kept as patches in eco/NAME (ECO=eco2 by default) |
 
 Every own check has a target ending in `-bad` that passes only when the
 check rejects a changed input, among them `check-views-pins-bad`,
 `cell-accounting-bad`, `power-breakdown-bad` and the spare exemption's
 `check-floorplan-spares-bad`, `check-scan-en-spares-bad` and
-`check-stage-spares-bad`. The two
-bad copies of STATUS.MASK_FAIL are fault entries of the sign-off
-configuration (tests/faults), which the bench must catch.
+`check-stage-spares-bad`, and for ECO 2 `check-spares-bad`, `mask-list-bad`
+and `eco-spares-bad`. The two bad copies of STATUS.MASK_FAIL are fault
+entries of both sign-off configurations, and ECO 2's three bad copies
+(the change left out, the range from 0xC800 grown onto CAP1's last word, a
+one-cycle ERROR) are fault entries of signoff/ilama_dpd_eco2.toml; every
+entry there remakes the patched tree after planting (tests/faults).
 
 The layout stages run on four threads, the count of the signed-off layout;
 the thread count is part of each stage's key, so another count rebuilds the
 layout.
 
 RTL freeze: the RTL of release 1.0 was frozen at commit 2d3cb35, and ECO 1
-went into it for release 2.0. A later RTL change needs a reason from a
+went into it for release 2.0. ECO 2 stays a patch (eco/eco2) on the RTL of
+release 2.0. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Documents
@@ -209,7 +248,22 @@ report, a review or a failing test, named in its commit.
 
 ## Open items
 
-Release 2.0:
+ECO 2 (release 2.1):
+
+- The mapping onto spares handles one register whose next state changed,
+  with a tree of at most four spare gates over at most four database nets
+  and spares within 500 um. A larger change stops it with a message, and a
+  net that would pass a limit stops it too: the split by a spare buffer is
+  not written, since ECO 2 needed none.
+- A candidate is checked on every assignment of its sources, which was
+  2**29 for ECO 2; a change whose next state reads many more sources would
+  need the proof alone.
+- The unmapped run compares the buffers only at the 132 word indices that
+  its writes can reach, not every word.
+- The mutant draw lands no mutant on the changed line; the change is tested
+  by the unmapped run and its three bad copies, which are fault entries.
+
+Release 2.0 (and 2.1, which keeps every cell):
 
 - Buffers, inverters and delay cells: 8,253 against the target of 7,800.
   Timing-driven placement inserts about 3,300 rebuffer cells on data nets
@@ -261,8 +315,10 @@ Release 1.0:
 - The Liberty views leave out the clock-to-clock bounds of the crossings,
   and their clock-to-output arcs carry no OCV derate, so the top applies its
   own.
-- The scan_en tree is 27 stages of small rebuffer cells. It settles inside
-  both windows, with 2.8 ns left of the 10 ns after a rise.
+- The scan_en tree of release 1.0 is 27 stages of small rebuffer cells. It
+  settles inside both windows, with 2.8 ns left of the 10 ns after a rise.
+  Closed in release 2.0: its planned tree has 5 levels of 712 cells and
+  settles in 1.199 ns plus 0.348 ns of setup (run release_2_0).
 - The GDS has no metal or active fill, and no run checked density; fill is
   left to the top.
 - The reset check shows that every control output is known after each reset
