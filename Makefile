@@ -5,15 +5,25 @@ SYN_DIR := $(BUILD)/syn
 EQ_DIR := $(SYN_DIR)/eq
 SDC_FILE := constraints/ilama_dpd.sdc
 SIGNOFF_CONFIG := signoff/ilama_dpd.toml
+SIGNOFF_CONFIG_131 := signoff/ilama_dpd_131.toml
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 PYTHON ?= python3
+
+# SPEED GRADES
+# The constraints serve both grades of the specification (Clocks and speed
+# grades). Synthesis and the layout are built at the harder one; sign-off and
+# the own checks run at both, each configuration naming its grade.
+GRADES := 124.8 131.04
+LAYOUT_GRADE := 131.04
+SDC_GRADE ?= $(LAYOUT_GRADE)
+export SDC_GRADE
 
 include tools/tools.mk
 -include flow/stages.mk
 include checks.mk
 
-# The change in development on main: ECO 2 of release 2.1
-ECO ?= eco2
+# No change is in development on main (ECO=NAME names one in eco/NAME).
+ECO ?=
 include eco/eco.mk
 include flow/views.mk
 
@@ -21,7 +31,7 @@ include flow/views.mk
 EARLY_INPUT ?= $(PNR_DIR)/7_detail_place.def
 CI_LAYOUT ?=
 
-.PHONY: all lint elab synth cells equiv sim test model-test bench-lms signoff-quick signoff-early check-stage check-stage-spares-bad equiv-placed equiv-final ci clean-syn readme-picture
+.PHONY: all lint elab synth cells equiv sim test model-test bench-lms signoff-quick signoff-lock-131 signoff-early check-stage check-stage-spares-bad equiv-placed equiv-final ci clean-syn readme-picture
 
 all: synth
 
@@ -38,7 +48,14 @@ elab: | $(SYN_DIR)
 # SYNTHESIS
 synth: $(SYN_DIR)/$(TOP).v
 
-$(SYN_DIR)/$(TOP).v: $(RTL_SOURCES) $(SDC_FILE) tools/synth.tcl | $(SYN_DIR)
+# The grade is a setting, not a file: its stamp is rewritten only when it changes.
+$(SYN_DIR)/grade: FORCE | $(SYN_DIR)
+	@echo '$(SDC_GRADE)' | cmp -s - $@ || echo '$(SDC_GRADE)' > $@
+
+.PHONY: FORCE
+FORCE:
+
+$(SYN_DIR)/$(TOP).v: $(RTL_SOURCES) $(SDC_FILE) tools/synth.tcl $(SYN_DIR)/grade | $(SYN_DIR)
 	$(tool_synth)
 	cp $(SDC_FILE) $(SYN_DIR)/$(TOP).sdc
 	$(PYTHON) scripts/count_cells.py $@ $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --rst $(SYN_DIR)/cells_by_unit.rst
@@ -66,6 +83,10 @@ bench-lms:
 SIGNOFF_QUICK_OUT := $(BUILD)/signoff/quick
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_QUICK_OUT)
+
+# The 131.04 MHz grade shares the design and bench; CI compares its limits with the lock.
+signoff-lock-131:
+	signoff run $(SIGNOFF_CONFIG_131) --only lock --out $(BUILD)/signoff/lock_131
 
 signoff-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
@@ -96,9 +117,9 @@ equiv-final: synth
 	$(MAKE) check-netlist CHECK_STAGE=12_finish
 	$(MAKE) equiv EQ_NETLIST=$(CHECK_DIR)/12_finish.v EQ_REMOVED_PORTS=scan_out EQ_DIR=$(BUILD)/eq_final
 
-test: model-test lint bench-lms signoff-quick eco-signoff-quick
+test: model-test lint bench-lms signoff-quick signoff-lock-131
 
-CI_STEPS := model-test lint bench-lms signoff-quick eco-signoff-quick synth pnr-place check-stage equiv-placed \
+CI_STEPS := model-test lint bench-lms signoff-quick signoff-lock-131 synth pnr-place check-stage equiv-placed \
   signoff-early check-floorplan check-floorplan-bad check-floorplan-spares-bad check-stage-spares-bad check-spares check-spares-bad checks checks-bad
 ci:
 	$(PYTHON) scripts/ci_steps.py $(CI_STEPS)

@@ -86,7 +86,8 @@
    "+test=coef_swap",
    "+test=commands",
    "+test=test_modes",
-   "+test=mask_fail"
+   "+test=mask_fail",
+   "+test=unmapped"
   ]
  },
  "spec": "doc/plan.rst",

@@ -11,9 +11,26 @@ if {$sdc_mode ni {func shift capture}} {
 }
 set test_mode_value [expr {$sdc_mode ne "func"}]
 
+# SPEED GRADE
+# One file serves both grades of the specification (Clocks and speed grades).
+# Sign-off names the grade in SDC_GRADE among its variables; synthesis and the
+# layout flow export it. Without it the constraints take the 124.8 MHz grade.
+# dac_clk and adc_clk take the grade's period, and the DAC output delay is 65%
+# of it, as the specification states it (5.2 and 4.96 ns). The ADC, chip port,
+# AHB and tester delays are absolute and the same in both grades.
+set sdc_grade 124.8
+if {[info exists ::env(SDC_GRADE)]} {
+  set sdc_grade $::env(SDC_GRADE)
+}
+switch -- $sdc_grade {
+  124.8   { set sample_period 8.0128; set dac_output_max 5.2 }
+  131.04  { set sample_period 7.6312; set dac_output_max 4.96 }
+  default { error "constraints: unknown speed grade '$sdc_grade' (124.8 or 131.04)" }
+}
+
 # CLOCKS
-create_clock -name dac_clk -period 8.0128 [get_ports dac_clk]
-create_clock -name adc_clk -period 8.0128 [get_ports adc_clk]
+create_clock -name dac_clk -period $sample_period [get_ports dac_clk]
+create_clock -name adc_clk -period $sample_period [get_ports adc_clk]
 if {$test_mode_value} {
   create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 } else {
@@ -69,7 +86,7 @@ source /opt/signoff/sdc.tcl
 # DAC AND ADC BUSES
 # The DAC retimes and the ADC launches on the clock at this block's pins.
 if {$sdc_mode ne "shift"} {
-  port_delays output {-clock dac_clk} -0.5 5.2 [get_ports dac_data*]
+  port_delays output {-clock dac_clk} -0.5 $dac_output_max [get_ports dac_data*]
   port_delays input {-clock adc_clk} 1.0 3.6 [get_ports adc_data*]
 }
 
@@ -94,14 +111,14 @@ if {$sdc_mode eq "func"} {
 set scan_loads [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]
 if {$sdc_mode eq "func" && [llength $scan_loads]} {
   port_delays input {-clock dac_clk} 0.0 0.0 [get_ports scan_in*]
-  set_max_delay 8.0128 -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay $sample_period -ignore_clock_latency -from [get_ports scan_in*]
   set_false_path -hold -from [get_ports scan_in*]
 }
 
 # DOMAIN RESETS IN FUNC
 # dac_rst_n and adc_rst_n are asserted at any time and released through their synchronizers, so only a bound applies.
 if {$sdc_mode eq "func"} {
-  set_max_delay 8.0128 -ignore_clock_latency -from $reset_inputs
+  set_max_delay $sample_period -ignore_clock_latency -from $reset_inputs
   set_false_path -hold -from $reset_inputs
 }
 
@@ -126,7 +143,7 @@ if {$test_mode_value} {
 # Test mode bypasses the reset synchronizers, so the tester's resets reach dac_clk and adc_clk flops whose pulses are not aligned
 # to scan_clk. The tester changes them up to 16 ns after its edge, and they must settle within one dac_clk period after that.
 if {$sdc_mode eq "capture"} {
-  set_max_delay [expr {16.0 + 8.0128}] -ignore_clock_latency -from $reset_inputs
+  set_max_delay [expr {16.0 + $sample_period}] -ignore_clock_latency -from $reset_inputs
   set_false_path -hold -from $reset_inputs
 }
 
@@ -134,7 +151,7 @@ if {$sdc_mode eq "capture"} {
 # scan_en=0 deselects the scan data pins in capture as in func, and the tester changes scan_in up to 16 ns after its edge, so
 # the chain inputs need only settle within one dac_clk period after that.
 if {$sdc_mode eq "capture" && [llength $scan_loads]} {
-  set_max_delay [expr {16.0 + 8.0128}] -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay [expr {16.0 + $sample_period}] -ignore_clock_latency -from [get_ports scan_in*]
   set_false_path -hold -from [get_ports scan_in*]
 }
 
@@ -143,17 +160,17 @@ if {$sdc_mode eq "capture" && [llength $scan_loads]} {
 # In capture the hclk flops run on scan_clk, which takes the place of hclk.
 if {$sdc_mode ne "shift"} {
   set ahb_clock [expr {$sdc_mode eq "func" ? "hclk" : "scan_clk"}]
-  set_max_delay 8.0128 -ignore_clock_latency -from [get_clocks $ahb_clock] -to [get_clocks dac_clk]
+  set_max_delay $sample_period -ignore_clock_latency -from [get_clocks $ahb_clock] -to [get_clocks dac_clk]
   set_false_path -hold -from [get_clocks $ahb_clock] -to [get_clocks dac_clk]
-  set_max_delay 8.0128 -ignore_clock_latency -from [get_clocks dac_clk] -to [get_clocks $ahb_clock]
+  set_max_delay $sample_period -ignore_clock_latency -from [get_clocks dac_clk] -to [get_clocks $ahb_clock]
   set_false_path -hold -from [get_clocks dac_clk] -to [get_clocks $ahb_clock]
 }
 
 # DAC_CLK AND ADC_CLK CROSSINGS
 # The capture request, its completion and the in-reset flags cross on two-flop synchronizers.
 if {$sdc_mode ne "shift"} {
-  set_max_delay 8.0128 -ignore_clock_latency -from [get_clocks dac_clk] -to [get_clocks adc_clk]
+  set_max_delay $sample_period -ignore_clock_latency -from [get_clocks dac_clk] -to [get_clocks adc_clk]
   set_false_path -hold -from [get_clocks dac_clk] -to [get_clocks adc_clk]
-  set_max_delay 8.0128 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks dac_clk]
+  set_max_delay $sample_period -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks dac_clk]
   set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks dac_clk]
 }

@@ -6,23 +6,19 @@ PNR_SDC ?= constraints/ilama_dpd.sdc
 VIEW_THREADS ?= 4
 
 # RELEASES
-# Release 2.0 is the layout of the release flow, and release 2.1 that of
-# ECO 2 on it, made in the metal layers alone. RELEASE picks the views to
-# build and read back. Releases 1.0 and 1.1 are rebuilt from commit ec745d2
-# (make signoff, make handoff); the pins of release 1.1, which release 2.0
-# keeps, stay in a committed pin list, flow/pins/release_1_1.pins, which
+# Release 3.0 is the layout of the release flow, built at the 131.04 MHz grade
+# and signed off at both grades. Releases 2.0 and 2.1 are rebuilt from commit
+# ce02a43, and releases 1.0 and 1.1 from commit ec745d2 (make signoff, make
+# handoff). The pins of release 1.1, which later releases keep, stay in a
+# committed pin list, flow/pins/release_1_1.pins, which
 # scripts/check_views.py pin-list wrote from the abstract of release 1.1 at
 # that commit.
-RELEASES := 2.0 2.1
-RELEASE ?= 2.1
-ifeq ($(RELEASE),2.0)
+RELEASES := 3.0
+RELEASE ?= 3.0
+ifeq ($(RELEASE),3.0)
 HANDOFF_LAYOUT := $(PNR_DIR)
 HANDOFF_DB := $(PNR_DIR)/12_finish.odb
 HANDOFF_SHIFT_DIR := $(CHECK_DIR)/scan_shift
-else ifeq ($(RELEASE),2.1)
-HANDOFF_LAYOUT := $(ECO_PNR_DIR)
-HANDOFF_DB := $(ECO_PNR_DIR)/4_finish.odb
-HANDOFF_SHIFT_DIR := $(ECO_CHECK_DIR)/scan_shift
 else
 $(error RELEASE must be one of $(RELEASES))
 endif
@@ -36,9 +32,6 @@ HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ilama_dpd_$(mode).
 HANDOFF_LIB := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ilama_dpd_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/ilama_dpd.gds $(HANDOFF_DIR)/ilama_dpd.lef $(HANDOFF_DIR)/ilama_dpd.v \
   $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIB) $(HANDOFF_DIR)/scan_chains.txt
-ifeq ($(RELEASE),2.1)
-HANDOFF_VIEWS += $(HANDOFF_DIR)/mask_list.rst
-endif
 
 view_session = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HANDOFF_DIR) VIEW_DB=$(HANDOFF_DB) \
   VIEW_THREADS=$(VIEW_THREADS) $(1) $(call tool_view,$(2))
@@ -71,11 +64,6 @@ $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_LAYOUT)/scan_chains.txt $(HANDOFF_DIR)
 	  --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(foreach master,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,--cell-lef $(SRAM_DIR)/lef/$(master).lef)
 	mv $@.new $@
-
-# The masks of release 2.1 that differ from release 2.0, for the top's order
-# of changed masks
-$(HANDOFF_DIR)/mask_list.rst: $(PNR_DIR)/final.gds $(ECO_PNR_DIR)/final.gds | $(HANDOFF_WORK)
-	$(MAKE) --no-print-directory mask-list MASK_OLD=$(PNR_DIR)/final.gds MASK_NEW=$(ECO_PNR_DIR)/final.gds MASK_LIST=$@
 
 # ABSTRACT AND PARASITICS
 $(HANDOFF_DIR)/ilama_dpd.lef $(HANDOFF_SPEF) &: $(HANDOFF_DB) flow/views.tcl flow/spef_scale.tcl | $(HANDOFF_WORK)
@@ -115,11 +103,10 @@ $(HANDOFF_DIR)/ilama_dpd_%.lib: $(HANDOFF_SPEF) $(HANDOFF_WORK)/ilama_dpd_undriv
 	  VIEW_SDC=$(HANDOFF_WORK)/ilama_dpd_undriven.sdc,$(HANDOFF_WORK)/timing_$*.log)
 
 # SIGN-OFF
-# Both releases are rebuilt from the committed sources: release 2.0 with its
-# sign-off run and own checks, then ECO 2 on its finished database with its
-# own. Every step runs after an earlier failure, and the target fails if any
-# step did. The runs are kept off the lines that call make, so that make -n
-# does not start them.
+# The layout is rebuilt from the committed sources and signed off at both
+# grades, each with its own checks. Every step runs after an earlier failure,
+# and the target fails if any step did. The runs are kept off the lines that
+# call make, so that make -n does not start them.
 SIGNOFF_ARGS ?=
 SIGNOFF_STAGE := 12_finish
 SIGNOFF_OWN := checks check-occ-pulses-sdf check-scan-en clock-report check-floorplan equiv-final
@@ -129,11 +116,9 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) pnr-final
 	@rm -f $(SIGNOFF_MISSES)
-	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || echo "signoff run of release 2.0" >> $(SIGNOFF_MISSES)
-	-$(MAKE) signoff-own || echo "own checks of release 2.0" >> $(SIGNOFF_MISSES)
-	-$(MAKE) eco-final || echo "layout of $(ECO)" >> $(SIGNOFF_MISSES)
-	-signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || echo "signoff run of $(ECO)" >> $(SIGNOFF_MISSES)
-	-$(MAKE) eco-signoff-own || echo "own checks of $(ECO)" >> $(SIGNOFF_MISSES)
+	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || echo "signoff run at 124.8 MHz" >> $(SIGNOFF_MISSES)
+	-signoff run $(SIGNOFF_CONFIG_131) $(SIGNOFF_ARGS) || echo "signoff run at 131.04 MHz" >> $(SIGNOFF_MISSES)
+	-$(MAKE) signoff-own || echo "own checks" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff failed:" $$(cat $(SIGNOFF_MISSES) | paste -sd ','); exit 1; fi
 	@echo "signoff: both sign-off runs and every own check passed"
 
@@ -177,10 +162,9 @@ view_readback = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HAN
   VIEW_THREADS=$(VIEW_THREADS) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_SDC) \
   READBACK_FILE=$(3)/sta_$(1)_$(2).tsv $(call tool_view_readback,$(3)/sta_$(1)_$(2).log)
 
-.PHONY: check-views check-views-release check-views-bad check-views-pins check-views-pins-bad check-views-same-chains $(VIEWS_CHECKS)
+.PHONY: check-views check-views-release check-views-bad check-views-pins check-views-pins-bad $(VIEWS_CHECKS)
 
-# Both releases' views, their pins against those of release 1.1, and the
-# chain order of release 2.1 against that of release 2.0
+# The release's views and its pins against those of release 1.1
 check-views:
 	@passed=0; failed=0; \
 	for release in $(RELEASES); do \
@@ -192,16 +176,8 @@ check-views:
 	    fi; \
 	  done; \
 	done; \
-	if $(MAKE) --no-print-directory check-views-same-chains; then passed=$$((passed + 1)); \
-	else echo "MISS check-views-same-chains"; failed=$$((failed + 1)); fi; \
-	echo "readback of releases $(RELEASES), their pins and chains: $$passed passed, $$failed failed"; \
+	echo "readback of release $(RELEASES) and its pins: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-# A metal-only change keeps the scan chains: the chain order handed off with
-# release 2.1 must equal that of release 2.0.
-check-views-same-chains:
-	cmp $(BUILD)/handoff/2.0/scan_chains.txt $(BUILD)/handoff/2.1/scan_chains.txt
-	@echo "chain order of release 2.1 equals that of release 2.0"
 
 # The pins of the release must equal those of release 1.1, kept in the
 # committed pin list. The bad input moves one pin of the release's abstract.

@@ -137,7 +137,9 @@ module dpd_ahb (
               access_addr <= haddr;
               access_write <= hwrite;
             end else begin
-              state <= LOCAL;
+              // An address that the register map does not name gets the
+              // two-cycle ERROR response and has no effect.
+              state <= is_link ? LOCAL : ERROR_FIRST;
               local_link <= is_link;
             end
           end else begin

@@ -7,17 +7,21 @@ def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
 # MODES
+# The 124.8 MHz grade of the specification
 [[mode]]
 name = "func"
 sdc = ["constraints/ilama_dpd.sdc"]
+vars = { SDC_GRADE = "124.8" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ilama_dpd.sdc"]
+vars = { SDC_GRADE = "124.8" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/ilama_dpd.sdc"]
+vars = { SDC_GRADE = "124.8" }
 
 # SCAN
 [[inserted]]
@@ -75,7 +79,7 @@ from = ["u_regs.access_rdata", "u_regs.access_error"]
 to = ["u_ahb.read_data", "u_ahb.state"]
 reason = "held by the dac_clk side while its acknowledge is high, and taken when the synchronized acknowledge rises"
 
-# RELEASE 2.0 TARGETS
+# RELEASE TARGETS
 # Power of the workload run over the whole run, with no [power] window
 # (release 1.1: 42.18 mW). The specification derives it under Budgets.
 [[goal]]
@@ -92,4 +96,18 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/mask_fail_clear_wins.patch"
+fails = "bench"
+
+# The bus answer of release 2.1: the change left out, the range from 0xC800
+# grown onto the last word of CAP1, and an ERROR of one cycle.
+[[fault]]
+patch = "tests/faults/unmapped_okay.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/unmapped_cap1_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/unmapped_one_cycle_error.patch"
 fails = "bench"

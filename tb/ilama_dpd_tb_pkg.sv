@@ -26,6 +26,13 @@ package ilama_dpd_tb_pkg;
   localparam logic [15:0] CAP0         = 16'hB800;
   localparam logic [15:0] CAP1         = 16'hC000;
 
+  // UNMAPPED RANGES
+  // First and last word of each range of haddr[15:0] that the map does not name
+  // (from release 2.1).
+  localparam int HOLES = 7;
+  localparam logic [15:0] HOLE_FIRST [HOLES] = '{16'h0034, 16'h0074, 16'h0094, 16'h00A4, 16'h00F4, 16'h0100, 16'hC800};
+  localparam logic [15:0] HOLE_LAST  [HOLES] = '{16'h003C, 16'h007C, 16'h009C, 16'h00BC, 16'h00FC, 16'h7FFC, 16'hFFFC};
+
   // STATUS BITS
   localparam int TX_ACTIVE   = 0;
   localparam int TX_DRAINED  = 1;
@@ -62,8 +69,40 @@ package ilama_dpd_tb_pkg;
   localparam int TIMEOUT   = 2;
   localparam int ABANDONED = 3;
 
+  // PIPELINED TRANSFERS
+  typedef struct packed {
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+  } bus_step_t;
+
+  typedef struct packed {
+    int          outcome;
+    int          waits;
+    logic [31:0] data;
+  } bus_reply_t;
+
   localparam int MAX_TAPS = 5;
   localparam int SAMPLES  = 4096;
+
+  function automatic bit unmapped(input logic [15:0] address);
+    for (int h = 0; h < HOLES; h++)
+      if (address >= HOLE_FIRST[h] && address <= HOLE_LAST[h] + 16'd3) return 1;
+    return 0;
+  endfunction
+
+  function automatic bus_step_t bus_step(input bit write, input logic [15:0] address, input logic [31:0] data = 32'h0,
+                                         input logic [1:0] trans = 2'b10, input logic [2:0] size = 3'b010);
+    bus_step_t step;
+    step.write = write;
+    step.address = address;
+    step.data = data;
+    step.size = size;
+    step.trans = trans;
+    return step;
+  endfunction
 
   function automatic longint saturate(input longint value, input int bits);
     longint top;

@@ -1,34 +1,28 @@
-# Release 2.1: release 2.0 with functional ECO 2 (unmapped addresses answer
-# ERROR), made in the metal layers alone from the spare cells of release 2.0.
-include = "signoff/ilama_dpd.limits.toml"
-name = "ilama_dpd_eco2"
-design = "eco/eco2/design.json"
+include = "signoff/ilama_dpd_131.limits.toml"
+name = "ilama_dpd_131"
+design = "design.json"
 
 [files]
-synth = "build/eco2/syn/ilama_dpd.v"
-def = "build/eco2/pnr/final.def"
-gds = "build/eco2/pnr/final.gds"
-
-# METAL-ONLY ECO ON THE RELEASE 2.0 LAYOUT
-# Every cell keeps its master and place, fill included, and the supply grid
-# on TopVia1 and above stays as drawn.
-[frozen]
-start = "build/pnr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+synth = "build/syn/ilama_dpd.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 # MODES
+# The 131.04 MHz grade, on the same netlists, DEF and GDS as the 124.8 MHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/ilama_dpd.sdc"]
+vars = { SDC_GRADE = "131.04" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ilama_dpd.sdc"]
+vars = { SDC_GRADE = "131.04" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/ilama_dpd.sdc"]
+vars = { SDC_GRADE = "131.04" }
 
 # SCAN
 [[inserted]]
@@ -86,62 +80,31 @@ from = ["u_regs.access_rdata", "u_regs.access_error"]
 to = ["u_ahb.read_data", "u_ahb.state"]
 reason = "held by the dac_clk side while its acknowledge is high, and taken when the synchronized acknowledge rises"
 
-# RELEASE 2.1 TARGETS
-# No cell is added, removed, moved or resized. The bound on rerouted nets
-# comes from the trial round of the ECO flow.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The trial round of the ECO flow rerouted 10 nets: the 6 that the patch
-# touches and 4 neighbours that the router moved. The bound keeps a fifth
-# over that.
-[[goal]]
-figure = "nets_rerouted"
-max = 12
-
-[[goal]]
-figure = "power_mw"
-max = 40.5
+# RELEASE TARGETS
+# Power at this grade is reported; its goal stands in the 124.8 MHz grade.
 
 # FAULTS
-# Every bad copy is planted in the project's sources, and the patched tree
-# that the bench reads is made again from them.
+# STATUS.MASK_FAIL (bit 13) sits on lines where the mutant draw has landed no
+# mutant, so these two bad copies show that the bench's mask_fail run catches
+# a wrong bit.
 [[fault]]
 patch = "tests/faults/mask_fail_not_sticky.patch"
-build = "make eco-tree ECO=eco2"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/mask_fail_clear_wins.patch"
-build = "make eco-tree ECO=eco2"
 fails = "bench"
 
 # The bus answer of release 2.1: the change left out, the range from 0xC800
 # grown onto the last word of CAP1, and an ERROR of one cycle.
 [[fault]]
-patch = "tests/faults/eco2_change_left_out.patch"
-build = "make eco-tree ECO=eco2"
+patch = "tests/faults/unmapped_okay.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/eco2_cap1_edge.patch"
-build = "make eco-tree ECO=eco2"
+patch = "tests/faults/unmapped_cap1_edge.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/eco2_one_cycle_error.patch"
-build = "make eco-tree ECO=eco2"
+patch = "tests/faults/unmapped_one_cycle_error.patch"
 fails = "bench"

@@ -1,2 +1,0 @@
-ECO_MODE := metal
-ECO_UNIT := u_ahb
