@@ -10,11 +10,11 @@ RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 PYTHON ?= python3
 
 # SPEED GRADES
-# The constraints serve both grades of the specification (Clocks and speed
-# grades). Synthesis and the layout are built at the harder one; sign-off and
-# the own checks run at both, each configuration naming its grade.
+# The constraints serve both grades of the specification (Clocks). Synthesis
+# and the layout are built at the harder one, LAYOUT_GRADE; sign-off and the
+# own checks run at both, each naming its grade in SDC_GRADE.
 GRADES := 124.8 131.04
-LAYOUT_GRADE := 131.04
+LAYOUT_GRADE ?= 131.04
 SDC_GRADE ?= $(LAYOUT_GRADE)
 export SDC_GRADE
 
@@ -48,13 +48,9 @@ elab: | $(SYN_DIR)
 # SYNTHESIS
 synth: $(SYN_DIR)/$(TOP).v
 
-# The grade is a setting, not a file: its stamp is rewritten only when it changes.
-$(SYN_DIR)/grade: FORCE | $(SYN_DIR)
-	@echo '$(SDC_GRADE)' | cmp -s - $@ || echo '$(SDC_GRADE)' > $@
-
-.PHONY: FORCE
-FORCE:
-
+# The grade is a setting, so its stamp is rewritten only when it changes.
+$(shell mkdir -p $(SYN_DIR) && { echo '$(LAYOUT_GRADE)' | cmp -s - $(SYN_DIR)/grade || echo '$(LAYOUT_GRADE)' > $(SYN_DIR)/grade; })
+$(SYN_DIR)/$(TOP).v: export SDC_GRADE := $(LAYOUT_GRADE)
 $(SYN_DIR)/$(TOP).v: $(RTL_SOURCES) $(SDC_FILE) tools/synth.tcl $(SYN_DIR)/grade | $(SYN_DIR)
 	$(tool_synth)
 	cp $(SDC_FILE) $(SYN_DIR)/$(TOP).sdc

@@ -17,7 +17,10 @@ PYTHON ?= python3
 export PNR_NETLIST PNR_SDC PNR_THREADS PLATFORM_DIR SRAM_DIR PIN_LIST
 export PNR_OUT := $(PNR_DIR)
 
-PNR_SETTINGS := $(PNR) | $(PNR_THREADS) | $(PLATFORM_DIR) | $(SRAM_DIR) | grade $(SDC_GRADE)
+# Every stage reads the constraints at the layout's grade.
+$(PNR_DIR)/%.odb: export SDC_GRADE := $(LAYOUT_GRADE)
+
+PNR_SETTINGS := $(PNR) | $(PNR_THREADS) | $(PLATFORM_DIR) | $(SRAM_DIR) | grade $(LAYOUT_GRADE)
 
 # INPUTS OF EACH STAGE
 pnr_script_1_floorplan := flow/floorplan.tcl
