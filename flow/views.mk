@@ -25,25 +25,36 @@ endif
 HANDOFF_DIR ?= $(BUILD)/handoff/$(RELEASE)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 
+# The constraints are written for each grade, into a folder named after it.
+# One set of timing views serves both grades, written at the layout's grade,
+# because the set of the other grade is the same text in every attribute
+# (make handoff-liberty-grades).
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
+HANDOFF_LIB_GRADE := $(LAYOUT_GRADE)
+HANDOFF_OTHER_GRADES := $(filter-out $(HANDOFF_LIB_GRADE),$(GRADES))
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ilama_dpd_$(corner).spef)
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ilama_dpd_$(mode).sdc)
-HANDOFF_LIB := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ilama_dpd_$(mode)_$(corner).lib))
+HANDOFF_SDC := $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(grade)/ilama_dpd_$(mode).sdc))
+HANDOFF_LIB_NAMES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),ilama_dpd_$(mode)_$(corner)))
+HANDOFF_LIB := $(foreach name,$(HANDOFF_LIB_NAMES),$(HANDOFF_DIR)/$(name).lib)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/ilama_dpd.gds $(HANDOFF_DIR)/ilama_dpd.lef $(HANDOFF_DIR)/ilama_dpd.v \
   $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIB) $(HANDOFF_DIR)/scan_chains.txt
 
 view_session = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HANDOFF_DIR) VIEW_DB=$(HANDOFF_DB) \
-  VIEW_THREADS=$(VIEW_THREADS) $(1) $(call tool_view,$(2))
+  VIEW_THREADS=$(VIEW_THREADS) $(1) $(call tool_view,$(strip $(2)))
 
-.PHONY: handoff handoff-release handoff-replay-bad signoff signoff-own
+# Grade and mode of a stem such as 131.04/ilama_dpd_func
+grade_of = $(patsubst %/,%,$(dir $(1)))
+mode_of = $(patsubst ilama_dpd_%,%,$(notdir $(1)))
 
-HANDOFF_REPLAY := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/replay_$(mode).ok)
+.PHONY: handoff handoff-release handoff-replay-bad handoff-liberty-grades handoff-liberty-grades-bad signoff signoff-own
+
+HANDOFF_REPLAY := $(patsubst $(HANDOFF_DIR)/%.sdc,$(HANDOFF_WORK)/%.replayed,$(HANDOFF_SDC))
 
 handoff:
 	$(foreach release,$(RELEASES),$(MAKE) --no-print-directory handoff-release RELEASE=$(release) &&) true
 
-handoff-release: $(HANDOFF_VIEWS) $(HANDOFF_REPLAY)
+handoff-release: $(HANDOFF_VIEWS) $(HANDOFF_REPLAY) handoff-liberty-grades
 	@ls -l $(HANDOFF_VIEWS)
 
 $(HANDOFF_WORK):
@@ -70,26 +81,35 @@ $(HANDOFF_DIR)/ilama_dpd.lef $(HANDOFF_SPEF) &: $(HANDOFF_DB) flow/views.tcl flo
 	$(call view_session,VIEW=abstract,$(HANDOFF_WORK)/abstract.log)
 
 # CONSTRAINTS
-# One file per mode, written from the committed SDC with that mode read in,
-# so that it stands alone without the sign-off command's SDC procedures.
-$(HANDOFF_DIR)/ilama_dpd_%.sdc: $(HANDOFF_DIR)/ilama_dpd_slow.spef $(HANDOFF_DB) $(PNR_SDC) flow/views.tcl | $(HANDOFF_WORK)
-	$(call view_session,VIEW=constraints VIEW_MODE=$* VIEW_SDC=$(PNR_SDC),$(HANDOFF_WORK)/constraints_$*.log)
+# One file per grade and mode, written from the committed SDC with both read
+# in, so that it stands alone without the sign-off command's SDC procedures.
+$(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_DIR)/ilama_dpd_slow.spef $(HANDOFF_DB) $(PNR_SDC) flow/views.tcl | $(HANDOFF_WORK)
+	mkdir -p $(@D) $(HANDOFF_WORK)/$(call grade_of,$*)
+	$(call view_session,VIEW=constraints VIEW_GRADE=$(call grade_of,$*) VIEW_MODE=$(call mode_of,$*) VIEW_SDC=$(PNR_SDC), \
+	  $(HANDOFF_WORK)/$(call grade_of,$*)/constraints_$(call mode_of,$*).log)
 
 # Each written SDC is read again on its own and must time the block as the
-# committed one did. The bad case changes the clock period in a copy.
-$(HANDOFF_WORK)/replay_%.ok: $(HANDOFF_DIR)/ilama_dpd_%.sdc
+# committed one did at the same grade.
+$(HANDOFF_REPLAY): $(HANDOFF_WORK)/%.replayed: $(HANDOFF_DIR)/%.sdc
 	rm -f $@
-	$(call view_session,VIEW=replay VIEW_MODE=$* VIEW_SDC=$<,$(HANDOFF_WORK)/replay_$*.log)
+	$(call view_session,VIEW=replay VIEW_GRADE=$(call grade_of,$*) VIEW_MODE=$(call mode_of,$*) VIEW_SDC=$<, \
+	  $(HANDOFF_WORK)/$(call grade_of,$*)/replay_$(call mode_of,$*).log)
 	touch $@
 
-handoff-replay-bad: $(HANDOFF_DIR)/ilama_dpd_func.sdc
-	sed -e 's/-period 8.0128 /-period 7.5128 /' $< > $(HANDOFF_WORK)/changed_period_func.sdc
-	grep -q -- '-period 7.5128 ' $(HANDOFF_WORK)/changed_period_func.sdc
-	@if ( $(call view_session,VIEW=replay VIEW_MODE=func VIEW_SDC=$(HANDOFF_WORK)/changed_period_func.sdc,$(HANDOFF_WORK)/replay_bad.log) ); then \
-	  echo "the replay passed an SDC with a changed clock period"; exit 1; \
-	else \
-	  grep 'views:' $(HANDOFF_WORK)/replay_bad.log; \
-	fi
+# A replay that must be refused for its slacks: grade, SDC, log
+replay_refused = if ( $(call view_session,VIEW=replay VIEW_GRADE=$(1) VIEW_MODE=func VIEW_SDC=$(2),$(3)) ) > /dev/null; then \
+  echo "the replay at $(1) MHz passed $(2)"; exit 1; \
+  elif ! grep -m 1 'where the committed SDC at $(1) MHz gives' $(3); then \
+  tail -20 $(3); echo "the replay at $(1) MHz failed on $(2) without comparing slacks"; exit 1; fi
+
+# At each grade, a func SDC whose dac_clk period is 0.5 ns shorter, and the
+# other grade's func SDC, must both be refused.
+handoff-replay-bad: $(filter %/ilama_dpd_func.sdc,$(HANDOFF_SDC))
+	$(foreach grade,$(GRADES),awk '/^create_clock / && / -name dac_clk / { for (i = 1; i < NF; i++) if ($$i == "-period") { $$(i + 1) -= 0.5; changed++ } } \
+	  { print } END { exit changed != 1 }' $(HANDOFF_DIR)/$(grade)/ilama_dpd_func.sdc > $(HANDOFF_WORK)/$(grade)/changed_period_func.sdc &&) true
+	@$(foreach grade,$(GRADES),$(call replay_refused,$(grade),$(HANDOFF_WORK)/$(grade)/changed_period_func.sdc,$(HANDOFF_WORK)/$(grade)/replay_changed_period.log) &&) true
+	@$(foreach grade,$(GRADES),$(foreach other,$(filter-out $(grade),$(GRADES)), \
+	  $(call replay_refused,$(grade),$(HANDOFF_DIR)/$(other)/ilama_dpd_func.sdc,$(HANDOFF_WORK)/$(grade)/replay_other_grade.log) &&)) true
 
 # TIMING VIEWS
 # The driving cell of the inputs would be counted into every arc of the
@@ -98,9 +118,46 @@ $(HANDOFF_WORK)/ilama_dpd_undriven.sdc: $(PNR_SDC) | $(HANDOFF_WORK)
 	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@if grep -n set_driving_cell $@; then echo "set_driving_cell is left in $@"; rm -f $@; exit 1; fi
 
+# One view: grade, mode and corner such as func_slow, folder of the view.
+# The log goes to the grade's work folder.
+timing_view = $(call view_session,VIEW=timing VIEW_GRADE=$(1) VIEW_MODE=$(firstword $(subst _, ,$(2))) \
+  VIEW_CORNER=$(lastword $(subst _, ,$(2))) VIEW_SDC=$(HANDOFF_WORK)/ilama_dpd_undriven.sdc VIEW_LIB_DIR=$(3), \
+  $(HANDOFF_WORK)/$(1)/timing_$(2).log)
+
 $(HANDOFF_DIR)/ilama_dpd_%.lib: $(HANDOFF_SPEF) $(HANDOFF_WORK)/ilama_dpd_undriven.sdc $(HANDOFF_DB) flow/views.tcl | $(HANDOFF_WORK)
-	$(call view_session,VIEW=timing VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
-	  VIEW_SDC=$(HANDOFF_WORK)/ilama_dpd_undriven.sdc,$(HANDOFF_WORK)/timing_$*.log)
+	mkdir -p $(HANDOFF_WORK)/$(HANDOFF_LIB_GRADE)
+	$(call timing_view,$(HANDOFF_LIB_GRADE),$*,$(HANDOFF_DIR))
+
+# ONE SET FOR BOTH GRADES
+# The set of every other grade is written into the work folder and must equal
+# the kept set in every attribute. The bad cases scale one arc of a copy, and
+# pair a set with a log of its own grade.
+HANDOFF_OTHER_LIB := $(foreach grade,$(HANDOFF_OTHER_GRADES),$(foreach name,$(HANDOFF_LIB_NAMES),$(HANDOFF_WORK)/$(grade)/$(name).lib))
+
+$(HANDOFF_OTHER_LIB): $(HANDOFF_WORK)/%.lib: $(HANDOFF_SPEF) $(HANDOFF_WORK)/ilama_dpd_undriven.sdc $(HANDOFF_DB) flow/views.tcl
+	mkdir -p $(@D)
+	$(call timing_view,$(call grade_of,$*),$(patsubst ilama_dpd_%,%,$(notdir $*)),$(@D))
+
+# Arguments of the comparison of one other grade with the kept set
+same_arcs_inputs = $(foreach name,$(HANDOFF_LIB_NAMES),--lib $(HANDOFF_DIR)/$(name).lib \
+  --log $(HANDOFF_WORK)/$(HANDOFF_LIB_GRADE)/timing_$(name:ilama_dpd_%=%).log --other-lib $(HANDOFF_WORK)/$(1)/$(name).lib \
+  --other-log $(HANDOFF_WORK)/$(1)/timing_$(name:ilama_dpd_%=%).log)
+
+handoff-liberty-grades: $(HANDOFF_LIB) $(HANDOFF_OTHER_LIB)
+	@test -n "$(HANDOFF_OTHER_GRADES)" || { echo "no grade but $(HANDOFF_LIB_GRADE) to compare the timing views with"; exit 1; }
+	$(foreach grade,$(HANDOFF_OTHER_GRADES),$(VIEWS_CHECK) same-arcs $(call same_arcs_inputs,$(grade)) \
+	  --report $(HANDOFF_WORK)/$(grade)/liberty_grades.rst &&) true
+
+handoff-liberty-grades-bad: $(HANDOFF_LIB) $(HANDOFF_OTHER_LIB)
+	$(foreach grade,$(HANDOFF_OTHER_GRADES), \
+	  $(VIEWS_CHECK) scale-arc $(HANDOFF_WORK)/$(grade)/ilama_dpd_func_slow.lib $(HANDOFF_WORK)/$(grade)/scaled_arc.lib \
+	    --pin 'dac_data[0]' --clock dac_clk --factor 1.05 && \
+	  $(VIEWS_CHECK) same-arcs --lib $(HANDOFF_DIR)/ilama_dpd_func_slow.lib --log $(HANDOFF_WORK)/$(HANDOFF_LIB_GRADE)/timing_func_slow.log \
+	    --other-lib $(HANDOFF_WORK)/$(grade)/scaled_arc.lib --other-log $(HANDOFF_WORK)/$(grade)/timing_func_slow.log \
+	    --report $(HANDOFF_WORK)/$(grade)/scaled_arc.rst --expect-reject 'pin dac_data[0], timing rising_edge on dac_clk' && \
+	  $(VIEWS_CHECK) same-arcs --lib $(HANDOFF_DIR)/ilama_dpd_func_slow.lib --log $(HANDOFF_WORK)/$(HANDOFF_LIB_GRADE)/timing_func_slow.log \
+	    --other-lib $(HANDOFF_WORK)/$(grade)/ilama_dpd_func_slow.lib --other-log $(HANDOFF_WORK)/$(HANDOFF_LIB_GRADE)/timing_func_slow.log \
+	    --report $(HANDOFF_WORK)/$(grade)/same_grade.rst --expect-reject 'written at the same grade' &&) true
 
 # SIGN-OFF
 # The layout is rebuilt from the committed sources and signed off at both
@@ -136,9 +193,9 @@ signoff-own:
 
 # READ-BACK OF THE VIEWS
 # The LEF is read against the final DEF, the Liberty views against the STA of
-# the same paths in one layout session for each mode and corner, and the chain
-# order against the hand-off netlist and the last shift simulation, which
-# must have run on the finished layout (make check-scan-shift
+# the same paths in one layout session for each grade, mode and corner, and
+# the chain order against the hand-off netlist and the last shift simulation,
+# which must have run on the finished layout (make check-scan-shift
 # CHECK_STAGE=12_finish). No target here depends on the layout database, so a
 # read-back never starts the layout stages. tool_view_readback is defined in
 # tools/tools.mk.
@@ -148,8 +205,8 @@ VIEWS_CORNERS ?= slow fast
 VIEWS_TOLERANCE_PS ?= 10
 VIEWS_SDC ?= $(HANDOFF_WORK)/ilama_dpd_undriven.sdc
 VIEWS_CHECK := $(PYTHON) scripts/check_views.py
-VIEWS_STA := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/sta_$(mode)_$(corner).tsv))
-VIEWS_LIB := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/ilama_dpd_$(mode)_$(corner).lib))
+VIEWS_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+VIEWS_STA := $(foreach grade,$(GRADES),$(foreach session,$(VIEWS_SESSIONS),$(VIEWS_CHECK_DIR)/$(grade)/sta_$(session).tsv))
 VIEWS_CHECKS := check-views-lef check-views-liberty check-views-chains
 
 VIEWS_LEF_INPUTS := --def $(HANDOFF_LAYOUT)/final.def --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -157,10 +214,10 @@ VIEWS_CHAIN_INPUTS := --netlist $(HANDOFF_DIR)/ilama_dpd.v --shift-dir $(HANDOFF
   --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach master,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,--cell-lef $(SRAM_DIR)/lef/$(master).lef)
 
-# Timed arcs of one mode and corner into the folder given third
+# Timed arcs of one grade, mode and corner into the folder given last
 view_readback = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HANDOFF_DIR) VIEW_DB=$(HANDOFF_DB) \
-  VIEW_THREADS=$(VIEW_THREADS) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_SDC) \
-  READBACK_FILE=$(3)/sta_$(1)_$(2).tsv $(call tool_view_readback,$(3)/sta_$(1)_$(2).log)
+  VIEW_THREADS=$(VIEW_THREADS) VIEW_GRADE=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(VIEWS_SDC) \
+  READBACK_FILE=$(4)/sta_$(2)_$(3).tsv $(call tool_view_readback,$(4)/sta_$(2)_$(3).log)
 
 .PHONY: check-views check-views-release check-views-bad check-views-pins check-views-pins-bad $(VIEWS_CHECKS)
 
@@ -210,12 +267,18 @@ check-views-lef: | $(VIEWS_CHECK_DIR)
 	$(VIEWS_CHECK) lef --lef $(HANDOFF_DIR)/ilama_dpd.lef $(VIEWS_LEF_INPUTS) --report $(VIEWS_CHECK_DIR)/lef.rst
 
 # The timing views were written from the SDC without its driving cell, and
-# the sessions read the same copy.
+# the sessions read the same copy. The one set of views is read back against
+# the STA at every grade, with a report for each.
 check-views-liberty: $(VIEWS_SDC) | $(VIEWS_CHECK_DIR)
 	rm -f $(VIEWS_STA)
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call view_readback,$(mode),$(corner),$(VIEWS_CHECK_DIR));))
-	$(VIEWS_CHECK) liberty $(foreach lib,$(VIEWS_LIB),--lib $(lib)) $(foreach sta,$(VIEWS_STA),--sta $(sta)) \
-	  --tolerance-ps $(VIEWS_TOLERANCE_PS) --report $(VIEWS_CHECK_DIR)/liberty.rst
+	mkdir -p $(foreach grade,$(GRADES),$(VIEWS_CHECK_DIR)/$(grade))
+	$(foreach grade,$(GRADES),$(foreach session,$(VIEWS_SESSIONS), \
+	  $(call view_readback,$(grade),$(firstword $(subst _, ,$(session))),$(lastword $(subst _, ,$(session))),$(VIEWS_CHECK_DIR)/$(grade));))
+	status=0; \
+	$(foreach grade,$(GRADES),$(VIEWS_CHECK) liberty \
+	  $(foreach session,$(VIEWS_SESSIONS),--lib $(HANDOFF_DIR)/ilama_dpd_$(session).lib --sta $(VIEWS_CHECK_DIR)/$(grade)/sta_$(session).tsv) \
+	  --tolerance-ps $(VIEWS_TOLERANCE_PS) --report $(VIEWS_CHECK_DIR)/$(grade)/liberty.rst || status=1;) \
+	exit $$status
 
 check-views-chains: | $(VIEWS_CHECK_DIR)
 	$(VIEWS_CHECK) chains --chains $(HANDOFF_DIR)/scan_chains.txt $(VIEWS_CHAIN_INPUTS) --report $(VIEWS_CHECK_DIR)/chains.rst
@@ -230,7 +293,7 @@ check-views-bad: $(VIEWS_SDC) | $(VIEWS_BAD_DIR)
 	$(VIEWS_CHECK) move-pin $(HANDOFF_DIR)/ilama_dpd.lef $(VIEWS_BAD_DIR)/deleted_pin.lef --pin hclk --drop
 	$(VIEWS_CHECK) lef --lef $(VIEWS_BAD_DIR)/deleted_pin.lef $(VIEWS_LEF_INPUTS) --report $(VIEWS_BAD_DIR)/deleted_pin.rst \
 	  --expect-reject 'pin hclk of the DEF is missing'
-	$(call view_readback,func,slow,$(VIEWS_BAD_DIR))
+	$(call view_readback,$(HANDOFF_LIB_GRADE),func,slow,$(VIEWS_BAD_DIR))
 	$(VIEWS_CHECK) scale-arc $(HANDOFF_DIR)/ilama_dpd_func_slow.lib $(VIEWS_BAD_DIR)/scaled_arc.lib \
 	  --pin 'dac_data[0]' --clock dac_clk --factor 1.05
 	$(VIEWS_CHECK) liberty --lib $(VIEWS_BAD_DIR)/scaled_arc.lib --sta $(VIEWS_BAD_DIR)/sta_func_slow.tsv \

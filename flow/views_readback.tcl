@@ -28,8 +28,10 @@ read_spef [file join $::env(VIEW_OUT) ilama_dpd_$corner.spef]
 # The copy without set_driving_cell is the one the timing views were written
 # from, so every port switches with zero slew, the first index of each table.
 set ::env(SDC_MODE) $mode
+set ::env(SDC_GRADE) $::env(VIEW_GRADE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+puts [format "readback: grade %s, dac_clk period %.4f ns" $::env(VIEW_GRADE) [get_property [get_clocks dac_clk] period]]
 
 # PORTS BY INTERFACE
 set interfaces {
@@ -140,4 +142,4 @@ puts $channel [join {mode corner interface port clock arc transition port_slew c
 puts $channel [join $rows "\n"]
 close $channel
 file rename -force $::env(READBACK_FILE).part $::env(READBACK_FILE)
-puts "readback: $mode $corner, [llength $rows] arcs timed"
+puts "readback: $mode $corner at $::env(VIEW_GRADE) MHz, [llength $rows] arcs timed"

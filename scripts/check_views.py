@@ -649,6 +649,93 @@ def compare_liberty(arguments):
                   f"largest {1000 * worst:.1f} ps")
 
 
+# TIMING VIEWS OF TWO GRADES
+# Each timing session logs the grade it read the constraints at. A set written
+# at one grade stands for another only if every attribute of every group is
+# the same text in both, so nothing is compared with a tolerance.
+GRADE_LINE = re.compile(r"^views: grade (\S+), dac_clk period (\S+) ns$", re.M)
+SHOWN_DIFFERENCES = 10
+
+
+def session_grade(path):
+    found = GRADE_LINE.findall(read_text(path))
+    if len(found) != 1:
+        raise Unreadable(f"{path}: {len(found)} grade lines, one expected")
+    return found[0]
+
+
+def group_label(group):
+    if group.kind == "timing":
+        early = " early" if "sdf_cond" in group.attributes else ""
+        return f"timing {group.first('timing_type', 'combinational')}{early} on {group.first('related_pin', '-')}"
+    if group.kind in ("library", "cell", "bus", "pin"):
+        return f"{group.kind} {group.args[0] if group.args else '-'}"
+    return f"{group.kind}({', '.join(group.args)})"
+
+
+def liberty_entries(group, context, entries, counts):
+    if group.kind == "timing":
+        counts["timing"] += 1
+    for name, values in group.attributes.items():
+        for index, value in enumerate(values):
+            entries[(context, name if not index else f"{name} #{index + 1}")] = \
+                tuple(value) if isinstance(value, list) else value
+    seen = {}
+    for child in group.groups:
+        label = group_label(child)
+        seen[label] = seen.get(label, 0) + 1
+        if seen[label] > 1:
+            label = f"{label} #{seen[label]}"
+        liberty_entries(child, f"{context}, {label}", entries, counts)
+    return entries
+
+
+def compare_grades(arguments):
+    sizes = {len(arguments.lib), len(arguments.log), len(arguments.other_lib), len(arguments.other_log)}
+    if not arguments.lib or len(sizes) != 1:
+        raise Unreadable("every --lib needs its --log, --other-lib and --other-log, and one view at least")
+    findings = Findings()
+    rows = []
+    total_groups = total_attributes = 0
+    for lib, log, other_lib, other_log in zip(arguments.lib, arguments.log, arguments.other_lib, arguments.other_log):
+        grade, period = session_grade(log)
+        other_grade, other_period = session_grade(other_log)
+        before = len(findings.failures)
+        findings.check(grade != other_grade and period != other_period,
+                       f"{other_lib}: written at the same grade as {lib} ({grade} MHz, {period} ns)")
+        first, second = Model(lib), Model(other_lib)
+        findings.check(first.name == second.name, f"{other_lib} holds library {second.name}, {lib} {first.name}")
+        counts, other_counts = {"timing": 0}, {"timing": 0}
+        entries = liberty_entries(first.library, "library", {}, counts)
+        other = liberty_entries(second.library, "library", {}, other_counts)
+        differing = sorted(key for key in entries.keys() & other.keys() if entries[key] != other[key])
+        unpaired = sorted(entries.keys() ^ other.keys())
+        for context, name in (differing + unpaired)[:SHOWN_DIFFERENCES]:
+            where = "differs" if (context, name) in entries and (context, name) in other else "is in one set only"
+            findings.check(False, f"{context}: {name} {where} between {grade} and {other_grade} MHz")
+        if len(differing) + len(unpaired) > SHOWN_DIFFERENCES:
+            findings.check(False, f"{first.name}: {len(differing)} attributes differ and {len(unpaired)} are in one "
+                                  f"set only between {grade} and {other_grade} MHz")
+        same_bytes = Path(lib).read_bytes() == Path(other_lib).read_bytes()
+        total_groups += counts["timing"]
+        total_attributes += len(entries)
+        rows.append([first.name, f"{grade} MHz, {period} ns", f"{other_grade} MHz, {other_period} ns",
+                     counts["timing"], len(entries), len(differing) + len(unpaired), "yes" if same_bytes else "no",
+                     "pass" if len(findings.failures) == before else "FAIL"])
+    header = ["view", "kept set", "other set", "timing groups", "attributes", "differences", "same bytes", "result"]
+    sections = [
+        "Timing views written at two grades, compared attribute by attribute without a tolerance. "
+        "A table's values are one attribute.\n",
+        rst_table(header, rows),
+        "Findings\n--------\n\n" + ("".join(f"- {failure}\n" for failure in findings.failures) or "None.\n"),
+    ]
+    write_report(arguments.report, "Timing views of two grades", sections)
+    print(rst_table(header, rows), end="")
+    return finish(findings, arguments.expect_reject,
+                  f"views: {len(rows)} timing views the same at both grades, "
+                  f"{total_groups} timing groups and {total_attributes} attributes")
+
+
 # SCAN CHAINS
 def read_chain_file(path):
     chains = {}
@@ -1144,6 +1231,14 @@ def main():
     chains.add_argument("--report", required=True)
     chains.set_defaults(run=check_chains)
 
+    grades = commands.add_parser("same-arcs", help="timing views written at two grades, attribute by attribute")
+    grades.add_argument("--lib", action="append", default=[], help="view of the kept set")
+    grades.add_argument("--log", action="append", default=[], help="log of the session that wrote --lib")
+    grades.add_argument("--other-lib", action="append", default=[], help="the same view at the other grade")
+    grades.add_argument("--other-log", action="append", default=[])
+    grades.add_argument("--report", required=True)
+    grades.set_defaults(run=compare_grades)
+
     pins = commands.add_parser("same-pins", help="pins of a LEF abstract against an earlier release's")
     pins.add_argument("--lef", required=True)
     pins.add_argument("--reference", required=True)
@@ -1162,7 +1257,7 @@ def main():
     pin_list.add_argument("--out", required=True)
     pin_list.set_defaults(run=write_pin_list)
 
-    for command in (lef, liberty, chains, pins):
+    for command in (lef, liberty, grades, chains, pins):
         command.add_argument("--expect-reject", metavar="TEXT",
                              help="pass only if a finding names TEXT, for a changed input")
 
