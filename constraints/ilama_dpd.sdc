@@ -12,7 +12,7 @@ if {$sdc_mode ni {func shift capture}} {
 set test_mode_value [expr {$sdc_mode ne "func"}]
 
 # SPEED GRADE
-# One file serves both grades of the specification (Clocks and speed grades).
+# One file serves both grades of the specification (Clocks).
 # Sign-off names the grade in SDC_GRADE among its variables; synthesis and the
 # layout flow export it. Without it the constraints take the 124.8 MHz grade.
 # dac_clk and adc_clk take the grade's period, and the DAC output delay is 65%

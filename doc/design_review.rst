@@ -512,3 +512,39 @@ Weaknesses found while the change was made:
   stops it is meant to take).
 - The unmapped run compares buffers only at the 132 word indices that its
   writes can reach, not every word of every buffer.
+
+Review of release 3.0
+---------------------
+
+Release 3.0 is a new base layout with the function of release 2.1, signed
+off at the two speed grades of the specification (Clocks). Its review gave
+two findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+   * - R3-1
+     - The locked bench was release 2.0's. Its ``commands`` run expects a
+       zero-wait OKAY and zero read data at the unmapped addresses 0x0100,
+       0x4000, 0xC800, 0xCFFC, 0xD000 and 0xFFFC, which the RTL with ECO 2
+       folded in answers with the two-cycle ERROR. Folding ECO 2's bench
+       patch into main instead would have broken the lock.
+     - The bench of release 2.1 is locked before this release.
+     - The sign-off command's lock check and the bench groups of both
+       configurations (run fold_01).
+   * - R3-2
+     - The SRAM read budget assumed 0.1 ns of flop setup and the nominal
+       SRAM clock lead. With the scan flop's 0.28 to 0.34 ns of setup and
+       the lead under OCV, the R0 read with 0.7 ns of wire fails by
+       0.16 ns at 131.04 MHz, and a two-port read with 0.5 ns of wire
+       fails by 0.14 ns.
+     - The read budgets of the specification (Budgets, SRAM reads), and a
+       distance limit per macro type in the read flop check.
+     - The read flop check (``make check-read-flops``) and its bad input
+       (``check-read-flops-bad``), and the sign-off slack of ilama_dpd_131
+       (run release_3_0).

@@ -22,27 +22,41 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - period
+     - period, 124.8 MHz grade
+     - period, 131.04 MHz grade
      - source
      - domain
    * - dac_clk
      - 8.0128 ns (124.8 MHz)
-     - RF synthesizer divider, 998.4 MS/s / 8
+     - 7.6312 ns (131.04 MHz)
+     - RF synthesizer divider, DAC sample rate / 8
      - transmit, record, trainer, monitor, registers
    * - adc_clk
      - 8.0128 ns
+     - 7.6312 ns
      - loopback ADC divider, phase unknown
      - ADC input row and capture writer
    * - hclk
+     - 20 ns
      - 20 ns
      - system fabric
      - AHB-Lite slave
    * - scan_clk
      - 40 ns
+     - 40 ns
      - test pad
      - every flop in shift, hclk flops in capture
 
 The clocks are asynchronous to each other. The dac_clk domain is the main one.
+
+Speed grades. From release 3.0 one layout is signed off at two grades. The
+124.8 MHz grade is the base one, with 998.4 MS/s at the DAC. In the 131.04
+MHz grade dac_clk and adc_clk run 5% faster, for 1,048.32 MS/s at the DAC,
+and hclk and scan_clk are unchanged. Every other limit is the same in both.
+The layout is built at 131.04 MHz, and each grade has its own sign-off
+configuration on the same netlists, DEF and GDS. One SDC serves both, and
+its grade setting (``SDC_GRADE``, 124.8 or 131.04) selects the period and the
+DAC output delay.
 
 Transmit pipeline
 -----------------
@@ -650,27 +664,82 @@ VDDARRAY joins VDD. Signals use Metal1 to Metal5.
 Budgets
 -------
 
-DAC bus. The output delay is 5.2 ns against the dac_clk pin, so 8.0128 - 5.2 -
-0.24 = 2.57 ns remain from pin to pin at the slow corner. A scan flop's
-clock-to-output (0.38 to 0.40 ns), the port buffer (0.16 ns) and the route
-take about 0.57 ns. With the 5% derate, 1.05 (L + 0.57) <= 2.57 leaves an
-insertion delay L of at most 1.88 ns for the DAC output flops, controller
-included, in func and in capture. Port registers must sit within 0.5 ns of the
-domain's mean arrival and the skew limit is 0.6 ns, so every dac_clk sink must
-arrive between about 1.6 and 2.45 ns at the slow corner. The tree is designed
-for it: the controller sits in a region at the pin, the DAC output row in a
-band behind the DAC pins, and the tree's upper levels run from the controller
-on Metal3 to Metal5, mostly on Metal4 and Metal5. A hand-built trunk with six
-regional taps was tried and gave a longer insertion and later DAC flops than
-the tree builder's own upper levels (run record route_01), so the flow keeps
-the latter. The SRAM clock pins are moved up their branches to lead their
-read flops. scan_clk reaches the adc_clk controller and the hclk mux over
-fixed trunks of strong buffers from its pin at the south centre.
+Ports. The DAC output delay is a share of the period, and every other port
+delay is absolute. The ADC input delay is the ADC's own launch timing, the
+chip port's is the modem's and the AHB port's is the fabric's, and none of
+them moves with the block's speed grade.
 
-SRAM reads. Clock to output is 6.4 to 6.9 ns at the slow corner, 7.0 ns with
-derate, which leaves under 0.8 ns of a cycle. Every SRAM output goes straight
-into a flop along the macro's pin edge, and the SRAM clock pins are placed 0.2
-to 0.4 ns ahead of those flops, within the skew limit.
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - delay, max and min
+     - 124.8 MHz
+     - 131.04 MHz
+     - against
+   * - ``dac_data`` out
+     - 65% of the period, -0.5 ns
+     - 5.2 ns, -0.5 ns
+     - 4.96 ns, -0.5 ns
+     - dac_clk at the block's pin
+   * - ``adc_data`` in
+     - 3.6 ns, 1.0 ns
+     - 3.6 ns, 1.0 ns
+     - 3.6 ns, 1.0 ns
+     - adc_clk at the block's pin
+   * - chip port in and out
+     - 3.2 ns, 0 ns
+     - 3.2 ns, 0 ns
+     - 3.2 ns, 0 ns
+     - dac_clk at its mean arrival
+   * - AHB in and out
+     - 10 ns, 0 ns
+     - 10 ns, 0 ns
+     - 10 ns, 0 ns
+     - hclk at its mean arrival
+
+DAC bus. From pin to pin at the slow corner, 8.0128 - 5.2 - 0.24 = 2.57 ns
+remain at 124.8 MHz and 7.6312 - 4.96 - 0.24 = 2.431 ns at 131.04 MHz. A scan
+flop's clock-to-output (0.38 to 0.40 ns), the port buffer (0.16 ns) and the
+route take about 0.57 ns. With the 5% derate, 1.05 (L + 0.57) <= 2.57 leaves
+an insertion delay L of at most 1.88 ns at 124.8 MHz, and 1.05 (L + 0.57) <=
+2.431 leaves at most 1.745 ns at 131.04 MHz. The limit holds for the 80 DAC
+output flops, controller included, in func and in capture. Port registers
+must sit within 0.5 ns of the domain's mean arrival and the skew limit is
+0.6 ns, so at 124.8 MHz every dac_clk sink must arrive between about 1.6 and
+2.45 ns at the slow corner. The tree is designed for it: the controller sits
+in a region at the pin, the DAC output row in a band behind the DAC pins,
+and the tree's upper levels run from the controller on Metal3 to Metal5,
+mostly on Metal4 and Metal5. A hand-built trunk with six regional taps was
+tried and gave a longer insertion and later DAC flops than the tree
+builder's own upper levels (run record route_01), so the flow keeps the
+latter. scan_clk reaches the adc_clk controller and the hclk mux over fixed
+trunks of strong buffers from its pin at the south centre.
+
+SRAM reads. The read budget is set at 131.04 MHz. At the slow corner clock
+to output is 6.38 to 6.52 ns on the single-port banks and 6.56 to 6.70 ns on
+the two-port banks, before the 5% derate. The first flop is a scan flop with
+0.28 to 0.34 ns of setup, the uncertainty is 0.24 ns, and about 0.15 ns of
+the SRAM clock's lead over its read flops is lost to OCV. The wire left for
+a read is
+
+    W = 7.6312 + lead - 0.15 - 1.05 tCO - setup - 0.24
+
+so with a lead of 0.25 to 0.4 ns a single-port read has 0.31 to 0.66 ns of
+wire and a two-port read 0.12 to 0.47 ns. The lower figure is the slowest
+macro and flop with the smallest lead. The slowest single-port read has no
+wire left at about 137 MHz with a 0.25 ns lead, and the slowest two-port read
+at about 136 MHz even with a 0.4 ns lead, which is the ceiling of this
+architecture.
+
+Every SRAM output's first flop therefore sits along its macro's pin edge:
+``u_ref_buf.rd_data`` in three bank groups at R0, R1 and R2, the port B read
+registers at C0 and C1, and the template banks' read registers. The SRAM
+clock pins are moved up their branches, and the lead of each macro's clock
+over its read flops is set per macro within the 0.6 ns skew limit. The read
+flop check (``make check-read-flops``) holds every first flop within a
+distance of its macro's output pins that is set per macro type from these
+budgets.
 
 SRAM inputs. Hold at the slow corner is 0.85 to 0.88 ns on the single-port
 address and data pins and about 1.0 ns on the two-port data pins. Every SRAM
@@ -730,3 +799,21 @@ check, and none is widened after the run that judges it.
 - At most 6 buffer levels on scan_en and on the dac_clk domain reset after
   its test mux. With a fanout of 8, five levels reach 32,768 sinks, and the
   sixth leaves room for the port's own buffer.
+
+Release 3.0 targets. Release 3.0 is a new base layout with the function of
+release 2.1, the outline, pins and pin order of release 2.0, and every limit
+of the 124.8 MHz grade. As for release 2.0, each target is a goal of a
+sign-off configuration or an own check, and none is widened after the run
+that judges it.
+
+- SIGNOFF PASS of both configurations, ilama_dpd at 124.8 MHz and
+  ilama_dpd_131 at 131.04 MHz, on one layout.
+- Every own check passes at both grades.
+- Power at most 40.5 mW on the workload run at 124.8 MHz. The figure at
+  131.04 MHz is reported, and about 41.8 mW is expected.
+- Hold slack at or above zero at the slow and the fast corner, without
+  giving away the hold budget.
+- From the accepting edge to the first DAC sample at most 9 cycles, equal
+  for every packet (8 today). From the capture read to the updated
+  coefficient at most 8 cycles (7 today), with each coefficient's
+  accumulate and saturation in one cycle.

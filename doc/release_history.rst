@@ -1,0 +1,553 @@
+Ilama-DPD release history
+=========================
+
+Ilama-DPD has four signed-off releases, all at 124.8 MHz. Each was signed
+off from a clean clone of its commit, and a later commit rebuilds it with
+``make signoff`` and ``make handoff``. Release 3.0 is not signed off yet, and
+its targets are in the specification (Budgets, Release 3.0 targets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - content
+     - signed off from
+     - run
+     - rebuilt at
+   * - 1.0
+     - the first layout
+     - e12af6d
+     - release_1_0
+     - ec745d2
+   * - 1.1
+     - release 1.0 with ECO 1 (STATUS.MASK_FAIL), patched into the routed
+       layout
+     - 94d0cc9
+     - release_1_1
+     - ec745d2
+   * - 2.0
+     - a new base layout with the function of release 1.1: register clock
+       gates, planned scan_en and reset trees, spare cells
+     - 282b91e
+     - release_2_0
+     - ce02a43
+   * - 2.1
+     - release 2.0 with ECO 2 (unmapped addresses answer ERROR), in the metal
+       layers alone
+     - a6c97c5
+     - release_2_1
+     - ce02a43
+
+Timing in the tables below is at the slow corner (1.08 V, 125 C) with 5%
+OCV unless stated. Each table names the runs its figures come from, and the
+run records give the report lines.
+
+Utilization
+-----------
+
+Utilization counts the standard cells and the nine SRAMs over the core. We
+give it on one basis for every release, the placed DEF (7_detail_place) as
+the floorplan check measures it, against 53% within 2 points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - placed DEF
+     - run, or why none
+   * - 1.0
+     - 52.0%
+     - closure_01, whose layout release_1_0 rebuilt
+   * - 1.1
+     - not measured
+     - ECO 1 added its cells to the routed database, so the release has no
+       placed DEF of its own
+   * - 2.0
+     - 52.1%
+     - release_2_1
+   * - 2.1
+     - not measured
+     - ECO 2 changed no cell, so its placement is release 2.0's
+
+The clock report measures the finished layout instead, and the table of
+runs gives 53.0% on that basis for every release. Release 2.1's floorplan
+check ran on its final DEF and also gave 53.0%.
+
+Release 1.0
+-----------
+
+Figures are from the release run release_1_0 (commit e12af6d), its whole
+sign-off run and the project's own checks on the same layout, unless the last
+column names another source. closure_01 gave the same figures, and
+release_1_0 reproduced the figures that the sign-off command had recorded
+from it (record 19 of 19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (specification)
+     - required
+     - measured
+     - source
+   * - throughput
+     - 4 chips per cycle
+     - 4.000
+     - bench, workload run
+   * - chip to first DAC sample
+     - at most 9 cycles, same for every packet
+     - 8 cycles, spread 0
+     - bench, workload run
+   * - capture read to updated coefficient
+     - at most 8 cycles, accumulate and saturation in one
+     - 7 cycles, one
+     - trainer unit bench on the RTL, carried to the layout by equiv-final
+   * - size
+     - about 33,000 cells (first estimate), NTAPS 3 to 5
+     - NTAPS 3: 38,788 after synthesis, 45,058 placed
+     - run record "Trial synthesis and the choice of NTAPS", sign-off size
+   * - setup, func and capture
+     - slack >= 0 at slow with OCV
+     - +0.295 ns (DAC bus)
+     - sign-off slack
+   * - setup, shift
+     - slack >= 0
+     - +5.491 ns
+     - sign-off slack
+   * - hold
+     - slack >= 0 at slow and fast
+     - +0.164 ns slow, +0.055 ns fast
+     - sign-off slack
+   * - uncertainty
+     - 240 ps setup (hclk 600), 50 ps hold
+     - as required
+     - sign-off sdc
+   * - skew per domain
+     - at most 0.6 ns
+     - 0.437 ns (dac_clk), 0.417 ns (scan_clk in shift)
+     - clock report
+   * - insertion delay
+     - at most 2.7 ns, controllers included
+     - 1.724 ns (dac_clk), 1.587 ns (scan_clk)
+     - clock report
+   * - utilization
+     - 53% within 2 points
+     - 52.0% on the placed DEF
+     - floorplan check, run closure_01
+   * - outline
+     - 3:2, long edges north and south, frozen
+     - die 2116.80 x 1417.50 um, core 2093.76 x 1394.82 um (1.501)
+     - sign-off goals, floorplan check
+   * - signal layers
+     - Metal1 to Metal5
+     - Metal1 to Metal5, none above
+     - sign-off routing
+   * - grid
+     - Metal5, TopMetal1, TopMetal2
+     - as required, supply pins on TopMetal2
+     - sign-off grid
+   * - static IR drop
+     - within 3% per rail
+     - 0.10% VDD, 0.09% VSS, block alone
+     - sign-off ir
+   * - DAC bus
+     - output delay 5.2 ns max, -0.5 ns min
+     - setup +0.295 ns, hold +0.283 ns at fast
+     - sign-off slack, clock report
+   * - ADC, chip port, AHB budgets
+     - as specified
+     - met
+     - sign-off sdc, slack
+   * - scan
+     - chains of at most 300 flops
+     - 32 chains of 92 to 158 flops
+     - floorplan check
+   * - scan_en settling
+     - inside both windows (specification, Capture pulses)
+     - 6.733 + 0.432 ns setup, against 10 ns and 22.29 ns
+     - scan_en check
+   * - capture mode
+     - closes at both corners through the controllers
+     - setup +0.295 / +1.554 ns, hold +0.164 / +0.055 ns
+     - sign-off slack
+   * - controller pulses
+     - two pulses per capture, each high for half a period, no runt on a
+       change of mode
+     - two per capture, spacing exact; shortest low in test mode equal to
+       func's
+     - controller check with SDF
+   * - controller high and low phase
+     - reported
+     - dac_clk 4.032 / 3.980 ns slow, 4.014 / 3.998 ns fast; adc_clk 4.028 /
+       3.984 ns slow, 4.014 / 3.998 ns fast
+     - controller check with SDF
+   * - duty-cycle distortion at the controllers
+     - reported
+     - 52 ps dac_clk, 44 ps adc_clk at slow; 16 ps both at fast
+     - controller check with SDF
+   * - DRC, LVS
+     - clean
+     - 0 markers, LVS clean
+     - sign-off drc, lvs
+   * - RTL lines covered
+     - at least 90%
+     - 97.7%
+     - sign-off coverage
+   * - RTL branches covered
+     - at least 90%
+     - 97.1%
+     - sign-off coverage
+   * - mutants caught, all modules
+     - at least 85%
+     - 93.3% (28 of 30)
+     - sign-off mutants
+   * - mutants caught, control logic
+     - at least 70%
+     - 95% (19 of 20)
+     - sign-off mutants
+   * - equivalence
+     - the routed netlist equal to the RTL
+     - proved, scan_en held low
+     - equiv-final
+
+Size. The first estimate was 33,000 cells at four taps. Trial synthesis gave
+38,853 cells at NTAPS 3 (33,693 without buffers, inverters and ties), 46,730
+at 4 and 54,131 at 5, so NTAPS is 3. A tap costs about 5,800 cells in the
+FIR against the estimate's 4,000, and the trainer takes 12,500 cells against
+4,500. The specification states the corrected size.
+
+The training latency is measured by the trainer unit bench on the RTL. It
+holds for the routed layout because equiv-final proves the routed netlist
+equal to the RTL with scan_en low, and the sign-off command proves it equal
+to the synthesized netlist and runs the top-level bench on that netlist.
+
+Two weak points of this layout were left for later. The scan_en tree that
+repair built is 27 stages of small rebuffer cells and settles with 2.8 ns
+left of the 10 ns after a rise, which release 2.0 replaced by a planned tree.
+The T1 to T3 SRAM clock pins lead their read flops by 0.16 to 0.19 ns,
+against the 0.2 ns then planned, with a read setup slack of at least
++0.837 ns there.
+
+Release 1.1
+-----------
+
+ECO 1 is described in the interface document (STATUS, from release 1.1),
+derived and recorded in the run record eco1, and reviewed in the design
+review record (Review of ECO 1). Release 1.1 meets every row of release 1.0's
+table with the same figures, except for those below. Figures are from run
+release_1_1 (commit 94d0cc9) and its sign-off run of the ECO configuration
+(signoff/ilama_dpd_eco1.toml at that commit), unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - required
+     - measured
+     - source
+   * - start
+     - the finished database of release 1.0
+     - 12_finish of the release flow, rebuilt in the same run
+     - ECO stages
+   * - registers whose next state changed
+     - proved, scan_en low
+     - 1 of 4,886 pairs (``u_regs.access_rdata[13]``), none undecided; 1
+       register added
+     - derivation
+   * - cells moved
+     - 0
+     - 0
+     - sign-off frozen, goals
+   * - cells added
+     - at most 200 (derivation 179 and repair)
+     - 186 (178 gates, 1 scan flop, 7 repair buffers)
+     - sign-off frozen, goals
+   * - cells removed
+     - at most 22 (derivation)
+     - 22 dead gates, listed under the frozen exceptions
+     - sign-off frozen, goals
+   * - nets rerouted
+     - at most 450 (trial round 412)
+     - 424
+     - sign-off frozen, goals
+   * - ports, pins, pin order, outline, placement, TopVia1 to TopMetal2
+     - unchanged
+     - unchanged
+     - sign-off frozen
+   * - setup, func and capture
+     - slack >= 0
+     - +0.294 ns at slow (+0.295 before); shift +5.491 ns as before
+     - sign-off slack
+   * - hold
+     - slack >= 0
+     - +0.164 ns slow, +0.055 ns fast, as before
+     - sign-off slack
+   * - dac_clk tree
+     - skew 0.6 ns, insertion 2.7 ns at most
+     - 4,650 sinks, insertion 1.724 ns, skew 0.439 ns at slow (0.437 before)
+     - clock report
+   * - scan_en settling
+     - inside both windows
+     - 6.739 + 0.432 ns setup against 10 ns (6.733 before)
+     - scan_en check
+   * - scan
+     - chains of at most 300 flops
+     - chain 27 has 155 flops, 4,877 in all; all 32 shift
+     - floorplan check, scan shift
+   * - own checks on the ECO layout
+     - pass
+     - 7 of 7 (scan shift, controllers with and without SDF, resets on the
+       patched RTL and the routed netlist, scan_en, clock report, floorplan,
+       eco-equiv-final)
+     - make eco-signoff-own
+   * - DRC, LVS, IR drop
+     - clean, within 3%
+     - clean, 0.10% VDD
+     - sign-off drc, lvs, ir
+   * - equivalence
+     - the routed netlist equal to the patched RTL
+     - proved, scan_en held low
+     - eco-equiv-final
+   * - bench
+     - at most 12 runs
+     - 10 runs pass
+     - sign-off bench
+   * - lines, branches covered
+     - 90%
+     - 97.7%, 97.2%
+     - sign-off coverage
+   * - mutants, all and control
+     - 85%, 70%
+     - 93.3%, 95%
+     - sign-off mutants
+   * - bad copies of the change
+     - each fails
+     - not sticky and clear-wins copies fail the mask_fail run
+     - eco-bench-bad (later the sign-off faults)
+   * - pins against release 1.0
+     - equal
+     - 322 pins equal
+     - check-views-pins
+
+The proof and the ECO's layout stages ran in 40 s, and two clean runs of
+them gave byte-equal final DEFs. Two register nets of the database had no
+copy with room under the fanout limit, so repair buffered them and moved some
+of their old loads onto the two new buffers. The patch picture, with each new
+cell outlined, is runs/img/eco1_patch.png.
+
+Release 2.0
+-----------
+
+Release 2.0 came from commit 282b91e (run release_2_0). Its figures are from
+that run's sign-off and own checks on the same layout. Release 1.1's are from
+run release_1_1, with the power classes of power_01 (the same function on the
+release 1.1 flow). One target was missed: 8,253 buffers, inverters and delay
+cells against 7,800.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.1
+     - release 2.0
+     - source
+   * - power, workload run (typical)
+     - at most 40.5 mW
+     - 42.18 mW
+     - 39.844 mW
+     - sign-off power, goal
+   * - flip-flops / clock tree / SRAM power
+     - reported
+     - 15.60 / 5.23 / 17.63 mW
+     - 13.57 / 4.80 / 17.65 mW
+     - ``make power`` breakdown
+   * - buffers, inverters, delay cells (clock tree, ports, spares apart)
+     - at most 7,800
+     - 8,930
+     - 8,253 (missed)
+     - ``make cell-accounting``
+   * - scan_en tree levels
+     - at most 6
+     - 26
+     - 5 (712 cells)
+     - cell accounting
+   * - dac_clk reset tree levels
+     - at most 6
+     - 18
+     - 5 (638 cells)
+     - cell accounting
+   * - scan_en settling
+     - inside 10 ns and 22.23 ns
+     - 6.739 + 0.432 ns
+     - 1.199 + 0.348 ns
+     - scan_en check
+   * - setup, func and capture
+     - slack >= 0
+     - +0.294 ns
+     - +0.153 ns
+     - sign-off slack
+   * - setup, shift
+     - slack >= 0
+     - +5.491 ns
+     - +5.400 ns
+     - sign-off slack
+   * - hold, slow / fast
+     - slack >= 0
+     - +0.164 / +0.055 ns
+     - +0.164 / +0.051 ns
+     - sign-off slack
+   * - dac_clk skew / insertion
+     - 0.6 / 2.7 ns
+     - 0.439 / 1.724 ns
+     - 0.467 / 1.817 ns
+     - clock report
+   * - clock gates
+     - reported
+     - 23
+     - 37
+     - synthesis
+   * - tie cells
+     - reported
+     - 1,355
+     - 270 (and 93 in spare clusters)
+     - cell accounting
+   * - spare cells
+     - at most 1% of cells
+     - none
+     - 372 in 31 clusters (0.84%)
+     - cell accounting
+   * - pins against release 1.1
+     - equal
+     -
+     - 322 equal
+     - check-views-pins
+   * - IR drop VDD / VSS
+     - within 3%
+     - 0.10% / 0.09%
+     - 0.11% / 0.07%
+     - sign-off ir
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+     - sign-off drc, lvs
+   * - lines / branches covered
+     - 90%
+     - 97.7% / 97.2%
+     - 97.8% / 97.3%
+     - sign-off coverage
+   * - mutants, all / control
+     - 85% / 70%
+     - 93.3% / 95%
+     - 96.7% / 90%
+     - sign-off mutants
+   * - synthesized cells
+     - about 33,000 (estimate)
+     - 39,049
+     - 38,017
+     - sign-off size
+
+The run record release_2_0 gives the causes and fixes, the report lines and
+the steps with their times, and power_01 gives where the power went before.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with ECO 2, under which an AHB transfer to an
+address that the register map does not name answers the two-cycle ERROR
+instead of a zero-wait OKAY (interface document, Where requests meet). The
+change was made in the metal layers alone. One spare mux2 of release 2.0
+takes the new next state of the transfer state, and no cell was added,
+removed, moved or resized. At commit a6c97c5 ECO 2 was a set of patches that
+make applied to a copy of the tree.
+
+From a clean clone of commit a6c97c5 (run release_2_1), ``make signoff
+SIGNOFF_ARGS="-j 8 --record"`` built release 2.0 and then ECO 2. The
+configuration of release 2.1 (signoff/ilama_dpd_eco2.toml at that commit)
+gave SIGNOFF PASS with every own check of both releases passed, and its
+release run gave SIGNOFF PASS (32 passed). The sign-off run of release 2.0 in
+that checkout stopped on files that an interrupted earlier run had left in its
+folder. It was run again with its folder cleared and gave SIGNOFF PASS (30
+passed, its recorded figures unchanged from run release_2_0), and its release
+run gave SIGNOFF PASS (31 passed).
+
+Both columns below are from run release_2_1: the sign-off runs of both
+configurations and the own checks on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 2.0
+     - release 2.1
+     - source
+   * - unmapped address
+     - ERROR (from 2.1)
+     - zero-wait OKAY, reads 0
+     - two-cycle ERROR
+     - unmapped run, faults
+   * - cells added / removed / moved / resized
+     - 0
+     -
+     - 0 / 0 / 0 / 0
+     - sign-off frozen, goals
+   * - nets rerouted
+     - at most 12 (trial: 10)
+     -
+     - 10
+     - sign-off frozen, goals
+   * - spare gates used / left
+     - reported
+     - 0 / 279
+     - 1 mux2 / 278
+     - check-spares, eco-cell-accounting
+   * - masks changed
+     - Metal1-5, Via1-4 only
+     -
+     - Metal1-4, Via1-3 (7 layers)
+     - mask list
+   * - setup, func and capture
+     - slack >= 0
+     - +0.153 ns
+     - +0.153 ns
+     - sign-off slack
+   * - setup / hold through the patch (hclk)
+     - slack >= 0
+     -
+     - +5.736 / +1.068 ns (fast hold +0.405 ns)
+     - finish stage
+   * - hold, slow / fast
+     - slack >= 0
+     - +0.164 / +0.051 ns
+     - +0.164 / +0.051 ns
+     - sign-off slack
+   * - power, workload run (typical)
+     - at most 40.5 mW
+     - 39.844 mW
+     - 39.845 mW
+     - sign-off power, goal
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+     - sign-off drc, lvs, antenna
+   * - pins, chain order
+     - equal to 2.0
+     - 322 pins equal to release 1.1's list
+     - the same, chain order equal
+     - check-views
+   * - bench runs
+     - pass
+     - 10
+     - 11 (unmapped added)
+     - sign-off bench
+   * - utilization
+     - 53% within 2 points
+     - 52.1% on the placed DEF
+     - release 2.0's placement
+     - floorplan check
+
+The run record eco2 gives the derivation, the trial round, the patch picture
+and the sign-off report lines. The missed buffer target of release 2.0 stays
+open in release 2.1, which keeps every cell.
