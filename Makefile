@@ -116,7 +116,9 @@ equiv-final: synth
 test: model-test lint bench-lms signoff-quick signoff-lock-131
 
 CI_STEPS := model-test lint bench-lms signoff-quick signoff-lock-131 synth pnr-place check-stage equiv-placed \
-  signoff-early check-floorplan check-floorplan-bad check-floorplan-spares-bad check-stage-spares-bad check-spares check-spares-bad checks checks-bad
+  signoff-early check-floorplan check-floorplan-bad check-read-flops check-read-flops-bad check-floorplan-spares-bad check-stage-spares-bad \
+  check-spares check-spares-bad checks checks-bad
+
 ci:
 	$(PYTHON) scripts/ci_steps.py $(CI_STEPS)
 

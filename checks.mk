@@ -40,27 +40,32 @@ check-scan-shift-bad: check-netlist
 # CLOCK CONTROLLER PULSES
 # check-occ-pulses runs with zero delay. check-occ-pulses-sdf needs a routed
 # stage (CHECK_STAGE) and simulates it with the SDF of the slow corner's late
-# and the fast corner's early delays.
+# and the fast corner's early delays. The bench runs dac_clk and adc_clk at
+# the period that the constraints give SDC_GRADE. The SDF does not depend on
+# the grade, so it is written again only when the database is newer.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-OCC_PULSES = $(PYTHON) scripts/occ_pulses.py --netlist $(CHECK_NETLIST) --bench tests/gates/occ_pulses_tb.sv $(GATE_MODELS)
+OCC_PULSES = $(PYTHON) scripts/occ_pulses.py --netlist $(CHECK_NETLIST) --bench tests/gates/occ_pulses_tb.sv $(GATE_MODELS) \
+  --sdc $(SDC_FILE) --grade $(SDC_GRADE)
 OCC_SDF_DIR := $(CHECK_DIR)/sdf
 
 check-occ-pulses: check-netlist
-	$(OCC_PULSES) --simulator '$(call tool_check_sim,occ_pulses_tb)' --work $(CHECK_DIR)/occ_pulses
+	$(OCC_PULSES) --simulator '$(call tool_check_sim,occ_pulses_tb)' --work $(CHECK_DIR)/occ_pulses_$(SDC_GRADE)
 
 check-occ-pulses-bad: check-netlist
 	for case in gate_open stretch_capture violate_protocol runt_on_exit; do \
-	  $(OCC_PULSES) --simulator '$(call tool_check_sim,occ_pulses_tb)' --work $(CHECK_DIR)/occ_pulses_$$case --case $$case || exit 1; \
+	  $(OCC_PULSES) --simulator '$(call tool_check_sim,occ_pulses_tb)' --work $(CHECK_DIR)/occ_pulses_$${case}_$(SDC_GRADE) \
+	    --case $$case || exit 1; \
 	done
 
 check-occ-pulses-sdf: check-netlist
 	mkdir -p $(OCC_SDF_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(call tool_stage_sdf,$(CHECK_ODB),slow,$(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf)
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(call tool_stage_sdf,$(CHECK_ODB),fast,$(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf)
-	$(OCC_PULSES) --sdf $(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf) --work $(CHECK_DIR)/occ_pulses_slow \
+	$(foreach corner,slow fast,test $(OCC_SDF_DIR)/$(CHECK_STAGE)_$(corner).sdf -nt $(CHECK_ODB) \
+	  || { PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    $(call tool_stage_sdf,$(CHECK_ODB),$(corner),$(OCC_SDF_DIR)/$(CHECK_STAGE)_$(corner).sdf); };)
+	$(OCC_PULSES) --sdf $(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf) --work $(CHECK_DIR)/occ_pulses_slow_$(SDC_GRADE) \
 	  --simulator '$(call tool_sdf_sim,occ_pulses_tb,$(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_slow.sdf),max)'
-	$(OCC_PULSES) --sdf $(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf) --work $(CHECK_DIR)/occ_pulses_fast \
+	$(OCC_PULSES) --sdf $(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf) --work $(CHECK_DIR)/occ_pulses_fast_$(SDC_GRADE) \
 	  --simulator '$(call tool_sdf_sim,occ_pulses_tb,$(abspath $(OCC_SDF_DIR)/$(CHECK_STAGE)_fast.sdf),min)'
 
 # RESETS FROM AN UNKNOWN STATE
@@ -82,19 +87,24 @@ check-reset-x-bad:
 	$(RESET_X_RTL) --work $(CHECK_DIR)/reset_x_bad --case dac_data_reset --resets all,dac
 
 # ALL CHECKS AND THEIR BAD INPUTS
-checks: check-scan-shift check-occ-pulses check-reset-x
+# Scan shift runs on scan_clk and the reset check has no clock period, so
+# only the controller pulses run at every grade. The bad inputs run at
+# SDC_GRADE.
+checks: check-scan-shift check-reset-x
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory check-occ-pulses SDC_GRADE=$(grade) &&) true
 
 checks-bad: check-scan-shift-bad check-occ-pulses-bad check-reset-x-bad
 
 # SCAN_EN SETTLING
 # Case analysis holds scan_en in every mode, so its tree is timed here on a
 # routed stage (CHECK_STAGE=12_finish) against the controllers' launch edge
-# after a fall and the tester's next scan_clk edge after a rise. The bad input
+# after a fall and the tester's next scan_clk edge after a rise. The fall
+# window is three periods of the constraints at SDC_GRADE. The bad input
 # loads the port with SCAN_EN_BAD_LOAD pF, and the check must then report late
 # sinks.
 .PHONY: check-scan-en check-scan-en-bad
 
-SCAN_EN_DIR := $(CHECK_DIR)/scan_en
+SCAN_EN_DIR := $(CHECK_DIR)/scan_en_$(SDC_GRADE)
 SCAN_EN_BAD_DIR := $(CHECK_DIR)/scan_en_bad
 SCAN_EN_BAD_LOAD ?= 20
 SCAN_EN = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SCAN_EN_ODB=$(CHECK_ODB) SCAN_EN_SDC=$(SDC_FILE) \
@@ -256,3 +266,67 @@ cell-accounting-bad:
 	@test -f $(CELL_NETLIST) || { echo "no netlist $(CELL_NETLIST)"; exit 1; }
 	$(if $(CELL_DEF),@test -f $(CELL_DEF) || { echo "no DEF $(CELL_DEF)"; exit 1; })
 	$(PYTHON) tests/cases/cell_accounting_bad.py $(CELL_NETLIST) $(CHECK_DIR)/cell_accounting_bad $(CELL_DEF_OPTION) $(CELL_LIBS)
+
+# DAC OUTPUT FLOP INSERTION
+# The clock report holds the latest DAC output flop to the grade's bound. The
+# bad input is a copy of the repaired tree, before routing, with a delay cell
+# ahead of the clock pin of the flop behind dac_data[0]. The report must then
+# miss the bound at that flop at every grade.
+.PHONY: clock-report-dac-bad
+
+DAC_DELAY_ODB ?= $(PNR_DIR)/9_cts_repair.odb
+DAC_DELAY_DIR := $(CHECK_DIR)/clock_dac_bad
+
+clock-report-dac-bad:
+	@test -f $(DAC_DELAY_ODB) || { echo "no clock database $(DAC_DELAY_ODB)"; exit 1; }
+	mkdir -p $(DAC_DELAY_DIR)
+	DAC_DELAY_ODB=$(DAC_DELAY_ODB) DAC_DELAY_DIR=$(DAC_DELAY_DIR) $(PNR) tests/cases/clock_dac_delay.tcl \
+	  > $(DAC_DELAY_DIR)/copy.log 2>&1 || { tail -20 $(DAC_DELAY_DIR)/copy.log; exit 1; }
+	@flop=$$(cat $(DAC_DELAY_DIR)/delayed.flop) && test -n "$$flop" || exit 1; \
+	for grade in $(GRADES); do \
+	  stem=delayed_func_slow_$$grade; rm -f $(DAC_DELAY_DIR)/$$stem.txt; \
+	  SDC_GRADE=$$grade CLOCK_DB=$(DAC_DELAY_DIR)/delayed.odb CLOCK_MODE=func CLOCK_CORNER=slow \
+	    CLOCK_OUT=$(DAC_DELAY_DIR)/$$stem.txt $(PNR) scripts/clock_report.tcl > $(DAC_DELAY_DIR)/$$stem.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qF "MISS func slow dac_data: latest output flop clock" $(DAC_DELAY_DIR)/$$stem.txt \
+	    && grep "MISS func slow dac_data" $(DAC_DELAY_DIR)/$$stem.txt | grep -qF " at $$flop/CLK"; then \
+	    grep "dac_data" $(DAC_DELAY_DIR)/$$stem.txt; echo "clock report: the delayed clock of $$flop was refused at $$grade MHz"; \
+	  else \
+	    cat $(DAC_DELAY_DIR)/$$stem.txt 2>/dev/null || tail -20 $(DAC_DELAY_DIR)/$$stem.log; \
+	    echo "clock report: the delayed clock of $$flop was not refused at $$grade MHz (exit code $$status)"; exit 1; \
+	  fi; \
+	done
+
+# SRAM READ FLOPS
+# Every used read output of an SRAM must reach its first flop through buffers
+# and inverters only, within the distance that the read budget leaves at
+# 131.04 MHz (Budgets). The check reads a placed or final DEF and does not
+# depend on the grade. read-flop-timing times the read paths of a stage at
+# 131.04 MHz and adds their slack and the fit of slack on distance to the
+# report, at placement by default, and on the finished layout with
+# READ_TIMING_STAGE=12_finish READ_TIMING_DEF=$(PNR_DIR)/final.def. The bad
+# input is a copy of the DEF with the read flop that has the most room moved
+# 600 um away, and the check must refuse that flop.
+.PHONY: check-read-flops check-read-flops-bad read-flop-timing
+
+READ_FLOPS_DEF ?= $(PNR_DIR)/7_detail_place.def
+READ_FLOPS_DIR := $(CHECK_DIR)/read_flops
+READ_TIMING_STAGE ?= 7_detail_place
+READ_TIMING_DEF ?= $(PNR_DIR)/7_detail_place.def
+READ_TIMING := $(READ_FLOPS_DIR)/timing_$(READ_TIMING_STAGE)
+
+check-read-flops:
+	@test -f $(READ_FLOPS_DEF) || { echo "no DEF $(READ_FLOPS_DEF)"; exit 1; }
+	$(PYTHON) scripts/check_read_flops.py $(READ_FLOPS_DEF) --report $(READ_FLOPS_DIR)/read_flops.rst
+
+read-flop-timing:
+	@for file in $(PNR_DIR)/$(READ_TIMING_STAGE).odb $(READ_TIMING_DEF); do test -f $$file || { echo "no $$file"; exit 1; }; done
+	mkdir -p $(READ_FLOPS_DIR)
+	SDC_GRADE=131.04 READ_TIMING_ODB=$(PNR_DIR)/$(READ_TIMING_STAGE).odb READ_TIMING_FILE=$(READ_TIMING).tsv \
+	  $(PNR) scripts/read_flop_timing.tcl > $(READ_TIMING).log 2>&1 || { tail -20 $(READ_TIMING).log; exit 1; }
+	@$(PYTHON) scripts/check_read_flops.py $(READ_TIMING_DEF) --timing $(READ_TIMING).tsv \
+	  --report $(READ_TIMING).rst > $(READ_TIMING).txt; status=$$?; \
+	  grep -v '^FAIL  .* -> ' $(READ_TIMING).txt; exit $$status
+
+check-read-flops-bad:
+	@test -f $(READ_FLOPS_DEF) || { echo "no DEF $(READ_FLOPS_DEF)"; exit 1; }
+	$(PYTHON) tests/cases/read_flop_moved.py $(READ_FLOPS_DEF) $(READ_FLOPS_DIR)/moved

@@ -166,8 +166,16 @@ handoff-liberty-grades-bad: $(HANDOFF_LIB) $(HANDOFF_OTHER_LIB)
 # call make, so that make -n does not start them.
 SIGNOFF_ARGS ?=
 SIGNOFF_STAGE := 12_finish
-SIGNOFF_OWN := checks check-occ-pulses-sdf check-scan-en clock-report check-floorplan equiv-final
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
+
+# Scan shift runs on scan_clk, and the reset check, the floorplan, the read
+# flops and the equivalence have no clock period, so they run once. The
+# controller pulses, scan_en settling and the clock report run at each grade,
+# the clock report into a folder of its own.
+SIGNOFF_OWN_ONCE := check-scan-shift check-reset-x check-floorplan check-read-flops equiv-final
+SIGNOFF_OWN_GRADED := check-occ-pulses check-occ-pulses-sdf check-scan-en clock-report
+SIGNOFF_OWN := $(SIGNOFF_OWN_ONCE) $(SIGNOFF_OWN_GRADED)
+SIGNOFF_OWN_VARS := CHECK_STAGE=$(SIGNOFF_STAGE) CLOCK_STAGE=$(SIGNOFF_STAGE) READ_FLOPS_DEF=$(PNR_DIR)/final.def
 
 signoff:
 	$(MAKE) synth
@@ -180,14 +188,23 @@ signoff:
 	@echo "signoff: both sign-off runs and every own check passed"
 
 signoff-own:
-	@passed=0; failed=0; \
-	for goal in $(SIGNOFF_OWN); do \
-	  if $(MAKE) $$goal CHECK_STAGE=$(SIGNOFF_STAGE) CLOCK_STAGE=$(SIGNOFF_STAGE); then \
+	@passed=0; misses=""; \
+	for goal in $(SIGNOFF_OWN_ONCE); do \
+	  if $(MAKE) $$goal $(SIGNOFF_OWN_VARS); then \
 	    passed=$$((passed + 1)); \
 	  else \
-	    echo "MISS $$goal"; failed=$$((failed + 1)); \
+	    echo "MISS $$goal"; misses="$$misses|MISS $$goal"; \
 	  fi; \
 	done; \
+	for grade in $(GRADES); do for goal in $(SIGNOFF_OWN_GRADED); do \
+	  if $(MAKE) $$goal $(SIGNOFF_OWN_VARS) SDC_GRADE=$$grade CLOCK_DIR=$(BUILD)/cts/$$grade; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "MISS $$goal at $$grade"; misses="$$misses|MISS $$goal at $$grade"; \
+	  fi; \
+	done; done; \
+	echo "$$misses" | tr '|' '\n' | sed '/^$$/d'; \
+	failed=$$(echo "$$misses" | tr '|' '\n' | grep -c MISS); \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

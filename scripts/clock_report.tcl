@@ -1,8 +1,11 @@
 # LIMITS
 # Skew and insertion are the specification's. Utilization has the target and
-# tolerance of the floorplan check.
+# tolerance of the floorplan check. The DAC budget's derate and port path
+# give the insertion bound of the DAC output flops (Budgets).
 set skew_limit 0.6
 set insertion_limit 2.7
+set dac_derate 1.05
+set dac_port_path 0.57
 set utilization_target 53.0
 set utilization_tolerance 2.0
 
@@ -54,7 +57,9 @@ if {$routed} {
   estimate_parasitics -placement
   set parasitics estimated
 }
-set lines [list "info $mode $corner parasitics $parasitics"]
+set grade [expr {[info exists ::env(SDC_GRADE)] ? $::env(SDC_GRADE) : "unset"}]
+set lines [list [format "info %s %s parasitics %s, grade %s, dac_clk period %.4f ns" $mode $corner $parasitics \
+  $grade [get_property [get_clocks dac_clk] period]]]
 set misses 0
 
 proc record {line pass} {
@@ -119,6 +124,7 @@ foreach clock_object [all_clocks] {
 # BUDGETS
 # Figures of the DAC port, SRAM reads and SRAM inputs, reported beside the
 # clocks and not judged here, since the timing checks hold them to the limits.
+# Only the insertion of the DAC output flops is judged.
 proc worst_slack {delay args} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
   if {![llength $paths]} {
@@ -131,6 +137,9 @@ proc arrival_range {pins} {
   set arrivals {}
   foreach pin $pins {
     lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} {
+    return "nowhere"
   }
   return [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
@@ -153,14 +162,87 @@ proc capture_cells {net} {
   return $cells
 }
 
-set macros [get_cells -quiet [lsort -unique [lmap pin $macro_clock_pins {lindex [split $pin /] 0}]]]
+# DAC OUTPUT FLOPS
+# The flop behind each dac_data pin, through the port buffers. At the slow
+# corner their insertion L must meet 1.05 (L + 0.57) <= P - OD - U, where
+# P - OD - U is the required time of the port paths under the loaded
+# constraints. The arrivals carry the late derate, so the latest one is
+# divided by it before the comparison.
+proc dac_flop {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [string map {\\ {}} [$inst getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 if {$mode ne "shift"} {
-  set dac_flops [get_fanin -to [get_ports dac_data*] -startpoints_only -only_cells]
-  set dac_clock_pins [get_pins -of_objects $dac_flops -filter "is_register_clock == 1"]
+  set dac_flop_pins {}
+  set dac_missing {}
+  set dac_ports 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {dac_data\[*} [$bterm getName]]} {
+      continue
+    }
+    incr dac_ports
+    set flop [get_cells -quiet [dac_flop [$bterm getNet]]]
+    set clock_pin {}
+    if {[llength $flop] == 1} {
+      set clock_pin [get_pins -quiet -of_objects $flop -filter "is_register_clock == 1"]
+    }
+    if {[llength $clock_pin] != 1} {
+      lappend dac_missing [$bterm getName]
+      continue
+    }
+    dict set dac_flop_pins [get_full_name $clock_pin] $clock_pin
+  }
+  set dac_clock_pins [dict values $dac_flop_pins]
   lappend lines [format "info %s %s dac_data: setup slack %s ns, hold slack %s ns, %d output flops clocked at %s" \
     $mode $corner [worst_slack max -to [get_ports dac_data*]] [worst_slack min -to [get_ports dac_data*]] \
     [llength $dac_clock_pins] [arrival_range $dac_clock_pins]]
+  if {$corner eq "slow"} {
+    set ends [find_timing_paths -to [get_ports dac_data*] -path_delay max -group_path_count $dac_ports -endpoint_path_count 1]
+    set required {}
+    foreach end $ends {
+      lappend required [expr {[$end required] * 1e9}]
+    }
+    set latest {}
+    foreach pin $dac_clock_pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+        lappend dac_missing [get_full_name $pin]
+      } elseif {$latest eq "" || $arrival > [lindex $latest 0]} {
+        set latest [list $arrival [get_full_name $pin]]
+      }
+    }
+    if {!$dac_ports || [llength $dac_missing] || [llength $dac_clock_pins] != $dac_ports
+        || [llength $required] != $dac_ports || $latest eq ""} {
+      record [format "%s %s dac_data: %d ports, %d output flops with a clock, %d timed, no clocked flop for %s" \
+        $mode $corner $dac_ports [llength $dac_clock_pins] [llength $required] [lrange $dac_missing 0 3]] 0
+    } else {
+      set pin_to_pin [tcl::mathfunc::min {*}$required]
+      set bound [expr {$pin_to_pin / $dac_derate - $dac_port_path}]
+      lassign $latest arrival pin
+      set insertion [expr {$arrival / $dac_derate}]
+      record [format "%s %s dac_data: latest output flop clock %.3f ns, %.3f ns before derate (limit %.3f from %.3f ns pin to pin) at %s" \
+        $mode $corner $arrival $insertion $bound $pin_to_pin $pin] [expr {$insertion <= $bound}]
+    }
+  }
 }
+
+set macros [get_cells -quiet [lsort -unique [lmap pin $macro_clock_pins {lindex [split $pin /] 0}]]]
 foreach macro $macros {
   set name [get_full_name $macro]
   foreach port {A B} {

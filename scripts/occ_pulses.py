@@ -33,12 +33,34 @@ def open_gate(text):
     return text[:pin.start(1)] + "1'b1" + text[pin.end(1):]
 
 
+# The grade's dac_clk and adc_clk period, from the grade switch of the
+# constraints, so that the bench runs at the period the timing checks use.
+def grade_period(sdc, grade):
+    text = Path(sdc).read_text()
+    switch = re.search(r"switch -- \$sdc_grade \{(.*?)\n\}", text, re.S)
+    if not switch:
+        raise SystemExit(f"{sdc}: no grade switch on $sdc_grade")
+    periods = {}
+    for line in switch.group(1).splitlines():
+        if not line.strip() or line.strip().startswith("default"):
+            continue
+        match = re.fullmatch(r"\s*(\S+)\s+\{.*\bset sample_period ([0-9.]+);.*\}\s*", line)
+        if not match:
+            raise SystemExit(f"{sdc}: unparsed line of the grade switch: {line.strip()}")
+        periods[match.group(1)] = match.group(2)
+    if grade not in periods:
+        raise SystemExit(f"{sdc}: no speed grade {grade} (grades {', '.join(periods)})")
+    return periods[grade]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count and measure the clock controllers' capture pulses.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--bench", required=True)
     parser.add_argument("--model", action="append", default=[], help="cell or macro model, repeatable")
     parser.add_argument("--simulator", required=True, help="simulator command that takes files and plusargs")
+    parser.add_argument("--sdc", required=True, help="constraints that give each grade's period")
+    parser.add_argument("--grade", required=True, help="speed grade in MHz, as the constraints name it")
     parser.add_argument("--sdf", help="delays of the netlist; without it the run has zero delay")
     parser.add_argument("--work", required=True)
     parser.add_argument("--case", choices=sorted(CASES), help="run a bad input, which must fail")
@@ -46,7 +68,7 @@ def main():
 
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
-    inputs = [arguments.netlist, arguments.bench, *arguments.model]
+    inputs = [arguments.netlist, arguments.bench, arguments.sdc, *arguments.model]
     if arguments.sdf:
         inputs.append(arguments.sdf)
     for path in inputs:
@@ -55,8 +77,9 @@ def main():
     if arguments.sdf and arguments.sdf not in arguments.simulator:
         raise SystemExit("the simulator command does not read the SDF file")
 
+    period = grade_period(arguments.sdc, arguments.grade)
     netlist = Path(arguments.netlist)
-    plusargs = []
+    plusargs = [f"+func_period={period}"]
     if arguments.case == "gate_open":
         netlist = work / "gate_open.v"
         netlist.write_text(open_gate(Path(arguments.netlist).read_text()))
@@ -88,8 +111,11 @@ def main():
     passed = code == 0 and captures == EXPECTED_CAPTURES and func_phases == CONTROLLERS
     passed = passed and any(line.startswith("OCC PASS") for line in lines)
     passed = passed and not any(line.startswith(("OCC ERROR", "OCC FAIL")) for line in lines)
+    ran_at = [float(line.split()[2]) for line in lines if line.startswith("OCC PERIOD ")]
+    passed = passed and len(ran_at) == 1 and abs(ran_at[0] - float(period)) < 1e-4
     delays = f"SDF {arguments.sdf}" if arguments.sdf else "zero delay"
-    print(f"clock controllers: {'pass' if passed else 'fail'} ({delays}), exit code {code}, log {log_path}")
+    print(f"clock controllers at {arguments.grade} MHz, period {period} ns: {'pass' if passed else 'fail'} ({delays}), "
+          f"exit code {code}, log {log_path}")
 
     if arguments.case:
         if not passed and any(re.search(CASES[arguments.case], line) for line in lines):

@@ -283,7 +283,8 @@ set rise_window 10.0
 
 # REPORT
 set lines {}
-lappend lines "scan_en windows on $odb, slow corner, extracted capacitance x1.12"
+set grade [expr {[info exists ::env(SDC_GRADE)] ? $::env(SDC_GRADE) : "unset"}]
+lappend lines "scan_en windows on $odb, slow corner, extracted capacitance x1.12, grade $grade"
 lappend lines [format "fall window 3 x %.4f ns - %.3f ns synchronizer clock latency = %.3f ns, rise window %.3f ns" \
   $period $sync_latency $fall_window $rise_window]
 lappend lines "scan_en tree: [dict size $tree_nets] nets, [expr {[llength $tree_drivers] - 1}] buffers and inverters"

@@ -3,7 +3,6 @@
 
 module occ_pulses_tb;
 
-  localparam real FUNC_PERIOD = 8.0128;
   localparam real SCAN_PERIOD = 40.0;
   localparam real ADC_PHASE = 2.9;
   localparam int CAPTURES = 4;
@@ -12,6 +11,7 @@ module occ_pulses_tb;
   localparam int CONTROLLERS = 2;
   localparam real ROUNDING = 0.0001;  // one step of the time precision
   localparam real SPACING_TOLERANCE = 0.001;
+  real func_period = 0.0;  // dac_clk and adc_clk, from +func_period=NS
 
   // DUT PORTS
   logic        dac_clk = 1'b0;
@@ -78,22 +78,24 @@ module occ_pulses_tb;
 
   // FUNCTIONAL CLOCKS
   // Both run through the whole test, as they do on the tester, with adc_clk at
-  // an arbitrary phase. A bad input can stretch the high phase of dac_clk in
-  // capture windows.
+  // an arbitrary phase. They start once the grade's period is read. A bad
+  // input can stretch the high phase of dac_clk in capture windows.
   real dac_stretch = 0.0;
 
   initial begin
+    wait (func_period > 0.0);
     forever begin
-      #(FUNC_PERIOD / 2 + (in_capture ? dac_stretch : 0.0));
+      #(func_period / 2 + (in_capture ? dac_stretch : 0.0));
       dac_clk = 1'b1;
-      #(FUNC_PERIOD / 2);
+      #(func_period / 2);
       dac_clk = 1'b0;
     end
   end
 
   initial begin
+    wait (func_period > 0.0);
     #(ADC_PHASE);
-    forever #(FUNC_PERIOD / 2) adc_clk = !adc_clk;
+    forever #(func_period / 2) adc_clk = !adc_clk;
   end
 
   // In func the shortest high and low phase of each output is recorded. From
@@ -123,7 +125,7 @@ module occ_pulses_tb;
           if (measuring_func && width < func_high[unit]) func_high[unit] = width;
           if (in_test) begin
             if (width < shortest_high[unit]) shortest_high[unit] = width;
-            if (width < FUNC_PERIOD / 2 - ROUNDING) begin
+            if (width < func_period / 2 - ROUNDING) begin
               $display("OCC ERROR: %s controller high for %.4f ns before %.4f ns, shorter than half a period",
                        controller_name[unit], width, $realtime);
               errors++;
@@ -169,9 +171,9 @@ module occ_pulses_tb;
         errors++;
       end else begin
         spacing = capture_rise[unit][1] - capture_rise[unit][0];
-        if (spacing - FUNC_PERIOD > widest_spacing_error[unit]) widest_spacing_error[unit] = spacing - FUNC_PERIOD;
-        if (FUNC_PERIOD - spacing > widest_spacing_error[unit]) widest_spacing_error[unit] = FUNC_PERIOD - spacing;
-        if (spacing > FUNC_PERIOD + SPACING_TOLERANCE || spacing < FUNC_PERIOD - SPACING_TOLERANCE) begin
+        if (spacing - func_period > widest_spacing_error[unit]) widest_spacing_error[unit] = spacing - func_period;
+        if (func_period - spacing > widest_spacing_error[unit]) widest_spacing_error[unit] = func_period - spacing;
+        if (spacing > func_period + SPACING_TOLERANCE || spacing < func_period - SPACING_TOLERANCE) begin
           $display("OCC ERROR: %s controller pulses %.4f ns apart in capture %s, not one period",
                    controller_name[unit], spacing, capture);
           errors++;
@@ -184,6 +186,12 @@ module occ_pulses_tb;
     bit violate;
     bit runt_on_exit;
 
+    if (!$value$plusargs("func_period=%f", func_period) || func_period <= 0.0) begin
+      $display("OCC FAIL: no functional clock period given (+func_period=NS)");
+      $error("clock controller check failed");
+      $finish;
+    end
+    $display("OCC PERIOD %.4f ns", func_period);
     violate = $test$plusargs("violate_protocol");
     runt_on_exit = $test$plusargs("runt_on_exit");
     if ($test$plusargs("stretch_capture")) dac_stretch = 1.0;
@@ -208,7 +216,7 @@ module occ_pulses_tb;
       $display("OCC FUNC %s high %.4f ns, low %.4f ns, distortion %.1f ps, duty cycle %.2f%%", controller_name[unit],
                func_high[unit], func_low[unit], (func_high[unit] - func_low[unit]) * 1000.0,
                100.0 * func_high[unit] / (func_high[unit] + func_low[unit]));
-      if (func_high[unit] > FUNC_PERIOD || func_low[unit] > FUNC_PERIOD) begin
+      if (func_high[unit] > func_period || func_low[unit] > func_period) begin
         $display("OCC ERROR: %s controller did not pass the functional clock", controller_name[unit]);
         errors++;
       end
@@ -223,9 +231,9 @@ module occ_pulses_tb;
     #(1.3);
     in_test = 1'b1;
     test_mode = 1'b1;
-    #(FUNC_PERIOD);
+    #(func_period);
     open_capture();
-    #((CAPTURE_CYCLES - 1) * FUNC_PERIOD);
+    #((CAPTURE_CYCLES - 1) * func_period);
     close_capture("entry");
     #(SCAN_PERIOD / 4);
     scan_en = 1'b1;
@@ -245,7 +253,7 @@ module occ_pulses_tb;
         open_capture();
         #(SCAN_PERIOD / 2);
         scan_clk = 1'b0;
-        #(CAPTURE_CYCLES * FUNC_PERIOD - SCAN_PERIOD / 2);
+        #(CAPTURE_CYCLES * func_period - SCAN_PERIOD / 2);
         scan_en = 1'b1;
       end else if (runt_on_exit && capture == CAPTURES - 1) begin
         // scan_clk is already high when scan_en rises just after the capture pulse.
@@ -260,7 +268,7 @@ module occ_pulses_tb;
       end else begin
         scan_en = 1'b0;
         open_capture();
-        #(CAPTURE_CYCLES * FUNC_PERIOD);
+        #(CAPTURE_CYCLES * func_period);
         scan_en = 1'b1;
       end
       close_capture($sformatf("%0d", capture));
@@ -273,7 +281,7 @@ module occ_pulses_tb;
     #(3.1);
     scan_en = 1'b0;
     open_capture();
-    #(CAPTURE_CYCLES * FUNC_PERIOD);
+    #(CAPTURE_CYCLES * func_period);
     close_capture("exit");
     test_mode = 1'b0;
     repeat (4) @(posedge dac_clk);
@@ -282,7 +290,7 @@ module occ_pulses_tb;
     // RESULTS
     for (int unit = 0; unit < CONTROLLERS; unit++) begin
       $display("OCC %s in test: shortest high %.4f ns (limit %.4f), shortest low %.4f ns (limit %.4f), pulse spacing within %.1f ps of the period",
-               controller_name[unit], shortest_high[unit], FUNC_PERIOD / 2, shortest_low[unit], func_low[unit],
+               controller_name[unit], shortest_high[unit], func_period / 2, shortest_low[unit], func_low[unit],
                widest_spacing_error[unit] * 1000.0);
     end
     if (errors == 0) begin
