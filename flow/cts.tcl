@@ -235,6 +235,54 @@ foreach pass {1 2} {
   }
 }
 
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# DAC OUTPUT BRANCH
+# The copy of the pipeline gate that clocks the DAC output flops moves up its
+# branch until they meet the insertion target of the DAC port budget. They
+# then arrive ahead of the rest of the domain, within its skew limit.
+set dac_target 1.70
+set dac_gate [$block findInst dac_output_clock_gate]
+if {$dac_gate eq "NULL"} {
+  error "cts: no clock gate of the DAC output flops"
+}
+set dac_clock_pins {}
+foreach bterm [$block getBTerms] {
+  if {![string match {dac_data\[*} [$bterm getName]]} {
+    continue
+  }
+  set driver [driver_of_net [$bterm getNet]]
+  while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_of_net [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq ""} {
+    error "cts: no flop drives [$bterm getName]"
+  }
+  lappend dac_clock_pins "[[$driver getInst] getName]/CLK"
+}
+proc dac_arrival {} {
+  return [tcl::mathfunc::max {*}[lmap pin $::dac_clock_pins {pin_arrival $pin}]]
+}
+set dac_clock [$dac_gate findITerm CLK]
+for {set step 0} {$step < 4 && [dac_arrival] > $dac_target} {incr step} {
+  set upper [upper_net $dac_clock]
+  if {$upper eq "" || [llength [$upper getITerms]] > 8} {
+    puts "cts: dac_output_clock_gate/CLK stays where it is"
+    break
+  }
+  $dac_clock disconnect
+  $dac_clock connect $upper
+  estimate_parasitics -placement
+}
+puts [format "cts: DAC output flops at %.3f ns after %d steps up the tree (target %.2f ns)" [dac_arrival] $step $dac_target]
+
 # Buffers that drive nothing, such as a tree buffer that a climbing pin has
 # left, are taken out, branch by branch.
 proc output_net {inst} {

@@ -109,6 +109,169 @@ foreach flop [lsort -unique $row_flops] {
 }
 puts "place: [llength [lsort -unique $row_flops]] DAC output flops held behind the DAC pins"
 
+# DAC OUTPUT CLOCK GATE
+# The DAC output flops share the transmit pipeline's clock gate, whose own
+# tree spans the whole pipeline and leaves them too late for the DAC port
+# budget. They get a copy of the gate with the same inputs, held in their
+# band, so that their branch below it stays short.
+proc clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  error "place: [[$iterm getInst] getName] has no clock driver"
+}
+
+set dac_gate_inputs {}
+foreach flop [lsort -unique $row_flops] {
+  lappend dac_gate_inputs [[clock_driver [$flop findITerm CLK]] getInst]
+}
+set dac_gate_inputs [lsort -unique $dac_gate_inputs]
+if {[llength $dac_gate_inputs] != 1 || ![string match sg13g2_slgcp* [[[lindex $dac_gate_inputs 0] getMaster] getName]]} {
+  error "place: the DAC output flops are not clocked by one clock gate: [lmap inst $dac_gate_inputs {$inst getName}]"
+}
+set pipe_gate [lindex $dac_gate_inputs 0]
+set dac_gate [odb::dbInst_create $block [$pipe_gate getMaster] dac_output_clock_gate]
+foreach pin {CLK GATE SCE} {
+  [$dac_gate findITerm $pin] connect [[$pipe_gate findITerm $pin] getNet]
+}
+set dac_gate_net [odb::dbNet_create $block dac_output_clock]
+[$dac_gate findITerm GCLK] connect $dac_gate_net
+foreach flop [lsort -unique $row_flops] {
+  set clock [$flop findITerm CLK]
+  $clock disconnect
+  $clock connect $dac_gate_net
+}
+$group addInst $dac_gate
+puts "place: [llength [lsort -unique $row_flops]] DAC output flops moved from [$pipe_gate getName] to its copy [$dac_gate getName]"
+
+# SRAM READ FLOPS
+# The first flop behind every SRAM output is placed at its pin, in the rows
+# just outside the macro's halo, and held there through global placement.
+# The read leaves too little of the cycle for any wire beyond the pin edge.
+proc first_flop {net} {
+  set nets [list $net]
+  set flops {}
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        lappend nets [[output_iterm_of $inst] getNet]
+      } elseif {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend flops $inst
+      } else {
+        error "place: [$current getName] reaches [$inst getName] ($master) before a flop"
+      }
+    }
+  }
+  return $flops
+}
+
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [$row getOrient]]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set read_taken [dict create]
+
+# The free position in a row nearest to x, for a cell of the given width
+proc row_slot {row_entry x width} {
+  lassign $row_entry row x_min y x_max orient
+  set x [expr {$x_min + round(double($x - $x_min) / $::site_width) * $::site_width}]
+  set x [expr {max($x_min, min($x, $x_max - $width))}]
+  set taken [expr {[dict exists $::read_taken $y] ? [dict get $::read_taken $y] : {}}]
+  set best ""
+  foreach candidate [concat [list $x] [lmap span $taken {lindex $span 1}] [lmap span $taken {expr {[lindex $span 0] - $width}}]] {
+    if {$candidate < $x_min || $candidate + $width > $x_max} {
+      continue
+    }
+    set free 1
+    foreach span $taken {
+      if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($best eq "" || abs($candidate - $x) < abs($best - $x))} {
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+proc output_iterm_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set read_count 0
+set read_flops {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^[AB]_DOUT\[} $pin] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set flops [first_flop [$iterm getNet]]
+    if {![llength $flops]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set facing_up [expr {abs($pin_y - [$macro_box yMax]) < abs($pin_y - [$macro_box yMin])}]
+    foreach flop $flops {
+      set width [[$flop getMaster] getWidth]
+      set height [[$flop getMaster] getHeight]
+      set best ""
+      foreach row_entry $rows {
+        set y [lindex $row_entry 2]
+        set gap [expr {$facing_up ? $y - [$macro_box yMax] : [$macro_box yMin] - ($y + $height)}]
+        if {$gap < 0 || $gap > 40 * $dbu} {
+          continue
+        }
+        if {[lindex $row_entry 1] > $pin_x || [lindex $row_entry 3] < $pin_x} {
+          continue
+        }
+        set x [row_slot $row_entry [expr {$pin_x - $width / 2}] $width]
+        if {$x eq ""} {
+          continue
+        }
+        set cost [expr {abs($x + $width / 2 - $pin_x) + $gap}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $x $y [lindex $row_entry 4]]
+        }
+      }
+      if {$best eq ""} {
+        error "place: no row left at the pin edge of [$macro getName] for [$flop getName]"
+      }
+      lassign $best cost x y orient
+      dict lappend read_taken $y [list $x [expr {$x + $width}]]
+      $flop setOrient $orient
+      $flop setLocation $x $y
+      $flop setPlacementStatus FIRM
+      lappend read_flops $flop
+      incr read_count
+    }
+  }
+}
+puts "place: $read_count SRAM read flops placed at their pins"
+
 # GLOBAL PLACEMENT
 # The repair inside timing-driven placement leaves the tie nets and the two
 # static trees alone. Their chains would only be taken out again, by the tie
@@ -128,5 +291,10 @@ global_placement -timing_driven -density 0.62 -random_seed 1
 unset_dont_touch [get_nets $static_nets]
 estimate_parasitics -placement
 report_design_area
+
+# The read flops may move again in legalization.
+foreach flop $read_flops {
+  $flop setPlacementStatus PLACED
+}
 
 write_db $out_dir/5_place.odb
