@@ -31,7 +31,7 @@ include flow/views.mk
 EARLY_INPUT ?= $(PNR_DIR)/7_detail_place.def
 CI_LAYOUT ?=
 
-.PHONY: all lint elab synth cells equiv sim test model-test bench-lms signoff-quick signoff-lock-131 signoff-early check-stage check-stage-spares-bad equiv-placed equiv-final ci clean-syn readme-picture
+.PHONY: all lint elab synth cells equiv sim test model-test bench-lms signoff-quick signoff-lock-131 signoff-early check-stage check-stage-spares-bad equiv-placed equiv-final ci clean-syn readme-picture read-flop-picture
 
 all: synth
 
@@ -153,3 +153,9 @@ power-breakdown-bad:
 # The routed layout's picture, scaled down and reduced to 32 colours (ImageMagick).
 readme-picture: $(PNR_DIR)/final.png
 	convert $< -resize 720x -colors 32 -strip PNG8:doc/img/layout.png
+
+# Read flops of R0 along its pin edge, for the run record
+read-flop-picture: $(PNR_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(PNR_DIR)/read_flops_r0.png PICTURE_AREA="0 160 440 260" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/read_picture.log 2>&1 || { tail -20 $(PNR_DIR)/read_picture.log; exit 1; }
+	convert $(PNR_DIR)/read_flops_r0.png -resize 900x -colors 32 -strip PNG8:runs/img/read_flops_r0.png

@@ -9,7 +9,13 @@ foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 read_def $::env(PICTURE_DEF)
 
 # The grid would hide the cells, so supply nets and the top metals stay out.
-save_image -width 2000 \
+# PICTURE_AREA limits the picture to a window, in microns.
+# PICTURE_AREA limits the picture to a window, in microns.
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area [list -area $::env(PICTURE_AREA)]
+}
+save_image -width 2000 {*}$area \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/TopMetal1 false} \
