@@ -738,8 +738,22 @@ registers at C0 and C1, and the template banks' read registers. The SRAM
 clock pins are moved up their branches, and the lead of each macro's clock
 over its read flops is set per macro within the 0.6 ns skew limit. The read
 flop check (``make check-read-flops``) holds every first flop within a
-distance of its macro's output pins that is set per macro type from these
-budgets.
+distance of its output pin that is set per macro type from these budgets.
+Only buffers and inverters may lie between them.
+
+Read flop distance. We hold every read to the worst end of its budget,
+0.31 ns of wire for a single-port bank and 0.12 ns for a two-port bank. The
+SRAM output drives about 2.3 kOhm, so with the layout's 0.173 fF/um a wire
+costs about 0.4 ps/um before derate, and the flop's setup grows with the
+slower edge. Repair buffers the longer read nets from about 160 um on, at
+about 0.2 ns a stage. A least-squares fit of read slack on distance at the
+trial placement at 131.04 MHz (106 reads within 600 um of their pins, one
+intercept for each macro type, ideal clocks) gives 1.35 ps/um, and we use
+that figure. The limit is therefore 230 um for single-port reads and 89 um
+for two-port reads, taken as the Manhattan distance from the centre of the
+output pin to the data pin of the first flop. At the trial placement every
+read within its limit had 0.12 to 0.16 ns of slack and every macro with
+reads beyond it had negative slack, down to -1.37 ns for R0 at 1.5 mm.
 
 SRAM inputs. Hold at the slow corner is 0.85 to 0.88 ns on the single-port
 address and data pins and about 1.0 ns on the two-port data pins. Every SRAM

@@ -82,6 +82,9 @@ reason = "held by the dac_clk side while its acknowledge is high, and taken when
 
 # RELEASE TARGETS
 # Power at this grade is reported; its goal stands in the 124.8 MHz grade.
+# The workload runs dac_clk and adc_clk at this grade's period.
+[power]
+workload = "test=workload +period_ns=7.6312"
 
 # FAULTS
 # STATUS.MASK_FAIL (bit 13) sits on lines where the mutant draw has landed no
