@@ -492,9 +492,14 @@ because the register port reads them while the writers are idle.
      - ``test_mode`` low, or the launch and capture pulses
      - in test mode, outside the two capture pulses
    * - ``u_tx.u_pipe_gate``
-     - pipeline edges 0 to 8: chip history, FIR and DAC output row (1,727)
+     - pipeline edges 0 to 7: chip history and FIR (1,647)
      - ``pipe_enable``
      - transmit is drained and ``TX_EN`` is clear
+   * - ``u_tx.u_dac_gate``
+     - pipeline edge 8: the DAC output row (80), on a branch of its own for
+       the DAC port budget
+     - ``pipe_enable``
+     - as ``u_tx.u_pipe_gate``
    * - ``u_tx.u_bank_gate``
      - pin and word registers of the four template banks (124), and their SRAM clocks
      - ``bank_load``

@@ -48,6 +48,7 @@ module dpd_tx #(
   logic        pipe_enable;
   logic        pipe_gate_enable;
   logic        pipe_clk;
+  logic        dac_out_clk;
   logic        bank_load;
   logic        bank_clk;
   logic        bank_gate_enable;
@@ -81,6 +82,15 @@ module dpd_tx #(
     .enable      (pipe_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
+  );
+
+  // The DAC output row has a gate of its own with the pipeline's enable, so
+  // that its branch of the tree is short enough for the DAC port budget.
+  dpd_clkgate u_dac_gate (
+    .clk         (clk),
+    .enable      (pipe_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (dac_out_clk)
   );
 
   dpd_clkgate u_bank_gate (
@@ -179,7 +189,7 @@ module dpd_tx #(
 
   // EDGE 8
   dpd_dac_out u_dac_out (
-    .pipe_clk (pipe_clk),
+    .pipe_clk (dac_out_clk),
     .rst_n    (rst_n),
     .result   (result),
     .zero     (dac_zero),
