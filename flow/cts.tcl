@@ -245,15 +245,12 @@ proc driver_of_net {net} {
 }
 
 # DAC OUTPUT BRANCH
-# The copy of the pipeline gate that clocks the DAC output flops moves up its
-# branch until they meet the insertion target of the DAC port budget. They
-# then arrive ahead of the rest of the domain, within its skew limit.
+# The clock gate above the DAC output flops moves up its branch until they
+# meet the insertion target of the DAC port budget. Its whole branch then
+# arrives ahead of the rest of the domain, within the skew limit.
 set dac_target 1.70
-set dac_gate [$block findInst dac_output_clock_gate]
-if {$dac_gate eq "NULL"} {
-  error "cts: no clock gate of the DAC output flops"
-}
 set dac_clock_pins {}
+set dac_flops {}
 foreach bterm [$block getBTerms] {
   if {![string match {dac_data\[*} [$bterm getName]]} {
     continue
@@ -266,22 +263,45 @@ foreach bterm [$block getBTerms] {
     error "cts: no flop drives [$bterm getName]"
   }
   lappend dac_clock_pins "[[$driver getInst] getName]/CLK"
+  lappend dac_flops [$driver getInst]
 }
 proc dac_arrival {} {
   return [tcl::mathfunc::max {*}[lmap pin $::dac_clock_pins {pin_arrival $pin}]]
 }
+
+# The gate is found from the first DAC flop, up through the tree.
+set gate_driver [driver_of_net [[[lindex $dac_flops 0] findITerm CLK] getNet]]
+while {$gate_driver ne "" && [regexp {^sg13g2_(buf|inv)_} [[[$gate_driver getInst] getMaster] getName]]} {
+  set gate_driver [driver_of_net [[[$gate_driver getInst] findITerm A] getNet]]
+}
+if {$gate_driver eq "" || ![string match sg13g2_slgcp* [[[$gate_driver getInst] getMaster] getName]]} {
+  error "cts: no clock gate above the DAC output flops"
+}
+set dac_gate [$gate_driver getInst]
+# A step that takes them below the floor is taken back, because the tester
+# strobes the DAC bus in shift against the mean of scan_clk, and their hold
+# there loses what their setup gains.
+set dac_floor 1.62
 set dac_clock [$dac_gate findITerm CLK]
 for {set step 0} {$step < 4 && [dac_arrival] > $dac_target} {incr step} {
   set upper [upper_net $dac_clock]
   if {$upper eq "" || [llength [$upper getITerms]] > 8} {
-    puts "cts: dac_output_clock_gate/CLK stays where it is"
+    puts "cts: [$dac_gate getName]/CLK stays where it is"
     break
   }
+  set lower [$dac_clock getNet]
   $dac_clock disconnect
   $dac_clock connect $upper
   estimate_parasitics -placement
+  if {[dac_arrival] < $dac_floor} {
+    $dac_clock disconnect
+    $dac_clock connect $lower
+    estimate_parasitics -placement
+    puts [format "cts: one more step would put the DAC output flops under %.2f ns" $dac_floor]
+    break
+  }
 }
-puts [format "cts: DAC output flops at %.3f ns after %d steps up the tree (target %.2f ns)" [dac_arrival] $step $dac_target]
+puts [format "cts: DAC output flops at %.3f ns after %d steps of %s up the tree (target %.2f ns)" [dac_arrival] $step [$dac_gate getName] $dac_target]
 
 # Buffers that drive nothing, such as a tree buffer that a climbing pin has
 # left, are taken out, branch by branch.

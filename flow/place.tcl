@@ -109,42 +109,21 @@ foreach flop [lsort -unique $row_flops] {
 }
 puts "place: [llength [lsort -unique $row_flops]] DAC output flops held behind the DAC pins"
 
-# DAC OUTPUT CLOCK GATE
-# The DAC output flops share the transmit pipeline's clock gate, whose own
-# tree spans the whole pipeline and leaves them too late for the DAC port
-# budget. They get a copy of the gate with the same inputs, held in their
-# band, so that their branch below it stays short.
-proc clock_driver {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return $other
+# The row's own clock gate stands in the band with it.
+set dac_gates {}
+foreach flop [lsort -unique $row_flops] {
+  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend dac_gates [$iterm getInst]
     }
   }
-  error "place: [[$iterm getInst] getName] has no clock driver"
 }
-
-set dac_gate_inputs {}
-foreach flop [lsort -unique $row_flops] {
-  lappend dac_gate_inputs [[clock_driver [$flop findITerm CLK]] getInst]
+set dac_gates [lsort -unique $dac_gates]
+if {[llength $dac_gates] != 1 || ![string match sg13g2_slgcp* [[[lindex $dac_gates 0] getMaster] getName]]} {
+  error "place: the DAC output flops are not clocked by one clock gate of their own"
 }
-set dac_gate_inputs [lsort -unique $dac_gate_inputs]
-if {[llength $dac_gate_inputs] != 1 || ![string match sg13g2_slgcp* [[[lindex $dac_gate_inputs 0] getMaster] getName]]} {
-  error "place: the DAC output flops are not clocked by one clock gate: [lmap inst $dac_gate_inputs {$inst getName}]"
-}
-set pipe_gate [lindex $dac_gate_inputs 0]
-set dac_gate [odb::dbInst_create $block [$pipe_gate getMaster] dac_output_clock_gate]
-foreach pin {CLK GATE SCE} {
-  [$dac_gate findITerm $pin] connect [[$pipe_gate findITerm $pin] getNet]
-}
-set dac_gate_net [odb::dbNet_create $block dac_output_clock]
-[$dac_gate findITerm GCLK] connect $dac_gate_net
-foreach flop [lsort -unique $row_flops] {
-  set clock [$flop findITerm CLK]
-  $clock disconnect
-  $clock connect $dac_gate_net
-}
-$group addInst $dac_gate
-puts "place: [llength [lsort -unique $row_flops]] DAC output flops moved from [$pipe_gate getName] to its copy [$dac_gate getName]"
+$group addInst [lindex $dac_gates 0]
+puts "place: [[lindex $dac_gates 0] getName] held with them"
 
 # SRAM READ FLOPS
 # The first flop behind every SRAM output is placed at its pin, in the rows

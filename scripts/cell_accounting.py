@@ -28,7 +28,7 @@ CLASSES = [
     ("spare", "spare cells and their ties (spare_*)"),
     ("macro", "SRAM macros"),
     ("tie", "tie cells"),
-    ("clock", "clock tree cells (clkbuf_*, trunks, SRAM clock delays, the DAC output clock gate, buffers, inverters and muxes on clock paths)"),
+    ("clock", "clock tree cells (clkbuf_*, trunks, SRAM clock delays, buffers, inverters and muxes on clock paths)"),
     ("port", "port buffers (input*, output*, *_port*)"),
     ("hold", "hold and delay cells (hold*, other sg13g2_dlygate*)"),
     ("tree", "planned distributions of scan_en and the dac_clk reset (scan_en_tree_*, dac_reset_tree_*)"),
@@ -42,7 +42,7 @@ CLASSES = [
 LABELS = dict(CLASSES)
 
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna|tap)")
-CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|clkinv|cts_|scan_clk_trunk_|sram_clock_delay_|dac_output_clock_gate$)")
+CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|clkinv|cts_|scan_clk_trunk_|sram_clock_delay_)")
 PORT_NAME = re.compile(r"^(input\d+|output\d+)$|_port")
 HOLD_NAME = re.compile(r"^hold\d+$")
 REPAIR_NAME = re.compile(r"^(rebuffer|fanout|load_slew|split|wire|max_cap|max_length|clone)\d+$")
