@@ -61,7 +61,11 @@ if {$mode eq "func"} {
   if {$broken} {
     repair_design
   }
-  repair_timing -setup -setup_margin 0.02
+  # Setup repair runs only on a miss of its margin. On met routes its finish
+  # still put 588 buffers on paths with 0.2 ns to spare, for 3 ps.
+  if {[worst_slack -max] < 0.02} {
+    repair_timing -setup -setup_margin 0.02
+  }
 }
 # The DAC port nets and their buffers are left alone in shift, where the
 # tester's strobe gives them little hold slack of their own. Padding them

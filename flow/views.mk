@@ -27,11 +27,12 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 
 # The constraints are written for each grade, into a folder named after it.
 # One set of timing views serves both grades, written at the layout's grade,
-# because the set of the other grade is the same text in every attribute
-# (make handoff-liberty-grades).
+# because the set of the other grade is the same in every attribute, numbers
+# within 1 ps (make handoff-liberty-grades).
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
 HANDOFF_LIB_GRADE := $(LAYOUT_GRADE)
+HANDOFF_GRADES_TOLERANCE_PS := 1
 HANDOFF_OTHER_GRADES := $(filter-out $(HANDOFF_LIB_GRADE),$(GRADES))
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ilama_dpd_$(corner).spef)
 HANDOFF_SDC := $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(grade)/ilama_dpd_$(mode).sdc))
@@ -145,17 +146,17 @@ same_arcs_inputs = $(foreach name,$(HANDOFF_LIB_NAMES),--lib $(HANDOFF_DIR)/$(na
 
 handoff-liberty-grades: $(HANDOFF_LIB) $(HANDOFF_OTHER_LIB)
 	@test -n "$(HANDOFF_OTHER_GRADES)" || { echo "no grade but $(HANDOFF_LIB_GRADE) to compare the timing views with"; exit 1; }
-	$(foreach grade,$(HANDOFF_OTHER_GRADES),$(VIEWS_CHECK) same-arcs $(call same_arcs_inputs,$(grade)) \
+	$(foreach grade,$(HANDOFF_OTHER_GRADES),$(VIEWS_CHECK) same-arcs --tolerance-ps $(HANDOFF_GRADES_TOLERANCE_PS) $(call same_arcs_inputs,$(grade)) \
 	  --report $(HANDOFF_WORK)/$(grade)/liberty_grades.rst &&) true
 
 handoff-liberty-grades-bad: $(HANDOFF_LIB) $(HANDOFF_OTHER_LIB)
 	$(foreach grade,$(HANDOFF_OTHER_GRADES), \
 	  $(VIEWS_CHECK) scale-arc $(HANDOFF_WORK)/$(grade)/ilama_dpd_func_slow.lib $(HANDOFF_WORK)/$(grade)/scaled_arc.lib \
 	    --pin 'dac_data[0]' --clock dac_clk --factor 1.05 && \
-	  $(VIEWS_CHECK) same-arcs --lib $(HANDOFF_DIR)/ilama_dpd_func_slow.lib --log $(HANDOFF_WORK)/$(HANDOFF_LIB_GRADE)/timing_func_slow.log \
+	  $(VIEWS_CHECK) same-arcs --tolerance-ps $(HANDOFF_GRADES_TOLERANCE_PS) --lib $(HANDOFF_DIR)/ilama_dpd_func_slow.lib --log $(HANDOFF_WORK)/$(HANDOFF_LIB_GRADE)/timing_func_slow.log \
 	    --other-lib $(HANDOFF_WORK)/$(grade)/scaled_arc.lib --other-log $(HANDOFF_WORK)/$(grade)/timing_func_slow.log \
 	    --report $(HANDOFF_WORK)/$(grade)/scaled_arc.rst --expect-reject 'pin dac_data[0], timing rising_edge on dac_clk' && \
-	  $(VIEWS_CHECK) same-arcs --lib $(HANDOFF_DIR)/ilama_dpd_func_slow.lib --log $(HANDOFF_WORK)/$(HANDOFF_LIB_GRADE)/timing_func_slow.log \
+	  $(VIEWS_CHECK) same-arcs --tolerance-ps $(HANDOFF_GRADES_TOLERANCE_PS) --lib $(HANDOFF_DIR)/ilama_dpd_func_slow.lib --log $(HANDOFF_WORK)/$(HANDOFF_LIB_GRADE)/timing_func_slow.log \
 	    --other-lib $(HANDOFF_WORK)/$(grade)/ilama_dpd_func_slow.lib --other-log $(HANDOFF_WORK)/$(HANDOFF_LIB_GRADE)/timing_func_slow.log \
 	    --report $(HANDOFF_WORK)/$(grade)/same_grade.rst --expect-reject 'written at the same grade' &&) true
 

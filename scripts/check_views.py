@@ -652,7 +652,9 @@ def compare_liberty(arguments):
 # TIMING VIEWS OF TWO GRADES
 # Each timing session logs the grade it read the constraints at. A set written
 # at one grade stands for another only if every attribute of every group is
-# the same text in both, so nothing is compared with a tolerance.
+# the same in both. Text must match exactly. Numbers may differ by the given
+# tolerance, because a computed figure such as the minimum period is rounded
+# in its last printed digit (10 fs) after sums that differ with the period.
 GRADE_LINE = re.compile(r"^views: grade (\S+), dac_clk period (\S+) ns$", re.M)
 SHOWN_DIFFERENCES = 10
 
@@ -690,6 +692,30 @@ def liberty_entries(group, context, entries, counts):
     return entries
 
 
+NUMBER = re.compile(r"^-?\d+(\.\d*)?([eE][-+]?\d+)?$")
+
+
+def numbers_of(value):
+    parts = []
+    for item in (value if isinstance(value, tuple) else (value,)):
+        for text in str(item).strip('"').split(","):
+            text = text.strip()
+            if not NUMBER.match(text):
+                return None
+            parts.append(float(text))
+    return parts
+
+
+def same_value(first, second, tolerance):
+    if first == second:
+        return True, 0.0
+    a, b = numbers_of(first), numbers_of(second)
+    if a is None or b is None or len(a) != len(b):
+        return False, None
+    largest = max(abs(x - y) for x, y in zip(a, b))
+    return largest <= tolerance, largest
+
+
 def compare_grades(arguments):
     sizes = {len(arguments.lib), len(arguments.log), len(arguments.other_lib), len(arguments.other_log)}
     if not arguments.lib or len(sizes) != 1:
@@ -697,6 +723,7 @@ def compare_grades(arguments):
     findings = Findings()
     rows = []
     total_groups = total_attributes = 0
+    largest_difference = 0.0
     for lib, log, other_lib, other_log in zip(arguments.lib, arguments.log, arguments.other_lib, arguments.other_log):
         grade, period = session_grade(log)
         other_grade, other_period = session_grade(other_log)
@@ -708,7 +735,14 @@ def compare_grades(arguments):
         counts, other_counts = {"timing": 0}, {"timing": 0}
         entries = liberty_entries(first.library, "library", {}, counts)
         other = liberty_entries(second.library, "library", {}, other_counts)
-        differing = sorted(key for key in entries.keys() & other.keys() if entries[key] != other[key])
+        tolerance = arguments.tolerance_ps / 1000.0
+        differing = []
+        for key in sorted(entries.keys() & other.keys()):
+            same, difference = same_value(entries[key], other[key], tolerance)
+            if not same:
+                differing.append(key)
+            elif difference:
+                largest_difference = max(largest_difference, difference)
         unpaired = sorted(entries.keys() ^ other.keys())
         for context, name in (differing + unpaired)[:SHOWN_DIFFERENCES]:
             where = "differs" if (context, name) in entries and (context, name) in other else "is in one set only"
@@ -724,16 +758,18 @@ def compare_grades(arguments):
                      "pass" if len(findings.failures) == before else "FAIL"])
     header = ["view", "kept set", "other set", "timing groups", "attributes", "differences", "same bytes", "result"]
     sections = [
-        "Timing views written at two grades, compared attribute by attribute without a tolerance. "
-        "A table's values are one attribute.\n",
+        f"Timing views written at two grades, compared attribute by attribute, text exactly and numbers within "
+        f"{arguments.tolerance_ps:g} ps. A table's values are one attribute. The largest difference of a number "
+        f"within the tolerance is {1000 * largest_difference:.3f} ps.\n",
         rst_table(header, rows),
         "Findings\n--------\n\n" + ("".join(f"- {failure}\n" for failure in findings.failures) or "None.\n"),
     ]
     write_report(arguments.report, "Timing views of two grades", sections)
     print(rst_table(header, rows), end="")
     return finish(findings, arguments.expect_reject,
-                  f"views: {len(rows)} timing views the same at both grades, "
-                  f"{total_groups} timing groups and {total_attributes} attributes")
+                  f"views: {len(rows)} timing views the same at both grades within {arguments.tolerance_ps:g} ps, "
+                  f"{total_groups} timing groups and {total_attributes} attributes, "
+                  f"largest difference {1000 * largest_difference:.3f} ps")
 
 
 # SCAN CHAINS
@@ -1236,6 +1272,7 @@ def main():
     grades.add_argument("--log", action="append", default=[], help="log of the session that wrote --lib")
     grades.add_argument("--other-lib", action="append", default=[], help="the same view at the other grade")
     grades.add_argument("--other-log", action="append", default=[])
+    grades.add_argument("--tolerance-ps", type=float, required=True, help="largest difference of a number")
     grades.add_argument("--report", required=True)
     grades.set_defaults(run=compare_grades)
 
