@@ -535,8 +535,9 @@ two findings.
        folded in answers with the two-cycle ERROR. Folding ECO 2's bench
        patch into main instead would have broken the lock.
      - The bench of release 2.1 is locked before this release.
-     - The sign-off command's lock check and the bench groups of both
-       configurations (run fold_01).
+     - The sign-off command's lock check of both configurations and the
+       bench group of ilama_dpd on the folded RTL (run fold_01), and the
+       bench groups of both configurations (run release_3_0).
    * - R3-2
      - The SRAM read budget assumed 0.1 ns of flop setup and the nominal
        SRAM clock lead. With the scan flop's 0.28 to 0.34 ns of setup and
@@ -548,3 +549,64 @@ two findings.
      - The read flop check (``make check-read-flops``) and its bad input
        (``check-read-flops-bad``), and the sign-off slack of ilama_dpd_131
        (run release_3_0).
+
+Findings while the layout was made:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+   * - R3-3
+     - The DAC output flops sat behind the pipeline's clock gate and its
+       six-level branch, at 2.063 ns, where the 4.96 ns output delay leaves
+       1.878 ns (``dac_data[47]``, -0.185 ns, run trial_131).
+     - A clock gate of its own for the DAC output row in the RTL
+       (``u_tx.u_dac_gate``), held in the row's band, its CLK pin one step
+       up the tree. A copy made in the layout met timing but could not be
+       proved equal to the RTL, and moving the pipeline gate up missed the
+       shift skew limit.
+     - Sign-off slack of ilama_dpd_131 and the clock report's DAC bound at
+       both grades (runs place_131_06, release_3_0), equiv-final.
+   * - R3-4
+     - The hold of the DAC bus to the tester in shift falls by as much as
+       the DAC flops are moved ahead of the scan_clk mean (+0.001 ns with
+       two steps, run place_131_02).
+     - The climb stops at one step and takes back a step below 1.62 ns at
+       placement.
+     - Sign-off hold in shift at fast (run release_3_0).
+   * - R3-5
+     - On met global routes the setup repair's finish still inserted 588
+       buffers for 3 ps (run place_131_06), and the release run counted
+       8,641 buffers, inverters and delay cells.
+     - The global route stage repairs setup only when the worst slack is
+       under its 0.02 ns margin.
+     - ``make cell-accounting`` and the sign-off slack (runs place_131_07,
+       release_3_0).
+   * - R3-6
+     - The timing views written at the two grades differed in the slow
+       views' minimum period of dac_clk, 7.61049 against 7.61050 ns, so the
+       comparison without a tolerance stopped the hand-off (run
+       release_3_0a).
+     - Numbers are compared within 1 ps, text exactly, and the report
+       gives the largest difference.
+     - ``make handoff-liberty-grades`` and its bad input, which scales one
+       arc by 5% (run release_3_0).
+
+Weaknesses found while the checks were written:
+
+- The read flop limits (230 and 89 um) follow the worst ends of the read
+  budgets and the slope at placement, so they fail a finished layout whose
+  reads all meet timing (the trial's finished reads were all positive with
+  flops up to 1.5 mm away). No single-port read of the trial lay within
+  230 um, so that limit rests on the fit over both macro types.
+- The clock report's DAC bound divides the derated arrival by 1.05, which
+  takes the derate as uniform over the path, and the 0.57 ns of
+  clock-to-output, port buffer and route is a constant of the
+  specification, not measured.
+- The bad input of the DAC bound delays a flop on the repaired tree before
+  routing (9_cts_repair), because extraction refuses the overlapping delay
+  cell on a routed database.

@@ -9,11 +9,21 @@ and budgets in the specification.
 Views
 -----
 
-``make handoff`` builds the views below from a clean checkout, for releases
-2.0 and 2.1 under build/handoff/2.0 and build/handoff/2.1. None of them is
-kept in the repository. Release 2.1 is the current one, and its folder also
-holds mask_list.rst, the mask layers that differ from release 2.0. The
-views of releases 1.0 and 1.1 are built at commit ec745d2.
+``make handoff`` builds the views below from a clean checkout, for release
+3.0 under build/handoff/3.0. None of them is kept in the repository. The
+views of releases 2.0 and 2.1 are built at commit ce02a43, and those of
+releases 1.0 and 1.1 at commit ec745d2.
+
+Release 3.0 is one layout for both speed grades of the specification
+(Clocks). The GDS, the abstract, the netlist, the parasitics and the chain
+order serve both. The constraints depend on the grade and stand in a folder
+for each, 124.8/ and 131.04/, which hold the grade's dac_clk and adc_clk
+period (8.0128 or 7.6312 ns), the DAC output delay (5.2 or 4.96 ns) and the
+grade's bounds on the crossings and resets. One set of timing views serves
+both grades. It is written at 131.04 MHz, and the set written at 124.8 MHz
+is equal to it in every attribute (``make handoff-liberty-grades``), because
+the model carries no clock period and no port budget. The top therefore
+takes those from the SDC of the grade that it runs at.
 
 .. list-table::
    :header-rows: 1
@@ -36,11 +46,13 @@ views of releases 1.0 and 1.1 are built at commit ec745d2.
      - one extraction with the kit's rules; slow and fast scale its
        capacitance by 1.12 and 0.88
    * - constraints
-     - ilama_dpd_{func,shift,capture}.sdc
-     - each mode stands alone, with the port budgets resolved to numbers
+     - {124.8,131.04}/ilama_dpd_{func,shift,capture}.sdc
+     - each grade and mode stands alone, with the port budgets resolved to
+       numbers
    * - timing
      - ilama_dpd_{mode}_{slow,typ,fast}.lib
-     - one view per mode and corner, written one session each
+     - one view per mode and corner, written one session each, for both
+       grades
    * - scan
      - scan_chains.txt
      - chain, position, clock domain and flop of every scan cell
@@ -419,3 +431,81 @@ the top sees change:
   (spare_7_5_mux2); the other 278 spare gates stay tied and free for a later
   change.
 
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout with the function of release 2.1 and two
+speed grades. What the top sees change (run release_3_0):
+
+- The block runs at 124.8 MHz or at 131.04 MHz on dac_clk and adc_clk
+  (1,048.32 MS/s at the DAC). hclk and scan_clk are unchanged. The top
+  reads the constraints of its grade from the grade's folder, and the
+  timing views, the abstract and the parasitics are the same for both.
+- The DAC output delay is 65% of the period, 5.2 ns at 124.8 MHz and
+  4.96 ns at 131.04 MHz, against dac_clk at the block's pin. The DAC bus
+  leaves +0.312 ns of setup at 124.8 MHz and +0.170 ns at 131.04 MHz at
+  slow, and +0.288 ns of hold in func at fast. The DAC's clock may
+  therefore arrive at most 0.17 ns before the block's pin at 131.04 MHz
+  (0.31 ns at 124.8 MHz) and 0.28 ns after it. The ADC, chip port and AHB
+  budgets are absolute and unchanged.
+- The DAC output row has a clock gate of its own and sits on a branch ahead
+  of the rest of the dac_clk domain: its latest flop is clocked at 1.623 ns
+  at slow (1.546 ns before derate), against 1.722 ns for the domain's mean
+  and 1.825 ns for its latest sink. The bus's hold to the tester in shift
+  keeps +0.064 ns at fast.
+- Power on the workload run is 39.86 mW at 124.8 MHz and 42.38 mW at
+  131.04 MHz, at the typical corner. The SRAMs take 17.6 and 18.6 mW of it,
+  an estimate as for release 2.0.
+- The pins, their order, the outline and the supply pins are those of
+  release 2.0, and the LEF's 322 pins equal the committed list
+  (``make check-views``). An unmapped address answers ERROR as in release
+  2.1.
+- Every SRAM output's first flop sits at its pin, so the chain order
+  differs from release 2.0. The tester's patterns must take it from
+  scan_chains.txt of release 3.0. The 31 spare clusters stand where they
+  stood in release 2.0.
+
+Insertion delay inside the block at release 3.0, from the clock pin to the
+clock pins of flops and SRAMs (clock report, run release_3_0; the same at
+both grades):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - sinks
+     - latest, slow
+     - mean, slow
+     - latest, fast
+     - mean, fast
+   * - dac_clk, func and capture
+     - 4,652
+     - 1.825 ns
+     - 1.722 ns
+     - 0.793 ns
+     - 0.762 ns
+   * - adc_clk, func and capture
+     - 167
+     - 1.275 ns
+     - 1.255 ns
+     - 0.543 ns
+     - 0.535 ns
+   * - hclk, func
+     - 92
+     - 0.943 ns
+     - 0.931 ns
+     - 0.401 ns
+     - 0.397 ns
+   * - scan_clk, shift
+     - 4,901
+     - 1.697 ns
+     - 1.602 ns
+     - 0.744 ns
+     - 0.710 ns
+   * - scan_clk, capture (hclk flops)
+     - 92
+     - 1.560 ns
+     - 1.549 ns
+     - 0.692 ns
+     - 0.688 ns

@@ -184,6 +184,129 @@ fill; utilization counts cells and the nine SRAMs over the core.
      - 0 (router and DRC deck)
      - 0.687
      - 53.0%
+   * - fold_01
+     - ECO 2 folded into the RTL, release 2.1's bench
+     - sign-off groups lock, design, bench (11 runs), coverage and mutants of
+       ilama_dpd, and lock of ilama_dpd_131, all passed (commit 4e5ed74)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - trial_131
+     - release 2.1's function folded in, 38,022 cells
+     - routed, filled, GDS at 131.04 MHz; slack, clocks and electrical of
+       ilama_dpd_131
+     - -0.185 (80 DAC outputs, 5 R0 reads)
+     - -9.63
+     - -0.006 (shift, fast)
+     - 8
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - place_131_01
+     - as trial_131
+     - routed, GDS; read flops at their pins, layout copy of the pipeline
+       gate for the DAC row
+     - +0.093 (+0.235 at 124.8 MHz)
+     - 0
+     - +0.057
+     - 1
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - place_131_02
+     - as trial_131
+     - routed, GDS; the copy two steps up the tree
+     - +0.284 (+0.448 at 124.8 MHz)
+     - 0
+     - +0.001 (DAC bus to the tester, shift)
+     - 1
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - place_131_03
+     - as trial_131
+     - routed, GDS, whole sign-off of both configurations: 124.8 MHz all
+       but the record; 131.04 MHz all but power, ir (workload at the wrong
+       period) and the record; own equivalence undecided on the copy
+     - +0.167 (+0.309 at 124.8 MHz)
+     - 0
+     - +0.056
+     - 4
+     - 0 (router and DRC deck)
+     - 0.684
+     - 52.8% (final)
+   * - place_131_04
+     - as trial_131
+     - routed, GDS; no copy, the pipeline gate two steps up; clock report
+       only: scan_clk skew in shift 0.656 ns, a miss
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - place_131_05
+     - DAC row on its own gate in the RTL, 38,029 cells
+     - routed, GDS; the gate two steps up (1.58 ns at placement); not
+       timed by sign-off, since place_131_02 had shown the shift hold
+     - +0.298 (global route estimate)
+     - 0
+     - +0.102 (global route estimate)
+     - 1
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - place_131_06
+     - as place_131_05
+     - routed, GDS; one step, with the 1.62 ns floor; slack of
+       ilama_dpd_131, clock report, equiv-final
+     - +0.087
+     - 0
+     - +0.065
+     - 2
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - release_3_0a
+     - as place_131_06
+     - clean checkout 5cb6bd5: both configurations SIGNOFF PASS with every
+       own check and both release runs; hand-off stopped on a 10 fs
+       difference of the two grades' views, 8,641 buffers
+     - +0.087
+     - 0
+     - +0.065
+     - 2
+     - 0 (router and DRC deck)
+     - 0.690
+     - 52.0%
+   * - place_131_07
+     - as place_131_05
+     - routed, GDS; setup repair on the global routes only on a miss;
+       slack, clocks and electrical of ilama_dpd_131
+     - +0.170
+     - 0
+     - +0.055
+     - 2
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - release_3_0
+     - as place_131_07, 38,020 cells
+     - clean checkout d703436: SIGNOFF PASS of ilama_dpd and ilama_dpd_131
+       with every own check at both grades, both release runs (SIGNOFF
+       PASS, 31, record 19 of 19), hand-off and read-back
+     - +0.170 (+0.312 at 124.8 MHz)
+     - 0
+     - +0.055
+     - 2
+     - 0 (router and DRC deck)
+     - 0.686
+     - 52.0% (placed)
 
 Records: ntaps (the choice of NTAPS), place_02 (placed timing on the designed
 floorplan), route_01 (the first routed layout and the trial clock tree),
@@ -196,7 +319,9 @@ release_1_1 (release 1.1 from one clean checkout), power_01 (where the power
 of the folded design goes), release_2_0 (release 2.0 from one clean checkout,
 with its causes, fixes and before-and-after tables), eco2 (ECO 2 in the
 metal layers: the derivation onto spares, the trial round and release_2_1,
-release 2.1 from one clean checkout). runs/signoff.csv holds
-the figures that the sign-off command recorded from release_2_1 for ilama_dpd
-(equal to those of release_2_0) and ilama_dpd_eco2, and from release_1_1 for
-ilama_dpd_eco1.
+release 2.1 from one clean checkout), grade_131 (the layout at 131.04 MHz:
+the trial, the read flops, the DAC row's clock and release_3_0).
+runs/signoff.csv holds
+the figures that the sign-off command recorded from release_3_0 for ilama_dpd
+and ilama_dpd_131, from release_2_1 for ilama_dpd_eco2, and from release_1_1
+for ilama_dpd_eco1.

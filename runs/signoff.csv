@@ -3,19 +3,36 @@ ilama_dpd,bench_cycles,103222
 ilama_dpd,bench_tx_chips_per_cycle,4
 ilama_dpd,bench_tx_latency_cycles,8
 ilama_dpd,bench_tx_latency_spread_cycles,0
-ilama_dpd,cell_area_um2,687235
+ilama_dpd,cell_area_um2,685994
 ilama_dpd,core_area_um2,2.92042e+06
 ilama_dpd,die_area_um2,3.00056e+06
-ilama_dpd,excepted_endpoints,19022
+ilama_dpd,excepted_endpoints,19026
 ilama_dpd,exceptions,18
-ilama_dpd,hold_slack_ns,0.051436
+ilama_dpd,hold_slack_ns,0.055264
 ilama_dpd,max_delays_ns,32.0256
 ilama_dpd,period_ns,8.0128
-ilama_dpd,power_mw,39.8444
-ilama_dpd,setup_slack_ns,0.152798
-ilama_dpd,synth_cells,38017
-ilama_dpd,timed_endpoints,44495
-ilama_dpd,wire_length_um,2.16731e+06
+ilama_dpd,power_mw,39.8552
+ilama_dpd,setup_slack_ns,0.312
+ilama_dpd,synth_cells,38020
+ilama_dpd,timed_endpoints,44498
+ilama_dpd,wire_length_um,2.18554e+06
+ilama_dpd_131,bench_cycles,103222
+ilama_dpd_131,bench_tx_chips_per_cycle,4
+ilama_dpd_131,bench_tx_latency_cycles,8
+ilama_dpd_131,bench_tx_latency_spread_cycles,0
+ilama_dpd_131,cell_area_um2,685994
+ilama_dpd_131,core_area_um2,2.92042e+06
+ilama_dpd_131,die_area_um2,3.00056e+06
+ilama_dpd_131,excepted_endpoints,19026
+ilama_dpd_131,exceptions,18
+ilama_dpd_131,hold_slack_ns,0.055264
+ilama_dpd_131,max_delays_ns,31.2624
+ilama_dpd_131,period_ns,7.6312
+ilama_dpd_131,power_mw,42.3793
+ilama_dpd_131,setup_slack_ns,0.170399
+ilama_dpd_131,synth_cells,38020
+ilama_dpd_131,timed_endpoints,44498
+ilama_dpd_131,wire_length_um,2.18554e+06
 ilama_dpd_eco1,bench_cycles,103222
 ilama_dpd_eco1,bench_tx_chips_per_cycle,4
 ilama_dpd_eco1,bench_tx_latency_cycles,8

@@ -11,50 +11,46 @@ and checks the captured spectrum against a mask. It is one flat block,
 
 ![Routed layout](doc/img/layout.png)
 
-The picture shows the routed layout of release 2.0, which release 2.1 keeps
-cell for cell. It is drawn by flow/picture.tcl and scaled down by
-`make readme-picture`.
+The picture shows the routed layout of release 3.0. It is drawn by
+flow/picture.tcl and scaled down by `make readme-picture`.
 
-## Release status
+## Release 3.0
 
-Release 2.1 is the signed-off release. It is release 2.0 with ECO 2, a
-metal-only change after which a transfer to an unmapped AHB address answers
-the two-cycle ERROR. It was signed off in run release_2_1 from a clean clone
-of commit a6c97c5, and the README at commit ce02a43 describes it. At
-ce02a43, `make signoff` rebuilds releases 2.0 and 2.1, as commit ec745d2
-does for releases 1.0 and 1.1. Release 2.1 gave setup +0.153 ns, hold
-+0.164 ns at slow and +0.051 ns at fast, 39.845 mW on the workload run, and
-clean DRC, LVS and antennas. Its full table and those of the older releases
-are in [Ilama-DPD release history](doc/release_history.rst).
-
-Main works toward release 3.0, which is not signed off yet. It is a new base
-layout with the function of release 2.1 (ECO 2 is now in the RTL), the
-outline, pins and pin order of release 2.0, and every limit of the 124.8 MHz
-grade. One layout, built at 131.04 MHz, is to be signed off at both speed
-grades of the specification (Clocks). The layout work is in progress, so no
-figure of release 3.0 has been measured.
+Release 3.0 is a new base layout with the function of release 2.1 (ECO 2
+is in the RTL), the outline, pins and pin order of release 2.0, and every
+limit of the 124.8 MHz grade. One layout, built at 131.04 MHz, is signed off
+at both speed grades of the specification (Clocks): signoff/ilama_dpd.toml
+at 124.8 MHz and signoff/ilama_dpd_131.toml at 131.04 MHz, on the same
+netlists, DEF and GDS. The figures below come from run release_3_0, a clean
+checkout of commit d703436 (`make signoff SIGNOFF_ARGS="-j 7 --record"`,
+then `signoff run --release` on both configurations, `make handoff` and
+`make check-views`, all passed); the run record grade_131 gives the work
+behind them.
 
 | target | required | 124.8 MHz (8.0128 ns) | 131.04 MHz (7.6312 ns) | measured by |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS of both configurations on one layout | open | open | sign-off runs of ilama_dpd and ilama_dpd_131 |
-| own checks | every one passes at both grades | open | open | `make signoff` |
-| setup, func and capture | slack >= 0 at slow with 5% OCV | not yet measured | not yet measured | sign-off slack |
-| hold, slow and fast | slack >= 0 without giving away the hold budget | not yet measured | not yet measured | sign-off slack |
-| DAC bus | output delay 5.2 / 4.96 ns, DAC flop insertion at most 1.88 / 1.745 ns | not yet measured | not yet measured | sign-off slack, clock report |
-| SRAM reads | first flops within the distance of each macro type | open | open | read flop check |
-| skew, insertion | at most 0.6 ns, 2.7 ns | not yet measured | not yet measured | clock report |
-| power, workload run (typical) | at most 40.5 mW at 124.8 MHz, reported at 131.04 MHz | not yet measured | not yet measured (about 41.8 mW expected) | sign-off power |
-| chip to first DAC sample | at most 9 cycles, equal for every packet | not yet measured | not yet measured | sign-off bench |
-| capture read to updated coefficient | at most 8 cycles, accumulate and saturation in one | not yet measured | not yet measured | trainer bench, equiv-final |
-| function | release 2.1's, 11 bench runs | open | open | sign-off lock, bench, faults |
-| outline, pins, pin order | equal to release 2.0 | not yet measured | same layout | sign-off goals, check-views |
-| utilization | 53% within 2 points | not yet measured | same layout | floorplan check |
-| DRC, LVS, antennas, IR drop | clean, within 3% | not yet measured | same layout | sign-off drc, lvs, antenna, ir |
-| coverage, mutants | 90% lines and branches, 85% / 70% mutants | not yet measured | same layout | sign-off coverage, mutants |
-| run, commit | release run from a clean clone | open | open | |
+| sign-off | SIGNOFF PASS of both configurations on one layout | PASS, 30 checks | PASS, 30 checks | `make signoff` |
+| release run | SIGNOFF PASS with `--release` | PASS, 31 checks, record 19 of 19 | PASS, 31 checks, record 19 of 19 | `signoff run --release` |
+| own checks | every one at both grades | 13 of 13 passed (5 once, 4 at each grade) | | `make signoff` |
+| setup, func and capture | slack >= 0 at slow with 5% OCV | +0.312 ns (DAC bus) | +0.170 ns (DAC bus) | sign-off slack |
+| hold, slow and fast | slack >= 0 | +0.174 / +0.055 ns | +0.174 / +0.055 ns | sign-off slack |
+| DAC bus | output delay 5.2 / 4.96 ns | +0.312 ns setup, +0.064 ns hold in shift | +0.170 ns setup, +0.064 ns hold in shift | sign-off slack |
+| DAC flop insertion | at most 1.88 / 1.745 ns before derate | 1.546 ns | 1.546 ns | clock report |
+| SRAM reads | first flops within 230 um (single-port) and 89 um (two-port) of their pins | 29.1 um (R0) and 65.2 um (C0) worst; read slack +0.749 ns | read slack +0.368 ns | read flop check, sign-off slack |
+| skew, insertion | at most 0.6 ns and 2.7 ns per domain and mode | 0.453 ns, 1.825 ns (dac_clk, slow) | same tree | clock report |
+| power, workload run (typical) | at most 40.5 mW at 124.8 MHz, reported at 131.04 MHz | 39.86 mW | 42.38 mW | sign-off power |
+| chip to first DAC sample | at most 9 cycles, equal for every packet | 8, spread 0 | 8, spread 0 | sign-off bench |
+| capture read to updated coefficient | at most 8 cycles, accumulate and saturation in one | 7 | 7 | trainer bench |
+| function | release 2.1's, 11 bench runs, 5 bad copies caught | PASS | PASS | sign-off bench, faults |
+| outline, pins, pin order | equal to release 2.0 | 322 pins equal to the list | same layout | `make check-views` |
+| utilization | 53% within 2 points, on the placed DEF | 52.0% | same layout | floorplan check |
+| DRC, LVS, antennas, IR drop | clean, within 3% | clean, 0.092% | clean, 0.097% | sign-off drc, lvs, antenna, ir |
+| buffers, inverters, delay cells | at most 7,800 | 8,055 (missed, pending) | same layout | `make cell-accounting` |
 
-The specification gives the targets of release 3.0 under Budgets and
-derives each port figure at both grades there.
+Release 2.1, the previous signed-off release, is rebuilt by `make signoff`
+at commit ce02a43 (with release 2.0), and releases 1.0 and 1.1 at commit
+ec745d2. Their tables are in the
+[Ilama-DPD release history](doc/release_history.rst).
 
 ## Building
 
@@ -103,36 +99,32 @@ a reason from a report, a review or a failing test, named in its commit.
 
 ## Open items
 
-Release 3.0 on main:
+Release 3.0:
 
-- The layout at 131.04 MHz is in progress, and no sign-off run of either
-  configuration has been made on it.
-- The read flop check of the specification (Budgets, SRAM reads) and its
-  bad input are not yet on main.
-- `make signoff` runs the own checks once, at the layout's grade, and the
-  hand-off views are written at that grade alone.
-- `make handoff-replay-bad` edits the period 8.0128 ns in the written func
-  SDC, which holds 7.6312 ns at the layout's grade, so the target stops
-  before its replay.
-
-Releases 2.0 and 2.1, until release 3.0 measures them again:
-
-- Buffers, inverters and delay cells: 8,253 against the target of 7,800.
-  Timing-driven placement inserts about 3,300 rebuffer cells on data nets
-  and synthesis gives 3,050 buffers and inverters. Three attempts missed the
-  target (run record release_2_0), and it stays open (row buffer_count of
-  tb/pending).
-- The worst setup path (+0.153 ns) reads reference bank R0 into
-  `u_ref_buf.rd_data`, whose flops sit near the die centre with four repair
-  inverters on the data. Hold at fast is +0.051 ns, and removal of dac_rst_n
-  in shift has less margin than in release 1.1.
+- Buffers, inverters and delay cells: 8,055 against the target of 7,800
+  (release 2.0: 8,253). Timing-driven placement inserts about 3,000
+  rebuffer cells on data nets and synthesis gives 3,050 buffers and
+  inverters. Three attempts on release 2.0 missed the target (run record
+  release_2_0), and it stays open (row buffer_count of tb/pending).
+- The worst setup path at 131.04 MHz is the DAC bus (+0.170 ns), and its
+  hold to the tester in shift (+0.064 ns) shares one window with it: a DAC
+  flop moved earlier gains setup and loses that hold. The worst path
+  inside the block is the C0 port B read (+0.368 ns).
+- The read flop check's limits (230 and 89 um) follow the worst ends of the
+  read budgets, so they would fail a layout whose reads still meet timing.
+  No single-port read has been measured within 230 um before the read flops
+  were placed at their pins.
+- The clock report's DAC bound takes the 5% derate as uniform over the path
+  and the 0.57 ns of clock-to-output, port buffer and route from the
+  specification.
 
 Design and tests:
 
-- The control mutant score is 90%: mutant 109 (`write_q` never reset)
-  survives, since the register is always written before it is read. Three
-  more mutants survive within the bars, and the design review record gives
-  the reason for each under its listed weaknesses.
+- Mutants (run release_3_0): 96.7% of all and 90% of control caught. Three
+  survive: 109 (`write_q` never reset), since the register is always
+  written before it is read, 19 (the template bank clock gate held open)
+  and 95 (a redundant bound of the buffer window). The design review
+  record gives the reason for each under its listed weaknesses.
 - ECO 1's and ECO 2's changes are tested by the mask_fail and unmapped runs
   and their bad copies, which are fault entries of both configurations. The
   mutant draws of releases 1.1 and 2.1 landed no mutant on the changed lines.
@@ -154,6 +146,10 @@ Layout and views:
   sign-off command has no noise check.
 - The GDS has no metal or active fill, and no run checked density. Fill is
   left to the top.
+- One set of timing views serves both grades. The set written at 124.8 MHz
+  equals it in every attribute with numbers compared within 1 ps (largest
+  difference 0.000 ps in release_3_0, 0.010 ps in release_3_0a), so a
+  difference under 1 ps would pass unseen.
 - The Liberty views leave out the clock-to-clock bounds of the crossings,
   and their clock-to-output arcs carry no OCV derate, so the top applies its
   own.
