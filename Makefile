@@ -1,20 +1,43 @@
 TOP := ilama_dpd
 TB_TOP := ilama_dpd_tb
-BUILD := build
+PYTHON ?= python3
+
+# DESIGNS
+# The base design and its derivative share the top's name and the sources.
+# Each has a settings file of its own (designs/NAME.mk) and builds in its
+# own folder. Its design file names its sources, defines and SRAM masters.
+DESIGNS := ilama_dpd ilama_dpd_ref64
+DESIGN ?= ilama_dpd
+ifeq ($(filter $(DESIGN),$(DESIGNS)),)
+$(error DESIGN must be one of $(DESIGNS))
+endif
+include designs/$(DESIGN).mk
+design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_FILE) $(1))
+RTL_SOURCES := $(sort $(call design_field,files))
+DESIGN_DEFINES := $(call design_field,defines)
+SRAM_MASTERS := $(call design_field,macros)
+ifeq ($(RTL_SOURCES),)
+$(error no sources read from $(DESIGN_FILE))
+endif
+export DESIGN SRAM_MASTERS CORE_SIZE
+
 SYN_DIR := $(BUILD)/syn
 EQ_DIR := $(SYN_DIR)/eq
 SDC_FILE := constraints/ilama_dpd.sdc
-SIGNOFF_CONFIG := signoff/ilama_dpd.toml
+SIGNOFF_CONFIG := $(firstword $(SIGNOFF_CONFIGS))
 SIGNOFF_CONFIG_131 := signoff/ilama_dpd_131.toml
-RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
-PYTHON ?= python3
+
+# SRAM MODELS
+# Each master's model, and the core model of each port type that the masters use
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+sram_core_model = $(if $(filter RM_IHPSG13_1P_%,$(1)),RM_IHPSG13_1P_core_behavioral_bm_bist,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal)
+SRAM_VERILOG := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/verilog/$(master).v) \
+  $(foreach core,$(sort $(foreach master,$(SRAM_MASTERS),$(call sram_core_model,$(master)))),$(SRAM_DIR)/verilog/$(core).v)
 
 # SPEED GRADES
-# The constraints serve both grades of the specification (Clocks). Synthesis
-# and the layout are built at the harder one, LAYOUT_GRADE; sign-off and the
-# own checks run at both, each naming its grade in SDC_GRADE.
-GRADES := 124.8 131.04
-LAYOUT_GRADE ?= 131.04
+# The constraints serve both grades of the specification (Clocks). A design's
+# synthesis and layout are built at one, LAYOUT_GRADE; sign-off and the own
+# checks run at each grade of GRADES, each naming it in SDC_GRADE.
 SDC_GRADE ?= $(LAYOUT_GRADE)
 export SDC_GRADE
 
@@ -148,6 +171,14 @@ power-breakdown-bad:
 	@if $(POWER_BREAKDOWN) --instances $(POWER_DIR)/bad/instances.tsv --report $(POWER_DIR)/bad/breakdown.rst \
 	  > $(POWER_DIR)/bad/breakdown.log 2>&1; then echo "power breakdown: a broken line was read"; exit 1; \
 	else cat $(POWER_DIR)/bad/breakdown.log; fi
+
+# PIN LIST OF A DERIVED OUTLINE
+# Written into the committed list that the design's settings name.
+.PHONY: derive-pins
+derive-pins:
+	@test -n "$(PIN_BASE_LIST)" || { echo "$(DESIGN) takes its pins from $(PIN_LIST) as they are"; exit 1; }
+	$(PYTHON) scripts/derive_pins.py $(PIN_BASE_LIST) --die $(PIN_DIE) --south-shift $(PIN_SOUTH_SHIFT) \
+	  --source "$(DESIGN), from the pins of release 1.1" --out $(PIN_LIST)
 
 # README PICTURE
 # The routed layout's picture, scaled down and reduced to 32 colours (ImageMagick).

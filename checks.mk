@@ -1,5 +1,5 @@
 # GATE-LEVEL AND RESET CHECKS
-PNR_DIR ?= build/pnr
+PNR_DIR ?= $(BUILD)/pnr
 CHECK_DIR := $(BUILD)/checks
 CHECK_STAGE ?= 7_detail_place
 CHECK_ODB := $(PNR_DIR)/$(CHECK_STAGE).odb

@@ -71,7 +71,7 @@ ECO_START := $(PNR_DIR)/12_finish.odb
 ECO_FILL_WINDOW_UM ?= 20
 ECO_SETTINGS := $(PNR) | $(PNR_THREADS) | $(PLATFORM_DIR) | $(SRAM_DIR) | $(ECO_FILL_WINDOW_UM)
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+  $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
 ECO_SCAN_TWINS := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
   sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
 ECO_PATCH := $(PYTHON) scripts/eco_patch.py
@@ -198,7 +198,7 @@ $(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.def flow/stream_gds.py
 	$(KLAYOUT) -zz -r flow/stream_gds.py \
 	  -rd def_file=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(ECO_LEFS)" \
-	  -rd gds="$(STDCELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds" \
+	  -rd gds="$(STDCELL_GDS) $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)" \
 	  > $(ECO_PNR_DIR)/gds.log 2>&1 || { tail -20 $(ECO_PNR_DIR)/gds.log; rm -f $@; exit 1; }
 
 $(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/final.def flow/picture.tcl

@@ -12,12 +12,12 @@ read_sdc $::env(PNR_SDC)
 source $platform_dir/setRC.tcl
 
 # CORE SIZE
-# The outline is frozen with the RTL. The core is the one derived in the
-# floorplan section of the specification (4362 sites by 369 rows), so a later
-# netlist change moves neither the macros nor the pins. The start utilization
-# is only reported, and the placed design is held to 53% by the floorplan check.
-set core_width 2093.76
-set core_height 1394.82
+# Each design's outline is frozen with its RTL, and its core is the one
+# derived in the specification (Floorplan, and Derivative ilama_dpd_ref64),
+# so a later netlist change moves neither the macros nor the pins. The start
+# utilization is only reported, and the placed design is held to 53% by the
+# floorplan check.
+lassign $::env(CORE_SIZE) core_width core_height
 set margin_x 11.52
 set margin_y 11.34
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -75,12 +75,11 @@ set template_banks [dict get $banks template]
 set reference_banks [dict get $banks reference]
 set capture_banks [dict get $banks capture]
 
-set sp_master [$db findMaster RM_IHPSG13_1P_512x32_c2_bm_bist]
-set tp_master [$db findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
-set sp_width [expr {double([$sp_master getWidth]) / $dbu}]
-set sp_height [expr {double([$sp_master getHeight]) / $dbu}]
-set tp_width [expr {double([$tp_master getWidth]) / $dbu}]
-set tp_height [expr {double([$tp_master getHeight]) / $dbu}]
+# Sizes are taken from each instance's own master.
+proc bank_size {name} {
+  set master [[$::block findInst $name] getMaster]
+  return [list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]]
+}
 
 # Positions are the lower-left corner of the placed outline in core
 # coordinates, on a 0.01 um grid. A mirrored outline does not start at the
@@ -99,30 +98,63 @@ proc place_macro_at {name x y orient} {
     [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}]]
 }
 
-set north_y [expr {$core_height - $sp_height}]
-set t1_x [expr {$sp_width + $channel}]
-set t3_x [expr {$core_width - $ahb_corner - $sp_width}]
-set t2_x [expr {$t3_x - $channel - $sp_width}]
-set chip_gap [expr {$t2_x - $t1_x - $sp_width}]
+# TEMPLATE ROW
+# T0 and T1 stand at the west corner and T2 and T3 west of the AHB corner,
+# with the chip pins between T1 and T2. They face south.
+set template_x {}
+set template_width {}
+set template_height {}
+foreach name $template_banks {
+  lassign [bank_size $name] width height
+  lappend template_width $width
+  lappend template_height $height
+}
+set t1_x [expr {[lindex $template_width 0] + $channel}]
+set t3_x [expr {$core_width - $ahb_corner - [lindex $template_width 3]}]
+set t2_x [expr {$t3_x - $channel - [lindex $template_width 2]}]
+set template_x [list 0 $t1_x $t2_x $t3_x]
+set chip_gap [expr {$t2_x - $t1_x - [lindex $template_width 1]}]
 if {$chip_gap < 2 * $channel} {
   error "floorplan: core too narrow, [format %.1f $chip_gap] um left for the chip pins between T1 and T2"
 }
-set c1_y [expr {$sp_height + $south_channel}]
-set c0_y [expr {$c1_y + $tp_height + $capture_channel}]
-if {$c0_y + $tp_height + $channel > $north_y} {
+foreach name $template_banks x $template_x height $template_height {
+  place_macro_at $name $x [expr {$core_height - $height}] R0
+}
+set north_y [expr {$core_height - [tcl::mathfunc::max {*}$template_height]}]
+
+# REFERENCE ROW
+# R0 stands at the south-west corner and the last bank at the south-east
+# corner, a middle bank below T1. They are mirrored to face north, with the
+# DAC pins between them.
+set reference_count [llength $reference_banks]
+set reference_x {}
+set index 0
+foreach name $reference_banks {
+  lassign [bank_size $name] width height
+  if {$index == 0} {
+    set x 0
+  } elseif {$index == $reference_count - 1} {
+    set x [expr {$core_width - $width}]
+  } else {
+    set x [lindex $template_x $index]
+  }
+  lappend reference_x $x
+  place_macro_at $name $x 0 MX
+  incr index
+}
+lassign [bank_size [lindex $reference_banks end]] east_width east_height
+
+# CAPTURE BANKS
+# C1 stands above the south-east reference bank, mirrored, and C0 above C1.
+lassign [bank_size [lindex $capture_banks 1]] c1_width c1_height
+lassign [bank_size [lindex $capture_banks 0]] c0_width c0_height
+set c1_y [expr {$east_height + $south_channel}]
+set c0_y [expr {$c1_y + $c1_height + $capture_channel}]
+if {$c0_y + $c0_height + $channel > $north_y} {
   error "floorplan: core too low for the capture banks"
 }
-
-# Template banks face south, reference banks and C1 are mirrored to face north.
-place_macro_at [lindex $template_banks 0] 0 $north_y R0
-place_macro_at [lindex $template_banks 1] $t1_x $north_y R0
-place_macro_at [lindex $template_banks 2] $t2_x $north_y R0
-place_macro_at [lindex $template_banks 3] $t3_x $north_y R0
-place_macro_at [lindex $reference_banks 0] 0 0 MX
-place_macro_at [lindex $reference_banks 1] $t1_x 0 MX
-place_macro_at [lindex $reference_banks 2] [expr {$core_width - $sp_width}] 0 MX
-place_macro_at [lindex $capture_banks 0] [expr {$core_width - $tp_width}] $c0_y R0
-place_macro_at [lindex $capture_banks 1] [expr {$core_width - $tp_width}] $c1_y MX
+place_macro_at [lindex $capture_banks 0] [expr {$core_width - $c0_width}] $c0_y R0
+place_macro_at [lindex $capture_banks 1] [expr {$core_width - $c1_width}] $c1_y MX
 
 # ROWS AND KEEP-OUTS
 set halo 10.0
@@ -137,8 +169,13 @@ proc soft_blockage {x1 y1 x2 y2} {
     [expr {round(($::core_x0 + $x2) * $::dbu)}] [expr {round(($::core_y0 + $y2) * $::dbu)}]]
   $box setSoft
 }
-soft_blockage $sp_width $north_y $t1_x $core_height
-soft_blockage [expr {$t2_x + $sp_width}] $north_y $t3_x $core_height
-soft_blockage $sp_width 0 $t1_x $sp_height
+soft_blockage [lindex $template_width 0] $north_y $t1_x $core_height
+soft_blockage [expr {$t2_x + [lindex $template_width 2]}] $north_y $t3_x $core_height
+foreach name [lrange $reference_banks 0 end-1] x [lrange $reference_x 0 end-1] next_x [lrange $reference_x 1 end] {
+  lassign [bank_size $name] width height
+  if {$next_x - $x - $width <= $channel + 0.01} {
+    soft_blockage [expr {$x + $width}] 0 $next_x $height
+  }
+}
 
 write_db $out_dir/1_floorplan.odb

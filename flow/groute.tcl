@@ -7,7 +7,7 @@ set_thread_count $::env(PNR_THREADS)
 define_corners slow fast
 read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+foreach master $::env(SRAM_MASTERS) {
   read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
   read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }

@@ -2,7 +2,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set out_dir $::env(PNR_OUT)
-set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set sram_masters $::env(SRAM_MASTERS)
 
 set_thread_count $::env(PNR_THREADS)
 
@@ -20,35 +20,35 @@ proc read_stage {name} {
 }
 
 # SRAM BANKS
-# Template banks are the single-port SRAMs outside the reference buffer,
-# ordered by name, so T0 is the first.
+# A bank's role follows its instance path: template banks in the transmit
+# path, reference banks in the reference buffer and the capture banks. Each
+# list is ordered by name, so T0 and R0 come first.
 proc sram_banks {block} {
   set template {}
   set reference {}
   set capture {}
   foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $::sram_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
     set name [$inst getName]
-    if {$master eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    if {[string match {u_tx.g_bank*} $name]} {
+      lappend template $name
+    } elseif {[regexp {^u_ref_buf\.u_r[0-9]} $name]} {
+      lappend reference $name
+    } elseif {[regexp {^u_c[01]\.} $name]} {
       lappend capture $name
-    } elseif {$master eq "RM_IHPSG13_1P_512x32_c2_bm_bist"} {
-      if {[string match -nocase *ref* $name]} {
-        lappend reference $name
-      } else {
-        lappend template $name
-      }
+    } else {
+      error "SRAM $name has no role by its path"
     }
   }
   set banks [dict create \
     template [lsort -dictionary $template] \
     reference [lsort -dictionary $reference] \
     capture [lsort -dictionary $capture]]
-  if {[llength $template] != 4 || [llength $reference] != 3 || [llength $capture] != 2} {
-    error "expected 4 template, 3 reference and 2 capture banks, found\
+  if {[llength $template] != 4 || [llength $reference] < 1 || [llength $capture] != 2} {
+    error "expected 4 template banks, reference banks and 2 capture banks, found\
       [llength $template], [llength $reference], [llength $capture]"
-  }
-  if {![string match *u_c0* [lindex $capture 0]] || ![string match *u_c1* [lindex $capture 1]]} {
-    error "capture banks not found as u_c0 and u_c1: $capture"
   }
   return $banks
 }

@@ -4,8 +4,8 @@ ifndef PNR
 $(error PNR is not set: include tools/tools.mk first)
 endif
 
-PNR_DIR ?= build/pnr
-PNR_NETLIST ?= build/syn/ilama_dpd.v
+PNR_DIR ?= $(BUILD)/pnr
+PNR_NETLIST ?= $(SYN_DIR)/ilama_dpd.v
 PNR_SDC ?= constraints/ilama_dpd.sdc
 PNR_THREADS ?= 4
 PIN_LIST ?= flow/pins/release_1_1.pins
@@ -20,7 +20,7 @@ export PNR_OUT := $(PNR_DIR)
 # Every stage reads the constraints at the layout's grade.
 $(PNR_DIR)/%.odb: export SDC_GRADE := $(LAYOUT_GRADE)
 
-PNR_SETTINGS := $(PNR) | $(PNR_THREADS) | $(PLATFORM_DIR) | $(SRAM_DIR) | grade $(LAYOUT_GRADE)
+PNR_SETTINGS := $(PNR) | $(PNR_THREADS) | $(PLATFORM_DIR) | $(SRAM_DIR) | grade $(LAYOUT_GRADE) | $(DESIGN) | $(SRAM_MASTERS) | core $(CORE_SIZE)
 
 # INPUTS OF EACH STAGE
 pnr_script_1_floorplan := flow/floorplan.tcl

@@ -58,8 +58,8 @@ STDCELL_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream_gds.py
 	$(KLAYOUT) -zz -r flow/stream_gds.py \
 	  -rd def_file=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) \
-	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef" \
-	  -rd gds="$(STDCELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds" \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)" \
+	  -rd gds="$(STDCELL_GDS) $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)" \
 	  > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
 
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
@@ -70,7 +70,7 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
 # Insertion delay and skew of every clock, in every mode at both corners, on
 # the repaired tree. Each run fails on a miss, and the target fails if any
 # run did.
-CLOCK_DIR ?= build/cts
+CLOCK_DIR ?= $(BUILD)/cts
 CLOCK_STAGE ?= 9_cts_repair
 CLOCK_MODES := func shift capture
 CLOCK_CORNERS := slow fast

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Every view comes from the finished database and its own layout session.
 # tool_view is defined in tools/tools.mk.
-PNR_DIR ?= build/pnr
+PNR_DIR ?= $(BUILD)/pnr
 PNR_SDC ?= constraints/ilama_dpd.sdc
 VIEW_THREADS ?= 4
 

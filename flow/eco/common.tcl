@@ -1,6 +1,6 @@
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
-set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set sram_masters $::env(SRAM_MASTERS)
 set eco_dir $::env(ECO_OUT)
 set_thread_count $::env(PNR_THREADS)
 

@@ -3,7 +3,7 @@ set sram_dir $::env(SRAM_DIR)
 
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+foreach master $::env(SRAM_MASTERS) {
   read_lef $sram_dir/lef/$master.lef
 }
 read_def $::env(PICTURE_DEF)

@@ -1,0 +1,9 @@
+# BASE DESIGN
+# Nine 512x32 SRAMs, laid out at the 131.04 MHz grade and signed off at both.
+DESIGN_FILE := design.json
+BUILD := build
+GRADES := 124.8 131.04
+LAYOUT_GRADE ?= 131.04
+SIGNOFF_CONFIGS := signoff/ilama_dpd.toml signoff/ilama_dpd_131.toml
+PIN_LIST := flow/pins/release_1_1.pins
+CORE_SIZE := 2093.76 1394.82
