@@ -12,12 +12,14 @@ file mkdir $out_dir
 # The cells come first because the first library sets the units.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach master $::env(SRAM_MASTERS) {
+  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+foreach master $::env(SRAM_MASTERS) {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
 
 # CELLS
 # Scan flops are swapped in after the floorplan, and lgcp_1 is barred so that inferred gates take slgcp_1 like the RTL's own.
@@ -58,7 +60,12 @@ if {[llength $present]} {
 }
 
 # DESIGN
-read_rtl -top $top {*}$sources
+# The design file's defines select the derivative.
+set define_options {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend define_options -define $define
+}
+read_rtl -top $top {*}$define_options {*}$sources
 set ::env(SDC_MODE) func
 read_sdc -read_dir /opt/signoff $sdc_file
 

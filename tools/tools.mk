@@ -1,11 +1,10 @@
 # SYNTHESIS, SIMULATION AND EQUIVALENCE COMMANDS
 
 KIT_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBS := \
-  $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+SLOW_LIBS := $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 LIB_FLAGS := $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+DEFINE_FLAGS := $(foreach define,$(DESIGN_DEFINES),-D $(define))
 
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 4
@@ -14,27 +13,23 @@ SIM_ARGS ?=
 
 # Elaboration with the kit's cells and macros
 define tool_elab
-	gatesyn elab --top $(TOP) $(LIB_FLAGS) -o $(SYN_DIR)/elab.sv $(RTL_SOURCES)
+	gatesyn elab --top $(TOP) $(LIB_FLAGS) $(DEFINE_FLAGS) -o $(SYN_DIR)/elab.sv $(RTL_SOURCES)
 endef
 
 # Lint of the RTL under the hand-written rules
 # The kit's cell models use primitives that the linter does not build, so only the ports of the cells in the RTL are taken.
-LINT_MODELS := \
-  $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-  $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-  $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+LINT_MODELS := $(SRAM_VERILOG)
 
 define tool_lint
 	awk '/^module (sg13g2_mux2_2|sg13g2_slgcp_1) /{keep=1; print; next} keep && /^[ \t]*(input|output)/{print} keep && /endmodule/{print; keep=0}' \
 	  $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v > $(SYN_DIR)/lint_cells.v
-	gatesyn lint --top $(TOP) --rules chip --empty-blackboxes --ours $(SYN_DIR)/lint_cells.v \
+	gatesyn lint --top $(TOP) --rules chip --empty-blackboxes $(DEFINE_FLAGS) --ours $(SYN_DIR)/lint_cells.v \
 	  $(foreach model,$(LINT_MODELS),--ours $(model)) $(RTL_SOURCES)
 endef
 
 # Synthesis
 define tool_synth
-	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(SYN_DIR) $(SDC_FILE) $(RTL_SOURCES) > $(SYN_DIR)/synth.log 2>&1 \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DEFINES='$(DESIGN_DEFINES)' SRAM_MASTERS='$(SRAM_MASTERS)' gatesyn tools/synth.tcl $(SYN_DIR) $(SDC_FILE) $(RTL_SOURCES) > $(SYN_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|Warning' $(SYN_DIR)/synth.log || true
 endef
@@ -42,9 +37,11 @@ endef
 # Place and route: one stage script a call, read by flow/stages.mk
 PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 
-# Top-level testbench
+# Top-level testbench, on the design's own sources and SRAM models
+SIM_SOURCES = $(RTL_SOURCES) tb/kit_cells_sim.sv $(SRAM_VERILOG) tb/ilama_dpd_tb_pkg.sv tb/ilama_dpd_tb.sv
+
 define tool_sim
-	poppy sim -f tb/bench.f --top $(TB_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
+	poppy sim $(DEFINE_FLAGS) $(SIM_SOURCES) --top $(TB_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
 endef
 
 # Top-level testbench of a patched copy of the tree, run inside the copy because the
@@ -61,7 +58,7 @@ EQ_REMOVED_PORTS ?=
 
 define tool_equiv
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top $(TOP) $(LIB_FLAGS) $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
+	gatesyn ref --top $(TOP) $(LIB_FLAGS) $(DEFINE_FLAGS) $(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(RTL_SOURCES)
 	$(if $(EQ_REMOVED_PORTS),$(PYTHON) scripts/strip_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/$(TOP).v $(EQ_REMOVED_PORTS),cp $(EQ_NETLIST) $(EQ_DIR)/in/$(TOP).v)
 	cp -r $(SYN_DIR)/stages $(SYN_DIR)/hints $(EQ_DIR)/in/
