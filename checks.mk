@@ -10,12 +10,13 @@ SCAN_BREAK_CHAIN ?= 5
 CELL_MODELS := \
   $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SRAM_MODELS := \
-  $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-  $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-  $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-GATE_MODELS := $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),--model $(model))
+# Each single-port BIST master of the kit instantiates the single-port BIST
+# core model, and each two-port one the two-port model.
+SRAM_VERILOG := $(KIT_REFS)/sg13g2_sram/verilog
+SRAM_MODELS = $(foreach master,$(SRAM_MASTERS),$(SRAM_VERILOG)/$(master).v) \
+  $(if $(filter RM_IHPSG13_1P_%_bm_bist,$(SRAM_MASTERS)),$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
+  $(if $(filter RM_IHPSG13_2P_%_bm_bist,$(SRAM_MASTERS)),$(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+GATE_MODELS = $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),--model $(model))
 
 .PHONY: check-netlist check-scan-shift check-scan-shift-bad check-occ-pulses check-occ-pulses-bad \
   check-occ-pulses-sdf check-reset-x check-reset-x-bad checks checks-bad
@@ -138,7 +139,18 @@ check-scan-en-bad:
 .PHONY: check-floorplan-spares-bad check-scan-en-spares-bad
 
 check-floorplan-spares-bad: $(FLOORPLAN_DEF) $(FLOORPLAN_CHAINS)
-	$(PYTHON) tests/cases/floorplan_unchained_flop.py $(FLOORPLAN_DEF) $(FLOORPLAN_CHAINS) $(CHECK_DIR)/floorplan_spares_bad
+	$(PYTHON) tests/cases/floorplan_unchained_flop.py $(FLOORPLAN_DEF) $(FLOORPLAN_CHAINS) $(CHECK_DIR)/floorplan_spares_bad \
+	  --design $(DESIGN)
+
+# SRAM MASTERS IN THE FLOORPLAN
+# The floorplan check holds every bank to the master of the design's memory
+# table. The bad input is a copy of the DEF with R1 on another master of the
+# design, in the same place, and the check must refuse that bank's master.
+.PHONY: check-floorplan-master-bad
+
+check-floorplan-master-bad: $(FLOORPLAN_DEF) $(FLOORPLAN_CHAINS)
+	$(PYTHON) tests/cases/floorplan_swapped_master.py $(FLOORPLAN_DEF) $(FLOORPLAN_CHAINS) $(CHECK_DIR)/floorplan_master_bad \
+	  --design $(DESIGN) --bank R1
 
 SPARES_BAD_DIR := $(CHECK_DIR)/scan_en_spares_bad
 
@@ -298,35 +310,37 @@ clock-report-dac-bad:
 
 # SRAM READ FLOPS
 # Every used read output of an SRAM must reach its first flop through buffers
-# and inverters only, within the distance that the read budget leaves at
-# 131.04 MHz (Budgets). The check reads a placed or final DEF and does not
-# depend on the grade. read-flop-timing times the read paths of a stage at
-# 131.04 MHz and adds their slack and the fit of slack on distance to the
-# report, at placement by default, and on the finished layout with
-# READ_TIMING_STAGE=12_finish READ_TIMING_DEF=$(PNR_DIR)/final.def. The bad
-# input is a copy of the DEF with the read flop that has the most room moved
-# 600 um away, and the check must refuse that flop.
+# and inverters only, within the distance that the read budget of its master
+# leaves at the layout's grade, LAYOUT_GRADE (Budgets). The check reads a
+# placed or final DEF and does not depend on SDC_GRADE. read-flop-timing
+# times the read paths of a stage at LAYOUT_GRADE and adds their slack and
+# the fit of slack on distance to the report, at placement by default, and
+# on the finished layout with READ_TIMING_STAGE=12_finish
+# READ_TIMING_DEF=$(PNR_DIR)/final.def. The bad input is a copy of the DEF
+# with the read flop that has the most room moved 600 um away, or 100 um past
+# its limit where that is further, and the check must refuse that flop.
 .PHONY: check-read-flops check-read-flops-bad read-flop-timing
 
 READ_FLOPS_DEF ?= $(PNR_DIR)/7_detail_place.def
 READ_FLOPS_DIR := $(CHECK_DIR)/read_flops
+READ_FLOPS_DESIGN = --design $(DESIGN) --grade $(LAYOUT_GRADE)
 READ_TIMING_STAGE ?= 7_detail_place
 READ_TIMING_DEF ?= $(PNR_DIR)/7_detail_place.def
 READ_TIMING := $(READ_FLOPS_DIR)/timing_$(READ_TIMING_STAGE)
 
 check-read-flops:
 	@test -f $(READ_FLOPS_DEF) || { echo "no DEF $(READ_FLOPS_DEF)"; exit 1; }
-	$(PYTHON) scripts/check_read_flops.py $(READ_FLOPS_DEF) --report $(READ_FLOPS_DIR)/read_flops.rst
+	$(PYTHON) scripts/check_read_flops.py $(READ_FLOPS_DEF) $(READ_FLOPS_DESIGN) --report $(READ_FLOPS_DIR)/read_flops.rst
 
 read-flop-timing:
 	@for file in $(PNR_DIR)/$(READ_TIMING_STAGE).odb $(READ_TIMING_DEF); do test -f $$file || { echo "no $$file"; exit 1; }; done
 	mkdir -p $(READ_FLOPS_DIR)
-	SDC_GRADE=131.04 READ_TIMING_ODB=$(PNR_DIR)/$(READ_TIMING_STAGE).odb READ_TIMING_FILE=$(READ_TIMING).tsv \
+	SDC_GRADE=$(LAYOUT_GRADE) READ_TIMING_ODB=$(PNR_DIR)/$(READ_TIMING_STAGE).odb READ_TIMING_FILE=$(READ_TIMING).tsv \
 	  $(PNR) scripts/read_flop_timing.tcl > $(READ_TIMING).log 2>&1 || { tail -20 $(READ_TIMING).log; exit 1; }
-	@$(PYTHON) scripts/check_read_flops.py $(READ_TIMING_DEF) --timing $(READ_TIMING).tsv \
+	@$(PYTHON) scripts/check_read_flops.py $(READ_TIMING_DEF) $(READ_FLOPS_DESIGN) --timing $(READ_TIMING).tsv \
 	  --report $(READ_TIMING).rst > $(READ_TIMING).txt; status=$$?; \
 	  grep -v '^FAIL  .* -> ' $(READ_TIMING).txt; exit $$status
 
 check-read-flops-bad:
 	@test -f $(READ_FLOPS_DEF) || { echo "no DEF $(READ_FLOPS_DEF)"; exit 1; }
-	$(PYTHON) tests/cases/read_flop_moved.py $(READ_FLOPS_DEF) $(READ_FLOPS_DIR)/moved
+	$(PYTHON) tests/cases/read_flop_moved.py $(READ_FLOPS_DEF) $(READ_FLOPS_DIR)/moved $(READ_FLOPS_DESIGN)

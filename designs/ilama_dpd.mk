@@ -7,3 +7,7 @@ LAYOUT_GRADE ?= 131.04
 SIGNOFF_CONFIGS := signoff/ilama_dpd.toml signoff/ilama_dpd_131.toml
 PIN_LIST := flow/pins/release_1_1.pins
 CORE_SIZE := 2093.76 1394.82
+
+# SPARES
+# Clusters placed since release 2.0
+SPARES_CLUSTERS := 31

@@ -17,3 +17,7 @@ CORE_SIZE := 2043.84 1357.02
 PIN_BASE_LIST := flow/pins/release_1_1.pins
 PIN_DIE := 2066.88 1379.70
 PIN_SOUTH_SHIFT := -88.80
+
+# SPARES
+# Clusters that the spare grid leaves on this floorplan
+SPARES_CLUSTERS := 29

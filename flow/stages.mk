@@ -98,7 +98,7 @@ pnr-picture: $(PNR_DIR)/7_detail_place.png
 FLOORPLAN_DEF ?= $(PNR_DIR)/7_detail_place.def
 FLOORPLAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 check-floorplan: $(FLOORPLAN_DEF) $(FLOORPLAN_CHAINS)
-	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) --chains $(FLOORPLAN_CHAINS)
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) --chains $(FLOORPLAN_CHAINS) --design $(DESIGN)
 
 check-floorplan-bad: $(PNR_DIR)/7_detail_place.def $(PNR_DIR)/scan_chains.txt
 	tests/cases/floorplan_flipped_macro.sh $< $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/cases

@@ -74,7 +74,7 @@ $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_LAYOUT)/scan_chains.txt $(HANDOFF_DIR)
 	cp $< $@.new
 	$(VIEWS_CHECK) spares --netlist $(HANDOFF_DIR)/ilama_dpd.v --chains $@.new \
 	  --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(foreach master,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,--cell-lef $(SRAM_DIR)/lef/$(master).lef)
+	  $(foreach master,$(SRAM_MASTERS),--cell-lef $(SRAM_DIR)/lef/$(master).lef)
 	mv $@.new $@
 
 # ABSTRACT AND PARASITICS
@@ -230,7 +230,7 @@ VIEWS_CHECKS := check-views-lef check-views-liberty check-views-chains
 VIEWS_LEF_INPUTS := --def $(HANDOFF_LAYOUT)/final.def --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 VIEWS_CHAIN_INPUTS := --netlist $(HANDOFF_DIR)/ilama_dpd.v --shift-dir $(HANDOFF_SHIFT_DIR) \
   --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(foreach master,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,--cell-lef $(SRAM_DIR)/lef/$(master).lef)
+  $(foreach master,$(SRAM_MASTERS),--cell-lef $(SRAM_DIR)/lef/$(master).lef)
 
 # Timed arcs of one grade, mode and corner into the folder given last
 view_readback = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HANDOFF_DIR) VIEW_DB=$(HANDOFF_DB) \

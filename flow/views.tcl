@@ -2,7 +2,10 @@ set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set out_dir $::env(VIEW_OUT)
 set view $::env(VIEW)
-set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set sram_masters $::env(SRAM_MASTERS)
+if {![llength $sram_masters]} {
+  error "views: SRAM_MASTERS names no SRAM master"
+}
 source [file join [file dirname [info script]] spef_scale.tcl]
 
 set_thread_count $::env(VIEW_THREADS)

@@ -2,7 +2,10 @@ set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
-set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set sram_masters $::env(SRAM_MASTERS)
+if {![llength $sram_masters]} {
+  error "readback: SRAM_MASTERS names no SRAM master"
+}
 
 set_thread_count $::env(VIEW_THREADS)
 

@@ -18,9 +18,46 @@ CHAIN_COUNT = 32
 CHAIN_LIMIT = 300
 SIGNAL_LAYERS = ("Metal1", "Metal5")
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-SP_MASTER = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-TP_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 SYNCHRONIZER = re.compile(r"\bstage[12]\b")
+
+# MEMORY TABLES
+SINGLE_PORT_512X32 = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+SINGLE_PORT_512X64 = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+SINGLE_PORT_512X16 = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+TWO_PORT_512X32 = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+ROLES = ("template", "reference", "capture")
+TEMPLATE_ROW = [(f"T{index}", "template", SINGLE_PORT_512X32, "N", "N") for index in range(4)]
+CAPTURE_STACK = [("C0", "capture", TWO_PORT_512X32, "N", "E"), ("C1", "capture", TWO_PORT_512X32, "FS", "E")]
+
+# Each bank has a role, a master, an orientation and the core edges it is
+# flush with. A stack pair names the lower bank first.
+DESIGNS = {
+    "ilama_dpd": {
+        "banks": TEMPLATE_ROW + [(f"R{index}", "reference", SINGLE_PORT_512X32, "FS", "S") for index in range(3)]
+                 + CAPTURE_STACK,
+        "stacks": [("C1", "C0")],
+        "chip_between": ("T1", "T2"),
+        "dac_between": None,
+    },
+    "ilama_dpd_ref64": {
+        "banks": TEMPLATE_ROW + [("R0", "reference", SINGLE_PORT_512X64, "FS", "SW"),
+                                 ("R1", "reference", SINGLE_PORT_512X16, "FS", "SE")] + CAPTURE_STACK,
+        "stacks": [("R1", "C1"), ("C1", "C0")],
+        "chip_between": ("T1", "T2"),
+        "dac_between": ("R0", "R1"),
+    },
+}
+BANK_PATHS = (
+    ("T", "template", re.compile(r"u_tx\.g_bank\\?\[(\d+)\\?\]")),
+    ("R", "reference", re.compile(r"u_ref_buf\.u_r(\d)")),
+    ("C", "capture", re.compile(r"u_c(\d)\b")),
+)
+COUNT_WORDS = {8: "eight", 9: "nine"}
+EDGE_WORDS = {"N": "north", "S": "south", "E": "east", "W": "west",
+              "SW": "south-west corner", "SE": "south-east corner"}
+EDGE_SIDES = {"N": (3, "top"), "S": (1, "bottom"), "E": (2, "right"), "W": (0, "left")}
+ORIENT_WORDS = {"N": "unrotated", "FS": "mirrored"}
+PIN_WORDS = {"N": "pins south", "FS": "pins north"}
 
 AHB_PORTS = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready",
              "hreadyout", "hrdata", "hresp", "hclk", "hresetn"]
@@ -59,6 +96,23 @@ def read_lef(paths):
                 "pins": pins,
             }
     return masters
+
+
+# The cells' LEF and that of each master in SRAM_MASTERS
+def kit_lefs():
+    memories = os.environ.get("SRAM_MASTERS", "").split()
+    if not memories:
+        raise Failure("SRAM_MASTERS names no SRAM master")
+    platform = os.environ.get("PLATFORM_DIR", "")
+    sram = os.environ.get("SRAM_DIR", "")
+    return ([os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
+            + [os.path.join(sram, "lef", memory + ".lef") for memory in memories])
+
+
+def design_plan(name):
+    if name not in DESIGNS:
+        raise Failure(f"no memory table for design {name}, only for {', '.join(DESIGNS)}")
+    return DESIGNS[name]
 
 
 # DEF
@@ -263,49 +317,78 @@ def check_outline(report, layout, masters):
     return core
 
 
-def check_macros(report, layout, masters, core, halo):
-    banks = {"template": [], "reference": [], "capture": []}
+def find_banks(layout, masters):
+    banks = {}
+    problems = []
     for name, component in layout["components"].items():
-        if component["master"] == TP_MASTER:
-            banks["capture"].append(name)
-        elif component["master"] == SP_MASTER:
-            banks["reference" if "ref" in name.lower() else "template"].append(name)
-    natural = lambda name: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", name)]
-    for group in banks.values():
-        group.sort(key=natural)
-    counts = tuple(len(banks[g]) for g in ("template", "reference", "capture"))
-    report.check("nine SRAMs: 4 template, 3 reference, 2 capture", counts == (4, 3, 2), f"found {counts}")
-    if counts != (4, 3, 2):
-        raise Failure("SRAMs missing, no further macro checks")
+        if masters[component["master"]]["class"] != "BLOCK":
+            continue
+        bank = next(((prefix + match.group(1), role) for prefix, role, path in BANK_PATHS
+                     for match in [path.match(name)] if match), None)
+        if bank is None:
+            problems.append(f"{name} is on no bank's path")
+        elif bank in banks:
+            problems.append(f"{bank[0]} twice, {banks[bank]} and {name}")
+        else:
+            banks[bank] = name
+    return banks, problems
+
+
+def check_macros(report, layout, masters, core, halo, plan):
+    table = {bank: (role, master, orient, edge) for bank, role, master, orient, edge in plan["banks"]}
+    found, problems = find_banks(layout, masters)
+    banks = {bank: name for (bank, _), name in found.items()}
+    problems += [f"{bank} missing" for bank in table if bank not in banks]
+    problems += [f"{bank} {banks[bank]} is not in the table" for bank in banks if bank not in table]
+    complete = not problems
+    problems += [f"{bank} {banks[bank]} is {layout['components'][banks[bank]]['master']}, not {table[bank][1]}"
+                 for bank in table if bank in banks and layout["components"][banks[bank]]["master"] != table[bank][1]]
+    expected = tuple(sum(role == entry[0] for entry in table.values()) for role in ROLES)
+    counts = tuple(sum(role == other for _, other in found) for role in ROLES)
+    label = f"{COUNT_WORDS.get(len(table), len(table))} SRAMs: " + ", ".join(
+        f"{count} {role}" for count, role in zip(expected, ROLES))
+    report.check(label, not problems, "; ".join([f"found {counts}"] + problems))
+    if not complete:
+        raise Failure("SRAMs differ from the table, no further macro checks")
 
     boxes = {}
-    for name in sum(banks.values(), []):
+    for name in banks.values():
         component = layout["components"][name]
         if not component["placed"]:
             raise Failure(f"{name} is not placed")
         boxes[name] = macro_box(component, masters[component["master"]])
     close = lambda a, b: abs(a - b) < 0.01
+    orient = lambda bank: layout["components"][banks[bank]]["orient"]
+    bank_box = lambda bank: boxes[banks[bank]]
 
-    for index, name in enumerate(banks["template"]):
-        component = layout["components"][name]
-        report.check(f"T{index} north, unrotated, pins south",
-                     component["orient"] == "N" and close(boxes[name][3], core[3]),
-                     f"{name} {component['orient']} top {boxes[name][3]:.2f}")
-    xs = [boxes[name][0] for name in banks["template"]]
-    report.check("T0 to T3 from west to east", xs == sorted(xs))
-    for index, name in enumerate(banks["reference"]):
-        component = layout["components"][name]
-        report.check(f"R{index} south, mirrored, pins north",
-                     component["orient"] == "FS" and close(boxes[name][1], core[1]),
-                     f"{name} {component['orient']} bottom {boxes[name][1]:.2f}")
-    c0, c1 = banks["capture"]
-    report.check("C0 unrotated above C1 mirrored",
-                 layout["components"][c0]["orient"] == "N" and layout["components"][c1]["orient"] == "FS"
-                 and boxes[c0][1] > boxes[c1][3],
-                 f"{layout['components'][c0]['orient']} / {layout['components'][c1]['orient']}")
-    report.check("capture banks flush with the east core edge",
-                 close(boxes[c0][2], core[2]) and close(boxes[c1][2], core[2]))
-    gap = boxes[c0][1] - boxes[c1][3]
+    # ROWS ON THE NORTH AND SOUTH EDGES
+    for role in ("template", "reference"):
+        row = [bank for bank in table if table[bank][0] == role]
+        for bank in row:
+            _, _, wanted, edge = table[bank]
+            sides = [EDGE_SIDES[side] for side in edge]
+            flush = all(close(bank_box(bank)[index], core[index]) for index, _ in sides)
+            report.check(f"{bank} {EDGE_WORDS[edge]}, {ORIENT_WORDS[wanted]}, {PIN_WORDS[wanted]}",
+                         orient(bank) == wanted and flush,
+                         f"{banks[bank]} {orient(bank)} "
+                         + " ".join(f"{word} {bank_box(bank)[index]:.2f}" for index, word in sides))
+        if role == "template":
+            xs = [bank_box(bank)[0] for bank in row]
+            report.check(f"{row[0]} to {row[-1]} from west to east", xs == sorted(xs))
+
+    # STACKS AND THE CAPTURE CHANNEL
+    for lower, upper in plan["stacks"]:
+        report.check(f"{upper} {ORIENT_WORDS[table[upper][2]]} above {lower} {ORIENT_WORDS[table[lower][2]]}",
+                     orient(upper) == table[upper][2] and orient(lower) == table[lower][2]
+                     and bank_box(upper)[1] > bank_box(lower)[3],
+                     f"{orient(upper)} / {orient(lower)}")
+    capture = [bank for bank in table if table[bank][0] == "capture"]
+    edge = table[capture[0]][3]
+    index = EDGE_SIDES[edge][0]
+    report.check(f"capture banks flush with the {EDGE_WORDS[edge]} core edge",
+                 all(table[bank][3] == edge and close(bank_box(bank)[index], core[index]) for bank in capture))
+    upper, lower = capture
+    gap = bank_box(upper)[1] - bank_box(lower)[3]
     report.check(f"capture channel {CAPTURE_CHANNEL_UM[0]:.0f} to {CAPTURE_CHANNEL_UM[1]:.0f} um",
                  CAPTURE_CHANNEL_UM[0] <= gap <= CAPTURE_CHANNEL_UM[1], f"{gap:.2f} um")
 
@@ -340,10 +423,10 @@ def check_macros(report, layout, masters, core, halo):
 
     unplaced = [name for name, c in layout["components"].items() if not c["placed"]]
     report.check("every instance placed", not unplaced, "; ".join(unplaced[:3]))
-    return banks, boxes
+    return {bank: boxes[name] for bank, name in banks.items()}
 
 
-def check_pins(report, layout, banks, boxes):
+def check_pins(report, layout, plan, boxes):
     die = layout["die"]
     side_of = {}
     for side, bases in PORT_SIDES:
@@ -375,16 +458,20 @@ def check_pins(report, layout, banks, boxes):
                  len(clocks) == 2 and dac_x and all(min(dac_x) < x < max(dac_x) for x in clocks)
                  and all(abs(x - middle) < 0.1 * (die[2] - die[0]) for x in clocks),
                  " ".join(f"{x:.1f}" for x in clocks))
-    t1, t2 = banks["template"][1], banks["template"][2]
+    if plan["dac_between"]:
+        west, east = plan["dac_between"]
+        report.check(f"DAC pins between {west} and {east}",
+                     dac_x and boxes[west][2] < min(dac_x) and max(dac_x) < boxes[east][0],
+                     f"{min(dac_x):.1f} to {max(dac_x):.1f}" if dac_x else "no DAC pins")
+    west, east = plan["chip_between"]
     chip = [p["x"] for n, p in pins.items() if n.startswith("chip_") and p["x"] is not None]
-    report.check("chip port between T1 and T2",
-                 chip and boxes[t1][2] < min(chip) and max(chip) < boxes[t2][0])
+    report.check(f"chip port between {west} and {east}",
+                 chip and boxes[west][2] < min(chip) and max(chip) < boxes[east][0])
     ahb = [p["x"] for n, p in pins.items() if base_name(n) in AHB_PORTS and p["x"] is not None]
     report.check("AHB, hclk and hresetn in the north-east", ahb and min(ahb) > middle)
-    c0, c1 = banks["capture"]
     adc = [p["y"] for n, p in pins.items() if base_name(n) in ("adc_data", "adc_clk") and p["y"] is not None]
     report.check("ADC bus and adc_clk in the capture channel",
-                 adc and boxes[c1][3] < min(adc) and max(adc) < boxes[c0][1])
+                 adc and boxes["C1"][3] < min(adc) and max(adc) < boxes["C0"][1])
     high = [n for n, p in pins.items()
             if p["layer"] not in LAYER_ORDER[LAYER_ORDER.index(SIGNAL_LAYERS[0]):LAYER_ORDER.index(SIGNAL_LAYERS[1]) + 1]]
     report.check("signal ports on Metal1 to Metal5", not high, "; ".join(high[:5]))
@@ -535,25 +622,20 @@ def main():
         description="Check a placed ilama_dpd DEF against the floorplan and scan targets.")
     parser.add_argument("def_file")
     parser.add_argument("--chains", required=True, help="chain order written by the stitch step")
+    parser.add_argument("--design", default=os.environ.get("DESIGN"), help="design whose memory table applies")
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(__file__), "..", "flow"))
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--halo", type=float, default=10.0)
     args = parser.parse_args()
 
-    lefs = args.lef
-    if not lefs:
-        platform = os.environ.get("PLATFORM_DIR", "")
-        sram = os.environ.get("SRAM_DIR", "")
-        lefs = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
-                os.path.join(sram, "lef", SP_MASTER + ".lef"), os.path.join(sram, "lef", TP_MASTER + ".lef")]
-
     report = Report()
     try:
-        masters = read_lef(lefs)
+        plan = design_plan(args.design)
+        masters = read_lef(args.lef or kit_lefs())
         layout = read_def(args.def_file)
         core = check_outline(report, layout, masters)
-        banks, boxes = check_macros(report, layout, masters, core, args.halo)
-        check_pins(report, layout, banks, boxes)
+        boxes = check_macros(report, layout, masters, core, args.halo, plan)
+        check_pins(report, layout, plan, boxes)
         design = Design(layout, masters)
         check_controllers(report, design)
         check_chains(report, design, args.chains)

@@ -7,17 +7,23 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import SP_MASTER, TP_MASTER, Design, Failure, read_def, read_lef
+from check_floorplan import (SINGLE_PORT_512X16, SINGLE_PORT_512X32, SINGLE_PORT_512X64, TWO_PORT_512X32, Design,
+                             Failure, design_plan, kit_lefs, read_def, read_lef)
 
 # READ BUDGETS
-# Wire time left to a read at 131.04 MHz at the slow corner, at the worst end
-# of each macro type's budget, and the read delay per um of distance from the
-# output pin to its flop, fitted to the read paths of a placed layout (Budgets).
-WIRE_NS = {SP_MASTER: 0.31, TP_MASTER: 0.12}
+# Wire time left to a read at the slow corner, at the worst end of each
+# master's budget at the grade that the layout is built at, and the read delay
+# per um of distance from the output pin to its flop, fitted to the read paths
+# of a placed layout (Budgets). The 124.8 MHz figures apply the same budget to
+# the 8.0128 ns period and to each master's own clock to output.
+WIRE_NS = {
+    "131.04": {SINGLE_PORT_512X32: 0.31, TWO_PORT_512X32: 0.12},
+    "124.8": {SINGLE_PORT_512X32: 0.69, SINGLE_PORT_512X64: 0.64, SINGLE_PORT_512X16: 0.82, TWO_PORT_512X32: 0.50},
+}
 NS_PER_UM = 0.00135
-READ_PORT = {SP_MASTER: "A", TP_MASTER: "B"}
-TYPE_NAME = {SP_MASTER: "single-port", TP_MASTER: "two-port"}
-MACRO_COUNT = {SP_MASTER: 7, TP_MASTER: 2}
+READ_PORT = {SINGLE_PORT_512X32: "A", SINGLE_PORT_512X64: "A", SINGLE_PORT_512X16: "A", TWO_PORT_512X32: "B"}
+TYPE_NAME = {SINGLE_PORT_512X32: "single-port", SINGLE_PORT_512X64: "wide single-port",
+             SINGLE_PORT_512X16: "narrow single-port", TWO_PORT_512X32: "two-port"}
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv)_")
 FLOP = re.compile(r"sg13g2_s?df")
 FIT_UM = 600.0
@@ -151,23 +157,35 @@ def main():
     parser.add_argument("--timing", help="read paths at placement, with their slack, from read_flop_timing.tcl")
     parser.add_argument("--report", required=True, help="report to write (reStructuredText)")
     parser.add_argument("--reads", help="table of every read to write, tab-separated")
+    parser.add_argument("--design", default=os.environ.get("DESIGN"), help="design whose memory table applies")
+    parser.add_argument("--grade", default=os.environ.get("LAYOUT_GRADE"), help="grade of the layout in MHz")
     args = parser.parse_args()
-
-    lefs = args.lef
-    if not lefs:
-        platform = os.environ.get("PLATFORM_DIR", "")
-        sram = os.environ.get("SRAM_DIR", "")
-        lefs = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
-                os.path.join(sram, "lef", SP_MASTER + ".lef"), os.path.join(sram, "lef", TP_MASTER + ".lef")]
-    limits = {master: WIRE_NS[master] / NS_PER_UM for master in WIRE_NS}
 
     failures = []
     findings = []
     reads = []
     summary = []
+    memories = []
+    limits = {}
+    wire = {}
     fit_line = None
     timing = None
     try:
+        plan = design_plan(args.design)
+        counts = {}
+        for _, _, memory, _, _ in plan["banks"]:
+            counts[memory] = counts.get(memory, 0) + 1
+        memories = list(counts)
+        if not args.grade:
+            raise Failure("no grade, give --grade or LAYOUT_GRADE")
+        grade = f"{float(args.grade):g}"
+        wire = WIRE_NS.get(grade, {})
+        missing = [memory for memory in memories if memory not in wire]
+        if missing:
+            raise Failure(f"no read budget at {grade} MHz for {', '.join(missing)}")
+        limits = {memory: wire[memory] / NS_PER_UM for memory in memories}
+
+        lefs = args.lef or kit_lefs()
         masters = read_lef(lefs)
         centres = read_pin_centres(lefs)
         layout = read_def(args.def_file)
@@ -175,12 +193,12 @@ def main():
         timing = read_timing(args.timing) if args.timing else None
 
         macros = {master: sorted(name for name, component in layout["components"].items()
-                                 if component["master"] == master) for master in WIRE_NS}
-        for master, count in MACRO_COUNT.items():
+                                 if component["master"] == master) for master in memories}
+        for master, count in counts.items():
             if len(macros[master]) != count:
                 failures.append(f"{len(macros[master])} {master}, {count} expected")
 
-        for master in WIRE_NS:
+        for master in memories:
             port = READ_PORT[master]
             for macro in macros[master]:
                 component = layout["components"][macro]
@@ -235,14 +253,15 @@ def main():
         if timing is not None:
             points = [(master, read[6], read[7]) for read in reads
                       for master in [read[1]] if read[7] is not None and read[6] <= FIT_UM]
-            if len({kind for kind, _, _ in points}) == len(WIRE_NS) and len(points) > 2 * len(WIRE_NS):
+            if len({kind for kind, _, _ in points}) == len(memories) and len(points) > 2 * len(memories):
                 slope, intercepts = fit(points)
                 fit_line = (f"Fit of read slack on distance over {len(points)} reads within {FIT_UM:.0f} um: "
                             f"{slope * 1000:.2f} ps per um (used {NS_PER_UM * 1000:.2f}), slack at zero distance "
                             + ", ".join(f"{TYPE_NAME[kind]} {value:.3f} ns" for kind, value in sorted(intercepts.items()))
                             + ".")
             else:
-                fit_line = f"Too few reads within {FIT_UM:.0f} um of both macro types for a fit."
+                fit_line = (f"Too few reads within {FIT_UM:.0f} um of {'both' if len(memories) == 2 else 'all'} "
+                            "macro types for a fit.")
     except Exception as error:
         failures.append(f"check stopped: {type(error).__name__}: {error}")
 
@@ -258,10 +277,13 @@ def main():
     headers = ("macro", "type", "reads", "worst um", "limit um", "over", "worst slack ns", "result", "farthest flop")
     lines = ["SRAM read flops", "===============", "",
              f"Layout {args.def_file}. The distance runs from the centre of each used read output pin to the "
-             "data pin of the first flop behind it, through any buffers and inverters, and is Manhattan. "
-             f"At {NS_PER_UM * 1000:.2f} ps per um the limit is {limits[SP_MASTER]:.0f} um for single-port reads "
-             f"({WIRE_NS[SP_MASTER]:.2f} ns of wire) and {limits[TP_MASTER]:.0f} um for two-port reads "
-             f"({WIRE_NS[TP_MASTER]:.2f} ns).", ""]
+             "data pin of the first flop behind it, through any buffers and inverters, and is Manhattan."]
+    if limits:
+        terms = [f"{limits[memory]:.0f} um for {TYPE_NAME[memory]} reads ({wire[memory]:.2f} ns)" for memory in memories]
+        terms[0] = terms[0].replace(" ns)", " ns of wire)")
+        listed = ", ".join(terms[:-1]) + " and " + terms[-1] if len(terms) > 1 else terms[0]
+        lines[-1] += f" At {NS_PER_UM * 1000:.2f} ps per um the limit is {listed}."
+    lines.append("")
     if timing is not None:
         lines += [f"Worst slack is the setup slack of the read paths in {args.timing}.", ""]
         if fit_line:

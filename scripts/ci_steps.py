@@ -9,7 +9,9 @@ def main(steps):
     for step in steps:
         start = time.time()
         print(f"ci: {step} ...", flush=True)
-        status = subprocess.call(["make", "--no-print-directory", step])
+        # A step of the derivative is written goal@design.
+        goal, _, design = step.partition("@")
+        status = subprocess.call(["make", "--no-print-directory", goal] + ([f"DESIGN={design}"] if design else []))
         seconds = time.time() - start
         if status == 0:
             passed.append(step)

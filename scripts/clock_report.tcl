@@ -14,6 +14,10 @@ set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
+set sram_masters $::env(SRAM_MASTERS)
+if {![llength $sram_masters]} {
+  error "clock report: SRAM_MASTERS names no SRAM master"
+}
 if {$corner eq "slow"} {
   set cell_lib sg13g2_stdcell_slow_1p08V_125C
   set sram_suffix slow_1p08V_125C
@@ -26,7 +30,7 @@ if {$corner eq "slow"} {
 
 # DESIGN
 read_liberty $platform_dir/lib/$cell_lib.lib
-foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
 }
 read_db $::env(CLOCK_DB)

@@ -2,6 +2,10 @@ set corner $::env(SDF_CORNER)
 set platform_dir $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] .. flow spef_scale.tcl]
 set sram_dir $::env(SRAM_DIR)
+set sram_masters $::env(SRAM_MASTERS)
+if {![llength $sram_masters]} {
+  error "occ_pulses_sdf: SRAM_MASTERS names no SRAM master"
+}
 
 # LIBRARIES OF THE CORNER
 dict set corner_suffix slow {slow_1p08V_125C slow_1p08V_125C 1.12}
@@ -11,7 +15,7 @@ if {![dict exists $corner_suffix $corner]} {
 }
 lassign [dict get $corner_suffix $corner] cell_suffix sram_suffix capacitance_scale
 read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib
-foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_$sram_suffix.lib
 }
 

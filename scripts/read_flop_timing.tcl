@@ -1,10 +1,14 @@
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set odb $::env(READ_TIMING_ODB)
+set sram_masters $::env(SRAM_MASTERS)
+if {![llength $sram_masters]} {
+  error "read_flop_timing: SRAM_MASTERS names no SRAM master"
+}
 
 # SLOW CORNER
 read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
 read_db $odb
@@ -46,6 +50,9 @@ set macros 0
 foreach cell [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
+  if {$master ni $sram_masters} {
+    error "read_flop_timing: $name is $master, which SRAM_MASTERS does not name"
+  }
   switch -glob $master {
     RM_IHPSG13_1P_* { set port A }
     RM_IHPSG13_2P_* { set port B }
@@ -72,8 +79,8 @@ foreach cell [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
       [format %.4f [expr {[[$end path] arrival] * 1e9}]] [format %.4f [expr {[$end margin] * 1e9}]]] \t]
   }
 }
-if {$macros != 9} {
-  error "read_flop_timing: $macros SRAMs found, 9 expected"
+if {!$macros} {
+  error "read_flop_timing: no SRAM found"
 }
 
 set channel [open $::env(READ_TIMING_FILE) w]

@@ -1,13 +1,17 @@
 set platform_dir $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] .. flow spef_scale.tcl]
 set sram_dir $::env(SRAM_DIR)
+set sram_masters $::env(SRAM_MASTERS)
+if {![llength $sram_masters]} {
+  error "scan_en_windows: SRAM_MASTERS names no SRAM master"
+}
 set work_dir $::env(SCAN_EN_WORK)
 set odb $::env(SCAN_EN_ODB)
 file mkdir $work_dir
 
 # SLOW CORNER
 read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
 read_db $odb

@@ -7,11 +7,11 @@ work=$3
 mkdir -p "$work"
 bad=$work/flipped_macro.def
 
-# The first unrotated single-port bank is turned upside down, so its pins face
+# The first unrotated template bank is turned upside down, so its pins face
 # the core edge, and the check must refuse it.
-sed -E '0,/(RM_IHPSG13_1P_512x32_c2_bm_bist \+ (FIXED|FIRM|PLACED) \( [0-9]+ [0-9]+ \)) N ;/s//\1 FS ;/' "$good" > "$bad"
+sed -E '0,/(- u_tx\.g_bank\S* RM_IHPSG13_\S+ \+ (FIXED|FIRM|PLACED) \( [0-9]+ [0-9]+ \)) N ;/s//\1 FS ;/' "$good" > "$bad"
 if cmp -s "$good" "$bad"; then
-  echo "flipped_macro: no unrotated single-port bank found in $good"
+  echo "flipped_macro: no unrotated template bank found in $good"
   exit 1
 fi
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: floorplan_unchained_flop.py GOOD_DEF CHAIN_FILE WORK_DIR
+# usage: floorplan_unchained_flop.py GOOD_DEF CHAIN_FILE WORK_DIR [CHECK_OPTION ...]
 
 import re
 import subprocess
@@ -73,17 +73,17 @@ def unchain(text, chains_text, flop, before, after):
     return text, "\n".join(lines) + "\n"
 
 
-def run_check(def_path, chains_path, report_path):
-    result = subprocess.run([sys.executable, str(CHECK), str(def_path), "--chains", str(chains_path)],
+def run_check(def_path, chains_path, report_path, options):
+    result = subprocess.run([sys.executable, str(CHECK), str(def_path), "--chains", str(chains_path)] + options,
                             capture_output=True, text=True)
     Path(report_path).write_text(result.stdout + result.stderr)
     return result.returncode, result.stdout
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: floorplan_unchained_flop.py GOOD_DEF CHAIN_FILE WORK_DIR")
-    good, chains, work = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
+    if len(sys.argv) < 4:
+        raise SystemExit("usage: floorplan_unchained_flop.py GOOD_DEF CHAIN_FILE WORK_DIR [CHECK_OPTION ...]")
+    good, chains, work, options = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3]), sys.argv[4:]
     work.mkdir(parents=True, exist_ok=True)
     text = good.read_text()
     chain = read_chain(chains, CHAIN)
@@ -104,7 +104,7 @@ def main():
         chains_path = work / f"{case}_chains.txt"
         def_path.write_text(case_text)
         chains_path.write_text(bad_chains)
-        code, output = run_check(def_path, chains_path, work / f"{case}.txt")
+        code, output = run_check(def_path, chains_path, work / f"{case}.txt", options)
         caught = [line for line in output.splitlines() if line.startswith("FAIL  every scan flop in a chain")]
         name = spare if case == "renamed" else flop
         if code == 0 or not caught:

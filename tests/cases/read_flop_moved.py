@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: read_flop_moved.py GOOD_DEF WORK_DIR
+# usage: read_flop_moved.py GOOD_DEF WORK_DIR [CHECK_OPTION ...]
 
 import re
 import subprocess
@@ -8,12 +8,13 @@ from pathlib import Path
 
 CHECK = Path(__file__).resolve().parents[2] / "scripts" / "check_read_flops.py"
 MOVE_UM = 600.0
+BEYOND_UM = 100.0
 
 
-def run_check(def_path, work, name):
+def run_check(def_path, work, name, options):
     reads = work / f"{name}_reads.tsv"
     result = subprocess.run([sys.executable, str(CHECK), str(def_path), "--report", str(work / f"{name}.rst"),
-                             "--reads", str(reads)], capture_output=True, text=True)
+                             "--reads", str(reads)] + options, capture_output=True, text=True)
     (work / f"{name}.txt").write_text(result.stdout + result.stderr)
     return result.returncode, result.stdout, reads
 
@@ -25,14 +26,15 @@ def read_table(path):
 
 
 # The read with the most room under its limit is moved, so that the copy
-# fails on that flop alone, whatever the rest of the layout does.
+# fails on that flop alone, whatever the rest of the layout does. A limit
+# near the move takes the flop further, to BEYOND_UM past the limit.
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: read_flop_moved.py GOOD_DEF WORK_DIR")
-    good, work = Path(sys.argv[1]), Path(sys.argv[2])
+    if len(sys.argv) < 3:
+        raise SystemExit("usage: read_flop_moved.py GOOD_DEF WORK_DIR [CHECK_OPTION ...]")
+    good, work, options = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3:]
     work.mkdir(parents=True, exist_ok=True)
 
-    _, good_output, good_reads = run_check(good, work, "good")
+    _, good_output, good_reads = run_check(good, work, "good", options)
     if not good_reads.is_file():
         print(good_output)
         raise SystemExit("read_flop_moved: the check wrote no reads for the good layout")
@@ -55,21 +57,22 @@ def main():
         raise SystemExit(f"read_flop_moved: {flop} is not placed in {good}")
     x, y = float(match.group(2)) / units, float(match.group(3)) / units
     pin_x, pin_y = float(read["pin_x"]), float(read["pin_y"])
-    moves = [(x + dx, y + dy) for dx, dy in ((MOVE_UM, 0), (-MOVE_UM, 0), (0, MOVE_UM), (0, -MOVE_UM))]
+    move = max(MOVE_UM, float(read["limit_um"]) - float(read["distance_um"]) + BEYOND_UM)
+    moves = [(x + dx, y + dy) for dx, dy in ((move, 0), (-move, 0), (0, move), (0, -move))]
     moves = [(nx, ny) for nx, ny in moves if die[0] <= nx <= die[2] - 10 and die[1] <= ny <= die[3] - 10]
     if not moves:
-        raise SystemExit(f"read_flop_moved: {flop} cannot move {MOVE_UM:.0f} um inside the die")
+        raise SystemExit(f"read_flop_moved: {flop} cannot move {move:.0f} um inside the die")
     new_x, new_y = max(moves, key=lambda point: abs(point[0] - pin_x) + abs(point[1] - pin_y))
     bad = work / "moved_read_flop.def"
     bad.write_text(text[:match.start()] + f"{match.group(1)}{round(new_x * units)} {round(new_y * units)}{match.group(4)}"
                    + text[match.end():])
 
-    code, output, _ = run_check(bad, work, "moved")
+    code, output, _ = run_check(bad, work, "moved", options)
     expected = re.compile(rf"^FAIL  {re.escape(read['macro'])}/{re.escape(read['pin'])} -> {re.escape(flop)}/\S+ "
                           r"([0-9.]+) um", re.M)
     caught = expected.search(output)
     print(f"read_flop_moved: {flop} behind {read['macro']}/{read['pin']}, {float(read['distance_um']):.1f} um "
-          f"(limit {float(read['limit_um']):.0f} um), moved {MOVE_UM:.0f} um to ({new_x:.2f}, {new_y:.2f})")
+          f"(limit {float(read['limit_um']):.0f} um), moved {move:.0f} um to ({new_x:.2f}, {new_y:.2f})")
     if code == 0 or not caught:
         print("\n".join(line for line in output.splitlines() if flop in line or not line.startswith("FAIL")))
         print(f"read_flop_moved: the copy with {flop} moved was not refused on that flop (exit code {code})")

@@ -4,10 +4,14 @@ set chains $::env(UNCHAINED_CHAINS)
 set work_dir $::env(UNCHAINED_DIR)
 set chain 0
 set position 1
+set sram_masters $::env(SRAM_MASTERS)
+if {![llength $sram_masters]} {
+  error "unchained_flop: SRAM_MASTERS names no SRAM master"
+}
 file mkdir $work_dir
 
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+foreach master $sram_masters {
   read_liberty $::env(SRAM_DIR)/lib/${master}_slow_1p08V_125C.lib
 }
 read_db $odb
