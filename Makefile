@@ -138,9 +138,13 @@ equiv-final: synth
 
 test: model-test lint bench-lms signoff-quick signoff-lock-131
 
-CI_STEPS := model-test lint bench-lms signoff-quick signoff-lock-131 synth pnr-place check-stage equiv-placed \
-  signoff-early check-floorplan check-floorplan-bad check-read-flops check-read-flops-bad check-floorplan-spares-bad check-stage-spares-bad \
-  check-spares check-spares-bad checks checks-bad
+# The derivative's steps name it after an @ (scripts/ci_steps.py). Its
+# two-bank reference buffer exists only under its define, so its function
+# groups run as well as the base's.
+CI_DESIGN_STEPS := signoff-quick lint synth pnr-place check-stage equiv-placed signoff-early \
+  check-floorplan check-floorplan-bad check-floorplan-master-bad check-read-flops check-read-flops-bad \
+  check-floorplan-spares-bad check-stage-spares-bad check-spares check-spares-bad checks checks-bad
+CI_STEPS := model-test bench-lms signoff-lock-131 $(CI_DESIGN_STEPS) $(addsuffix @ilama_dpd_ref64,$(CI_DESIGN_STEPS))
 
 ci:
 	$(PYTHON) scripts/ci_steps.py $(CI_STEPS)

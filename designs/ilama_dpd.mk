@@ -11,3 +11,8 @@ CORE_SIZE := 2093.76 1394.82
 # SPARES
 # Clusters placed since release 2.0
 SPARES_CLUSTERS := 31
+
+# RELEASES AND PINS
+RELEASES := 3.0
+PINS_REFERENCE := flow/pins/release_1_1.pins
+PINS_OPTIONS :=

@@ -21,3 +21,10 @@ PIN_SOUTH_SHIFT := -88.80
 # SPARES
 # Clusters that the spare grid leaves on this floorplan
 SPARES_CLUSTERS := 29
+
+# RELEASES AND PINS
+# The derived pin list holds the signal pins, so the supply pins of the
+# abstract are compared with the final DEF alone.
+RELEASES := 4.0
+PINS_REFERENCE := $(PIN_LIST)
+PINS_OPTIONS := --signals

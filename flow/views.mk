@@ -6,21 +6,22 @@ PNR_SDC ?= constraints/ilama_dpd.sdc
 VIEW_THREADS ?= 4
 
 # RELEASES
-# Release 3.0 is the layout of the release flow, built at the 131.04 MHz grade
-# and signed off at both grades. Releases 2.0 and 2.1 are rebuilt from commit
-# ce02a43, and releases 1.0 and 1.1 from commit ec745d2 (make signoff, make
-# handoff). The pins of release 1.1, which later releases keep, stay in a
+# Each design names its releases (designs/NAME.mk). The base's release 3.0 is
+# the layout of the release flow, built at the 131.04 MHz grade and signed
+# off at both grades, and the derivative's release 4.0 is built and signed
+# off at 124.8 MHz. Releases 2.0 and 2.1 are rebuilt from commit ce02a43, and
+# releases 1.0 and 1.1 from commit ec745d2 (make signoff, make handoff). The
+# pins of release 1.1, which later releases of the base keep, stay in a
 # committed pin list, flow/pins/release_1_1.pins, which
 # scripts/check_views.py pin-list wrote from the abstract of release 1.1 at
 # that commit.
-RELEASES := 3.0
-RELEASE ?= 3.0
-ifeq ($(RELEASE),3.0)
+RELEASE ?= $(firstword $(RELEASES))
+ifneq ($(filter $(RELEASE),$(RELEASES)),)
 HANDOFF_LAYOUT := $(PNR_DIR)
 HANDOFF_DB := $(PNR_DIR)/12_finish.odb
 HANDOFF_SHIFT_DIR := $(CHECK_DIR)/scan_shift
 else
-$(error RELEASE must be one of $(RELEASES))
+$(error RELEASE of $(DESIGN) must be one of $(RELEASES))
 endif
 HANDOFF_DIR ?= $(BUILD)/handoff/$(RELEASE)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -48,15 +49,21 @@ view_session = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HAND
 grade_of = $(patsubst %/,%,$(dir $(1)))
 mode_of = $(patsubst ilama_dpd_%,%,$(notdir $(1)))
 
-.PHONY: handoff handoff-release handoff-replay-bad handoff-liberty-grades handoff-liberty-grades-bad signoff signoff-own
+.PHONY: handoff handoff-design handoff-release handoff-replay-bad handoff-liberty-grades handoff-liberty-grades-bad signoff signoff-own
 
 HANDOFF_REPLAY := $(patsubst $(HANDOFF_DIR)/%.sdc,$(HANDOFF_WORK)/%.replayed,$(HANDOFF_SDC))
 
+# Every release of every design, each in its design's build folder
 handoff:
+	@status=0; for design in $(DESIGNS); do $(MAKE) --no-print-directory handoff-design DESIGN=$$design || status=1; done; exit $$status
+
+handoff-design:
 	$(foreach release,$(RELEASES),$(MAKE) --no-print-directory handoff-release RELEASE=$(release) &&) true
 
-handoff-release: $(HANDOFF_VIEWS) $(HANDOFF_REPLAY) handoff-liberty-grades
+# A design signed off at one grade has no other set of timing views to compare.
+handoff-release: $(HANDOFF_VIEWS) $(HANDOFF_REPLAY) $(if $(HANDOFF_OTHER_GRADES),handoff-liberty-grades)
 	@ls -l $(HANDOFF_VIEWS)
+	$(if $(HANDOFF_OTHER_GRADES),,@echo "handoff: $(DESIGN) is signed off at $(GRADES) MHz alone, so no second set of timing views is compared")
 
 $(HANDOFF_WORK):
 	mkdir -p $@
@@ -161,32 +168,43 @@ handoff-liberty-grades-bad: $(HANDOFF_LIB) $(HANDOFF_OTHER_LIB)
 	    --report $(HANDOFF_WORK)/$(grade)/same_grade.rst --expect-reject 'written at the same grade' &&) true
 
 # SIGN-OFF
-# The layout is rebuilt from the committed sources and signed off at both
-# grades, each with its own checks. Every step runs after an earlier failure,
-# and the target fails if any step did. The runs are kept off the lines that
-# call make, so that make -n does not start them.
+# Each design is rebuilt from the committed sources and signed off by each of
+# its configurations, with its own checks. Every step runs after an earlier
+# failure, and the target fails if any step did. The runs are kept off the
+# lines that call make, so that make -n does not start them. The designs run
+# side by side (SIGNOFF_DESIGN_JOBS), each with its own misses.
 SIGNOFF_ARGS ?=
+SIGNOFF_DESIGN_JOBS ?= 2
 SIGNOFF_STAGE := 12_finish
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
 
 # Scan shift runs on scan_clk, and the reset check, the floorplan, the read
 # flops and the equivalence have no clock period, so they run once. The
 # controller pulses, scan_en settling and the clock report run at each grade,
-# the clock report into a folder of its own.
-SIGNOFF_OWN_ONCE := check-scan-shift check-reset-x check-floorplan check-read-flops equiv-final
+# the clock report into a folder of its own. A design may add checks of its
+# own (SIGNOFF_OWN_EXTRA).
+SIGNOFF_OWN_ONCE := check-scan-shift check-reset-x check-floorplan check-read-flops equiv-final $(SIGNOFF_OWN_EXTRA)
 SIGNOFF_OWN_GRADED := check-occ-pulses check-occ-pulses-sdf check-scan-en clock-report
 SIGNOFF_OWN := $(SIGNOFF_OWN_ONCE) $(SIGNOFF_OWN_GRADED)
 SIGNOFF_OWN_VARS := CHECK_STAGE=$(SIGNOFF_STAGE) CLOCK_STAGE=$(SIGNOFF_STAGE) READ_FLOPS_DEF=$(PNR_DIR)/final.def
 
+.PHONY: signoff-design $(addprefix signoff-design-,$(DESIGNS))
+
 signoff:
+	$(MAKE) --no-print-directory -j $(SIGNOFF_DESIGN_JOBS) $(addprefix signoff-design-,$(DESIGNS))
+	@echo "signoff: every design's sign-off runs and own checks passed"
+
+$(addprefix signoff-design-,$(DESIGNS)): signoff-design-%:
+	$(MAKE) --no-print-directory signoff-design DESIGN=$*
+
+signoff-design:
 	$(MAKE) synth
 	$(MAKE) pnr-final
 	@rm -f $(SIGNOFF_MISSES)
-	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || echo "signoff run at 124.8 MHz" >> $(SIGNOFF_MISSES)
-	-signoff run $(SIGNOFF_CONFIG_131) $(SIGNOFF_ARGS) || echo "signoff run at 131.04 MHz" >> $(SIGNOFF_MISSES)
-	-$(MAKE) signoff-own || echo "own checks" >> $(SIGNOFF_MISSES)
-	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff failed:" $$(cat $(SIGNOFF_MISSES) | paste -sd ','); exit 1; fi
-	@echo "signoff: both sign-off runs and every own check passed"
+	-for config in $(SIGNOFF_CONFIGS); do signoff run $$config $(SIGNOFF_ARGS) || echo "signoff run of $$config" >> $(SIGNOFF_MISSES); done
+	-$(MAKE) signoff-own || echo "own checks of $(DESIGN)" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff of $(DESIGN) failed:" $$(cat $(SIGNOFF_MISSES) | paste -sd ','); exit 1; fi
+	@echo "signoff: $(DESIGN) passed $(words $(SIGNOFF_CONFIGS)) sign-off runs and every own check"
 
 signoff-own:
 	@passed=0; misses=""; \
@@ -237,10 +255,13 @@ view_readback = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HAN
   VIEW_THREADS=$(VIEW_THREADS) VIEW_GRADE=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(VIEWS_SDC) \
   READBACK_FILE=$(4)/sta_$(2)_$(3).tsv $(call tool_view_readback,$(4)/sta_$(2)_$(3).log)
 
-.PHONY: check-views check-views-release check-views-bad check-views-pins check-views-pins-bad $(VIEWS_CHECKS)
+.PHONY: check-views check-views-design check-views-release check-views-bad check-views-pins check-views-pins-bad $(VIEWS_CHECKS)
 
 # The release's views and its pins against those of release 1.1
 check-views:
+	@status=0; for design in $(DESIGNS); do $(MAKE) --no-print-directory check-views-design DESIGN=$$design || status=1; done; exit $$status
+
+check-views-design:
 	@passed=0; failed=0; \
 	for release in $(RELEASES); do \
 	  for goal in check-views-release check-views-pins; do \
@@ -251,20 +272,20 @@ check-views:
 	    fi; \
 	  done; \
 	done; \
-	echo "readback of release $(RELEASES) and its pins: $$passed passed, $$failed failed"; \
+	echo "readback of $(DESIGN) release $(RELEASES) and its pins: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The pins of the release must equal those of release 1.1, kept in the
-# committed pin list. The bad input moves one pin of the release's abstract.
-PINS_REFERENCE := flow/pins/release_1_1.pins
+# The pins of the release must equal those of the design's committed pin
+# list (release 1.1's for the base). The bad input moves one pin of the
+# release's abstract.
 PINS_CANDIDATE := $(HANDOFF_DIR)/ilama_dpd.lef
 check-views-pins: | $(VIEWS_CHECK_DIR)
-	$(VIEWS_CHECK) same-pins --lef $(PINS_CANDIDATE) --reference $(PINS_REFERENCE) --report $(VIEWS_CHECK_DIR)/pins_1.1.rst
+	$(VIEWS_CHECK) same-pins --lef $(PINS_CANDIDATE) --reference $(PINS_REFERENCE) $(PINS_OPTIONS) --report $(VIEWS_CHECK_DIR)/pins.rst
 
 check-views-pins-bad: | $(VIEWS_BAD_DIR)
 	$(VIEWS_CHECK) move-pin $(PINS_CANDIDATE) $(VIEWS_BAD_DIR)/moved_pin_dac_clk.lef --pin dac_clk
-	$(VIEWS_CHECK) same-pins --lef $(VIEWS_BAD_DIR)/moved_pin_dac_clk.lef --reference $(PINS_REFERENCE) \
-	  --report $(VIEWS_BAD_DIR)/pins_1.1.rst --expect-reject 'pin dac_clk differs'
+	$(VIEWS_CHECK) same-pins --lef $(VIEWS_BAD_DIR)/moved_pin_dac_clk.lef --reference $(PINS_REFERENCE) $(PINS_OPTIONS) \
+	  --report $(VIEWS_BAD_DIR)/pins.rst --expect-reject 'pin dac_clk differs'
 
 check-views-release:
 	@passed=0; failed=0; \

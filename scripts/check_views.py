@@ -1219,6 +1219,9 @@ def same_pins(arguments):
     else:
         reference, reference_pins = read_pin_list(arguments.reference)
     candidate, candidate_pins, _ = read_lef(arguments.lef)
+    if arguments.signals:
+        candidate_pins = {name: pin for name, pin in candidate_pins.items() if pin["use"] in ("SIGNAL", "CLOCK")}
+        reference_pins = {name: pin for name, pin in reference_pins.items() if pin["use"] in ("SIGNAL", "CLOCK")}
     findings = Findings()
     findings.check(candidate["name"] == reference["name"],
                    f"macro {candidate['name']} against {reference['name']}")
@@ -1235,8 +1238,8 @@ def same_pins(arguments):
         findings.check(same, f"pin {name} differs from the reference in direction, use or shapes")
         rows.append((name, len(new["shapes"]), "same" if same else "differs"))
     write_report(arguments.report, "Pins against the reference release",
-                 [f"{len(candidate_pins)} pins of {arguments.lef} against {len(reference_pins)} of "
-                  f"{arguments.reference}.\n", rst_table(["pin", "shapes", "result"], rows)])
+                 [f"{len(candidate_pins)} {'signal ' if arguments.signals else ''}pins of {arguments.lef} against "
+                  f"{len(reference_pins)} of {arguments.reference}.\n", rst_table(["pin", "shapes", "result"], rows)])
     return finish(findings, arguments.expect_reject,
                   f"views: {len(candidate_pins)} pins equal to the reference's in direction, use and shapes")
 
@@ -1280,6 +1283,7 @@ def main():
     pins.add_argument("--lef", required=True)
     pins.add_argument("--reference", required=True)
     pins.add_argument("--report", required=True)
+    pins.add_argument("--signals", action="store_true", help="signal and clock pins only, for a list without supply pins")
     pins.set_defaults(run=same_pins)
 
     spares = commands.add_parser("spares", help="name the tied-off spare flops outside the chains in a chain file")
