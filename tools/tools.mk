@@ -76,7 +76,7 @@ CHECK_SEED ?= 1
 
 tool_stage_netlist = STAGE_ODB=$(1) STAGE_NETLIST=$(2) laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit \
   scripts/stage_netlist.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
-tool_check_sim = poppy sim -nospecify --threads $(CHECK_THREADS) --seed $(CHECK_SEED) --top $(1)
+tool_check_sim = poppy sim -nospecify $(DEFINE_FLAGS) --threads $(CHECK_THREADS) --seed $(CHECK_SEED) --top $(1)
 tool_sdf_sim = poppy sim --threads $(CHECK_THREADS) --seed $(CHECK_SEED) --top $(1) -sdf $(3):$(1).dut=$(2)
 tool_stage_sdf = SDF_ODB=$(1) SDF_CORNER=$(2) SDF_FILE=$(3) laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit \
   scripts/occ_pulses_sdf.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
