@@ -344,3 +344,23 @@ read-flop-timing:
 check-read-flops-bad:
 	@test -f $(READ_FLOPS_DEF) || { echo "no DEF $(READ_FLOPS_DEF)"; exit 1; }
 	$(PYTHON) tests/cases/read_flop_moved.py $(READ_FLOPS_DEF) $(READ_FLOPS_DIR)/moved $(READ_FLOPS_DESIGN)
+
+# HOLD AT THE SRAM INPUTS
+# Hold slack, the library's requirement and the delay cells on the worst
+# path into every timed SRAM input, at the slow and the fast corner of a
+# routed stage (HOLD_STAGE), summed up by macro and pin group. It fails on
+# negative slack.
+.PHONY: sram-hold-report
+
+HOLD_STAGE ?= 12_finish
+HOLD_DIR := $(CHECK_DIR)/sram_hold
+HOLD_CORNERS := slow fast
+
+sram-hold-report:
+	@for file in $(PNR_DIR)/$(HOLD_STAGE).odb $(PNR_DIR)/$(HOLD_STAGE).spef; do test -f $$file || { echo "no $$file"; exit 1; }; done
+	mkdir -p $(HOLD_DIR)
+	$(foreach corner,$(HOLD_CORNERS),PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) HOLD_CORNER=$(corner) \
+	  HOLD_ODB=$(PNR_DIR)/$(HOLD_STAGE).odb HOLD_SPEF=$(PNR_DIR)/$(HOLD_STAGE).spef HOLD_FILE=$(HOLD_DIR)/$(corner).tsv \
+	  $(PNR) scripts/sram_hold_report.tcl > $(HOLD_DIR)/$(corner).log 2>&1 || { tail -20 $(HOLD_DIR)/$(corner).log; exit 1; };)
+	$(PYTHON) scripts/sram_hold_summary.py $(foreach corner,$(HOLD_CORNERS),--table $(corner)=$(HOLD_DIR)/$(corner).tsv) \
+	  --report $(HOLD_DIR)/sram_hold.rst
