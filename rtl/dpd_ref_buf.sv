@@ -1,4 +1,4 @@
-// Reference writer and read port of the reference banks R0 to R2.
+// Reference writer and read port of the reference banks.
 module dpd_ref_buf (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,7 +23,14 @@ module dpd_ref_buf (
   logic        read_ready;
   logic        write_clk;
   logic        read_clk;
+`ifdef ILAMA_REF64
+  localparam int BANKS = 2;
+  logic [63:0] r0_rdata;
+  logic [15:0] r1_rdata;
+`else
+  localparam int BANKS = 3;
   logic [31:0] bank_rdata [3];
+`endif
 
   assign load_word = ref_start || (ref_busy && !word_count[9]);
 
@@ -100,20 +107,24 @@ module dpd_ref_buf (
     if (!rst_n) begin
       rd_data <= '0;
     end else begin
+`ifdef ILAMA_REF64
+      rd_data <= {r1_rdata, r0_rdata};
+`else
       rd_data <= {bank_rdata[2][19:0], bank_rdata[1][29:0], bank_rdata[0][29:0]};
+`endif
     end
   end
 
   // BANK PIN REGISTERS
   // Each bank has its own copy, placed along its pin edge. The addresses share one
   // gate, open for a write, a read and in reset.
-  logic        pin_enable [3];
-  logic        pin_write [3];
-  logic [8:0]  pin_addr [3];
+  logic        pin_enable [BANKS];
+  logic        pin_write [BANKS];
+  logic [8:0]  pin_addr [BANKS];
   logic        addr_clk;
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       if (!rst_n) begin
         pin_enable[b] <= 1'b0;
         pin_write[b] <= 1'b0;
@@ -138,7 +149,7 @@ module dpd_ref_buf (
   );
 
   always_ff @(posedge addr_clk) begin
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       if (!rst_n) begin
         pin_addr[b] <= '0;
       end else if (load_word) begin
@@ -150,6 +161,25 @@ module dpd_ref_buf (
   end
 
   // BANKS
+`ifdef ILAMA_REF64
+  dpd_sram_ref #(.WIDTH(64)) u_r0 (
+    .clk    (clk),
+    .enable (pin_enable[0]),
+    .write  (pin_write[0]),
+    .addr   (pin_addr[0]),
+    .wdata  (write_word[63:0]),
+    .rdata  (r0_rdata)
+  );
+
+  dpd_sram_ref #(.WIDTH(16)) u_r1 (
+    .clk    (clk),
+    .enable (pin_enable[1]),
+    .write  (pin_write[1]),
+    .addr   (pin_addr[1]),
+    .wdata  (write_word[79:64]),
+    .rdata  (r1_rdata)
+  );
+`else
   dpd_sram_sp u_r0 (
     .clk    (clk),
     .enable (pin_enable[0]),
@@ -176,5 +206,6 @@ module dpd_ref_buf (
     .wdata  ({12'd0, write_word[79:60]}),
     .rdata  (bank_rdata[2])
   );
+`endif
 
 endmodule

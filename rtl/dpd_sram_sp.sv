@@ -28,8 +28,21 @@ module dpd_sram_sp (
     .A_BIST_BM   (32'd0)
   );
 
-`ifndef SYNTHESIS
   // PIN STABILITY
+  dpd_sram_pin_check u_pin_check (.clk(clk), .enable(enable), .write(write), .addr(addr));
+
+endmodule
+
+// Pin stability check of a single-port wrapper, for simulation only.
+// Synthesis reads an empty body and drops the instance, so the netlist keeps no trace of it.
+module dpd_sram_pin_check (
+  input  logic       clk,
+  input  logic       enable,
+  input  logic       write,
+  input  logic [8:0] addr
+);
+
+`ifndef SYNTHESIS
   // Enable, write and address must change only at the rising edge, so a value seen at
   // the falling edge must still be there just before the next rising edge.
   // A 32-bit marker rather than a flag keeps a randomly initialized simulation from
