@@ -28,3 +28,9 @@ SPARES_CLUSTERS := 29
 RELEASES := 4.0
 PINS_REFERENCE := $(PIN_LIST)
 PINS_OPTIONS := --signals
+
+# OWN CHECKS
+# Cell accounting is reported without bounds, since the bound on buffers,
+# inverters and delay cells is a target of the base alone.
+SIGNOFF_OWN_EXTRA := cell-accounting
+CELL_BOUNDS :=
