@@ -38,6 +38,11 @@ SRAM_VERILOG := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/verilog/$(master).v
 # The constraints serve both grades of the specification (Clocks). A design's
 # synthesis and layout are built at one, LAYOUT_GRADE; sign-off and the own
 # checks run at each grade of GRADES, each naming it in SDC_GRADE.
+# A grade is given on the command line. One in the environment comes from a
+# make of another design (make signoff, make ci), so it is not taken.
+ifeq ($(origin SDC_GRADE),environment)
+SDC_GRADE := $(LAYOUT_GRADE)
+endif
 SDC_GRADE ?= $(LAYOUT_GRADE)
 export SDC_GRADE
 

@@ -610,3 +610,89 @@ Weaknesses found while the checks were written:
 - The bad input of the DAC bound delays a flop on the repaired tree before
   routing (9_cts_repair), because extraction refuses the overlapping delay
   cell on a routed database.
+
+Review of release 4.0
+---------------------
+
+Release 4.0 adds the derivative ilama_dpd_ref64, whose reference buffer is
+one 512x64 and one 512x16 SRAM, on an outline of its own (specification,
+Derivative ilama_dpd_ref64). Its plan was reviewed against the requirements,
+the released project and the kit's SRAM views before the work started, and
+four findings came out of it. Run ref64_trial is the derivative's trial
+layout at 124.8 MHz, and run ref64_base_check rebuilds the base after the
+change to the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+   * - D4-1
+     - Implementation requirement 2 asks for 512x32 memories throughout,
+       with three single-port banks for the reference. The derivative has
+       eight SRAMs, two of them not 512x32, and the floorplan check of the
+       base, which expects four template, three reference and two capture
+       banks, fails on it.
+     - The derivative departs from requirement 2 by design, in this one
+       point. The base meets it and stays the design that the exit criteria
+       are judged on. The checks of the base keep their nine-SRAM rules, and
+       the floorplan check holds each design to its own memory table.
+     - ``make check-floorplan`` on both designs, and
+       ``check-floorplan-master-bad``, which puts R1 on 2P_512x32 in the
+       base and on 1P_512x32 in the derivative and was refused on both.
+   * - D4-2
+     - The flow's scripts named the two SRAM masters of the base. Synthesis
+       and the layout's setup read only their views, the bank list expected
+       4, 3 and 2 banks, and the floorplan sized the reference bank positions
+       from a width of 416.64 um. The SRAM grid covered only the listed masters, so the
+       Metal4 supply stripes of R0 and R1 would have had no straps. The read
+       flop check, the read timing, the clock report, the views, their
+       read-back and the simulator's model list also expected the masters of
+       the base.
+     - The SRAM list comes from the design's own file. Banks get their roles
+       by instance path, every position is sized from the instance's own
+       master, and the checks hold a table for each master. Every -bad case
+       runs on both designs.
+     - The base did not move. Its synthesized netlist and final DEF are
+       byte-equal to those of release 3.0, and its GDS is equal on all 36
+       layers (``make mask-list``, run ref64_base_check). The routed trial of
+       the derivative has +0.227 ns of setup and +0.049 ns of hold slack in
+       sign-off and passes 28 of 28 electrical items (run ref64_trial). CI
+       runs the derivative's flow through placement with the stage check,
+       its equivalence and its early sign-off.
+   * - D4-3
+     - The A_DIN hold of 1P_512x64 is larger than that of 1P_512x32. Built
+       to the single-port hold budget, the path from ``write_word`` into the
+       64 data pins of R0 misses hold by about 0.1 ns on every pin, and hold
+       repair adds a delay chain on each of them.
+     - R0's data pins take the 1.0 ns budget of the two-port data pins
+       (specification, Budgets, SRAM inputs).
+     - ``make sram-hold-report DESIGN=ilama_dpd_ref64`` on the routed trial
+       gives R0's data pins +0.410 ns at slow and +0.162 ns at fast, with at
+       most 2 delay cells on a pin (run ref64_trial).
+   * - D4-4
+     - The two-bank reference code exists only under the derivative's
+       define, so the coverage and mutant runs of the base never reach it. A
+       mutant on R1's enable or on the split of sample 6 (bits 63:60 in R0,
+       69:64 in R1) would not be drawn before sign-off.
+     - CI runs lock, design, bench, coverage and mutants on the derivative's
+       configuration as well as on the base.
+     - The CI steps ``signoff-quick`` and
+       ``signoff-quick@ilama_dpd_ref64``.
+
+Weaknesses of release 4.0:
+
+- The read flop limit of 1P_512x16 (607 um) lies past the 600 um range of
+  the 1.35 ps/um fit, which was made on the base layout at 131.04 MHz. The
+  trial's reads all lie within 31.1 um of their pins, so no read of the
+  trial tests the limit.
+- The derivative's pin list holds the signal pins only. Its supply pins
+  follow the grid and are compared with the final DEF alone.
+- The hold budget of R0's data pins is set at slow. At fast they need
+  0.351 to 0.398 ns, lower than at slow, and the trial leaves +0.162 ns
+  there. That margin rests on the trial's repair, and no budget holds it.
+- The derivative is laid out and signed off at 124.8 MHz alone, so its
+  constraints and timing views exist for that grade only.

@@ -2,7 +2,9 @@ Ilama-DPD integration notes
 ===========================
 
 These notes are for the owner of the chip top. The block is ``ilama_dpd``, one
-flat hard macro in IHP SG13G2 with nine SRAMs inside. Its ports and
+flat hard macro in IHP SG13G2 with nine SRAMs inside. From release 4.0 it
+also comes as the derivative ``ilama_dpd_ref64`` with eight SRAMs and a
+smaller outline (Release 4.0). Its ports and
 registers are in the interface document (Ilama-DPD interface), its function
 and budgets in the specification.
 
@@ -10,7 +12,8 @@ Views
 -----
 
 ``make handoff`` builds the views below from a clean checkout, for release
-3.0 under build/handoff/3.0. None of them is kept in the repository. The
+3.0 under build/handoff/3.0 and for the derivative under
+build/ref64/handoff/4.0. None of them is kept in the repository. The
 views of releases 2.0 and 2.1 are built at commit ce02a43, and those of
 releases 1.0 and 1.1 at commit ec745d2.
 
@@ -509,3 +512,39 @@ both grades):
      - 1.549 ns
      - 0.692 ns
      - 0.688 ns
+
+Release 4.0
+-----------
+
+Release 4.0 adds the derivative ``ilama_dpd_ref64`` beside the base. Its
+reference buffer is one 512x64 and one 512x16 SRAM in place of three 512x32
+banks, on an outline of its own (specification, Derivative ilama_dpd_ref64).
+The base keeps its release 3.0 views in build/handoff/3.0, unchanged. What the
+top sees in the derivative:
+
+- The same ports, registers and function as the base at 124.8 MHz
+  (interface document). REF0 to REF2 read the same slices of the reference
+  word as in the base.
+- The cell is named ``ilama_dpd`` in the GDS, the LEF and the Liberty views,
+  as the base is. One chip therefore takes one of the two designs, never
+  both.
+- The abstract is 2066.88 x 1379.70 um, against 2116.80 x 1417.50 um for the
+  base. The pins have the names, sides and order along each edge of the
+  base. The south pins lie 88.80 um further west, so the DAC pins keep their
+  distance from the reference bank west of them. The north pins lie 49.92 um
+  further west on the lower north edge, the east pins keep their height on
+  the new east edge, and the west pins are where they were.
+- The derivative has one grade, 124.8 MHz. Its constraints stand in the
+  folder 124.8/ alone, and its timing views are written at that grade. It
+  must not be run at 131.04 MHz.
+- ``make handoff`` writes the views of the base's list (GDS, LEF, netlist,
+  parasitics per corner, constraints per mode, Liberty per mode and corner,
+  chain order) into build/ref64/handoff/4.0, and ``make check-views`` reads
+  them back. The abstract's signal pins are compared with the derivative's
+  pin list, and its supply pins with the final DEF.
+- The derivative has its own layout, so its chain order is its own. The
+  tester's patterns must take it from the derivative's scan_chains.txt. The
+  spare grid holds 29 clusters of 12 cells.
+- The DAC port slack, the insertion delays and the power of the derivative
+  are recorded with its release run. The DAC clock window follows from its
+  DAC port slack as for release 3.0.

@@ -3,7 +3,9 @@ Ilama-DPD interface
 
 This document gives what is seen at the ports and in the registers of
 ``ilama_dpd``, fully enough to verify the block from. The function behind it is
-in the Ilama-DPD specification.
+in the Ilama-DPD specification. The derivative ``ilama_dpd_ref64`` of release
+4.0 has the same ports and registers, so this document holds for both
+designs.
 
 Ports
 -----
@@ -317,17 +319,17 @@ they answer OKAY.
      - REF0
      - R
      -
-     - reference bank R0, word haddr[10:2]
+     - [29:0] bits 29:0 of reference word haddr[10:2], samples 0 to 2
    * - 0xA800 to 0xAFFF
      - REF1
      - R
      -
-     - reference bank R1
+     - [29:0] bits 59:30 of reference word haddr[10:2], samples 3 to 5
    * - 0xB000 to 0xB7FF
      - REF2
      - R
      -
-     - reference bank R2
+     - [19:0] bits 79:60 of reference word haddr[10:2], samples 6 and 7
    * - 0xB800 to 0xBFFF
      - CAP0
      - R
@@ -342,6 +344,11 @@ they answer OKAY.
 The identity set is 1024 in coefficient 0 and zero in the others. The reset
 value of STEP is MU = 32, SHIFT = 7. The template word address w is the window
 {set, c[n-3], c[n-2], c[n-1], c[n]}.
+
+A reference word (specification, Preamble record) holds eight samples, sample
+k in bits 10k+9:10k. REF0 to REF2 read slices of that word and not of a bank,
+so they read the same whether the word is held in three banks (base) or in
+two (derivative).
 
 .. list-table:: STATUS
    :header-rows: 1

@@ -10,8 +10,11 @@ loopback ADC saw. An LMS trainer then fits new FIR coefficients from the two
 records, and a Goertzel mask monitor checks the captured spectrum against
 limits. Software reaches all of it over a 32-bit AHB-Lite port.
 
-The block is one flat level, ``ilama_dpd``, in IHP SG13G2, with nine 512x32
-SRAMs. This note is the specification. Ports and registers are in the
+The block is one flat level, ``ilama_dpd``, in IHP SG13G2. The base design
+has nine 512x32 SRAMs. From release 4.0 a derivative, ``ilama_dpd_ref64``,
+holds the reference buffer in one 512x64 and one 512x16 SRAM on an outline of
+its own, and is otherwise the base at 124.8 MHz (Derivative ilama_dpd_ref64).
+This note is the specification. Ports and registers are in the
 interface document (Ilama-DPD interface), the findings of the design reviews in
 the design review record.
 
@@ -56,7 +59,7 @@ and hclk and scan_clk are unchanged. Every other limit is the same in both.
 The layout is built at 131.04 MHz, and each grade has its own sign-off
 configuration on the same netlists, DEF and GDS. One SDC serves both, and
 its grade setting (``SDC_GRADE``, 124.8 or 131.04) selects the period and the
-DAC output delay.
+DAC output delay. The derivative has the 124.8 MHz grade alone.
 
 Transmit pipeline
 -----------------
@@ -172,7 +175,9 @@ does during the record. Reference sample n is lane n mod 8 of word n div 8.
 
 The three single-port reference banks are written in parallel at one address
 per cycle from their own register. R0 holds lanes 0 to 2 (bits 29:0), R1 lanes
-3 to 5 and R2 lanes 6 and 7 (bits 19:0). Unused bits are written as zero.
+3 to 5 and R2 lanes 6 and 7 (bits 19:0). Unused bits are written as zero. The
+derivative splits the word over two banks instead (Derivative
+ilama_dpd_ref64).
 
 The start also crosses to adc_clk over a four-phase request and acknowledge.
 On the request the capture writer stores 512 consecutive words of the ADC
@@ -400,7 +405,8 @@ Clocks and test
      - sinks
      - structure
    * - dac_clk
-     - transmit, record, trainer, monitor and register flops, nine SRAM clock pins
+     - transmit, record, trainer, monitor and register flops, SRAM clock pins
+       (nine in the base, eight in the derivative)
      - pin, ``dpd_occ``, tree
    * - adc_clk
      - ADC input row, capture writer, port A of C0 and C1
@@ -627,9 +633,9 @@ SRAM tie-offs. Neighbouring tied pins of one SRAM share a tie cell, at most
 Floorplan
 ---------
 
-The outline is frozen with the RTL. We derived it once from the netlist of
-the frozen RTL, at 53% utilization, as a 3:2 rectangle with the long edges
-north and south:
+This section gives the floorplan of the base. The outline is frozen with the
+RTL. We derived it once from the netlist of the frozen RTL, at 53%
+utilization, as a 3:2 rectangle with the long edges north and south:
 
 - cells 632,710 um2 (flops at the area of their scan twins) and nine SRAMs
   859,340 um2
@@ -721,12 +727,12 @@ builder's own upper levels (run record route_01), so the flow keeps the
 latter. scan_clk reaches the adc_clk controller and the hclk mux over fixed
 trunks of strong buffers from its pin at the south centre.
 
-SRAM reads. The read budget is set at 131.04 MHz. At the slow corner clock
-to output is 6.38 to 6.52 ns on the single-port banks and 6.56 to 6.70 ns on
-the two-port banks, before the 5% derate. The first flop is a scan flop with
-0.28 to 0.34 ns of setup, the uncertainty is 0.24 ns, and about 0.15 ns of
-the SRAM clock's lead over its read flops is lost to OCV. The wire left for
-a read is
+SRAM reads. The read budget of the base is set at 131.04 MHz. At the slow
+corner clock to output is 6.38 to 6.52 ns on the single-port banks and 6.56
+to 6.70 ns on the two-port banks, before the 5% derate. The first flop is a
+scan flop with 0.28 to 0.34 ns of setup, the uncertainty is 0.24 ns, and
+about 0.15 ns of the SRAM clock's lead over its read flops is lost to OCV.
+The wire left for a read is
 
     W = 7.6312 + lead - 0.15 - 1.05 tCO - setup - 0.24
 
@@ -738,13 +744,13 @@ at about 136 MHz even with a 0.4 ns lead, which is the ceiling of this
 architecture.
 
 Every SRAM output's first flop therefore sits along its macro's pin edge:
-``u_ref_buf.rd_data`` in three bank groups at R0, R1 and R2, the port B read
-registers at C0 and C1, and the template banks' read registers. The SRAM
-clock pins are moved up their branches, and the lead of each macro's clock
-over its read flops is set per macro within the 0.6 ns skew limit. The read
-flop check (``make check-read-flops``) holds every first flop within a
-distance of its output pin that is set per macro type from these budgets.
-Only buffers and inverters may lie between them.
+``u_ref_buf.rd_data`` in three bank groups at R0, R1 and R2 (two in the
+derivative), the port B read registers at C0 and C1, and the template banks'
+read registers. The SRAM clock pins are moved up their branches, and the lead
+of each macro's clock over its read flops is set per macro within the 0.6 ns
+skew limit. The read flop check (``make check-read-flops``) holds every first
+flop within a distance of its output pin that is set per macro type from
+these budgets. Only buffers and inverters may lie between them.
 
 Read flop distance. We hold every read to the worst end of its budget,
 0.31 ns of wire for a single-port bank and 0.12 ns for a two-port bank. The
@@ -762,12 +768,15 @@ reads beyond it had negative slack, down to -1.37 ns for R0 at 1.5 mm.
 
 SRAM inputs. Hold at the slow corner is 0.85 to 0.88 ns on the single-port
 address and data pins and about 1.0 ns on the two-port data pins. Every SRAM
-input is driven by its own register along the pin edge, and we budget 0.9 ns
-and 1.0 ns of hold delay at slow, less the SRAM clock's lead. The reference
-banks are written from their own register, never from the DAC port flops, so
-hold delay never loads the DAC path.
+input is driven by its own register along the pin edge. We budget 0.9 ns of
+hold delay at slow on the single-port pins and 1.0 ns on the two-port data
+pins, less the SRAM clock's lead. The data pins of the derivative's R0
+(1P_512x64) need more hold than those of a 512x32 bank, so they take the
+1.0 ns budget as well. The reference banks are written from their own
+register, never from the DAC port flops, so hold delay never loads the DAC
+path.
 
-Area.
+Area of the base.
 
 .. list-table::
    :header-rows: 1
@@ -836,3 +845,273 @@ that judges it.
   for every packet (8 today). From the capture read to the updated
   coefficient at most 8 cycles (7 today), with each coefficient's
   accumulate and saturation in one cycle.
+
+Derivative ilama_dpd_ref64
+--------------------------
+
+Release 4.0 adds the derivative ``ilama_dpd_ref64`` beside the base of
+release 3.0. It holds the 80-bit reference word in two SRAMs where the base
+uses three 512x32 banks, and it has an outline of its own. Everything else is
+the base at 124.8 MHz:
+
+- function and register map
+- ports, pin sides and the order of the pins along each edge
+- clocks, modes, scan (32 chains of at most 300 flops) and clock gating
+- latencies, implementation requirements 8 to 11, and the locked testbench
+  of release 2.1
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - master
+     - size
+     - contents
+   * - T0 to T3
+     - RM_IHPSG13_1P_512x32
+     - 416.64 x 191.34 um
+     - template words, as in the base
+   * - R0
+     - RM_IHPSG13_1P_512x64
+     - 784.48 x 191.34 um
+     - bits 63:0 of the reference word, which are samples 0 to 5 and bits
+       3:0 of sample 6
+   * - R1
+     - RM_IHPSG13_1P_512x16
+     - 236.80 x 191.34 um
+     - bits 79:64, which are bits 9:4 of sample 6 and sample 7
+   * - C0, C1
+     - RM_IHPSG13_2P_512x32
+     - 685.49 x 219.77 um
+     - capture words, as in the base
+
+Sample k of a reference word is in bits 10k+9:10k. Each SRAM sits behind a
+wrapper. R0 and R1 use ``dpd_sram_ref`` with WIDTH 64 or 16, and their macros
+are ``u_ref_buf.u_r0.bank.u_macro`` and ``u_ref_buf.u_r1.bank.u_macro``. The
+two banks are written and read together at one address, as the three
+reference banks of the base are, and ``rd_data`` carries the same 80-bit word.
+The eight macros take 815,592 um2, against 859,340 um2 for the nine of the
+base (by the DEF).
+
+The two banks store the 80 bits of a word with no bit to spare, where the
+three banks of the base store 96 bits and leave 16 unused. A reference access
+enables two macros instead of three. The kit's Liberty at the typical corner
+gives this energy per reference word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - base, three 1P_512x32
+     - derivative, R0 and R1
+   * - write
+     - 127 pJ
+     - 104 pJ
+   * - read
+     - 108 pJ
+     - 89 pJ
+
+Selection and requirement 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the top module name ``ilama_dpd``, because the locked
+testbench instantiates it and overrides no parameter. The define
+``ILAMA_REF64`` selects the two-bank reference buffer, and only the
+derivative's design file names it. Synthesis, the layout, the equivalence
+proofs, the simulator and every own check take the define and the list of
+SRAM masters from the design being built (``make DESIGN=ilama_dpd_ref64``).
+The register view is unchanged, because REF0 to REF2 are slices of the
+80-bit word (interface document, Register map).
+
+Implementation requirement 2 asks for 512x32 memories throughout, with three
+single-port banks for the reference. The derivative does not meet it, by
+design and in this one point. The base meets it and stays the design that the
+exit criteria are judged on. The checks of the base keep their nine-SRAM
+rules, and the checks of the derivative take its own memory table.
+
+The derivative is laid out and signed off at 124.8 MHz only, in the sign-off
+configuration ilama_dpd_ref64. The repair that 131.04 MHz needs would add
+cells to a derivative that is made to save area. Its power goal is the
+project's 40.5 mW on the workload run.
+
+Outline
+~~~~~~~
+
+We first sized the core from the placed cell area of release 3.0 (0.660 mm2)
+and the derivative's macros (0.816 mm2) at 53%, which gives about 2.78 mm2. A
+trial layout at the outline below (run ref64_trial) then placed 659,271 um2
+of cells, for a design area of 1,474,863 um2 with the macros' 815,592 um2.
+The outline follows from that area:
+
+- at 53% the core needs 1,474,863 / 0.53 = 2,782,760 um2
+- a 3:2 die with the margins of the base gives a core of 2048.6 x 1358.4 um
+- we keep 359 rows of 3.78 um and take 4,258 sites of 0.48 um (2043.84 um),
+  ten sites fewer than the exact figure, which is the outline of the trial:
+  a core of 2043.84 x 1357.02 um (2,773,532 um2)
+- margins of 11.52 um and 11.34 um give a die of 2066.88 x 1379.70 um
+  (2,851,674 um2, 1.498:1), under the die area ceiling of 2,880,000 um2 in
+  the derivative's sign-off goals
+
+The placed DEF of the trial is at 53.2%, within the 2 points that the
+floorplan check allows.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table:: Macros, lower-left corner in die coordinates
+   :header-rows: 1
+
+   * - bank
+     - corner (um)
+     - orientation
+     - place
+   * - T0
+     - 11.52, 1177.02
+     - unrotated, pins south
+     - north edge
+   * - T1
+     - 468.16, 1177.02
+     - unrotated, pins south
+     - north edge
+   * - T2
+     - 982.08, 1177.02
+     - unrotated, pins south
+     - north edge
+   * - T3
+     - 1438.72, 1177.02
+     - unrotated, pins south
+     - north edge
+   * - R0
+     - 11.52, 11.34
+     - mirrored (MX), pins north
+     - south-west corner
+   * - R1
+     - 1818.56, 11.34
+     - mirrored (MX), pins north
+     - south-east corner
+   * - C1
+     - 1369.87, 282.68
+     - mirrored (MX)
+     - east edge, above R1
+   * - C0
+     - 1369.87, 582.45
+     - unrotated
+     - east edge, above C1
+
+The chip port pins lie between T1 and T2 in a gap of 97.28 um (147.2 um in
+the base), and the AHB pins and hclk in the north-east corner. The 80 DAC
+pins, dac_clk and scan_clk lie on the south edge between R0 and R1. C1 and C0
+keep the 80 um capture channel between their pin edges, with the ADC pins
+and adc_clk beside it on the east edge. Macros are at least 40 um apart, the
+narrow channels carry soft blockages and every macro has a 10 um halo, as in
+the base. The flow gives each bank its role by instance path and sizes every
+position from the instance's own master.
+
+The grid is that of the base. Metal5 stripes cross the Metal4 supply pins of
+every SRAM master, with TopMetal1 and TopMetal2 above, and the SRAM grid takes
+the design's list of masters. The spare grid leaves 29 clusters of 12 cells
+on this floorplan (31 in the base), 348 cells in all.
+
+Pins
+~~~~
+
+The derivative's pin list is written from the list of release 1.1 by ``make
+derive-pins DESIGN=ilama_dpd_ref64`` and committed. Every pin keeps its edge
+and its place in the order along that edge:
+
+- south pins move 88.80 um west, so the DAC pins keep their distance from the
+  bank edge west of them (R1's east edge at 884.80 um in the base, R0's at
+  796.00 um in the derivative)
+- north pins move 49.92 um west with the east edge, and east pins keep their
+  height on the new east edge
+- west pins stay where they are
+
+The list holds the signal pins only. The supply pins follow the grid and are
+checked against the final DEF.
+
+SRAM reads
+~~~~~~~~~~
+
+The read budget is that of the base (Budgets, SRAM reads) at 124.8 MHz:
+
+    W = 8.0128 + lead - 0.15 - 1.05 tCO - setup - 0.24
+
+At the worst end (lead 0.25 ns, setup 0.34 ns) this is W = 7.5328 - 1.05
+tCO,max, and at the best end (lead 0.4 ns, setup 0.28 ns) W = 7.7428 - 1.05
+tCO,min. Clock to output at slow is the kit's cell_rise from the read clock,
+at 0.008 ns of clock slew and 0.8 to 64 fF of load. The read flop check holds
+every master to its worst end at 1.35 ps/um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - banks
+     - clock to output, slow
+     - W, worst end
+     - W, best end
+     - limit
+   * - 1P_512x32
+     - T0 to T3
+     - 6.38 to 6.52 ns
+     - 0.69 ns
+     - 1.04 ns
+     - 511 um
+   * - 1P_512x64
+     - R0
+     - 6.42 to 6.56 ns
+     - 0.64 ns
+     - 1.00 ns
+     - 474 um
+   * - 1P_512x16
+     - R1
+     - 6.25 to 6.39 ns
+     - 0.82 ns
+     - 1.18 ns
+     - 607 um
+   * - 2P_512x32, port B
+     - C0, C1
+     - 6.56 to 6.70 ns
+     - 0.50 ns
+     - 0.85 ns
+     - 370 um
+
+The base keeps its limits of 230 and 89 um at 131.04 MHz. Note that the
+607 um limit lies past the 600 um range of the fit, which was made on the
+base layout at 131.04 MHz. In the trial (run ref64_trial) every read flop
+lies within 26.5 um of its pin at R0, 25.1 um at R1, 29.9 um at C0 and
+31.1 um at C1, and none of the 224 reads is over its limit.
+
+SRAM inputs
+~~~~~~~~~~~
+
+The hold budget of R0's data pins is given in Budgets (SRAM inputs). The hold
+report of the SRAM inputs (``make sram-hold-report DESIGN=ilama_dpd_ref64``)
+on the routed trial gives these figures (run ref64_trial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - corner
+     - hold requirement
+     - worst slack
+   * - R0 A_DIN
+     - slow
+     - 0.899 to 1.019 ns
+     - +0.410 ns
+   * - R0 A_DIN
+     - fast
+     - 0.351 to 0.398 ns
+     - +0.162 ns
+   * - C0 A_DIN, for comparison
+     - slow
+     - 0.914 to 0.985 ns
+     - +0.191 ns
+
+The slow report counts at most 2 delay cells on any of these pins, and 70 on
+the 64 data pins of R0. The requirement at fast is lower than at slow, so
+the slow corner sets the budget.

@@ -5,7 +5,7 @@ $(error PNR is not set: include tools/tools.mk first)
 endif
 
 PNR_DIR ?= $(BUILD)/pnr
-PNR_NETLIST ?= $(SYN_DIR)/ilama_dpd.v
+PNR_NETLIST := $(SYN_DIR)/ilama_dpd.v
 PNR_SDC ?= constraints/ilama_dpd.sdc
 PNR_THREADS ?= 4
 PIN_LIST ?= flow/pins/release_1_1.pins
