@@ -33,10 +33,18 @@ module dpd_sram_ref #(
   assign rdata = A_DOUT;
 
   // MACRO
+  // The pins are named one by one, because a model with supply pins would
+  // look for nets of their names under a wildcard.
   if (WIDTH == 64) begin : bank
-    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (.*);
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+      .A_CLK, .A_MEN, .A_WEN, .A_REN, .A_ADDR, .A_DIN, .A_DLY, .A_DOUT, .A_BM,
+      .A_BIST_CLK, .A_BIST_EN, .A_BIST_MEN, .A_BIST_WEN, .A_BIST_REN, .A_BIST_ADDR, .A_BIST_DIN, .A_BIST_BM
+    );
   end else if (WIDTH == 16) begin : bank
-    RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (.*);
+    RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
+      .A_CLK, .A_MEN, .A_WEN, .A_REN, .A_ADDR, .A_DIN, .A_DLY, .A_DOUT, .A_BM,
+      .A_BIST_CLK, .A_BIST_EN, .A_BIST_MEN, .A_BIST_WEN, .A_BIST_REN, .A_BIST_ADDR, .A_BIST_DIN, .A_BIST_BM
+    );
   end
 
   // PIN STABILITY
