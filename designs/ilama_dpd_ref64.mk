@@ -7,7 +7,7 @@ GRADES := 124.8
 LAYOUT_GRADE ?= 124.8
 SIGNOFF_CONFIGS := signoff/ilama_dpd_ref64.toml
 PIN_LIST := flow/pins/ilama_dpd_ref64.pins
-CORE_SIZE := 2043.84 1357.02
+CORE_SIZE := 2043.84 1360.80
 
 # PINS
 # The base's pins moved onto this die by scripts/derive_pins.py (make
@@ -15,7 +15,7 @@ CORE_SIZE := 2043.84 1357.02
 # pins keep their distance from the bank edge west of them, which moves from
 # R1's east edge at 884.80 um to R0's at 796.00 um.
 PIN_BASE_LIST := flow/pins/release_1_1.pins
-PIN_DIE := 2066.88 1379.70
+PIN_DIE := 2066.88 1383.48
 PIN_SOUTH_SHIFT := -88.80
 
 # SPARES
