@@ -528,7 +528,7 @@ top sees in the derivative:
 - The cell is named ``ilama_dpd`` in the GDS, the LEF and the Liberty views,
   as the base is. One chip therefore takes one of the two designs, never
   both.
-- The abstract is 2066.88 x 1379.70 um, against 2116.80 x 1417.50 um for the
+- The abstract is 2066.88 x 1383.48 um, against 2116.80 x 1417.50 um for the
   base. The pins have the names, sides and order along each edge of the
   base. The south pins lie 88.80 um further west, so the DAC pins keep their
   distance from the reference bank west of them. The north pins lie 49.92 um

@@ -941,22 +941,26 @@ Outline
 ~~~~~~~
 
 We first sized the core from the placed cell area of release 3.0 (0.660 mm2)
-and the derivative's macros (0.816 mm2) at 53%, which gives about 2.78 mm2. A
-trial layout at the outline below (run ref64_trial) then placed 659,271 um2
-of cells, for a design area of 1,474,863 um2 with the macros' 815,592 um2.
-The outline follows from that area:
+and the derivative's macros (0.816 mm2) at 53%, which gives about 2.78 mm2,
+and built a trial layout on a core of 4,258 sites by 359 rows (run
+ref64_trial). It placed 659,271 um2 of cells, for a design area of
+1,474,863 um2 with the macros' 815,592 um2. The outline follows from that
+area:
 
 - at 53% the core needs 1,474,863 / 0.53 = 2,782,760 um2
-- a 3:2 die with the margins of the base gives a core of 2048.6 x 1358.4 um
-- we keep 359 rows of 3.78 um and take 4,258 sites of 0.48 um (2043.84 um),
-  ten sites fewer than the exact figure, which is the outline of the trial:
-  a core of 2043.84 x 1357.02 um (2,773,532 um2)
-- margins of 11.52 um and 11.34 um give a die of 2066.88 x 1379.70 um
-  (2,851,674 um2, 1.498:1), under the die area ceiling of 2,880,000 um2 in
-  the derivative's sign-off goals
+- the north edge sets the width: four template banks of 416.64 um, two
+  channels of 40 um, the AHB corner of 200 um and the chip port gap. We take
+  4,258 sites of 0.48 um (2043.84 um), which leaves a gap of 97.28 um and
+  gives a die close to 3:2
+- 2,782,760 / 2043.84 = 1361.5 um, so the core has 360 rows of 3.78 um:
+  2043.84 x 1360.80 um (2,781,256 um2)
+- margins of 11.52 um and 11.34 um give a die of 2066.88 x 1383.48 um
+  (2,859,487 um2, 1.494:1), under the die area ceiling of 2,880,000 um2 in
+  the derivative's sign-off goals. A die at that ceiling would hold
+  0.669 mm2 of placed cells at 53%
 
-The placed DEF of the trial is at 53.2%, within the 2 points that the
-floorplan check allows.
+The same netlist placed on this outline is at 53.0% on the placed DEF (run
+ref64_trial360), within the 2 points that the floorplan check allows.
 
 Floorplan
 ~~~~~~~~~
@@ -969,19 +973,19 @@ Floorplan
      - orientation
      - place
    * - T0
-     - 11.52, 1177.02
+     - 11.52, 1180.80
      - unrotated, pins south
      - north edge
    * - T1
-     - 468.16, 1177.02
+     - 468.16, 1180.80
      - unrotated, pins south
      - north edge
    * - T2
-     - 982.08, 1177.02
+     - 982.08, 1180.80
      - unrotated, pins south
      - north edge
    * - T3
-     - 1438.72, 1177.02
+     - 1438.72, 1180.80
      - unrotated, pins south
      - north edge
    * - R0
