@@ -658,11 +658,13 @@ change to the flow.
        runs on both designs.
      - The base did not move. Its synthesized netlist and final DEF are
        byte-equal to those of release 3.0, and its GDS is equal on all 36
-       layers (``make mask-list``, run ref64_base_check). The routed trial of
-       the derivative has +0.227 ns of setup and +0.049 ns of hold slack in
-       sign-off and passes 28 of 28 electrical items (run ref64_trial). CI
-       runs the derivative's flow through placement with the stage check,
-       its equivalence and its early sign-off.
+       layers (``make mask-list``, runs ref64_base_check and release_4_0).
+       CI runs the flow through placement with the stage check, the
+       equivalence and the early sign-off of both designs, and every -bad
+       case of CI on both. The derivative's sign-off passes grid (7 of 7)
+       and IR drop (0.106%), and its timing views, written and read back in
+       sessions that load the 512x64 and 512x16 Liberty, match the layout
+       (run release_4_0).
    * - D4-3
      - The A_DIN hold of 1P_512x64 is larger than that of 1P_512x32. Built
        to the single-port hold budget, the path from ``write_word`` into the
@@ -672,7 +674,11 @@ change to the flow.
        (specification, Budgets, SRAM inputs).
      - ``make sram-hold-report DESIGN=ilama_dpd_ref64`` on the routed trial
        gives R0's data pins +0.410 ns at slow and +0.162 ns at fast, with at
-       most 2 delay cells on a pin (run ref64_trial).
+       most 2 delay cells on a pin (run ref64_trial), and +0.291 and +0.109
+       ns on the outline of 360 rows (run ref64_trial360). The derivative's
+       sign-off hold is +0.153 ns at slow and +0.043 ns at fast, and it has
+       8,004 buffers, inverters and delay cells against the base's 8,055
+       (run release_4_0).
    * - D4-4
      - The two-bank reference code exists only under the derivative's
        define, so the coverage and mutant runs of the base never reach it. A
@@ -681,7 +687,8 @@ change to the flow.
      - CI runs lock, design, bench, coverage and mutants on the derivative's
        configuration as well as on the base.
      - The CI steps ``signoff-quick`` and
-       ``signoff-quick@ilama_dpd_ref64``.
+       ``signoff-quick@ilama_dpd_ref64``, and the derivative's release run
+       (release_4_0: mutants 28 of 30 and 18 of 20, faults 6 of 6).
 
 Weaknesses of release 4.0:
 
@@ -696,3 +703,8 @@ Weaknesses of release 4.0:
   there. That margin rests on the trial's repair, and no budget holds it.
 - The derivative is laid out and signed off at 124.8 MHz alone, so its
   constraints and timing views exist for that grade only.
+- The pin stability check of the SRAM wrappers is now one module that both
+  wrappers instantiate. The base's netlist did not change, but its mutant
+  draw did: 28 of 30 are caught where release 3.0 caught 29 of 30, and the
+  new survivor holds the template bank clock gate's enable at 1, which only
+  costs power and which the locked bench cannot see.

@@ -545,6 +545,53 @@ top sees in the derivative:
 - The derivative has its own layout, so its chain order is its own. The
   tester's patterns must take it from the derivative's scan_chains.txt. The
   spare grid holds 29 clusters of 12 cells.
-- The DAC port slack, the insertion delays and the power of the derivative
-  are recorded with its release run. The DAC clock window follows from its
-  DAC port slack as for release 3.0.
+- The DAC bus leaves +0.345 ns of setup at slow in sign-off and +0.248 ns
+  of hold in func at fast in the clock report, so the DAC's clock may arrive
+  at most 0.34 ns before the block's pin and 0.24 ns after it. The bus's
+  hold to the tester in shift keeps +0.079 ns at fast. The latest DAC
+  output flop is clocked at 1.548 ns at slow (1.474 ns before derate).
+- Power on the workload run is 39.12 mW at the typical corner, of which the
+  SRAMs take 17.3 mW, an estimate as for the base (run release_4_0).
+
+Insertion delay inside the derivative, from the clock pin to the clock pins
+of flops and SRAMs (clock report, run release_4_0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - sinks
+     - latest, slow
+     - mean, slow
+     - latest, fast
+     - mean, fast
+   * - dac_clk, func and capture
+     - 4,639
+     - 1.762 ns
+     - 1.665 ns
+     - 0.763 ns
+     - 0.730 ns
+   * - adc_clk, func and capture
+     - 167
+     - 1.316 ns
+     - 1.270 ns
+     - 0.550 ns
+     - 0.542 ns
+   * - hclk, func
+     - 92
+     - 0.879 ns
+     - 0.870 ns
+     - 0.378 ns
+     - 0.374 ns
+   * - scan_clk, shift
+     - 4,888
+     - 1.636 ns
+     - 1.539 ns
+     - 0.709 ns
+     - 0.677 ns
+   * - scan_clk, capture (hclk flops)
+     - 92
+     - 1.474 ns
+     - 1.466 ns
+     - 0.658 ns
+     - 0.654 ns

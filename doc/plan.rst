@@ -557,7 +557,7 @@ because the register port reads them while the writers are idle.
      - ``load_word``
      - no record is written
    * - ``u_ref_buf.u_addr_gate``
-     - ``pin_addr`` of R0 to R2 (27)
+     - ``pin_addr`` of R0 to R2 (27; R0 and R1, 18, in the derivative)
      - ``load_word`` or ``rd_en``
      - no record is written and no reference read is requested
    * - ``u_ref_buf.u_read_gate``

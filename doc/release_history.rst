@@ -1,10 +1,12 @@
 Ilama-DPD release history
 =========================
 
-Ilama-DPD has four signed-off releases, all at 124.8 MHz. Each was signed
-off from a clean clone of its commit, and a later commit rebuilds it with
-``make signoff`` and ``make handoff``. Release 3.0 is not signed off yet, and
-its targets are in the specification (Budgets, Release 3.0 targets).
+Ilama-DPD has five signed-off releases before release 4.0. The first four
+are signed off at 124.8 MHz, and release 3.0 at 124.8 and 131.04 MHz on one
+layout. Each was signed off from a clean clone of its commit, and a later
+commit rebuilds it with ``make signoff`` and ``make handoff``. Release 4.0,
+which adds the derivative ilama_dpd_ref64 beside the base of release 3.0, is
+in the README.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +39,12 @@ its targets are in the specification (Budgets, Release 3.0 targets).
      - a6c97c5
      - release_2_1
      - ce02a43
+   * - 3.0
+     - a new base layout with the function of release 2.1, built at 131.04
+       MHz and signed off at both speed grades
+     - d703436
+     - release_3_0
+     - main (the base design)
 
 Timing in the tables below is at the slow corner (1.08 V, 125 C) with 5%
 OCV unless stated. Each table names the runs its figures come from, and the
@@ -68,6 +76,9 @@ the floorplan check measures it, against 53% within 2 points.
    * - 2.1
      - not measured
      - ECO 2 changed no cell, so its placement is release 2.0's
+   * - 3.0
+     - 52.0%
+     - release_3_0
 
 The clock report measures the finished layout instead, and the table of
 runs gives 53.0% on that basis for every release. Release 2.1's floorplan
@@ -551,3 +562,115 @@ configurations and the own checks on the same layouts.
 The run record eco2 gives the derivation, the trial round, the patch picture
 and the sign-off report lines. The missed buffer target of release 2.0 stays
 open in release 2.1, which keeps every cell.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout with the function of release 2.1 (ECO 2 is
+in the RTL), the outline, pins and pin order of release 2.0, and every limit
+of the 124.8 MHz grade. One layout, built at 131.04 MHz, is signed off at
+both speed grades of the specification (Clocks): configuration ilama_dpd at
+124.8 MHz and ilama_dpd_131 at 131.04 MHz, on the same netlists, DEF and
+GDS. The figures come from run release_3_0, a clean checkout of commit
+d703436 (``make signoff SIGNOFF_ARGS="-j 7 --record"``, then ``signoff run
+--release`` on both configurations, ``make handoff`` and ``make
+check-views``, all passed). The run record grade_131 gives the work behind
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - 124.8 MHz (8.0128 ns)
+     - 131.04 MHz (7.6312 ns)
+     - measured by
+   * - sign-off
+     - SIGNOFF PASS of both configurations on one layout
+     - PASS, 30 checks
+     - PASS, 30 checks
+     - make signoff
+   * - release run
+     - SIGNOFF PASS with --release
+     - PASS, 31 checks, record 19 of 19
+     - PASS, 31 checks, record 19 of 19
+     - signoff run --release
+   * - own checks
+     - every one at both grades
+     - 13 of 13 passed (5 once, 4 at each grade)
+     -
+     - make signoff
+   * - setup, func and capture
+     - slack >= 0 at slow with 5% OCV
+     - +0.312 ns (DAC bus)
+     - +0.170 ns (DAC bus)
+     - sign-off slack
+   * - hold, slow and fast
+     - slack >= 0
+     - +0.174 / +0.055 ns
+     - +0.174 / +0.055 ns
+     - sign-off slack
+   * - DAC bus
+     - output delay 5.2 / 4.96 ns
+     - +0.312 ns setup, +0.064 ns hold in shift
+     - +0.170 ns setup, +0.064 ns hold in shift
+     - sign-off slack
+   * - DAC flop insertion
+     - at most 1.88 / 1.745 ns before derate
+     - 1.546 ns
+     - 1.546 ns
+     - clock report
+   * - SRAM reads
+     - first flops within 230 um (single-port) and 89 um (two-port) of
+       their pins
+     - 29.1 um (R0) and 65.2 um (C0) worst, read slack +0.749 ns
+     - read slack +0.368 ns
+     - read flop check, sign-off slack
+   * - skew, insertion
+     - at most 0.6 ns and 2.7 ns per domain and mode
+     - 0.453 ns, 1.825 ns (dac_clk, slow)
+     - same tree
+     - clock report
+   * - power, workload run (typical)
+     - at most 40.5 mW at 124.8 MHz, reported at 131.04 MHz
+     - 39.86 mW
+     - 42.38 mW
+     - sign-off power
+   * - chip to first DAC sample
+     - at most 9 cycles, equal for every packet
+     - 8, spread 0
+     - 8, spread 0
+     - sign-off bench
+   * - capture read to updated coefficient
+     - at most 8 cycles, accumulate and saturation in one
+     - 7
+     - 7
+     - trainer bench
+   * - function
+     - release 2.1's, 11 bench runs, 5 bad copies caught
+     - PASS
+     - PASS
+     - sign-off bench, faults
+   * - outline, pins, pin order
+     - equal to release 2.0
+     - 322 pins equal to the list
+     - same layout
+     - make check-views
+   * - utilization
+     - 53% within 2 points, on the placed DEF
+     - 52.0%
+     - same layout
+     - floorplan check
+   * - DRC, LVS, antennas, IR drop
+     - clean, within 3%
+     - clean, 0.092%
+     - clean, 0.097%
+     - sign-off drc, lvs, antenna, ir
+   * - buffers, inverters, delay cells
+     - at most 7,800
+     - 8,055 (missed, pending)
+     - same layout
+     - make cell-accounting
+
+Mutants in release_3_0 caught 29 of 30 and 18 of 20 (96.7% and 90%). The
+missed buffer target stays open in the base (pending row buffer_count).

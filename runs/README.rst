@@ -307,6 +307,63 @@ fill; utilization counts cells and the nine SRAMs over the core.
      - 0 (router and DRC deck)
      - 0.686
      - 52.0% (placed)
+   * - ref64_base_check
+     - the base after the flow reads each design's SRAM list, 38,029 cells
+     - finished layout (commit b4f0c3b): synthesized netlist and final DEF
+       byte-equal to release 3.0's, GDS equal on all 36 layers
+     - as release_3_0
+     - 0
+     - as release_3_0
+     - 2
+     - 0 (router)
+     - 0.686
+     - 52.0% (placed)
+   * - ref64_func, base_func
+     - the derivative's RTL (define ILAMA_REF64), the base's unchanged
+     - sign-off groups lock, design, bench, coverage, mutants and faults of
+       ilama_dpd_ref64 and ilama_dpd, all passed: mutants 28 of 30 and 18
+       of 20 on both, faults 6 of 6 and 5 of 5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ref64_trial
+     - ilama_dpd_ref64 at 124.8 MHz, 37,973 cells, core of 359 rows
+     - whole sign-off: 29 groups passed, rtl (wildcard macro connection)
+       and record (no row yet) failed; own checks 9 of 9; views read back
+     - +0.227
+     - 0
+     - +0.049
+     - not read
+     - 0 (router and DRC deck)
+     - 0.686
+     - 53.2% (placed)
+   * - ref64_trial360
+     - as ref64_trial, core of 360 rows
+     - sign-off groups through rtl, lvs and mutants passed, stopped during
+       DRC; own checks 10 of 10
+     - +0.437 (flow)
+     - 0
+     - +0.061 (flow)
+     - 8
+     - 0 (router)
+     - 0.683
+     - 53.0% (placed)
+   * - release_4_0
+     - the base as release_3_0 and ilama_dpd_ref64 as ref64_trial360
+     - clean checkout 5f19dbd: SIGNOFF PASS of ilama_dpd, ilama_dpd_131 and
+       ilama_dpd_ref64 with every own check of both designs, three release
+       runs, hand-off and read-back of both designs
+     - +0.345 (derivative, DAC bus); base as release_3_0
+     - 0
+     - +0.043 (derivative, fast)
+     - 8 (derivative)
+     - 0 (router and DRC deck)
+     - 0.683 (derivative)
+     - 53.0% (derivative, placed)
 
 Records: ntaps (the choice of NTAPS), place_02 (placed timing on the designed
 floorplan), route_01 (the first routed layout and the trial clock tree),
@@ -320,8 +377,10 @@ of the folded design goes), release_2_0 (release 2.0 from one clean checkout,
 with its causes, fixes and before-and-after tables), eco2 (ECO 2 in the
 metal layers: the derivation onto spares, the trial round and release_2_1,
 release 2.1 from one clean checkout), grade_131 (the layout at 131.04 MHz:
-the trial, the read flops, the DAC row's clock and release_3_0).
+the trial, the read flops, the DAC row's clock and release_3_0), ref64 (the
+derivative ilama_dpd_ref64: the base after the flow change, its trial, the
+outline of 360 rows and release_4_0).
 runs/signoff.csv holds
-the figures that the sign-off command recorded from release_3_0 for ilama_dpd
-and ilama_dpd_131, from release_2_1 for ilama_dpd_eco2, and from release_1_1
+the figures that the sign-off command recorded from release_4_0 for
+ilama_dpd, ilama_dpd_131 and ilama_dpd_ref64, from release_2_1 for ilama_dpd_eco2, and from release_1_1
 for ilama_dpd_eco1.

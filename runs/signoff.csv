@@ -67,3 +67,20 @@ ilama_dpd_eco2,setup_slack_ns,0.152798
 ilama_dpd_eco2,synth_cells,38062
 ilama_dpd_eco2,timed_endpoints,44495
 ilama_dpd_eco2,wire_length_um,2.16769e+06
+ilama_dpd_ref64,bench_cycles,103222
+ilama_dpd_ref64,bench_tx_chips_per_cycle,4
+ilama_dpd_ref64,bench_tx_latency_cycles,8
+ilama_dpd_ref64,bench_tx_latency_spread_cycles,0
+ilama_dpd_ref64,cell_area_um2,682975
+ilama_dpd_ref64,core_area_um2,2.78126e+06
+ilama_dpd_ref64,die_area_um2,2.85949e+06
+ilama_dpd_ref64,excepted_endpoints,18982
+ilama_dpd_ref64,exceptions,18
+ilama_dpd_ref64,hold_slack_ns,0.043163
+ilama_dpd_ref64,max_delays_ns,32.0256
+ilama_dpd_ref64,period_ns,8.0128
+ilama_dpd_ref64,power_mw,39.1193
+ilama_dpd_ref64,setup_slack_ns,0.344962
+ilama_dpd_ref64,synth_cells,37973
+ilama_dpd_ref64,timed_endpoints,44396
+ilama_dpd_ref64,wire_length_um,2.15322e+06

@@ -7,50 +7,57 @@ eight-lane FIR and drives the 80-bit DAC bus at 998.4 MS/s (1,048.32 MS/s at
 the faster speed grade). During a preamble it records what it sent and what
 the loopback ADC saw, trains new FIR coefficients with an LMS postdistorter,
 and checks the captured spectrum against a mask. It is one flat block,
-`ilama_dpd`, in IHP SG13G2 with nine 512x32 SRAMs.
+`ilama_dpd`, in IHP SG13G2. The base design has nine 512x32 SRAMs. Its
+derivative `ilama_dpd_ref64` keeps the reference buffer in one 512x64 and
+one 512x16 SRAM on a smaller outline, with the base's function, ports and
+register map at 124.8 MHz.
 
 ![Routed layout](doc/img/layout.png)
 
-The picture shows the routed layout of release 3.0. It is drawn by
-flow/picture.tcl and scaled down by `make readme-picture`.
+The picture shows the routed layout of the base (release 3.0). It is drawn
+by flow/picture.tcl and scaled down by `make readme-picture`. The run record
+ref64 shows the derivative's.
 
-## Release 3.0
+## Release 4.0
 
-Release 3.0 is a new base layout with the function of release 2.1 (ECO 2
-is in the RTL), the outline, pins and pin order of release 2.0, and every
-limit of the 124.8 MHz grade. One layout, built at 131.04 MHz, is signed off
-at both speed grades of the specification (Clocks): signoff/ilama_dpd.toml
-at 124.8 MHz and signoff/ilama_dpd_131.toml at 131.04 MHz, on the same
-netlists, DEF and GDS. The figures below come from run release_3_0, a clean
-checkout of commit d703436 (`make signoff SIGNOFF_ARGS="-j 7 --record"`,
-then `signoff run --release` on both configurations, `make handoff` and
-`make check-views`, all passed); the run record grade_131 gives the work
-behind them.
+Release 4.0 is the base of release 3.0, with its layout unchanged, and the
+derivative ilama_dpd_ref64 beside it. The derivative departs from
+requirement 2 (all memories 512x32) by design and in that one point, so the
+base stays the design that the exit criteria are judged on. The base's
+layout, built at 131.04 MHz, is signed off at both speed grades
+(signoff/ilama_dpd.toml and signoff/ilama_dpd_131.toml), and the derivative,
+built at 124.8 MHz, by signoff/ilama_dpd_ref64.toml. The figures come from
+run release_4_0, a clean checkout of commit 5f19dbd (`make signoff
+SIGNOFF_ARGS="-j 7 --record"`, then `signoff run --release` on all three
+configurations, `make handoff` and `make check-views`, all passed); the run
+record ref64 gives the work behind the derivative.
 
-| target | required | 124.8 MHz (8.0128 ns) | 131.04 MHz (7.6312 ns) | measured by |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS of both configurations on one layout | PASS, 30 checks | PASS, 30 checks | `make signoff` |
-| release run | SIGNOFF PASS with `--release` | PASS, 31 checks, record 19 of 19 | PASS, 31 checks, record 19 of 19 | `signoff run --release` |
-| own checks | every one at both grades | 13 of 13 passed (5 once, 4 at each grade) | | `make signoff` |
-| setup, func and capture | slack >= 0 at slow with 5% OCV | +0.312 ns (DAC bus) | +0.170 ns (DAC bus) | sign-off slack |
-| hold, slow and fast | slack >= 0 | +0.174 / +0.055 ns | +0.174 / +0.055 ns | sign-off slack |
-| DAC bus | output delay 5.2 / 4.96 ns | +0.312 ns setup, +0.064 ns hold in shift | +0.170 ns setup, +0.064 ns hold in shift | sign-off slack |
-| DAC flop insertion | at most 1.88 / 1.745 ns before derate | 1.546 ns | 1.546 ns | clock report |
-| SRAM reads | first flops within 230 um (single-port) and 89 um (two-port) of their pins | 29.1 um (R0) and 65.2 um (C0) worst; read slack +0.749 ns | read slack +0.368 ns | read flop check, sign-off slack |
-| skew, insertion | at most 0.6 ns and 2.7 ns per domain and mode | 0.453 ns, 1.825 ns (dac_clk, slow) | same tree | clock report |
-| power, workload run (typical) | at most 40.5 mW at 124.8 MHz, reported at 131.04 MHz | 39.86 mW | 42.38 mW | sign-off power |
-| chip to first DAC sample | at most 9 cycles, equal for every packet | 8, spread 0 | 8, spread 0 | sign-off bench |
-| capture read to updated coefficient | at most 8 cycles, accumulate and saturation in one | 7 | 7 | trainer bench |
-| function | release 2.1's, 11 bench runs, 5 bad copies caught | PASS | PASS | sign-off bench, faults |
-| outline, pins, pin order | equal to release 2.0 | 322 pins equal to the list | same layout | `make check-views` |
-| utilization | 53% within 2 points, on the placed DEF | 52.0% | same layout | floorplan check |
-| DRC, LVS, antennas, IR drop | clean, within 3% | clean, 0.092% | clean, 0.097% | sign-off drc, lvs, antenna, ir |
-| buffers, inverters, delay cells | at most 7,800 | 8,055 (missed, pending) | same layout | `make cell-accounting` |
+| target | required | base, 124.8 MHz | base, 131.04 MHz | derivative, 124.8 MHz | measured by |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS of every configuration | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | `make signoff` |
+| release run | SIGNOFF PASS with `--release` | PASS, 31 checks, record 19 of 19 | PASS, 31 checks, record 19 of 19 | PASS, 31 checks, record 19 of 19 | `signoff run --release` |
+| own checks | every one, at each grade of the design | 13 of 13 (5 once, 4 at each grade) | | 10 of 10 (6 once, 4 at 124.8 MHz) | `make signoff` |
+| SRAMs | nine 512x32 (requirement 2) | nine | same layout | eight: R0 512x64, R1 512x16 (departs) | floorplan check |
+| outline | 53% within 2 points on the placed DEF | 2116.80 x 1417.50 um, 52.0% | same layout | 2066.88 x 1383.48 um (at most 2,880,000 um2), 53.0% | floorplan check |
+| setup, func and capture | slack >= 0 at slow with 5% OCV | +0.312 ns (DAC bus) | +0.170 ns (DAC bus) | +0.345 ns (DAC bus) | sign-off slack |
+| hold, slow and fast | slack >= 0 | +0.174 / +0.055 ns | +0.174 / +0.055 ns | +0.153 / +0.043 ns | sign-off slack |
+| DAC bus hold to the tester in shift | slack >= 0 | +0.064 ns | +0.064 ns | +0.079 ns | sign-off slack |
+| DAC flop insertion | at most 1.88 / 1.745 ns before derate | 1.546 ns | 1.546 ns | 1.474 ns | clock report |
+| SRAM read flops | within the read budget's distance of their pins | 29.1 um (R0), 65.2 um (C0) | same layout | 27.1 um (R0), 72.6 um (C0) | read flop check |
+| skew, insertion | at most 0.6 ns and 2.7 ns per domain and mode | 0.453 ns, 1.825 ns (dac_clk, slow) | same tree | 0.436 ns, 1.762 ns (dac_clk, slow) | clock report |
+| power, workload run (typical) | at most 40.5 mW at 124.8 MHz | 39.86 mW | 42.38 mW (reported) | 39.12 mW | sign-off power |
+| chip to first DAC sample | at most 9 cycles, equal for every packet | 8, spread 0 | 8, spread 0 | 8, spread 0 | sign-off bench |
+| capture read to updated coefficient | at most 8 cycles, accumulate and saturation in one | 7 | 7 | 7 | trainer bench |
+| function | release 2.1's, 11 bench runs, bad copies caught | PASS, 5 of 5 | PASS, 5 of 5 | PASS, 6 of 6 | sign-off bench, faults |
+| pins, pin order | the base's names, sides and order | 322 pins equal to release 1.1's list | same layout | 320 signal pins equal to its derived list | `make check-views` |
+| DRC, LVS, antennas, IR drop | clean, within 3% | clean, 0.092% | clean, 0.097% | clean, 0.106% | sign-off drc, lvs, antenna, ir |
+| buffers, inverters, delay cells | at most 7,800 (base) | 8,055 (missed, pending) | same layout | 8,004 (reported) | `make cell-accounting` |
 
-Release 2.1, the previous signed-off release, is rebuilt by `make signoff`
-at commit ce02a43 (with release 2.0), and releases 1.0 and 1.1 at commit
-ec745d2. Their tables are in the
-[Ilama-DPD release history](doc/release_history.rst).
+The base's GDS is equal to release 3.0's on every layer (`make mask-list`).
+Earlier releases and their tables are in the
+[Ilama-DPD release history](doc/release_history.rst): release 3.0 is
+rebuilt by `make signoff` here (the base), releases 2.0 and 2.1 at commit
+ce02a43, and releases 1.0 and 1.1 at commit ec745d2.
 
 ## Building
 
@@ -59,28 +66,35 @@ The project needs the installed tools named in [Tools](tools/README.rst)
 Verilator, the IHP SG13G2 kit under `$PDK_ROOT`, and the sign-off command
 `signoff`. `build/` holds every result and is made afresh.
 
+Each design has a settings file, designs/NAME.mk, and builds in a folder of
+its own: the base (`DESIGN=ilama_dpd`, the default) in build/, the
+derivative (`DESIGN=ilama_dpd_ref64`) in build/ref64. Its design file names
+its sources, defines and SRAM masters.
+
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lint, trainer bench, lock, design, bench, coverage and mutants of the 124.8 MHz configuration, the lock of the 131.04 MHz one, synthesis, the flow through placement with its stage check, equivalence of the stitched netlist, early sign-off, and the floorplan, spare and gate-level checks with their bad inputs |
-| `make signoff` | from a clean checkout: synthesis and the layout at 131.04 MHz, the sign-off runs of signoff/ilama_dpd.toml (124.8 MHz) and signoff/ilama_dpd_131.toml (131.04 MHz) on the same layout, then the own checks |
-| `make handoff` | release 3.0's GDS, LEF, netlist, SPEF per corner, SDC per mode (each replayed alone), Liberty per mode and corner and scan chain order, in build/handoff/3.0 |
-| `make check-views` | the LEF, Liberty views and chain order read back against the layout, and the pins against release 1.1's committed pin list (flow/pins/release_1_1.pins) |
+| `make ci` | the test command: model tests, trainer bench and the lock of the 131.04 MHz configuration, then for each design lint, lock, design, bench, coverage and mutants, synthesis, the flow through placement with its stage check, equivalence of the stitched netlist, early sign-off, and the floorplan, read flop, spare and gate-level checks with their bad inputs |
+| `make signoff` | from a clean checkout, both designs side by side: synthesis and the layout of each, the sign-off runs of signoff/ilama_dpd.toml (124.8 MHz) and signoff/ilama_dpd_131.toml (131.04 MHz) on the base's layout and of signoff/ilama_dpd_ref64.toml on the derivative's, then each design's own checks |
+| `make handoff` | each design's GDS, LEF, netlist, SPEF per corner, SDC per grade and mode (each replayed alone), Liberty per mode and corner and scan chain order: the base's release 3.0 in build/handoff/3.0, the derivative's in build/ref64/handoff/4.0 |
+| `make check-views` | for each design, the LEF, Liberty views and chain order read back against the layout, and the pins against the committed pin list (flow/pins/release_1_1.pins for the base, flow/pins/ilama_dpd_ref64.pins, written by `make derive-pins`, for the derivative) |
 
-The constraints take the grade from `SDC_GRADE` (124.8 or 131.04).
-Synthesis and the layout stages always read them at `LAYOUT_GRADE`
-(131.04), so a check run at the other grade never rebuilds the layout. The
-layout stages run on four threads, and the thread count is part of each
-stage's key.
+The constraints take the grade from `SDC_GRADE` (124.8 or 131.04), given on
+the make command line. Synthesis and the layout stages always read them at
+the design's `LAYOUT_GRADE` (131.04 for the base, 124.8 for the derivative),
+so a check run at another grade never rebuilds the layout. The layout stages
+run on four threads, and the thread count is part of each stage's key.
 
 Other targets report power by class and unit (`make power`), count buffers,
 inverters and delay cells against 7,800 (`make cell-accounting`), check the
-spare cells (`make check-spares`) and list the changed masks between two
+spare cells (`make check-spares`), report hold at every SRAM input at both
+corners (`make sram-hold-report`) and list the changed masks between two
 layouts (`make mask-list`). The ECO stages (eco-*) take a change kept as
 patches in eco/NAME, with `ECO=NAME`. Every own check has a target ending in
 `-bad` that passes only when the check rejects a changed input.
 
 RTL freeze: the RTL of release 1.0 was frozen at commit 2d3cb35. ECO 1 went
-into it for release 2.0 and ECO 2 for release 3.0. A later RTL change needs
+into it for release 2.0 and ECO 2 for release 3.0. The derivative's
+reference buffer went in under its own define for release 4.0. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 
 ## Documents
@@ -99,7 +113,24 @@ a reason from a report, a review or a failing test, named in its commit.
 
 ## Open items
 
-Release 3.0:
+The derivative (release 4.0):
+
+- It departs from requirement 2 by design, and the base stays the design
+  that the exit criteria are judged on.
+- It is signed off at 124.8 MHz alone, so its constraints and timing views
+  exist for that grade only.
+- Its read flop limit for the 512x16 bank (607 um) lies past the 600 um
+  range of the 1.35 ps/um fit, which was made on the base at 131.04 MHz. Its
+  reads all lie within 72.6 um of their pins, so none tests the limits.
+- Its committed pin list holds the signal pins only, and its supply pins are
+  compared with the final DEF alone.
+- Its worst hold is +0.043 ns at fast on R1's address pins. R0's data pins
+  are held to the 1.0 ns budget at slow, and their margin at fast rests on
+  the repair, since no budget holds it there.
+- It has 8,004 buffers, inverters and delay cells. The 7,800 target is the
+  base's, so this is reported and not judged.
+
+The base (the layout of release 3.0):
 
 - Buffers, inverters and delay cells: 8,055 against the target of 7,800
   (release 2.0: 8,253). Timing-driven placement inserts about 3,000
@@ -120,11 +151,15 @@ Release 3.0:
 
 Design and tests:
 
-- Mutants (run release_3_0): 96.7% of all and 90% of control caught. Three
-  survive: 109 (`write_q` never reset), since the register is always
-  written before it is read, 19 (the template bank clock gate held open)
-  and 95 (a redundant bound of the buffer window). The design review
-  record gives the reason for each under its listed weaknesses.
+- Mutants (run release_4_0): 28 of 30 (93.3%) of all and 18 of 20 (90%) of
+  control caught in both designs. Four survive: `write_q` never reset
+  (109 in the base, 107 in the derivative), since the register is always
+  written before it is read, 6 and 19 (the template bank clock gate held
+  open, at its enable and at its reset term) and 95 (a redundant bound of
+  the buffer window). Release 3.0 caught 29 of 30: the shared pin
+  stability check of the SRAM wrappers moved the draw, and survivor 6 is
+  new. The design review record gives the reason for each under its listed
+  weaknesses.
 - ECO 1's and ECO 2's changes are tested by the mask_fail and unmapped runs
   and their bad copies, which are fault entries of both configurations. The
   mutant draws of releases 1.1 and 2.1 landed no mutant on the changed lines.
