@@ -108,8 +108,11 @@ tool_view_readback = laypnr -no_init -no_splash -threads $(VIEW_THREADS) -exit f
 # Exit 2 with a list of points that differ is the expected answer of a
 # functional change, and the derivation reads the report; any other exit
 # but 0 fails.
+# The job template is an input of the proof, so the ECO stages key on it too.
+TOOL_ECO_PROOF_FILES := tools/eqcheck/eco_pairs.yaml
+
 define tool_eco_proof
-	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/eco_pairs.yaml > $(1)/job.yaml
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" $(TOOL_ECO_PROOF_FILES) > $(1)/job.yaml
 	cd $$(realpath $(1)) && { eqcheck --config job.yaml > proof.out 2>&1; status=$$?; \
 	  grep -E 'Verdict|differ' proof.out; test $$status -eq 0 -o $$status -eq 2; }
 endef
