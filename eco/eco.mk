@@ -96,7 +96,7 @@ eco-force:
 # the added registers are copied into the plan of the patch.
 $(ECO_PNR_DIR)/proof.key: eco-force $(ECO_SYN_DIR)/$(TOP).v $(ECO_START)
 	$(call eco_key,$(ECO_SYN_DIR)/$(TOP).v $(ECO_START) scripts/eco_patch.py scripts/eco_netlist.py \
-	  scripts/eco_spares.py scripts/stage_netlist.tcl tools/eqcheck/eco_pairs.yaml $(PNR_DIR)/scan_chains.txt \
+	  scripts/eco_spares.py scripts/stage_netlist.tcl $(TOOL_ECO_PROOF_FILES) $(PNR_DIR)/scan_chains.txt \
 	  $(PNR_DIR)/final.def $(wildcard eco/$(ECO)/settings.mk),)
 
 $(ECO_PNR_DIR)/plan.tsv: $(ECO_PNR_DIR)/proof.key

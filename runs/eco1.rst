@@ -47,11 +47,8 @@ The derivation is written by ``make eco-proof`` before any layout stage runs
 
 - 4,886 registers paired by name. The paired proof found exactly one point
   that differs, ``u_regs.access_rdata[13]`` at its data, with no point left
-  undecided::
-
-      Verdict: INCONCLUSIVE (exit 2): points-left under the pairs that names
-      give, 1 compare points seem to differ and 0 are not decided
-
+  undecided, and ended with the exit code of a functional change (2). The
+  log excerpt is kept with the tool files (tools/README.rst, Files).
   The STATUS read data keeps its name while its function changes, so a
   pairing by name alone would have found only the new flop.
 - One register added, ``u_regs.mask_fail``, made a scan flop

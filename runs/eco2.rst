@@ -50,14 +50,10 @@ Derivation
 (build/eco2/pnr/derivation.txt). On release 2.0 it gave:
 
 - 4,889 registers paired by name; the 31 spare flops of the database are
-  unpaired. The paired proof found exactly one point that differs, with no
-  point left undecided::
-
-      diagnosis: points that differ, with registers paired by name or
-      behaviour (1): u_ahb.state[2]$_DFFE_PN0P_:data
-      Verdict: INCONCLUSIVE (exit 2): points-left under the pairs that names
-      give, 1 compare points seem to differ and 0 are not decided
-
+  unpaired. The paired proof found exactly one point that differs, the data
+  of ``u_ahb.state[2]``, with no point left undecided, and ended with the
+  exit code of a functional change (2). The log excerpt is kept with the
+  tool files (tools/README.rst, Files).
   Only ``u_ahb.state[2]`` changes, as the RTL patch intends, so the
   derivation goes on; a register outside ``u_ahb`` would stop it.
 - The new next state reads 29 sources (the AHB address phase ports, the
@@ -123,11 +119,9 @@ The check stage, on global-route parasitics (build/eco2/pnr/2_check.done)::
     eco check capture: setup 0.186 ns, hold 0.102 ns, 0 limit violations
     eco check shift: setup 5.431 ns, hold 0.093 ns, 0 limit violations
 
-and its proof of the patched database::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-    mode strict, register by register, assuming inputs held at constants:
-    scan_en=0
+and its proof of the patched database: equivalent (exit 0), register by
+register, with its certificate checked and scan_en held at 0. The log excerpt
+is kept with the tool files (tools/README.rst, Files).
 
 The router rerouted the six nets with no violation left and no antenna
 violation, and the finish stage found the cell count of the start. The
@@ -159,7 +153,7 @@ record check, which had no row for ilama_dpd_eco2 yet.
 Release run
 -----------
 
-Run release_2_1 is a clean clone of commit a6c97c5 with ../shared beside it:
+Run release_2_1 is a clean clone of commit a6c97c5 with the specification's lock beside it:
 
 .. list-table::
    :header-rows: 1
