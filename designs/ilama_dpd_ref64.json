@@ -18,6 +18,7 @@
   "rtl/dpd_rst_sync.sv",
   "rtl/dpd_seq.sv",
   "rtl/dpd_sram_ref.sv",
+  "rtl/dpd_sram_pin_check.sv",
   "rtl/dpd_sram_sp.sv",
   "rtl/dpd_sram_tp.sv",
   "rtl/dpd_sync.sv",

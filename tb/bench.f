@@ -14,6 +14,7 @@ rtl/dpd_ref_buf.sv
 rtl/dpd_regs.sv
 rtl/dpd_rst_sync.sv
 rtl/dpd_seq.sv
+rtl/dpd_sram_pin_check.sv
 rtl/dpd_sram_sp.sv
 rtl/dpd_sram_tp.sv
 rtl/dpd_sync.sv
