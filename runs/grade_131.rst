@@ -249,7 +249,7 @@ Whole sign-off (release_3_0)
 ----------------------------
 
 Release 3.0 was built and signed off from a clean checkout of commit
-d703436 with ../shared beside it (run release_3_0).
+d703436 with the specification's lock beside it (run release_3_0).
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ release_1_1: both levels, their views and both release runs from one clean check
 ===================================================================================
 
 release_1_1 built release 1.0 and release 1.1 of the block from a fresh
-clone of commit 94d0cc9 with build/ empty and ../shared beside it. Every step
+clone of commit 94d0cc9 with build/ empty and the specification's lock beside it. Every step
 ran in the same checkout, the layout stages on four threads and the sign-off
 command with ``-j 8``. The run started at 15:28:24 UTC.
 

@@ -9,7 +9,7 @@ and from repair limited to where a limit or a path needs it. It also
 carries spare cells and shares the SRAM tie cells.
 
 The layout was built and signed off from a fresh clone of commit 282b91e
-with build/ empty, with ../shared beside it, the layout stages on four
+with build/ empty, with the specification's lock beside it, the layout stages on four
 threads and the sign-off command with ``-j 8``. The steps then ran again at
 commit 3d23877, which changed only the stage check, the chain order view and
 two bad-input scripts, and at 043b5a4 with the recorded figures; the table
