@@ -318,8 +318,11 @@ clock-report-dac-bad:
 # on the finished layout with READ_TIMING_STAGE=12_finish
 # READ_TIMING_DEF=$(PNR_DIR)/final.def. The bad input is a copy of the DEF
 # with the read flop that has the most room moved 600 um away, or 100 um past
-# its limit where that is further, and the check must refuse that flop.
-.PHONY: check-read-flops check-read-flops-bad read-flop-timing
+# its limit where that is further, and the check must refuse that flop. No
+# limit reaches past the 600 um range of the fit: the second bad input moves
+# the same flop to 603.5 um from its pin, which a limit beyond that range,
+# such as the 607 um of the narrow single-port reads at 124.8 MHz, would pass.
+.PHONY: check-read-flops check-read-flops-bad check-read-flops-fit-bad read-flop-timing
 
 READ_FLOPS_DEF ?= $(PNR_DIR)/7_detail_place.def
 READ_FLOPS_DIR := $(CHECK_DIR)/read_flops
@@ -344,6 +347,10 @@ read-flop-timing:
 check-read-flops-bad:
 	@test -f $(READ_FLOPS_DEF) || { echo "no DEF $(READ_FLOPS_DEF)"; exit 1; }
 	$(PYTHON) tests/cases/read_flop_moved.py $(READ_FLOPS_DEF) $(READ_FLOPS_DIR)/moved $(READ_FLOPS_DESIGN)
+
+check-read-flops-fit-bad:
+	@test -f $(READ_FLOPS_DEF) || { echo "no DEF $(READ_FLOPS_DEF)"; exit 1; }
+	$(PYTHON) tests/cases/read_flop_moved.py $(READ_FLOPS_DEF) $(READ_FLOPS_DIR)/moved_fit --to-um 603.5 $(READ_FLOPS_DESIGN)
 
 # HOLD AT THE SRAM INPUTS
 # Hold slack, the library's requirement and the delay cells on the worst

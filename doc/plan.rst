@@ -762,7 +762,8 @@ trial placement at 131.04 MHz (106 reads within 600 um of their pins, one
 intercept for each macro type, ideal clocks) gives 1.35 ps/um, and we use
 that figure. The limit is therefore 230 um for single-port reads and 89 um
 for two-port reads, taken as the Manhattan distance from the centre of the
-output pin to the data pin of the first flop. At the trial placement every
+output pin to the data pin of the first flop. No limit reaches past 600 um,
+the range of the reads that the fit was made on. At the trial placement every
 read within its limit had 0.12 to 0.16 ns of slack and every macro with
 reads beyond it had negative slack, down to -1.37 ns for R0 at 1.5 mm.
 
@@ -1047,7 +1048,14 @@ At the worst end (lead 0.25 ns, setup 0.34 ns) this is W = 7.5328 - 1.05
 tCO,max, and at the best end (lead 0.4 ns, setup 0.28 ns) W = 7.7428 - 1.05
 tCO,min. Clock to output at slow is the kit's cell_rise from the read clock,
 at 0.008 ns of clock slew and 0.8 to 64 fF of load. The read flop check holds
-every master to its worst end at 1.35 ps/um.
+every master to its worst end at 1.35 ps/um, and to no more than 600 um:
+
+    limit = min(W / 1.35 ps/um, 600 um)
+
+The 1.35 ps/um figure is a fit of reads within 600 um of their pins (Budgets,
+Read flop distance), so a distance beyond that is outside what the fit
+describes. The derivative's own reads cannot refit it over that range: in its
+trial every read flop lies within 31.1 um of its pin.
 
 .. list-table::
    :header-rows: 1
@@ -1075,7 +1083,7 @@ every master to its worst end at 1.35 ps/um.
      - 6.25 to 6.39 ns
      - 0.82 ns
      - 1.18 ns
-     - 607 um
+     - 600 um (0.82 ns gives 607 um)
    * - 2P_512x32, port B
      - C0, C1
      - 6.56 to 6.70 ns
@@ -1083,11 +1091,11 @@ every master to its worst end at 1.35 ps/um.
      - 0.85 ns
      - 370 um
 
-The base keeps its limits of 230 and 89 um at 131.04 MHz. Note that the
-607 um limit lies past the 600 um range of the fit, which was made on the
-base layout at 131.04 MHz. In the trial (run ref64_trial) every read flop
-lies within 26.5 um of its pin at R0, 25.1 um at R1, 29.9 um at C0 and
-31.1 um at C1, and none of the 224 reads is over its limit.
+The other limits are W / 1.35 ps/um itself, all inside 600 um. The base
+keeps its limits of 230 and 89 um at 131.04 MHz. In the trial (run
+ref64_trial) every read flop lies within 26.5 um of its pin at R0, 25.1 um
+at R1, 29.9 um at C0 and 31.1 um at C1, and none of the 224 reads is over
+its limit.
 
 SRAM inputs
 ~~~~~~~~~~~

@@ -15,7 +15,9 @@ from check_floorplan import (SINGLE_PORT_512X16, SINGLE_PORT_512X32, SINGLE_PORT
 # master's budget at the grade that the layout is built at, and the read delay
 # per um of distance from the output pin to its flop, fitted to the read paths
 # of a placed layout (Budgets). The 124.8 MHz figures apply the same budget to
-# the 8.0128 ns period and to each master's own clock to output.
+# the 8.0128 ns period and to each master's own clock to output. The fit was
+# made on reads within FIT_UM of their pins, so no limit reaches past that
+# distance (Derivative ilama_dpd_ref64, SRAM reads).
 WIRE_NS = {
     "131.04": {SINGLE_PORT_512X32: 0.31, TWO_PORT_512X32: 0.12},
     "124.8": {SINGLE_PORT_512X32: 0.69, SINGLE_PORT_512X64: 0.64, SINGLE_PORT_512X16: 0.82, TWO_PORT_512X32: 0.50},
@@ -27,6 +29,10 @@ TYPE_NAME = {SINGLE_PORT_512X32: "single-port", SINGLE_PORT_512X64: "wide single
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv)_")
 FLOP = re.compile(r"sg13g2_s?df")
 FIT_UM = 600.0
+
+
+def read_limit(wire_ns):
+    return min(wire_ns / NS_PER_UM, FIT_UM)
 
 
 def plain(name):
@@ -183,7 +189,7 @@ def main():
         missing = [memory for memory in memories if memory not in wire]
         if missing:
             raise Failure(f"no read budget at {grade} MHz for {', '.join(missing)}")
-        limits = {memory: wire[memory] / NS_PER_UM for memory in memories}
+        limits = {memory: read_limit(wire[memory]) for memory in memories}
 
         lefs = args.lef or kit_lefs()
         masters = read_lef(lefs)
@@ -283,6 +289,10 @@ def main():
         terms[0] = terms[0].replace(" ns)", " ns of wire)")
         listed = ", ".join(terms[:-1]) + " and " + terms[-1] if len(terms) > 1 else terms[0]
         lines[-1] += f" At {NS_PER_UM * 1000:.2f} ps per um the limit is {listed}."
+        capped = [TYPE_NAME[memory] for memory in memories if wire[memory] / NS_PER_UM > FIT_UM]
+        if capped:
+            lines[-1] += (f" The {' and '.join(capped)} limit is held to {FIT_UM:.0f} um, the range of reads that"
+                          " the fit was made on.")
     lines.append("")
     if timing is not None:
         lines += [f"Worst slack is the setup slack of the read paths in {args.timing}.", ""]
@@ -304,11 +314,16 @@ def main():
     Path(args.report).write_text("\n".join(lines) + "\n")
 
     if args.reads:
-        rows = ["\t".join(("macro", "pin", "flop", "flop_pin", "stages", "distance_um", "limit_um", "pin_x", "pin_y"))]
+        rows = ["\t".join(("macro", "pin", "flop", "flop_pin", "stages", "distance_um", "limit_um", "pin_x", "pin_y",
+                           "flop_pin_x", "flop_pin_y"))]
         for macro, master, pin, flop, flop_pin, stages, distance, _ in reads:
             start = placed(layout["components"][macro], masters[master], centres[master][pin])
+            flop_component = layout["components"][flop]
+            end = placed(flop_component, masters[flop_component["master"]],
+                         centres[flop_component["master"]][flop_pin])
             rows.append("\t".join((plain(macro), pin, plain(flop), flop_pin, str(stages), f"{distance:.3f}",
-                                   f"{limits[master]:.3f}", f"{start[0]:.3f}", f"{start[1]:.3f}")))
+                                   f"{limits[master]:.3f}", f"{start[0]:.3f}", f"{start[1]:.3f}",
+                                   f"{end[0]:.3f}", f"{end[1]:.3f}")))
         Path(args.reads).write_text("\n".join(rows) + "\n")
 
     print("\n".join(table(headers, summary)))
