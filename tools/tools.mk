@@ -116,3 +116,30 @@ define tool_eco_proof
 	cd $$(realpath $(1)) && { eqcheck --config job.yaml > proof.out 2>&1; status=$$?; \
 	  grep -E 'Verdict|differ' proof.out; test $$status -eq 0 -o $$status -eq 2; }
 endef
+
+# TOOL NAMES OUTSIDE THIS FOLDER
+# Every file that the repository tracks outside tools/ is searched, by name
+# and content, for the names of the four tools, which start each of their
+# commands. The bad input adds an untracked file that names one, which the
+# search must report.
+TOOL_NAMES_PATTERN := gatesyn|laypnr|poppy|eqcheck
+TOOL_NAMES_BAD_DIR := $(BUILD)/checks/tool_names_bad
+
+tool_name_search = files="$$(git ls-files | grep -v '^tools/') $(1)"; \
+  test -n "$$(git ls-files | grep -v '^tools/')" || { echo "tool names: git lists no files"; exit 2; }; \
+  { printf '%s\n' $$files | grep -i -E '$(TOOL_NAMES_PATTERN)' | sed 's/$$/: in the file name/'; \
+    grep -I -i -n -E '$(TOOL_NAMES_PATTERN)' $$files; status=$$?; test $$status -le 1 || echo "tool names: search failed ($$status)"; }
+
+.PHONY: check-tool-names check-tool-names-bad
+check-tool-names:
+	@hits=$$($(call tool_name_search,)); \
+	if [ -n "$$hits" ]; then echo "$$hits"; echo "tool names: found outside tools/"; exit 1; fi; \
+	echo "tool names: none in the $$(git ls-files | grep -v -c '^tools/') tracked files outside tools/"
+
+check-tool-names-bad:
+	@rm -rf $(TOOL_NAMES_BAD_DIR) && mkdir -p $(TOOL_NAMES_BAD_DIR)
+	@echo "synthesis runs in poppy" > $(TOOL_NAMES_BAD_DIR)/probe.txt
+	@hits=$$($(call tool_name_search,$(TOOL_NAMES_BAD_DIR)/probe.txt)); \
+	if echo "$$hits" | grep -q '^$(TOOL_NAMES_BAD_DIR)/probe.txt:1:'; then \
+	  echo "$$hits"; echo "tool names: the file that names a tool was reported"; \
+	else echo "$$hits"; echo "tool names: the file that names a tool was not reported"; exit 1; fi
