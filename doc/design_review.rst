@@ -692,10 +692,42 @@ change to the flow.
 
 Weaknesses of release 4.0:
 
-- The read flop limit of 1P_512x16 (607 um) lies past the 600 um range of
+- The read flop limit of 1P_512x16 (607 um) lay past the 600 um range of
   the 1.35 ps/um fit, which was made on the base layout at 131.04 MHz. The
   trial's reads all lie within 31.1 um of their pins, so no read of the
-  trial tests the limit.
+  trial tests the limit. Found and fixed in release 4.1: every limit is
+  held to at most 600 um (specification, Derivative ilama_dpd_ref64, SRAM
+  reads), so 1P_512x16's is 600 um. A derivative's own reads cannot refit
+  the slope, since none lies further than 72.6 um from its pin. The new bad
+  input ``check-read-flops-fit-bad`` moves the read with the most room to
+  603.5 um from its pin. Both designs refuse it, and with the old limit of
+  607 um the derivative's copy passed. ``check-read-flops-bad`` (a move of
+  680 um on the derivative, 600 um on the base) is still refused on both
+  (CI, run release_4_1).
+- ``rtl/dpd_sram_sp.sv`` held two modules, the wrapper and the
+  simulation-only ``dpd_sram_pin_check``, against the rule of one module per
+  file. Found and fixed in release 4.1: the check has its own file, named in
+  both design files and the simulator's list. Both synthesized netlists are
+  byte-equal to release 4.0's, and the mutant draws are unchanged (run
+  release_4_1).
+- The ECO stages named the equivalence tool through the path of its job
+  template under tools/, and the ECO run records quoted the tool's own
+  verdict lines. Found and fixed in release 4.1: the path comes from a
+  variable of the tool files, and the excerpts stand with the tool files.
+  ``make check-tool-names`` searches every tracked file outside tools/,
+  by name and content, for the four tools' names, which start each of
+  their commands, and finds none; its bad input, a file that names one, is
+  reported (CI, run release_4_1).
+- Four run records named the folder that stood beside their clean checkouts
+  by its path. Found and fixed in release 4.1: they name it in the
+  project's terms (the specification's lock), and no file of the repository
+  names that folder (run release_4_1).
+- The ECO derivation (``scripts/eco_patch.py``) still reads the paired
+  proof's report in the equivalence tool's own format: its verdict, reason
+  codes and point lines. A change of that tool needs a new reader, or a
+  hook in the tool files that writes the report in the project's format.
+  This stays open, because no ECO database of a current release is at hand
+  to test a new reader on.
 - The derivative's pin list holds the signal pins only. Its supply pins
   follow the grid and are compared with the final DEF alone.
 - The hold budget of R0's data pins is set at slow. At fast they need

@@ -1,12 +1,13 @@
 Ilama-DPD release history
 =========================
 
-Ilama-DPD has five signed-off releases before release 4.0. The first four
-are signed off at 124.8 MHz, and release 3.0 at 124.8 and 131.04 MHz on one
-layout. Each was signed off from a clean clone of its commit, and a later
-commit rebuilds it with ``make signoff`` and ``make handoff``. Release 4.0,
-which adds the derivative ilama_dpd_ref64 beside the base of release 3.0, is
-in the README.
+Ilama-DPD has six signed-off releases before release 4.1. The first four
+are signed off at 124.8 MHz, release 3.0 at 124.8 and 131.04 MHz on one
+layout, and release 4.0 adds the derivative ilama_dpd_ref64 at 124.8 MHz
+beside the base of release 3.0. Each was signed off from a clean clone of
+its commit, and a later commit rebuilds it with ``make signoff`` and ``make
+handoff``. Release 4.1, with both layouts of release 4.0 unchanged, is in
+the README.
 
 .. list-table::
    :header-rows: 1
@@ -674,3 +675,142 @@ them.
 
 Mutants in release_3_0 caught 29 of 30 and 18 of 20 (96.7% and 90%). The
 missed buffer target stays open in the base (pending row buffer_count).
+
+Release 4.0
+-----------
+
+Release 4.0 is the base of release 3.0, with its layout unchanged, and the
+derivative ilama_dpd_ref64 beside it, which keeps the reference buffer in
+one 512x64 and one 512x16 SRAM on a smaller outline. The derivative departs
+from requirement 2 (all memories 512x32) by design and in that one point,
+so the base stays the design that the exit criteria are judged on. The
+figures come from run release_4_0, a clean checkout of commit 5f19dbd
+(``make signoff SIGNOFF_ARGS="-j 7 --record"``, then ``signoff run
+--release`` on all three configurations, ``make handoff`` and ``make
+check-views``, all passed). The run record ref64 gives the work behind the
+derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - base, 124.8 MHz
+     - base, 131.04 MHz
+     - derivative, 124.8 MHz
+     - measured by
+   * - sign-off
+     - SIGNOFF PASS of every configuration
+     - PASS, 30 checks
+     - PASS, 30 checks
+     - PASS, 30 checks
+     - ``make signoff``
+   * - release run
+     - SIGNOFF PASS with ``--release``
+     - PASS, 31 checks, record 19 of 19
+     - PASS, 31 checks, record 19 of 19
+     - PASS, 31 checks, record 19 of 19
+     - ``signoff run --release``
+   * - own checks
+     - every one, at each grade of the design
+     - 13 of 13 (5 once, 4 at each grade)
+     -
+     - 10 of 10 (6 once, 4 at 124.8 MHz)
+     - ``make signoff``
+   * - SRAMs
+     - nine 512x32 (requirement 2)
+     - nine
+     - same layout
+     - eight: R0 512x64, R1 512x16 (departs)
+     - floorplan check
+   * - outline
+     - 53% within 2 points on the placed DEF
+     - 2116.80 x 1417.50 um, 52.0%
+     - same layout
+     - 2066.88 x 1383.48 um (at most 2,880,000 um2), 53.0%
+     - floorplan check
+   * - setup, func and capture
+     - slack >= 0 at slow with 5% OCV
+     - +0.312 ns (DAC bus)
+     - +0.170 ns (DAC bus)
+     - +0.345 ns (DAC bus)
+     - sign-off slack
+   * - hold, slow and fast
+     - slack >= 0
+     - +0.174 / +0.055 ns
+     - +0.174 / +0.055 ns
+     - +0.153 / +0.043 ns
+     - sign-off slack
+   * - DAC bus hold to the tester in shift
+     - slack >= 0
+     - +0.064 ns
+     - +0.064 ns
+     - +0.079 ns
+     - sign-off slack
+   * - DAC flop insertion
+     - at most 1.88 / 1.745 ns before derate
+     - 1.546 ns
+     - 1.546 ns
+     - 1.474 ns
+     - clock report
+   * - SRAM read flops
+     - within the read budget's distance of their pins
+     - 29.1 um (R0), 65.2 um (C0)
+     - same layout
+     - 27.1 um (R0), 72.6 um (C0)
+     - read flop check
+   * - skew, insertion
+     - at most 0.6 ns and 2.7 ns per domain and mode
+     - 0.453 ns, 1.825 ns (dac_clk, slow)
+     - same tree
+     - 0.436 ns, 1.762 ns (dac_clk, slow)
+     - clock report
+   * - power, workload run (typical)
+     - at most 40.5 mW at 124.8 MHz
+     - 39.86 mW
+     - 42.38 mW (reported)
+     - 39.12 mW
+     - sign-off power
+   * - chip to first DAC sample
+     - at most 9 cycles, equal for every packet
+     - 8, spread 0
+     - 8, spread 0
+     - 8, spread 0
+     - sign-off bench
+   * - capture read to updated coefficient
+     - at most 8 cycles, accumulate and saturation in one
+     - 7
+     - 7
+     - 7
+     - trainer bench
+   * - function
+     - release 2.1's, 11 bench runs, bad copies caught
+     - PASS, 5 of 5
+     - PASS, 5 of 5
+     - PASS, 6 of 6
+     - sign-off bench, faults
+   * - pins, pin order
+     - the base's names, sides and order
+     - 322 pins equal to release 1.1's list
+     - same layout
+     - 320 signal pins equal to its derived list
+     - ``make check-views``
+   * - DRC, LVS, antennas, IR drop
+     - clean, within 3%
+     - clean, 0.092%
+     - clean, 0.097%
+     - clean, 0.106%
+     - sign-off drc, lvs, antenna, ir
+   * - buffers, inverters, delay cells
+     - at most 7,800 (base)
+     - 8,055 (missed, pending)
+     - same layout
+     - 8,004 (reported)
+     - ``make cell-accounting``
+
+The base's GDS was equal to release 3.0's on every layer (``make
+mask-list``). At release 4.0 the 512x16 read flop limit was 607 um, the
+read budget over 1.35 ps/um; release 4.1 holds it to the 600 um range of
+the fit. Mutants in release_4_0 caught 28 of 30 and 18 of 20 in both
+designs. The missed buffer target stays open in the base (pending row
+buffer_count).

@@ -364,6 +364,18 @@ fill; utilization counts cells and the nine SRAMs over the core.
      - 0 (router and DRC deck)
      - 0.683 (derivative)
      - 53.0% (derivative, placed)
+   * - release_4_1
+     - both designs as release_4_0, netlists byte-equal
+     - clean checkout b2a2eda: SIGNOFF PASS of all three configurations
+       with every own check, three release runs, hand-off and read-back,
+       every bad input refused, both GDS equal to release 4.0's
+     - as release_4_0
+     - 0
+     - as release_4_0
+     - as release_4_0
+     - 0 (router and DRC deck)
+     - as release_4_0
+     - as release_4_0
 
 Records: ntaps (the choice of NTAPS), place_02 (placed timing on the designed
 floorplan), route_01 (the first routed layout and the trial clock tree),
@@ -379,8 +391,9 @@ metal layers: the derivation onto spares, the trial round and release_2_1,
 release 2.1 from one clean checkout), grade_131 (the layout at 131.04 MHz:
 the trial, the read flops, the DAC row's clock and release_3_0), ref64 (the
 derivative ilama_dpd_ref64: the base after the flow change, its trial, the
-outline of 360 rows and release_4_0).
-runs/signoff.csv holds
-the figures that the sign-off command recorded from release_4_0 for
-ilama_dpd, ilama_dpd_131 and ilama_dpd_ref64, from release_2_1 for ilama_dpd_eco2, and from release_1_1
-for ilama_dpd_eco1.
+outline of 360 rows and release_4_0), release_4_1 (release 4.1: the
+comparisons with release 4.0 and the mutant draws). runs/signoff.csv holds
+the figures that the sign-off command recorded for ilama_dpd, ilama_dpd_131
+and ilama_dpd_ref64 from release_4_0, which release_4_1 wrote again
+unchanged, from release_2_1 for ilama_dpd_eco2, and from release_1_1 for
+ilama_dpd_eco1.

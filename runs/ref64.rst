@@ -265,7 +265,8 @@ the base at 124.8 MHz, 0.35 mW of it in the reference banks and 0.20 mW in
 the clock tree of its smaller outline.
 
 Its read flops lie within 27.1 um (R0), 25.3 um (R1), 72.6 um (C0) and
-42.3 um (C1) of their pins, against limits of 474, 607 and 370 um. Its
+42.3 um (C1) of their pins, against limits of 474, 607 and 370 um (the
+607 um of release 4.0 is 600 um from release 4.1 on, the range of the fit). Its
 floorplan check reads a core of 2043.84 x 1360.80 um (1.502:1) at 53.0%
 (cells 0.659 mm2, macros 0.816 mm2).
 

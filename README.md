@@ -18,19 +18,25 @@ The picture shows the routed layout of the base (release 3.0). It is drawn
 by flow/picture.tcl and scaled down by `make readme-picture`. The run record
 ref64 shows the derivative's.
 
-## Release 4.0
+## Release 4.1
 
-Release 4.0 is the base of release 3.0, with its layout unchanged, and the
-derivative ilama_dpd_ref64 beside it. The derivative departs from
-requirement 2 (all memories 512x32) by design and in that one point, so the
-base stays the design that the exit criteria are judged on. The base's
-layout, built at 131.04 MHz, is signed off at both speed grades
-(signoff/ilama_dpd.toml and signoff/ilama_dpd_131.toml), and the derivative,
-built at 124.8 MHz, by signoff/ilama_dpd_ref64.toml. The figures come from
-run release_4_0, a clean checkout of commit 5f19dbd (`make signoff
-SIGNOFF_ARGS="-j 7 --record"`, then `signoff run --release` on all three
-configurations, `make handoff` and `make check-views`, all passed); the run
-record ref64 gives the work behind the derivative.
+Release 4.1 is release 4.0 with both layouts unchanged: the base of release
+3.0 and the derivative ilama_dpd_ref64 beside it. It puts the SRAM wrappers'
+pin check into a file of its own, keeps every name of the tools in tools/,
+lets the run records stand alone, and holds every read flop limit inside the
+range of its fit (the 512x16 bank's becomes 600 um). Both synthesized
+netlists are byte-equal to release 4.0's and both GDS equal on every layer.
+The derivative departs from requirement 2 (all memories 512x32) by design
+and in that one point, so the base stays the design that the exit criteria
+are judged on. The base's layout, built at 131.04 MHz, is signed off at both
+speed grades (signoff/ilama_dpd.toml and signoff/ilama_dpd_131.toml), and
+the derivative, built at 124.8 MHz, by signoff/ilama_dpd_ref64.toml. The
+figures come from run release_4_1, a clean checkout of commit b2a2eda
+(`make signoff SIGNOFF_ARGS="-j 7 --record"`, then `signoff run --release`
+on all three configurations, `make handoff` and `make check-views`, all
+passed); the later commits add the search for tool names and documents
+only. The run record release_4_1 gives the comparisons, and ref64 the work
+behind the derivative.
 
 | target | required | base, 124.8 MHz | base, 131.04 MHz | derivative, 124.8 MHz | measured by |
 |---|---|---|---|---|---|
@@ -43,7 +49,7 @@ record ref64 gives the work behind the derivative.
 | hold, slow and fast | slack >= 0 | +0.174 / +0.055 ns | +0.174 / +0.055 ns | +0.153 / +0.043 ns | sign-off slack |
 | DAC bus hold to the tester in shift | slack >= 0 | +0.064 ns | +0.064 ns | +0.079 ns | sign-off slack |
 | DAC flop insertion | at most 1.88 / 1.745 ns before derate | 1.546 ns | 1.546 ns | 1.474 ns | clock report |
-| SRAM read flops | within the read budget's distance of their pins | 29.1 um (R0), 65.2 um (C0) | same layout | 27.1 um (R0), 72.6 um (C0) | read flop check |
+| SRAM read flops | within the read budget's distance of their pins, at most 600 um | 29.1 um (R0), 65.2 um (C0) | same layout | 27.1 um (R0), 72.6 um (C0) | read flop check |
 | skew, insertion | at most 0.6 ns and 2.7 ns per domain and mode | 0.453 ns, 1.825 ns (dac_clk, slow) | same tree | 0.436 ns, 1.762 ns (dac_clk, slow) | clock report |
 | power, workload run (typical) | at most 40.5 mW at 124.8 MHz | 39.86 mW | 42.38 mW (reported) | 39.12 mW | sign-off power |
 | chip to first DAC sample | at most 9 cycles, equal for every packet | 8, spread 0 | 8, spread 0 | 8, spread 0 | sign-off bench |
@@ -53,11 +59,13 @@ record ref64 gives the work behind the derivative.
 | DRC, LVS, antennas, IR drop | clean, within 3% | clean, 0.092% | clean, 0.097% | clean, 0.106% | sign-off drc, lvs, antenna, ir |
 | buffers, inverters, delay cells | at most 7,800 (base) | 8,055 (missed, pending) | same layout | 8,004 (reported) | `make cell-accounting` |
 
-The base's GDS is equal to release 3.0's on every layer (`make mask-list`).
-Earlier releases and their tables are in the
-[Ilama-DPD release history](doc/release_history.rst): release 3.0 is
-rebuilt by `make signoff` here (the base), releases 2.0 and 2.1 at commit
-ce02a43, and releases 1.0 and 1.1 at commit ec745d2.
+Both GDS are equal to release 4.0's on every layer, and the base's to
+release 3.0's (`make mask-list`). The hand-off views keep the release of
+their layout: build/handoff/3.0 for the base and build/ref64/handoff/4.0 for
+the derivative. Earlier releases and their tables are in the
+[Ilama-DPD release history](doc/release_history.rst): releases 4.0 and 3.0
+are rebuilt by `make signoff` here, releases 2.0 and 2.1 at commit ce02a43,
+and releases 1.0 and 1.1 at commit ec745d2.
 
 ## Building
 
@@ -73,7 +81,7 @@ its sources, defines and SRAM masters.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, trainer bench and the lock of the 131.04 MHz configuration, then for each design lint, lock, design, bench, coverage and mutants, synthesis, the flow through placement with its stage check, equivalence of the stitched netlist, early sign-off, and the floorplan, read flop, spare and gate-level checks with their bad inputs |
+| `make ci` | the test command: model tests, trainer bench, the lock of the 131.04 MHz configuration and the search for tool names outside tools/ with its bad input, then for each design lint, lock, design, bench, coverage and mutants, synthesis, the flow through placement with its stage check, equivalence of the stitched netlist, early sign-off, and the floorplan, read flop, spare and gate-level checks with their bad inputs |
 | `make signoff` | from a clean checkout, both designs side by side: synthesis and the layout of each, the sign-off runs of signoff/ilama_dpd.toml (124.8 MHz) and signoff/ilama_dpd_131.toml (131.04 MHz) on the base's layout and of signoff/ilama_dpd_ref64.toml on the derivative's, then each design's own checks |
 | `make handoff` | each design's GDS, LEF, netlist, SPEF per corner, SDC per grade and mode (each replayed alone), Liberty per mode and corner and scan chain order: the base's release 3.0 in build/handoff/3.0, the derivative's in build/ref64/handoff/4.0 |
 | `make check-views` | for each design, the LEF, Liberty views and chain order read back against the layout, and the pins against the committed pin list (flow/pins/release_1_1.pins for the base, flow/pins/ilama_dpd_ref64.pins, written by `make derive-pins`, for the derivative) |
@@ -94,8 +102,11 @@ patches in eco/NAME, with `ECO=NAME`. Every own check has a target ending in
 
 RTL freeze: the RTL of release 1.0 was frozen at commit 2d3cb35. ECO 1 went
 into it for release 2.0 and ECO 2 for release 3.0. The derivative's
-reference buffer went in under its own define for release 4.0. A later RTL change needs
-a reason from a report, a review or a failing test, named in its commit.
+reference buffer went in under its own define for release 4.0, and release
+4.1 moved the simulation-only pin check of the SRAM wrappers into a file of
+its own (one module per file), with both netlists unchanged. A later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Documents
 
@@ -113,15 +124,17 @@ a reason from a report, a review or a failing test, named in its commit.
 
 ## Open items
 
-The derivative (release 4.0):
+The derivative (from release 4.0):
 
 - It departs from requirement 2 by design, and the base stays the design
   that the exit criteria are judged on.
 - It is signed off at 124.8 MHz alone, so its constraints and timing views
   exist for that grade only.
-- Its read flop limit for the 512x16 bank (607 um) lies past the 600 um
-  range of the 1.35 ps/um fit, which was made on the base at 131.04 MHz. Its
-  reads all lie within 72.6 um of their pins, so none tests the limits.
+- Its read flop limits rest on the 1.35 ps/um fit, which was made on the
+  base at 131.04 MHz, and the 512x16 bank's is held to that fit's 600 um
+  range (the budget alone would give 607 um). Its reads all lie within
+  72.6 um of their pins, so none of them tests the limits or refits the
+  slope.
 - Its committed pin list holds the signal pins only, and its supply pins are
   compared with the final DEF alone.
 - Its worst hold is +0.043 ns at fast on R1's address pins. R0's data pins
@@ -151,8 +164,9 @@ The base (the layout of release 3.0):
 
 Design and tests:
 
-- Mutants (run release_4_0): 28 of 30 (93.3%) of all and 18 of 20 (90%) of
-  control caught in both designs. Four survive: `write_q` never reset
+- Mutants (run release_4_1): 28 of 30 (93.3%) of all and 18 of 20 (90%) of
+  control caught in both designs, the same draw as release 4.0's: the pin
+  check's own file moved no mutant. Four survive: `write_q` never reset
   (109 in the base, 107 in the derivative), since the register is always
   written before it is read, 6 and 19 (the template bank clock gate held
   open, at its enable and at its reset term) and 95 (a redundant bound of
@@ -206,3 +220,8 @@ ECO stages:
   registers that were added. A change at a clear pin, at a clock gate or at
   an output port, or a removed register, stops it with an error, and so
   does a register with no clock leaf that has room.
+- The derivation reads the paired proof's report in the equivalence tool's
+  own format (its verdict, reason codes and point lines), so a change of
+  that tool needs a new reader or a hook in tools/ that writes the report in
+  the project's format. No ECO database of a current release is built to
+  test one on.
