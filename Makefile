@@ -149,7 +149,9 @@ test: model-test lint bench-lms signoff-quick signoff-lock-131
 CI_DESIGN_STEPS := signoff-quick lint synth pnr-place check-stage equiv-placed signoff-early \
   check-floorplan check-floorplan-bad check-floorplan-master-bad check-read-flops check-read-flops-bad check-read-flops-fit-bad \
   check-floorplan-spares-bad check-stage-spares-bad check-spares check-spares-bad checks checks-bad
-CI_STEPS := model-test bench-lms signoff-lock-131 check-tool-names check-tool-names-bad $(CI_DESIGN_STEPS) $(addsuffix @ilama_dpd_ref64,$(CI_DESIGN_STEPS))
+# The bad input of the proof report reader of the ECO stages needs only the
+# base's synthesized netlist, so it runs once.
+CI_STEPS := model-test bench-lms signoff-lock-131 check-tool-names check-tool-names-bad $(CI_DESIGN_STEPS) eco-proof-reader-bad $(addsuffix @ilama_dpd_ref64,$(CI_DESIGN_STEPS))
 
 ci:
 	$(PYTHON) scripts/ci_steps.py $(CI_STEPS)

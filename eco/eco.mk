@@ -4,7 +4,8 @@
 # project's own synthesis script, with its sign-off configuration in
 # signoff/ilama_dpd_NAME.toml. The stages below derive the change from the
 # copy's netlist and patch it into the finished database of the release flow.
-# The Makefile names the change in development (ECO 2); ECO= leaves it out.
+# No change is in development on main, so the Makefile leaves ECO empty and
+# the targets below ask for ECO=NAME.
 # Patches are applied with no fuzz, and any reject fails the target.
 ECO ?=
 ifneq ($(ECO),)
@@ -93,7 +94,10 @@ eco-force:
 # DERIVATION
 # The registers of the new netlist and the database are paired by name and
 # their next states proved equal; the cones of the pairs that differ and of
-# the added registers are copied into the plan of the patch.
+# the added registers are copied into the plan of the patch. The proof
+# (tool_eco_proof) leaves its result in the folder given to it as the proof
+# points file points.tsv (the result, and each differing register with its
+# pin), which is all that the derivation reads.
 $(ECO_PNR_DIR)/proof.key: eco-force $(ECO_SYN_DIR)/$(TOP).v $(ECO_START)
 	$(call eco_key,$(ECO_SYN_DIR)/$(TOP).v $(ECO_START) scripts/eco_patch.py scripts/eco_netlist.py \
 	  scripts/eco_spares.py scripts/stage_netlist.tcl $(TOOL_ECO_PROOF_FILES) $(PNR_DIR)/scan_chains.txt \
@@ -114,7 +118,7 @@ ifeq ($(ECO_MODE),metal)
 else
 	$(ECO_PATCH) derive --new $(ECO_SYN_DIR)/$(TOP).v --old $(ECO_PROOF_DIR)/start.v --old-def $(PNR_DIR)/final.def \
 	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --registers $(ECO_PROOF_DIR)/registers.json \
-	  --proof-report $(ECO_PROOF_DIR)/report.json --chains $(PNR_DIR)/scan_chains.txt \
+	  --points $(ECO_PROOF_DIR)/points.tsv --chains $(PNR_DIR)/scan_chains.txt \
 	  --chains-out $(ECO_PNR_DIR)/scan_chains.txt --plan $(ECO_PNR_DIR)/plan.json \
 	  --derivation $(ECO_PNR_DIR)/derivation.txt --prefix $(ECO) $(foreach twin,$(ECO_SCAN_TWINS),--scan-twin $(twin))
 endif
@@ -133,7 +137,7 @@ define eco_proof_patched
 	$(ECO_PATCH) cut --new $(ECO_PROOF_DIR)/new_unscanned.v --old $(2)/patched_unscanned.v \
 	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --out-new $(2)/in/new.v --out-old $(2)/in/old.v --registers $(2)/registers.json
 	$(call tool_eco_proof,$(2))
-	$(ECO_PATCH) points --proof-report $(2)/report.json
+	$(ECO_PATCH) points --points $(2)/points.tsv
 	@echo "eco proof: every paired register of $(1) has the new netlist's next state"
 endef
 
@@ -277,8 +281,8 @@ eco-proof-bad: $(ECO_PNR_DIR)/plan.tsv
 	  $(foreach lef,$(ECO_LEFS),--lef $(lef)) --out-new $(ECO_PROOF_BAD_DIR)/in/new.v --out-old $(ECO_PROOF_BAD_DIR)/in/old.v \
 	  --registers $(ECO_PROOF_BAD_DIR)/registers.json
 	$(call tool_eco_proof,$(ECO_PROOF_BAD_DIR))
-	$(ECO_PATCH) points --proof-report $(ECO_PROOF_BAD_DIR)/report.json --expect-others \
-	  $(foreach name,$(shell $(ECO_PATCH) points --proof-report $(ECO_PROOF_DIR)/report.json 2>/dev/null | sed -n 's/^eco_patch: differs \(.*\):.*/\1/p'),--expected '$(name)')
+	$(ECO_PATCH) points --points $(ECO_PROOF_BAD_DIR)/points.tsv --expect-others \
+	  $(foreach name,$(shell $(ECO_PATCH) points --points $(ECO_PROOF_DIR)/points.tsv 2>/dev/null | sed -n 's/^eco_patch: point \([^ ]*\) .*/\1/p'),--expected '$(name)')
 
 # The mapping onto spares must stop where the change is not metal-only: with
 # the spares searched within 50 um only, and with the change's unit named
@@ -286,7 +290,7 @@ eco-proof-bad: $(ECO_PNR_DIR)/plan.tsv
 ECO_SPARES = $(PYTHON) scripts/eco_spares.py --new $(ECO_PROOF_DIR)/new_unscanned.v \
   --old $(ECO_PROOF_DIR)/start_unscanned.v --old-def $(PNR_DIR)/final.def $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
   $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --registers $(ECO_PROOF_DIR)/registers.json \
-  --proof-report $(ECO_PROOF_DIR)/report.json --hold scan_en=0 --hold test_mode=0 --prefix $(ECO)
+  --points $(ECO_PROOF_DIR)/points.tsv --hold scan_en=0 --hold test_mode=0 --prefix $(ECO)
 ECO_SPARES_BAD_DIR := $(ECO_PNR_DIR)/spares_bad
 .PHONY: eco-spares-bad
 eco-spares-bad: $(ECO_PNR_DIR)/plan.tsv

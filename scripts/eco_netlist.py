@@ -195,3 +195,8 @@ class Library:
         if re.match(r"sg13g2_(buf|dlygate)", master):
             return "buffer"
         return "logic"
+
+    @staticmethod
+    def data_pin(master):
+        """The input that takes the next state of a register (D) or of a clock gate's latch (GATE)."""
+        return {"register": "D", "clock_gate": "GATE"}.get(Library.kind(master))

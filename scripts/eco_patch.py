@@ -234,6 +234,38 @@ class Design:
         return index
 
 
+# PROOF POINTS
+# The paired proof's result in the project's format, written by the reader
+# of the equivalence tool's report (tools/):
+#   result<TAB>equal|differs
+#   point<TAB>REGISTER<TAB>PIN   (for 'differs' only, one or more)
+# with '#' comment lines. Any other line stops the derivation.
+
+def read_points(path):
+    """The differing points of a paired proof as (register, pin), none where the proof found the designs equal."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"eco_patch: no proof points file: {error}")
+    result = None
+    points = []
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if fields[0] == "result" and len(fields) == 2 and fields[1] in ("equal", "differs") and result is None:
+            result = fields[1]
+        elif fields[0] == "point" and len(fields) == 3 and result == "differs" and all(fields[1:]):
+            points.append((fields[1], fields[2]))
+        else:
+            raise SystemExit(f"eco_patch: cannot read line {number} of {path}: '{line}'")
+    if result is None:
+        raise SystemExit(f"eco_patch: {path} gives no result")
+    if result == "differs" and not points:
+        raise SystemExit(f"eco_patch: {path} says the designs differ and lists no point")
+    return points
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -411,35 +443,15 @@ class Patch:
                 found.add(driver[0])
         return found
 
-    def differing_points(self, report_path):
-        report = json.load(open(report_path))
-        points = []
-        for reason in report.get("reasons", []):
-            if reason.get("code") != "points-left":
-                raise SystemExit(f"eco_patch: the paired proof ended with {reason.get('code')}: {reason.get('detail')}")
-            if not re.search(r"\b0 are not decided", reason.get("detail", "")):
-                raise SystemExit(f"eco_patch: the paired proof left points undecided: {reason.get('detail')}")
-            for item in reason.get("objects", []):
-                match = re.fullmatch(r"differs (\S+):(\w+)", item)
-                if not match:
-                    raise SystemExit(f"eco_patch: cannot read the proof's point '{item}'")
-                points.append((match.group(1), match.group(2)))
-        if report.get("verdict") == "EQUIVALENT" or report.get("exit_code") == 0:
-            return []
-        if report.get("exit_code") != 2 or not points:
-            raise SystemExit(f"eco_patch: the paired proof gave {report.get('verdict')} without a list of points")
-        return points
-
-    def derive(self, report_path):
-        pin_of_point = {"data": "D"}
+    def derive(self, points_path):
         differing = []
-        for name, point in self.differing_points(report_path):
+        for name, pin in read_points(points_path):
             name = name.replace("[", "\\[").replace("]", "\\]")
             if name not in self.old.instances or name not in self.new.instances:
-                raise SystemExit(f"eco_patch: the differing point {name}:{point} is not a paired register")
-            if point not in pin_of_point:
-                raise SystemExit(f"eco_patch: differing points at '{point}' are not handled")
-            differing.append((name, pin_of_point[point]))
+                raise SystemExit(f"eco_patch: the differing point {name} (pin {pin}) is not a paired register")
+            if pin != "D" or self.library.kind(self.new.instances[name].master) != "register":
+                raise SystemExit(f"eco_patch: differing points at pin {pin} of {name} are not handled")
+            differing.append((name, pin))
         self.differing = differing
         targets = [name for name, _ in differing] + self.added_registers
 
@@ -659,7 +671,7 @@ class Patch:
 def command_derive(arguments):
     patch = Patch(arguments)
     patch.chain_limit = arguments.chain_limit
-    patch.derive(arguments.proof_report)
+    patch.derive(arguments.points)
     patch.write(arguments)
     return 0
 
@@ -683,12 +695,55 @@ def command_mutate(arguments):
     return 0
 
 
+# BAD INPUT OF THE PROOF POINTS READER
+# A copy of a netlist in which one register of a unit takes the data input of
+# another register of that unit, so that a paired proof must find that
+# register, and it alone, differing at its data pin.
+
+def command_rewire(arguments):
+    library_kind = Library.kind
+    netlist = Netlist(arguments.netlist)
+    members = sorted((name, inst) for name, inst in netlist.instances.items()
+                     if name.startswith(arguments.unit) and library_kind(inst.master) == "register"
+                     and inst.pins.get("D") and not inst.pins["D"].startswith("const:"))
+    if len(members) < 2:
+        raise SystemExit(f"eco_patch: fewer than two registers with a data net in {arguments.unit}")
+    moved, moved_inst = members[0]
+    source = next((inst.pins["D"] for name, inst in members[1:] if inst.pins["D"] != moved_inst.pins["D"]), None)
+    if source is None:
+        raise SystemExit(f"eco_patch: the registers of {arguments.unit} share one data net")
+    text = open(arguments.netlist).read()
+    statements = text.split(";")
+    wanted = verilog_name(moved).strip()
+    changed = 0
+    for index, statement in enumerate(statements):
+        head = statement.strip().split(None, 2)
+        if len(head) >= 2 and head[1].strip() == wanted:
+            statements[index], count = re.subn(r"\.D\s*\(\s*(\\\S+\s|[^)\s]+)\s*\)",
+                                               lambda _: f".D({verilog_name(source)})", statement)
+            changed += count
+    if changed != 1:
+        raise SystemExit(f"eco_patch: the data pin of {moved} was found {changed} times, not once")
+    with open(arguments.out, "w") as output:
+        output.write(";".join(statements))
+    with open(arguments.record, "w") as output:
+        output.write(moved.replace("\\[", "[").replace("\\]", "]") + "\n")
+    print(f"eco_patch: {arguments.out} is {arguments.netlist} with the data input of {moved}"
+          f" moved from {moved_inst.pins['D']} to {source}")
+    return 0
+
+
 def command_points(arguments):
-    points = Patch.differing_points(None, arguments.proof_report)
-    for name, point in points:
-        print(f"eco_patch: differs {name}:{point}")
+    points = read_points(arguments.points)
+    for name, pin in points:
+        print(f"eco_patch: point {name} {pin}")
     expected = set(arguments.expected)
     others = [name for name, _ in points if name not in expected]
+    if arguments.exact:
+        missing = sorted(expected - {name for name, _ in points})
+        for name in missing:
+            print(f"eco_patch: the proof did not find {name}")
+        return 1 if others or missing else 0
     if arguments.expect_others:
         if others:
             print(f"eco_patch: the proof found {len(others)} differing points beyond the change, as it must")
@@ -717,10 +772,18 @@ def main():
     mutate.add_argument("--unit", required=True)
     mutate.set_defaults(run=command_mutate)
 
+    rewire = commands.add_parser("rewire", help="copy of a netlist with one register's data input moved")
+    rewire.add_argument("--netlist", required=True)
+    rewire.add_argument("--out", required=True)
+    rewire.add_argument("--unit", required=True)
+    rewire.add_argument("--record", required=True, help="file that takes the moved register's name")
+    rewire.set_defaults(run=command_rewire)
+
     points = commands.add_parser("points", help="the differing points of a paired proof")
-    points.add_argument("--proof-report", required=True)
+    points.add_argument("--points", required=True, help="the proof points file")
     points.add_argument("--expected", action="append", default=[])
     points.add_argument("--expect-others", action="store_true")
+    points.add_argument("--exact", action="store_true", help="the points must be the expected registers, each of them")
     points.set_defaults(run=command_points)
 
     derive = commands.add_parser("derive", help="derive the patch from the proof's differing points")
@@ -729,7 +792,7 @@ def main():
     derive.add_argument("--old-def", required=True)
     derive.add_argument("--lef", action="append", required=True)
     derive.add_argument("--registers", required=True)
-    derive.add_argument("--proof-report", required=True)
+    derive.add_argument("--points", required=True, help="the proof points file")
     derive.add_argument("--chains", required=True)
     derive.add_argument("--chains-out", required=True)
     derive.add_argument("--plan", required=True)

@@ -12,7 +12,7 @@ from collections import defaultdict
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from eco_netlist import Library, Netlist  # noqa: E402
-from eco_patch import Patch, read_locations  # noqa: E402
+from eco_patch import read_locations, read_points  # noqa: E402
 
 # SPARE GATES
 # Each type with its inputs, the constant that its tie gives each input, and
@@ -412,12 +412,12 @@ class SpareDerivation:
         if summary["added"] or removed:
             raise SystemExit("eco_spares: the change adds or removes registers "
                              f"({summary['added']} {removed}); a metal-only patch has only the spare flops")
-        points = Patch.differing_points(None, self.arguments.proof_report)
+        points = read_points(self.arguments.points)
         changed = []
-        for name, point in points:
+        for name, pin in points:
             name = name.replace("[", "\\[").replace("]", "\\]")
-            if point != "data":
-                raise SystemExit(f"eco_spares: differing point {name}:{point} is not a next state")
+            if pin != "D":
+                raise SystemExit(f"eco_spares: differing point {name} (pin {pin}) is not a register's next state")
             if not name.startswith(self.arguments.unit + "."):
                 raise SystemExit(f"eco_spares: {name} lies outside {self.arguments.unit}, which stops the derivation")
             if name not in self.old.instances or name not in self.new.instances:
@@ -817,7 +817,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--registers", required=True)
-    parser.add_argument("--proof-report", required=True)
+    parser.add_argument("--points", required=True, help="the proof points file")
     parser.add_argument("--unit", required=True, help="the only unit whose registers may change")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in every pattern")
     parser.add_argument("--plan", required=True)
