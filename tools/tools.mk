@@ -104,18 +104,84 @@ tool_view_readback = laypnr -no_init -no_splash -threads $(VIEW_THREADS) -exit f
 
 # ECO: NEXT-STATE PROOF OF THE REGISTER PAIRS
 # The new netlist and the database's, both with the registers that the other
-# lacks cut to ports, compared register by register with scan_en held low.
-# Exit 2 with a list of points that differ is the expected answer of a
-# functional change, and the derivation reads the report; any other exit
-# but 0 fails.
-# The job template is an input of the proof, so the ECO stages key on it too.
-TOOL_ECO_PROOF_FILES := tools/eqcheck/eco_pairs.yaml
+# lacks cut to ports (in/new.v and in/old.v of the folder given first),
+# compared register by register with scan_en held low. The reader
+# (eqcheck/proof_report.py) turns the report into the project's proof points
+# file, points.tsv in the same folder: the result, equal or differs, and each
+# differing register with its pin. It alone reads the tool's verdicts, exit
+# codes, reasons and point lines, and it fails on a missing report, a field
+# or point that it cannot read, an undecided point and any other end of the
+# proof, leaving no points file. Exit 2 with a list of points that differ is
+# the expected answer of a functional change.
+# The job template and the reader are inputs of the proof, so the ECO stages
+# key on them too.
+TOOL_ECO_PROOF_FILES := tools/eqcheck/eco_pairs.yaml tools/eqcheck/proof_report.py scripts/eco_netlist.py
+TOOL_PROOF_READER := $(PYTHON) $(CURDIR)/tools/eqcheck/proof_report.py
 
 define tool_eco_proof
-	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" $(TOOL_ECO_PROOF_FILES) > $(1)/job.yaml
-	cd $$(realpath $(1)) && { eqcheck --config job.yaml > proof.out 2>&1; status=$$?; \
-	  grep -E 'Verdict|differ' proof.out; test $$status -eq 0 -o $$status -eq 2; }
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/eco_pairs.yaml > $(1)/job.yaml
+	rm -f $(1)/points.tsv $(1)/report.json
+	cd $$(realpath $(1)) && { eqcheck --config job.yaml > proof.out 2>&1; echo $$? > exit_status; grep -E 'Verdict' proof.out || true; }
+	$(TOOL_PROOF_READER) read --report $(1)/report.json --status $$(cat $(1)/exit_status) --netlist $(1)/in/new.v --out $(1)/points.tsv
 endef
+
+# BAD INPUT OF THE PROOF REPORT READER
+# A paired proof, in this run, of the synthesized netlist against a copy in
+# which one register of u_regs takes another's data input: the reader must
+# list that register alone. Then four inputs that it must refuse, each with
+# its message and no points file: the report with one point line in a form
+# that it does not know, the report with one point left undecided, a missing
+# report, and an exit status that is not the report's. It needs only a
+# synthesized netlist, so CI runs it.
+PROOF_READER_BAD_DIR := $(BUILD)/checks/proof_reader_bad
+PROOF_READER_BAD_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+
+.PHONY: eco-proof-reader-bad
+eco-proof-reader-bad: $(SYN_DIR)/$(TOP).v
+	rm -rf $(PROOF_READER_BAD_DIR) && mkdir -p $(PROOF_READER_BAD_DIR)/in
+	$(PYTHON) scripts/eco_patch.py rewire --netlist $(SYN_DIR)/$(TOP).v --out $(PROOF_READER_BAD_DIR)/moved.v \
+	  --unit u_regs. --record $(PROOF_READER_BAD_DIR)/moved.txt
+	$(PYTHON) scripts/eco_patch.py cut --new $(SYN_DIR)/$(TOP).v --old $(PROOF_READER_BAD_DIR)/moved.v \
+	  $(foreach lef,$(PROOF_READER_BAD_LEFS),--lef $(lef)) --out-new $(PROOF_READER_BAD_DIR)/in/new.v \
+	  --out-old $(PROOF_READER_BAD_DIR)/in/old.v --registers $(PROOF_READER_BAD_DIR)/registers.json
+	$(call tool_eco_proof,$(PROOF_READER_BAD_DIR))
+	$(PYTHON) scripts/eco_patch.py points --points $(PROOF_READER_BAD_DIR)/points.tsv --exact \
+	  --expected "$$(cat $(PROOF_READER_BAD_DIR)/moved.txt)"
+	@cd $(PROOF_READER_BAD_DIR) && set -e; \
+	for case in point-form undecided; do \
+	  $(TOOL_PROOF_READER) spoil --report report.json --case $$case --out $$case.json; done; \
+	refused=0; \
+	for case in "point-form:point-form.json:2:cannot read the proof's point" \
+	            "undecided:undecided.json:2:points undecided" \
+	            "missing:absent.json:2:no proof report" \
+	            "status:report.json:5:the proof exited 5"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; report=$${rest%%:*}; rest=$${rest#*:}; status=$${rest%%:*}; expect=$${rest#*:}; \
+	  rm -f $$name.tsv; \
+	  if $(TOOL_PROOF_READER) read --report $$report --status $$status --netlist in/new.v --out $$name.tsv > $$name.log 2>&1; then \
+	    cat $$name.log; echo "proof reader: the $$name case was read"; \
+	  elif grep -q "REFUSED: .*$$expect" $$name.log && ! [ -e $$name.tsv ]; then \
+	    echo "proof reader: the $$name case refused: $$(tail -1 $$name.log)"; refused=$$((refused + 1)); \
+	  else \
+	    cat $$name.log; echo "proof reader: the $$name case failed without the refusal '$$expect'"; \
+	  fi; \
+	done; \
+	echo "proof reader: $$refused of 4 bad inputs refused"; test $$refused -eq 4
+
+# REPLAY OF THE READER ON THE PROOF REPORTS OF ECO 1 AND ECO 2
+# Scratch checkouts, under build/replay, of the commits at which the ECOs of
+# releases 1.1 and 2.1 are rebuilt run their own ECO stages through the
+# paired proof, with their bad inputs, and for ECO 2 through the proof of
+# the patched database. The reader then reads every report that those stages
+# wrote, its points are compared, point for point, with what the commit's
+# own points command printed for the same report, and this tree's
+# derivation, run on the commit's inputs and the proof points file, must
+# write the commit's plan byte for byte (eqcheck/eco_replay.sh).
+ECO_REPLAYS := ec745d2:eco1:eco-proof,eco-proof-bad \
+  ce02a43:eco2:eco-proof,eco-proof-bad,eco-spares-bad,build/eco2/pnr/2_check.done
+
+.PHONY: eco-reader-replay
+eco-reader-replay:
+	PYTHON=$(PYTHON) tools/eqcheck/eco_replay.sh $(CURDIR)/$(BUILD)/replay $(ECO_REPLAYS)
 
 # TOOL NAMES OUTSIDE THIS FOLDER
 # Every file that the repository tracks outside tools/ is searched, by name
