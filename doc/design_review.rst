@@ -344,6 +344,30 @@ and the draw stay as they are.
        same range. Addresses from 0xC800 get the unmapped answer from the
        slave, which the ``commands`` run tests.
 
+Set aside by the draw. Besides the survivors, the sign-off mutant check sets
+aside, without proof, any mutant that by its rule changes only a RAM's idle
+pins, unused reads, order of words or scan mode, and draws another in its
+place. The base's draw has set aside one such mutant in every release, and
+the derivative's none. No test of the locked bench would see it, so it is a
+skipped check, listed here with the command's reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - mutant
+     - reason, and what would see it
+   * - the enable of the reference buffer's bank R1 held at 1 at the
+       macro's A_MEN (``u_ref_buf.u_r1``): mutant 14 in releases 1.0 and
+       1.1, 16 in releases 2.0 to 4.2, in ilama_dpd and ilama_dpd_131
+     - Set aside by the command's rule ("changes only a RAM's idle pins,
+       unused reads or order of words, or scan mode"), without proof. The
+       macro then reads R1 on every edge of its clock while the buffer is
+       idle, and by the rule that read data goes unused. What it costs is
+       read power, and no bench run compares power: a run that counts the
+       SRAM enables while idle, or a power figure of the workload run held
+       to the design's own, would see it.
+
 Other weaknesses found while testing:
 
 - The four-state reset check runs each reset at exactly its minimum length
@@ -727,7 +751,7 @@ Weaknesses of release 4.0:
   codes and point lines. A change of that tool needs a new reader, or a
   hook in the tool files that writes the report in the project's format.
   This stays open, because no ECO database of a current release is at hand
-  to test a new reader on.
+  to test a new reader on. Fixed in release 4.2 (below).
 - The derivative's pin list holds the signal pins only. Its supply pins
   follow the grid and are compared with the final DEF alone.
 - The hold budget of R0's data pins is set at slow. At fast they need
@@ -740,3 +764,37 @@ Weaknesses of release 4.0:
   draw did: 28 of 30 are caught where release 3.0 caught 29 of 30, and the
   new survivor holds the template bank clock gate's enable at 1, which only
   costs power and which the locked bench cannot see.
+
+Weaknesses of release 4.1, found and fixed in release 4.2:
+
+- The ECO derivation (``scripts/eco_patch.py``, ``derive`` and ``points``)
+  and the mapping onto spares (``scripts/eco_spares.py``) read the paired
+  proof's report in the equivalence tool's own format: its verdict, exit
+  codes, reason code, the text of its count of undecided points and the
+  form of its point lines. Fixed: a reader in the tool files reads that
+  report and writes the project's proof points file (the result, equal or
+  differs, and each differing register with its pin), which is all that
+  the ECO stages read. The reader refuses a missing report, an exit status
+  that is not the report's, any other verdict or reason, an undecided point
+  and a point line of another form, with no points file; the project's
+  reader of the points file refuses any line it cannot read. The
+  replay of the ECO stages at commits ec745d2 (ECO 1) and ce02a43 (ECO 2)
+  read their five real proof reports (the derivation, the bad input of
+  each ECO and the proof of ECO 2's patched database) with the same points
+  as those commits' own reader, point for point, and this tree's derivation
+  and spare mapping, run on those commits' inputs with the points file,
+  wrote their plans byte for byte. The reader's bad input
+  (``eco-proof-reader-bad``, in CI) proves the synthesized netlist against
+  a copy with one register's data input moved, finds that register alone,
+  and refuses a point line of another form, an undecided point, a missing
+  report and a wrong exit status (run release_4_2).
+- ``eco/eco.mk`` began by saying that the Makefile names a change in
+  development (ECO 2), while the Makefile names none. Fixed: the comment
+  says that ECO is empty on main (run release_4_2).
+- The README and the run records listed the surviving mutants but not the
+  one that the base's draw sets aside in every release. Fixed: it is listed
+  above, under the listed weaknesses of the tests, with the command's
+  reason, and the draws of releases 1.0 to 2.1 were run again at the
+  commits that rebuild them to find it there (mutant 14 in 1.0 and 1.1, 16
+  in 2.0 and 2.1, both the same change); no other row was set aside in any
+  release's table (run release_4_2).

@@ -15,10 +15,10 @@ Views
 3.0 under build/handoff/3.0 and for the derivative under
 build/ref64/handoff/4.0. None of them is kept in the repository. The
 views of releases 2.0 and 2.1 are built at commit ce02a43, and those of
-releases 1.0 and 1.1 at commit ec745d2. Release 4.1 changes no layout:
-its views are those of release 3.0 (the base) and release 4.0 (the
-derivative), in the same folders, and its GDS and netlists are equal to
-theirs (run release_4_1).
+releases 1.0 and 1.1 at commit ec745d2. Releases 4.1 and 4.2 change no
+layout: their views are those of release 3.0 (the base) and release 4.0
+(the derivative), in the same folders, and their GDS and netlists are equal
+to theirs (runs release_4_1 and release_4_2).
 
 Release 3.0 is one layout for both speed grades of the specification
 (Clocks). The GDS, the abstract, the netlist, the parasitics and the chain

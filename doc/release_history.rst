@@ -1,13 +1,13 @@
 Ilama-DPD release history
 =========================
 
-Ilama-DPD has six signed-off releases before release 4.1. The first four
+Ilama-DPD has seven signed-off releases before release 4.2. The first four
 are signed off at 124.8 MHz, release 3.0 at 124.8 and 131.04 MHz on one
-layout, and release 4.0 adds the derivative ilama_dpd_ref64 at 124.8 MHz
-beside the base of release 3.0. Each was signed off from a clean clone of
-its commit, and a later commit rebuilds it with ``make signoff`` and ``make
-handoff``. Release 4.1, with both layouts of release 4.0 unchanged, is in
-the README.
+layout, release 4.0 adds the derivative ilama_dpd_ref64 at 124.8 MHz
+beside the base of release 3.0, and release 4.1 keeps both layouts. Each
+was signed off from a clean clone of its commit, and a later commit
+rebuilds it with ``make signoff`` and ``make handoff``. Release 4.2, with
+both layouts of release 4.0 unchanged, is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +46,18 @@ the README.
      - d703436
      - release_3_0
      - main (the base design)
+   * - 4.0
+     - the derivative ilama_dpd_ref64 (reference buffer in one 512x64 and
+       one 512x16 SRAM) beside the base of release 3.0
+     - 5f19dbd
+     - release_4_0 (run record ref64)
+     - main (both designs)
+   * - 4.1
+     - release 4.0 with both layouts unchanged: one module per file, tool
+       names kept in tools/, read flop limits held inside their fit
+     - b2a2eda
+     - release_4_1
+     - main (both designs)
 
 Timing in the tables below is at the slow corner (1.08 V, 125 C) with 5%
 OCV unless stated. Each table names the runs its figures come from, and the
@@ -814,3 +826,22 @@ read budget over 1.35 ps/um; release 4.1 holds it to the 600 um range of
 the fit. Mutants in release_4_0 caught 28 of 30 and 18 of 20 in both
 designs. The missed buffer target stays open in the base (pending row
 buffer_count).
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with both layouts unchanged. It put the SRAM
+wrappers' pin check into a file of its own, kept every name of the tools in
+tools/ (``make check-tool-names``), let the run records stand alone, and
+held every read flop limit inside the 600 um range of its fit, so the
+512x16 bank's limit became 600 um. The figures come from run release_4_1, a
+clean checkout of commit b2a2eda (``make signoff SIGNOFF_ARGS="-j 7
+--record"``, then ``signoff run --release`` on all three configurations,
+``make handoff`` and ``make check-views``, all passed). runs/signoff.csv
+came out unchanged, so every row of the table of release 4.0 above holds
+for release 4.1 with the same figures; the read flop row's limit is at most
+600 um. Both synthesized netlists were byte-equal to release 4.0's
+(sha256 e3d408c4... base, c954d348... derivative) and both GDS equal on
+every layer (36 and 37 layers). Mutants caught 28 of 30 and 18 of 20 in both
+designs, the same draw as release 4.0's. The missed buffer target stayed
+open in the base (pending row buffer_count).

@@ -376,6 +376,20 @@ fill; utilization counts cells and the nine SRAMs over the core.
      - 0 (router and DRC deck)
      - as release_4_0
      - as release_4_0
+   * - release_4_2
+     - both designs as release_4_1, netlists byte-equal
+     - clean checkout 4cb7a9e: SIGNOFF PASS of all three configurations
+       with every own check, three release runs, hand-off and read-back,
+       every bad input refused (eco-proof-reader-bad new), both GDS equal
+       to release 4.1's, the ECO proofs of releases 1.1 and 2.1 read by the
+       new reader with the old reader's points
+     - as release_4_0
+     - 0
+     - as release_4_0
+     - as release_4_0
+     - 0 (router and DRC deck)
+     - as release_4_0
+     - as release_4_0
 
 Records: ntaps (the choice of NTAPS), place_02 (placed timing on the designed
 floorplan), route_01 (the first routed layout and the trial clock tree),
@@ -392,8 +406,10 @@ release 2.1 from one clean checkout), grade_131 (the layout at 131.04 MHz:
 the trial, the read flops, the DAC row's clock and release_3_0), ref64 (the
 derivative ilama_dpd_ref64: the base after the flow change, its trial, the
 outline of 360 rows and release_4_0), release_4_1 (release 4.1: the
-comparisons with release 4.0 and the mutant draws). runs/signoff.csv holds
-the figures that the sign-off command recorded for ilama_dpd, ilama_dpd_131
-and ilama_dpd_ref64 from release_4_0, which release_4_1 wrote again
-unchanged, from release_2_1 for ilama_dpd_eco2, and from release_1_1 for
+comparisons with release 4.0 and the mutant draws), release_4_2 (release
+4.2: the proof report reader on the ECO proofs of releases 1.1 and 2.1, a
+probe of the ECO stages on the current base, and the set-aside mutants of
+every release). runs/signoff.csv holds the figures that the sign-off
+command recorded for ilama_dpd, ilama_dpd_131 and ilama_dpd_ref64 from
+release_4_0, which release_4_1 and release_4_2 wrote again unchanged, from release_2_1 for ilama_dpd_eco2, and from release_1_1 for
 ilama_dpd_eco1.

@@ -81,7 +81,7 @@ Results
    * - floorplan check
      - pass: core 2093.76 x 1394.82 um, 52.0% placed
    * - equiv-final
-     - EQUIVALENT, scan_en held low
+     - proved equal to the RTL, scan_en held low
 
 .. list-table:: Controller outputs with the layout's SDF
    :header-rows: 1

@@ -47,7 +47,7 @@ The derivation is written by ``make eco-proof`` before any layout stage runs
 
 - 4,886 registers paired by name. The paired proof found exactly one point
   that differs, ``u_regs.access_rdata[13]`` at its data, with no point left
-  undecided, and ended with the exit code of a functional change (2). The
+  undecided, and ended with the answer of a functional change. The
   log excerpt is kept with the tool files (tools/README.rst, Files).
   The STATUS read data keeps its name while its function changes, so a
   pairing by name alone would have found only the new flop.

@@ -52,7 +52,7 @@ Derivation
 - 4,889 registers paired by name; the 31 spare flops of the database are
   unpaired. The paired proof found exactly one point that differs, the data
   of ``u_ahb.state[2]``, with no point left undecided, and ended with the
-  exit code of a functional change (2). The log excerpt is kept with the
+  answer of a functional change. The log excerpt is kept with the
   tool files (tools/README.rst, Files).
   Only ``u_ahb.state[2]`` changes, as the RTL patch intends, so the
   derivation goes on; a register outside ``u_ahb`` would stop it.

@@ -144,7 +144,7 @@ That left an RTL change, on the path named from the trial's report
 clock at 2.063 ns behind ``u_tx.u_pipe_gate``): the DAC output row gets a
 clock gate of its own, ``u_tx.u_dac_gate``, with the pipeline's enable. The
 function, the latency and the gating are unchanged, and the proof of the
-finished netlist is EQUIVALENT in 20 s. place_131_05 took its CLK pin two
+finished netlist proves it equal to the RTL in 20 s. place_131_05 took its CLK pin two
 steps up (1.58 ns at placement, which place_131_02 had shown to leave no
 hold in shift); place_131_06 takes a step back when it would put the DAC
 flops under 1.62 ns, and stops at one step.

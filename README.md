@@ -18,25 +18,26 @@ The picture shows the routed layout of the base (release 3.0). It is drawn
 by flow/picture.tcl and scaled down by `make readme-picture`. The run record
 ref64 shows the derivative's.
 
-## Release 4.1
+## Release 4.2
 
-Release 4.1 is release 4.0 with both layouts unchanged: the base of release
-3.0 and the derivative ilama_dpd_ref64 beside it. It puts the SRAM wrappers'
-pin check into a file of its own, keeps every name of the tools in tools/,
-lets the run records stand alone, and holds every read flop limit inside the
-range of its fit (the 512x16 bank's becomes 600 um). Both synthesized
-netlists are byte-equal to release 4.0's and both GDS equal on every layer.
-The derivative departs from requirement 2 (all memories 512x32) by design
-and in that one point, so the base stays the design that the exit criteria
-are judged on. The base's layout, built at 131.04 MHz, is signed off at both
-speed grades (signoff/ilama_dpd.toml and signoff/ilama_dpd_131.toml), and
-the derivative, built at 124.8 MHz, by signoff/ilama_dpd_ref64.toml. The
-figures come from run release_4_1, a clean checkout of commit b2a2eda
-(`make signoff SIGNOFF_ARGS="-j 7 --record"`, then `signoff run --release`
-on all three configurations, `make handoff` and `make check-views`, all
-passed); the later commits add the search for tool names and documents
-only. The run record release_4_1 gives the comparisons, and ref64 the work
-behind the derivative.
+Release 4.2 is release 4.1 with both layouts unchanged: the base of release
+3.0 and the derivative ilama_dpd_ref64 beside it. It moves the reading of
+the equivalence tool's proof report into tools/, so that the ECO stages read
+only the project's proof points file, shows that reader on the real proof
+reports of ECO 1 and ECO 2, and lists the mutant that the base's draw sets
+aside. Both synthesized netlists are byte-equal to release 4.1's and both
+GDS equal on every layer. The derivative departs from requirement 2 (all
+memories 512x32) by design and in that one point, so the base stays the
+design that the exit criteria are judged on. The base's layout, built at
+131.04 MHz, is signed off at both speed grades (signoff/ilama_dpd.toml and
+signoff/ilama_dpd_131.toml), and the derivative, built at 124.8 MHz, by
+signoff/ilama_dpd_ref64.toml. The figures come from run release_4_2, a
+clean checkout of commit 4cb7a9e (`make signoff SIGNOFF_ARGS="-j 7
+--record"`, then `signoff run --release` on all three configurations,
+`make handoff` and `make check-views`, all passed); the later commits
+change documents only. The run record release_4_2 gives the comparisons
+and the replay of the ECO proofs, and ref64 the work behind the
+derivative.
 
 | target | required | base, 124.8 MHz | base, 131.04 MHz | derivative, 124.8 MHz | measured by |
 |---|---|---|---|---|---|
@@ -59,13 +60,13 @@ behind the derivative.
 | DRC, LVS, antennas, IR drop | clean, within 3% | clean, 0.092% | clean, 0.097% | clean, 0.106% | sign-off drc, lvs, antenna, ir |
 | buffers, inverters, delay cells | at most 7,800 (base) | 8,055 (missed, pending) | same layout | 8,004 (reported) | `make cell-accounting` |
 
-Both GDS are equal to release 4.0's on every layer, and the base's to
-release 3.0's (`make mask-list`). The hand-off views keep the release of
-their layout: build/handoff/3.0 for the base and build/ref64/handoff/4.0 for
-the derivative. Earlier releases and their tables are in the
-[Ilama-DPD release history](doc/release_history.rst): releases 4.0 and 3.0
-are rebuilt by `make signoff` here, releases 2.0 and 2.1 at commit ce02a43,
-and releases 1.0 and 1.1 at commit ec745d2.
+Both GDS are equal to release 4.1's on every layer, as release 4.1's were
+to release 4.0's, and the base's to release 3.0's (`make mask-list`). The
+hand-off views keep the release of their layout: build/handoff/3.0 for the
+base and build/ref64/handoff/4.0 for the derivative. Earlier releases and
+their tables are in the [Ilama-DPD release history](doc/release_history.rst):
+releases 4.1, 4.0 and 3.0 are rebuilt by `make signoff` here, releases 2.0
+and 2.1 at commit ce02a43, and releases 1.0 and 1.1 at commit ec745d2.
 
 ## Building
 
@@ -81,7 +82,7 @@ its sources, defines and SRAM masters.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, trainer bench, the lock of the 131.04 MHz configuration and the search for tool names outside tools/ with its bad input, then for each design lint, lock, design, bench, coverage and mutants, synthesis, the flow through placement with its stage check, equivalence of the stitched netlist, early sign-off, and the floorplan, read flop, spare and gate-level checks with their bad inputs |
+| `make ci` | the test command: model tests, trainer bench, the lock of the 131.04 MHz configuration and the search for tool names outside tools/ with its bad input, the bad input of the ECO proof report reader (on the base's synthesized netlist), then for each design lint, lock, design, bench, coverage and mutants, synthesis, the flow through placement with its stage check, equivalence of the stitched netlist, early sign-off, and the floorplan, read flop, spare and gate-level checks with their bad inputs |
 | `make signoff` | from a clean checkout, both designs side by side: synthesis and the layout of each, the sign-off runs of signoff/ilama_dpd.toml (124.8 MHz) and signoff/ilama_dpd_131.toml (131.04 MHz) on the base's layout and of signoff/ilama_dpd_ref64.toml on the derivative's, then each design's own checks |
 | `make handoff` | each design's GDS, LEF, netlist, SPEF per corner, SDC per grade and mode (each replayed alone), Liberty per mode and corner and scan chain order: the base's release 3.0 in build/handoff/3.0, the derivative's in build/ref64/handoff/4.0 |
 | `make check-views` | for each design, the LEF, Liberty views and chain order read back against the layout, and the pins against the committed pin list (flow/pins/release_1_1.pins for the base, flow/pins/ilama_dpd_ref64.pins, written by `make derive-pins`, for the derivative) |
@@ -97,7 +98,9 @@ inverters and delay cells against 7,800 (`make cell-accounting`), check the
 spare cells (`make check-spares`), report hold at every SRAM input at both
 corners (`make sram-hold-report`) and list the changed masks between two
 layouts (`make mask-list`). The ECO stages (eco-*) take a change kept as
-patches in eco/NAME, with `ECO=NAME`. Every own check has a target ending in
+patches in eco/NAME, with `ECO=NAME`, and `make eco-reader-replay` runs the
+ECO stages of releases 1.1 and 2.1 at the commits that rebuild them and
+reads their proof reports with this tree's reader. Every own check has a target ending in
 `-bad` that passes only when the check rejects a changed input.
 
 RTL freeze: the RTL of release 1.0 was frozen at commit 2d3cb35. ECO 1 went
@@ -164,16 +167,25 @@ The base (the layout of release 3.0):
 
 Design and tests:
 
-- Mutants (run release_4_1): 28 of 30 (93.3%) of all and 18 of 20 (90%) of
-  control caught in both designs, the same draw as release 4.0's: the pin
-  check's own file moved no mutant. Four survive: `write_q` never reset
-  (109 in the base, 107 in the derivative), since the register is always
+- Mutants (run release_4_2): 28 of 30 (93.3%) of all and 18 of 20 (90%) of
+  control caught in both designs, the same draw as releases 4.0 and 4.1.
+  Four survive: `write_q` never reset (109 in the base, 107 in the
+  derivative), since the register is always
   written before it is read, 6 and 19 (the template bank clock gate held
   open, at its enable and at its reset term) and 95 (a redundant bound of
   the buffer window). Release 3.0 caught 29 of 30: the shared pin
   stability check of the SRAM wrappers moved the draw, and survivor 6 is
   new. The design review record gives the reason for each under its listed
   weaknesses.
+- One mutant of the base's draw is set aside in every release, by the
+  sign-off command's rule for changes that touch only a RAM's idle pins,
+  unused reads, order of words or scan mode, without proof, and another is
+  drawn in its place: the enable of the reference buffer's bank R1 held at
+  1 at the macro's A_MEN (`u_ref_buf.u_r1`; mutant 16, and 14 in releases
+  1.0 and 1.1). It makes R1 read on every idle edge, which costs read power
+  that no bench run compares, so no test sees it. The derivative's draw
+  sets none aside (run release_4_2, which ran the draws of releases 1.0 to
+  2.1 again to find it there).
 - ECO 1's and ECO 2's changes are tested by the mask_fail and unmapped runs
   and their bad copies, which are fault entries of both configurations. The
   mutant draws of releases 1.1 and 2.1 landed no mutant on the changed lines.
@@ -220,8 +232,11 @@ ECO stages:
   registers that were added. A change at a clear pin, at a clock gate or at
   an output port, or a removed register, stops it with an error, and so
   does a register with no clock leaf that has room.
-- The derivation reads the paired proof's report in the equivalence tool's
-  own format (its verdict, reason codes and point lines), so a change of
-  that tool needs a new reader or a hook in tools/ that writes the report in
-  the project's format. No ECO database of a current release is built to
-  test one on.
+- The derivation and the mapping onto spares read only the project's proof
+  points file, which a reader in tools/ writes from the equivalence tool's
+  report. The reader was shown on the real proof reports of ECO 1 and
+  ECO 2, rebuilt at commits ec745d2 and ce02a43 (`make eco-reader-replay`),
+  and its bad input runs in CI on a proof made in the same run. No change
+  is in development, so the ECO stages of this tree have run end to end
+  only on a probe change that was not kept (run release_4_2), not on a
+  release.
