@@ -1,42 +1,4 @@
 #!/usr/bin/env python3
-"""Reader of eqcheck's JSON report of a paired next-state proof (the ECO stages).
-
-It writes the project's proof points file, which is all that the ECO
-derivation reads:
-
-    # comment lines
-    result<TAB>equal | differs
-    point<TAB>REGISTER<TAB>PIN      (one line a differing register, 'differs' only)
-
-REGISTER is the instance name of a register or clock gate as the Verilog
-netlist spells it (without the escape), and PIN the input that takes its
-next state: the tool names that point 'data', and the reader finds the pin
-of the instance's cell in the proof's first netlist (--netlist), with the
-project's netlist reader (scripts/eco_netlist.py).
-
-Of the report it reads the fields schema, verdict, exit_code, why and
-reasons (code, detail, objects_count, objects), and no other: the diagnosis
-is a search of its own, whose counts need not match the reasons'. Any value of these that it does not know stops it with a message
-and no points file: a missing or unreadable report, an exit status that is
-not the report's, a verdict other than EQUIVALENT (exit 0) or INCONCLUSIVE
-(exit 2) with only points-left reasons, a point left undecided, a count that
-disagrees with the list, a point line or point kind of another form, and a
-point whose instance is not a register or clock gate of the netlist.
-
-    proof_report.py read --report R --status N|report --netlist NEW.v --out POINTS
-    proof_report.py spoil --report R --case point-form|undecided --out R2
-    proof_report.py compare --label L --old OLD_POINTS.txt --new POINTS
-
-'read' takes the proof's exit status as --status; 'report' takes the report's
-own exit code, for a report whose run kept no status (the replay of the ECO
-stages of earlier releases, whose stage had already refused any exit but 0
-and 2). 'spoil' writes a copy of a real report with one point line in a form
-that the reader does not know, or with one point left undecided, for the bad
-input of the reader (eco-proof-reader-bad). 'compare' sets the points that
-an earlier release's ECO stages printed for a report (their points command)
-beside the reader's, for the replay of those stages (eco-reader-replay).
-"""
-
 import argparse
 import json
 import os
@@ -47,6 +9,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from eco_netlist import Library, Netlist, canonical  # noqa: E402
 
 SCHEMA = "kepler-lec-report/0"
+# The report's diagnosis is not read: it is a search of its own, whose
+# counts need not match the reasons'.
 REASON_KEYS = {"code", "detail", "objects_count", "objects"}
 POINTS_LEFT = re.compile(r"under the pairs that names give, (\d+) compare points seem to differ "
                          r"and (\d+) are not decided")
@@ -61,7 +25,6 @@ class Refused(Exception):
 
 
 def read_report(path, status, netlist_path):
-    """(result, [(register, pin)]) of a report, or Refused with the reason."""
     if not os.path.isfile(path):
         raise Refused(f"no proof report at {path}")
     try:
@@ -179,9 +142,6 @@ def command_spoil(arguments):
 
 
 def command_compare(arguments):
-    """The points of one report as the ECO stages of an earlier release read
-    them (their points command, in the tool's own point syntax) beside the
-    project's proof points file, as a table in reStructuredText."""
     old = []
     for line in open(arguments.old).read().splitlines():
         match = re.fullmatch(r"eco_patch: differs (\S+):(\w+)", line)
@@ -210,11 +170,12 @@ def command_compare(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="The proof points file of the equivalence tool's report of a "
+                                     "paired next-state proof (tools/README.rst, Proof report reader).")
     commands = parser.add_subparsers(dest="command", required=True)
     read = commands.add_parser("read", help="write the proof points file of a report")
     read.add_argument("--report", required=True)
-    read.add_argument("--status", required=True)
+    read.add_argument("--status", required=True, help="the proof's exit status, or 'report' for the report's own")
     read.add_argument("--netlist", required=True)
     read.add_argument("--out", required=True)
     read.set_defaults(run=command_read)
