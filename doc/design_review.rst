@@ -306,43 +306,81 @@ Listed weaknesses of the tests
 ------------------------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic. Three of them survive, and no run at the block's ports can
-tell them from the design. We keep them as listed weaknesses, and the design
-and the draw stay as they are.
+control logic. In the draws of release 4.2 four of them survive, in the
+base (ilama_dpd and ilama_dpd_131 draw the same) and in the derivative
+alike, and no run at the block's ports can tell them from the design. We
+keep them as listed weaknesses, and the design and the draw stay as they
+are. The numbers and changes are those of the mutant tables of run
+release_4_2; a mutant's number is its place in its own release's draw.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 12 12 28 48
 
-   * - mutant
+   * - mutant, base / derivative
+     - survives from
+     - change, as the mutant table gives it
      - why no run at the ports sees it
-   * - trainer clock gate held open in func (``u_lms.u_gate``, its test
-       enable inverted)
-     - The gate is closed only while the trainer is idle. Every register
-       behind it that has an enable of its own then reloads its own value,
-       and the read enables and valid flags stay low. The pipeline data
-       registers take meaningless buffer data while idle, but they are used
-       only under the valid flags, and every run primes them with fresh
-       samples before its first valid one. No result, STATUS bit or timing
-       changes. The inverted test enable would close the gate in shift, which
-       only a netlist with stitched chains shows at ``scan_out``, and the RTL
-       ties ``scan_out`` low.
-   * - template bank clock gate held open (``bank_load | ~rst_n`` with the
-       reset term stuck at 1)
-     - Behind the gate are the banks' SRAM pin registers, the macro clocks
-       and the word registers. The gate is closed only while the pipeline is
-       drained and no template access runs. The bank address then rests on
-       the all-blank window with write low, so the open clock reads the same
-       word that the drain or the access last read. After a dac_clk reset the
-       mutant's word registers hold that word where the design's hold zero,
-       but the FIR takes zeros for its first three edges after reset, so
-       ``dac_data`` never shows it. The mutant costs power only.
-   * - top bound of the buffer window in the register bank (``u_regs``)
-     - The register bank's address comes only from the AHB slave, whose
-       decoder forwards an address above 0x8000 only up to 0xC7FF. The bound
-       in the register bank always holds, so it is a second check of the
-       same range. Addresses from 0xC800 get the unmapped answer from the
-       slave, which the ``commands`` run tests.
+   * - 6 / 6
+     - release 4.0, in both designs
+     - ``rtl/dpd_clkgate.sv:9: u_tx.u_bank_gate.enable stuck at 1 at pin
+       GATE of u_tx.u_bank_gate.u_cell``
+     - The template bank clock gate held open at its cell, which is the
+       same open gate as mutant 19 with the enable cut at the cell's pin
+       instead of at its reset term, and the reason given for 19 holds for
+       it. It was first drawn in release 4.0, when the shared pin stability
+       check of the SRAM wrappers moved the draw.
+   * - 19 / 19
+     - release 1.0 (mutant 18 of releases 1.0 and 1.1, at line 76), and
+       release 4.0 in the derivative
+     - ``rtl/dpd_tx.sv:78: '~rst_n' stuck at 1 in 'bank_load | ~rst_n', in
+       the logic of u_tx.bank_gate_enable``
+     - The template bank clock gate held open. Behind the gate are the
+       banks' SRAM pin registers, the macro clocks and the word registers.
+       The gate is closed only while the pipeline is drained and no template
+       access runs. The bank address then rests on the all-blank window with
+       write low, so the open clock reads the same word that the drain or
+       the access last read. After a dac_clk reset the mutant's word
+       registers hold that word where the design's hold zero, but the FIR
+       takes zeros for its first three edges after reset, so ``dac_data``
+       never shows it. The mutant costs power only.
+   * - 95 / 95
+     - release 1.0, and release 4.0 in the derivative
+     - ``rtl/dpd_regs.sv:176: 'addr_q[15:11] <= 5'b11000' stuck at 1 in
+       '(addr_q[15:11] >= 5'b10100) && (addr_q[15:11] <= 5'b11000)', in the
+       logic of u_regs.is_buffer``
+     - The top bound of the buffer window in the register bank. The
+       register bank's address comes only from the AHB slave, whose decoder
+       forwards an address above 0x8000 only up to 0xC7FF. The bound in the
+       register bank always holds, so it is a second check of the same
+       range. Addresses from 0xC800 get the unmapped answer from the slave,
+       which the ``commands`` run tests.
+   * - 109 / 107
+     - release 2.0, the first draw with a mutant on ``write_q``, and
+       release 4.0 in the derivative
+     - ``rtl/dpd_regs.sv:598: u_regs.write_q is never reset``
+     - ``write_q`` is read only in EXEC and the states after it (the
+       refusal, the write, the zero read data of a write and the template
+       bank's write pin while its request is up), and the only way into
+       EXEC is a request taken in IDLE, which loads ``write_q`` from that
+       request through the request gate. While idle it reaches only the
+       template banks' write pin, which they take with the request alone,
+       and that is raised in EXEC. The value that the reset gives it is
+       never read, so the register is always loaded before it is read.
+
+Survivors of earlier draws, which no draw since release 2.0 makes:
+
+- The trainer clock gate held open in func (``u_lms.u_gate``, its test
+  enable inverted: ``u_adc_occ.u_scan_en_sync.d inverted at pin SCE of
+  u_lms.u_gate.u_cell``), mutant 15 of the draws of releases 1.0 and 1.1.
+  From release 2.0 on the draw puts no mutant on that gate, and no run has
+  tried this one on a later design. Why the bench of those releases did not
+  see it: the gate is closed only while the trainer is idle, every register
+  behind it with an enable of its own then reloads its own value, and the
+  pipeline data registers are used only under valid flags that every run
+  primes with fresh samples. The inverted test enable would close the gate
+  in shift, which only a netlist with stitched chains shows at
+  ``scan_out``, and the RTL ties ``scan_out`` low.
 
 Set aside by the draw. Besides the survivors, the sign-off mutant check sets
 aside, without proof, any mutant that by its rule changes only a RAM's idle
@@ -762,8 +800,9 @@ Weaknesses of release 4.0:
 - The pin stability check of the SRAM wrappers is now one module that both
   wrappers instantiate. The base's netlist did not change, but its mutant
   draw did: 28 of 30 are caught where release 3.0 caught 29 of 30, and the
-  new survivor holds the template bank clock gate's enable at 1, which only
-  costs power and which the locked bench cannot see.
+  new survivor (mutant 6, in the derivative's draw as well) holds the
+  template bank clock gate's enable at 1, which only costs power and which
+  the locked bench cannot see (listed weaknesses of the tests, above).
 
 Weaknesses of release 4.1, found and fixed in release 4.2:
 
@@ -798,3 +837,21 @@ Weaknesses of release 4.1, found and fixed in release 4.2:
   commits that rebuild them to find it there (mutant 14 in 1.0 and 1.1, 16
   in 2.0 and 2.1, both the same change); no other row was set aside in any
   release's table (run release_4_2).
+
+Weaknesses of the records of release 4.2, found and fixed after it:
+
+- The table of surviving mutants under the listed weaknesses of the tests
+  gave three rows and said that three survive. One row, the trainer clock
+  gate held open, belonged to the draws of releases 1.0 and 1.1 and
+  survives in no draw of release 4.2. ``write_q`` never reset, which
+  survives in every draw from release 2.0, had no row, and the template
+  bank clock gate's row named only one of its two surviving forms. Fixed:
+  the table has one row for each of the four survivors of release 4.2's
+  draws, with its number in each design's draw, the release it survives
+  from and the change as the mutant table gives it; the trainer gate stands
+  in a short list of survivors of earlier draws; the release history lists
+  each release's survivors. The README, the release history and the run
+  record ref64 point to that table with the same numbers. The figures are
+  read from the mutant tables of run release_4_2 and of the draws that it
+  made again at ec745d2 and ce02a43, and from those of runs release_3_0,
+  release_4_0 and release_4_1. No design, bench or layout file changed.

@@ -845,3 +845,48 @@ for release 4.1 with the same figures; the read flop row's limit is at most
 every layer (36 and 37 layers). Mutants caught 28 of 30 and 18 of 20 in both
 designs, the same draw as release 4.0's. The missed buffer target stayed
 open in the base (pending row buffer_count).
+
+Surviving mutants of each release
+---------------------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic, and numbers them in the order of its own draw, so a number
+holds within one release's table only. The survivors of each release are
+below, with the tables they come from. The tables of releases 1.0 to 2.1
+were drawn again in run release_4_2 at the commits that rebuild them
+(ec745d2 and ce02a43), and their figures equal those that the tables
+above give. The Design
+review record gives the reason for each survivor (Listed weaknesses of the
+tests), and lists the mutant that the base's draw sets aside in every
+release (14 in releases 1.0 and 1.1, 16 from release 2.0; the derivative's
+draw sets none aside).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - release
+     - survivors, all modules
+     - survivors, control logic
+     - table
+   * - 1.0, 1.1
+     - 15 (the trainer clock gate's test enable inverted) and 18 (the
+       template bank clock gate held open at the reset term of its enable)
+     - 95 (the top bound of the buffer window)
+     - ec745d2, in run release_4_2 (the base and the configuration of ECO 1)
+   * - 2.0, 2.1
+     - 19 (the template bank clock gate, as 18 before)
+     - 95, and 109 (``write_q`` never reset)
+     - ce02a43, in run release_4_2 (the base and the configuration of ECO 2)
+   * - 3.0
+     - 19
+     - 95, 109
+     - run release_3_0, at both grades
+   * - 4.0, 4.1, 4.2, the base
+     - 6 (the template bank clock gate held open at its cell) and 19
+     - 95, 109
+     - runs release_4_0, release_4_1 and release_4_2, at both grades
+   * - 4.0, 4.1, 4.2, the derivative
+     - 6, 19
+     - 95, and 107 (``write_q`` never reset)
+     - runs release_4_0, release_4_1 and release_4_2

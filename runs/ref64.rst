@@ -78,11 +78,16 @@ order, fails the workload run ("REF word 0: expected the bus word
 fc3e0edf85d7333e5bcf..., got 3efc0edf85d7333e5bcf...").
 
 The pin stability check of the SRAM wrappers became a module of its own,
-empty in synthesis, so that both wrappers share it. The base's netlist stayed
-byte-equal, but the mutant draw of the base moved with the new instance: it
-catches 28 of 30 where release 3.0 caught 29 of 30. The new survivor holds
-the template bank clock gate's enable at 1 (``dpd_clkgate.sv`` line 9), the
-same power-only case as survivor 19, which the locked bench cannot see.
+empty in synthesis, so that both wrappers share it. The base's netlist
+stayed byte-equal, but the mutant draw of the base moved with the new
+instance: it catches 28 of 30 where release 3.0 caught 29 of 30. The new
+survivor, mutant 6, holds the template bank clock gate's enable at 1
+(``dpd_clkgate.sv`` line 9), the same power-only case as survivor 19, which
+the locked bench cannot see. In the tables of run release_4_0 the base's
+survivors are 6 and 19 of all modules and 95 and 109 of control logic, and
+the derivative's, in its first draw, 6 and 19, and 95 and 107 (``write_q``
+never reset). The Design review record gives the reason for each (Listed
+weaknesses of the tests).
 
 Trial (ref64_trial)
 -------------------

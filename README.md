@@ -31,12 +31,14 @@ memories 512x32) by design and in that one point, so the base stays the
 design that the exit criteria are judged on. The base's layout, built at
 131.04 MHz, is signed off at both speed grades (signoff/ilama_dpd.toml and
 signoff/ilama_dpd_131.toml), and the derivative, built at 124.8 MHz, by
-signoff/ilama_dpd_ref64.toml. The figures come from run release_4_2, a
-clean checkout of commit 4cb7a9e (`make signoff SIGNOFF_ARGS="-j 7
---record"`, then `signoff run --release` on all three configurations,
-`make handoff` and `make check-views`, all passed); the later commits
-change documents only. The run record release_4_2 gives the comparisons
-and the replay of the ECO proofs, and ref64 the work behind the
+signoff/ilama_dpd_ref64.toml. The figures come from run release_4_2, a clean
+checkout of commit 4cb7a9e (`make signoff SIGNOFF_ARGS="-j 7 --record"`,
+then `signoff run --release` on all three configurations, `make handoff` and
+`make check-views`, all passed); the later commits change documents only,
+besides the comments and help text of the proof report reader in tools/,
+whose output is unchanged. They bring the records of the surviving mutants
+to the draws of release 4.2. The run record release_4_2 gives the
+comparisons and the replay of the ECO proofs, and ref64 the work behind the
 derivative.
 
 | target | required | base, 124.8 MHz | base, 131.04 MHz | derivative, 124.8 MHz | measured by |
@@ -169,14 +171,17 @@ Design and tests:
 
 - Mutants (run release_4_2): 28 of 30 (93.3%) of all and 18 of 20 (90%) of
   control caught in both designs, the same draw as releases 4.0 and 4.1.
-  Four survive: `write_q` never reset (109 in the base, 107 in the
-  derivative), since the register is always
-  written before it is read, 6 and 19 (the template bank clock gate held
-  open, at its enable and at its reset term) and 95 (a redundant bound of
-  the buffer window). Release 3.0 caught 29 of 30: the shared pin
-  stability check of the SRAM wrappers moved the draw, and survivor 6 is
-  new. The design review record gives the reason for each under its listed
-  weaknesses.
+  Four survive in both designs: 6 and 19 (the template bank clock gate held
+  open, at its cell's enable pin and at the reset term of its enable), 95 (a
+  redundant top bound of the buffer window) and 109 in the base, 107 in the
+  derivative (`write_q` never reset, since the register is always loaded
+  before it is read). 19 and 95 survive from release 1.0 (19 was mutant 18
+  there), 109 from release 2.0 and 6 from release 4.0, where the shared pin
+  stability check of the SRAM wrappers moved the draw (release 3.0 caught
+  29 of 30). The Design review record gives the reason for each in its
+  table of surviving mutants (Listed weaknesses of the tests), with the
+  survivor of the draws of releases 1.0 and 1.1 that no later draw makes,
+  and the release history lists each release's survivors.
 - One mutant of the base's draw is set aside in every release, by the
   sign-off command's rule for changes that touch only a RAM's idle pins,
   unused reads, order of words or scan mode, without proof, and another is
@@ -187,8 +192,9 @@ Design and tests:
   sets none aside (run release_4_2, which ran the draws of releases 1.0 to
   2.1 again to find it there).
 - ECO 1's and ECO 2's changes are tested by the mask_fail and unmapped runs
-  and their bad copies, which are fault entries of both configurations. The
-  mutant draws of releases 1.1 and 2.1 landed no mutant on the changed lines.
+  and their bad copies, which are fault entries of all three configurations.
+  The mutant draws of releases 1.1 and 2.1 landed no mutant on the changed
+  lines.
 - The unmapped run compares the buffers only at the 132 word indices that
   its writes can reach, not every word.
 - The reset check shows that every control output is known after each reset
