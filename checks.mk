@@ -371,3 +371,122 @@ sram-hold-report:
 	  $(PNR) scripts/sram_hold_report.tcl > $(HOLD_DIR)/$(corner).log 2>&1 || { tail -20 $(HOLD_DIR)/$(corner).log; exit 1; };)
 	$(PYTHON) scripts/sram_hold_summary.py $(foreach corner,$(HOLD_CORNERS),--table $(corner)=$(HOLD_DIR)/$(corner).tsv) \
 	  --report $(HOLD_DIR)/sram_hold.rst
+
+# PROOF POINTS FILE OF THE ECO DERIVATION
+# The points command, the cell derivation and the mapping onto spares read
+# the proof points file that eco-proof-reader-bad writes (one moved register
+# of u_regs, result differs), with the synthesized netlist as the new design
+# and the moved copy as the database's, placed by the placed DEF. Each must
+# read that file, and then refuse every spoiled copy of it
+# (tests/cases/points_spoiled.py) with the line that the copy expects,
+# writing no plan. On the good file the derivation reconnects the moved pin,
+# and the mapping stops after reading, since the moved copy has no spares;
+# it runs with a short search, which the read does not depend on. Two guard
+# cases hold a point that reads well but that the derivation and the mapping
+# must not take.
+POINTS_BAD_DIR := $(CHECK_DIR)/points_bad
+POINTS_GOOD := $(PROOF_READER_BAD_DIR)/points.tsv
+POINTS_CASES := unknown_form second_result point_when_equal differs_no_point no_result comments_only empty_field missing
+POINTS_GUARDS := clock_gate_pin not_a_register
+POINTS_INPUTS := $(POINTS_GOOD) $(PROOF_READER_BAD_DIR)/moved.txt $(PROOF_READER_BAD_DIR)/moved.v \
+  $(PROOF_READER_BAD_DIR)/registers.json $(SYN_DIR)/$(TOP).v $(PNR_DIR)/7_detail_place.def $(PNR_DIR)/scan_chains.txt
+POINTS_DERIVE = $(PYTHON) scripts/eco_patch.py derive --new $(SYN_DIR)/$(TOP).v --old $(PROOF_READER_BAD_DIR)/moved.v \
+  --old-def $(PNR_DIR)/7_detail_place.def $(foreach lef,$(PROOF_READER_BAD_LEFS),--lef $(lef)) \
+  --registers $(PROOF_READER_BAD_DIR)/registers.json --chains $(PNR_DIR)/scan_chains.txt --prefix points_bad
+POINTS_SPARES = $(PYTHON) scripts/eco_spares.py --new $(SYN_DIR)/$(TOP).v --old $(PROOF_READER_BAD_DIR)/moved.v \
+  --old-def $(PNR_DIR)/7_detail_place.def $(foreach lef,$(PROOF_READER_BAD_LEFS),--lef $(lef)) \
+  $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --registers $(PROOF_READER_BAD_DIR)/registers.json \
+  --unit u_regs --hold scan_en=0 --hold test_mode=0 --prefix points_bad --pairs 1 --max-inputs 1 --blocks 1 --rounds 1
+
+# A reader's run on one file: the reader, the points file, the stem of its outputs
+points_reader = case $(1) in \
+  points) $(PYTHON) scripts/eco_patch.py points --points $(2) ;; \
+  derive) $(POINTS_DERIVE) --points $(2) --chains-out $(3).chains --plan $(3).json --derivation $(3).txt ;; \
+  spares) $(POINTS_SPARES) --points $(2) --plan $(3).plan.tsv --derivation $(3).txt ;; \
+  esac > $(3).log 2>&1
+
+.PHONY: eco-points-bad
+eco-points-bad:
+	@for file in $(POINTS_INPUTS); do test -f $$file || { echo "no $$file (make eco-proof-reader-bad and pnr-place write it)"; exit 1; }; done
+	rm -rf $(POINTS_BAD_DIR) && mkdir -p $(POINTS_BAD_DIR)
+	$(PYTHON) tests/cases/points_spoiled.py $(POINTS_GOOD) $(POINTS_BAD_DIR)
+	@dir=$(POINTS_BAD_DIR); register=$$(cat $(PROOF_READER_BAD_DIR)/moved.txt); \
+	$(PYTHON) scripts/eco_patch.py points --points $(POINTS_GOOD) --exact --expected "$$register" > $$dir/good.points.log 2>&1 \
+	  || { cat $$dir/good.points.log; echo "proof points: the points command did not read the good file"; exit 1; }; \
+	echo "proof points: the points command read the good file: $$(tail -1 $$dir/good.points.log)"; \
+	$(call points_reader,derive,$(POINTS_GOOD),$$dir/good.derive) \
+	  && grep -qxF "  $$register (pin D)" $$dir/good.derive.log && grep -qF "  $$register/D: " $$dir/good.derive.log \
+	  || { tail -20 $$dir/good.derive.log; echo "proof points: the derivation did not read the good file"; exit 1; }; \
+	echo "proof points: the derivation read the good file: $$(grep -F "  $$register/D: " $$dir/good.derive.log | sed 's/^ *//')"; \
+	$(call points_reader,spares,$(POINTS_GOOD),$$dir/good.spares); \
+	if grep -qx 'registers whose next state changed: 1' $$dir/good.spares.log && grep -qxF "  $$register" $$dir/good.spares.log \
+	  && ! grep -q '^eco_patch: ' $$dir/good.spares.log; then \
+	  echo "proof points: the mapping onto spares read the good file and stopped after it: $$(tail -1 $$dir/good.spares.log)"; \
+	else tail -20 $$dir/good.spares.log; echo "proof points: the mapping onto spares did not read the good file"; exit 1; fi; \
+	refused=0; total=0; \
+	for judged in "exact|--exact --expected u_regs.no_such_flop|eco_patch: the proof did not find u_regs.no_such_flop" \
+	              "beyond|--expect-others --expected $$register|eco_patch: the proof found no differing point beyond the change" \
+	              "patched||eco_patch: point $$register D"; do \
+	  name=$${judged%%|*}; rest=$${judged#*|}; options=$${rest%%|*}; expect=$${rest#*|}; total=$$((total + 1)); \
+	  if $(PYTHON) scripts/eco_patch.py points --points $(POINTS_GOOD) $$options > $$dir/$$name.judged.log 2>&1; then \
+	    cat $$dir/$$name.judged.log; echo "proof points: the points command passed the $$name case"; \
+	  elif grep -qxF "$$expect" $$dir/$$name.judged.log; then \
+	    echo "proof points: the points command failed the $$name case: $$expect"; refused=$$((refused + 1)); \
+	  else cat $$dir/$$name.judged.log; echo "proof points: the points command failed the $$name case without '$$expect'"; fi; \
+	done; \
+	for case in $(POINTS_CASES) $(POINTS_GUARDS); do for reader in points derive spares; do \
+	  case " $(POINTS_GUARDS) " in *" $$case "*) test $$reader = points && continue; expect=$$dir/$$case.$$reader.expect;; \
+	    *) expect=$$dir/$$case.expect;; esac; \
+	  total=$$((total + 1)); stem=$$dir/$$case.$$reader; \
+	  if $(call points_reader,$$reader,$$dir/$$case.tsv,$$stem); then \
+	    tail -5 $$stem.log; echo "proof points: the $$reader run read the $$case case"; \
+	  elif grep -qxF -f $$expect $$stem.log && ! ls $$stem.json $$stem.plan.tsv > /dev/null 2>&1; then \
+	    echo "proof points: the $$reader run refused the $$case case: $$(cat $$expect)"; refused=$$((refused + 1)); \
+	  else \
+	    tail -5 $$stem.log; echo "proof points: the $$reader run failed on the $$case case without '$$(cat $$expect)'"; \
+	  fi; \
+	done; done; \
+	echo "proof points: $$refused of $$total spoiled runs and judgments refused"; test $$refused -eq $$total
+
+
+# BAD INPUTS OF THE READ PATH TIMING AND THE SRAM HOLD SUMMARY
+# Copies of the tables that read-flop-timing and sram-hold-report wrote,
+# each with one change (tests/cases/tables_spoiled.py), which the check must
+# refuse with the text that the copy expects: a read path dropped, one that
+# ends at another flop, a slack that is no number and a table without its
+# header; a hold slack below zero, a row cut short, a slack that is no
+# number, a table without its header and one without rows.
+.PHONY: read-flop-timing-bad sram-hold-report-bad
+TABLES_BAD_DIR := $(CHECK_DIR)/tables_bad
+
+# Each case of the folder given first through the command given second, in
+# which CASE names the case
+define tables_refused
+	@refused=0; total=0; \
+	for expect in $(1)/*.expect; do \
+	  case=$$(basename $$expect .expect); total=$$((total + 1)); \
+	  if $(subst CASE,$$case,$(2)) > $(1)/$$case.log 2>&1; then \
+	    tail -5 $(1)/$$case.log; echo "tables: the $$case case was passed"; \
+	  elif grep -qF -f $$expect $(1)/$$case.log; then \
+	    echo "tables: the $$case case was refused: $$(cat $$expect)"; refused=$$((refused + 1)); \
+	  else \
+	    tail -5 $(1)/$$case.log; echo "tables: the $$case case failed without '$$(cat $$expect)'"; \
+	  fi; \
+	done; \
+	echo "tables: $$refused of $$total spoiled tables refused"; test $$total -gt 0 && test $$refused -eq $$total
+endef
+
+read-flop-timing-bad:
+	@test -f $(READ_TIMING).tsv || { echo "no $(READ_TIMING).tsv (make read-flop-timing writes it)"; exit 1; }
+	rm -rf $(TABLES_BAD_DIR)/read_timing && mkdir -p $(TABLES_BAD_DIR)/read_timing
+	$(PYTHON) tests/cases/tables_spoiled.py read-timing $(READ_TIMING).tsv $(TABLES_BAD_DIR)/read_timing
+	$(call tables_refused,$(TABLES_BAD_DIR)/read_timing,$(PYTHON) scripts/check_read_flops.py $(READ_TIMING_DEF) \
+	  $(READ_FLOPS_DESIGN) --timing $(TABLES_BAD_DIR)/read_timing/CASE.tsv --report $(TABLES_BAD_DIR)/read_timing/CASE.rst)
+
+sram-hold-report-bad:
+	@for corner in $(HOLD_CORNERS); do test -f $(HOLD_DIR)/$$corner.tsv \
+	  || { echo "no $(HOLD_DIR)/$$corner.tsv (make sram-hold-report writes it)"; exit 1; }; done
+	rm -rf $(TABLES_BAD_DIR)/hold && mkdir -p $(TABLES_BAD_DIR)/hold
+	$(PYTHON) tests/cases/tables_spoiled.py hold $(HOLD_DIR)/slow.tsv $(TABLES_BAD_DIR)/hold
+	$(call tables_refused,$(TABLES_BAD_DIR)/hold,$(PYTHON) scripts/sram_hold_summary.py --table slow=$(TABLES_BAD_DIR)/hold/CASE.tsv \
+	  --table fast=$(HOLD_DIR)/fast.tsv --report $(TABLES_BAD_DIR)/hold/CASE.rst)

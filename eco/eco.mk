@@ -331,3 +331,29 @@ ECO_TARGETS := eco-tree eco-synth eco-signoff-quick eco-proof eco-pnr eco-final 
 $(ECO_TARGETS):
 	@echo "$@: name the change with ECO=NAME (patches in eco/NAME)"; exit 1
 endif
+
+# BAD INPUT OF THE METAL-ONLY CHECK
+# A copy of the finished database in which the delay cells of the worst
+# hold path that has any are plain buffers (tests/cases/metal_check_weak_driver.tcl),
+# with those nets as the plan's touched nets. The check before routing must
+# refuse it in the func mode on its hold slack. It needs no change in eco/.
+METAL_CHECK_BAD_DIR := $(BUILD)/checks/metal_check_bad
+metal_check_bad_env = ECO_OUT=$(METAL_CHECK_BAD_DIR) PNR_SDC=$(PNR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+  PNR_THREADS=$(PNR_THREADS) SDC_GRADE=$(LAYOUT_GRADE)
+
+.PHONY: eco-metal-check-bad
+eco-metal-check-bad:
+	@test -f $(PNR_DIR)/12_finish.odb || { echo "no layout database $(PNR_DIR)/12_finish.odb"; exit 1; }
+	rm -rf $(METAL_CHECK_BAD_DIR) && mkdir -p $(METAL_CHECK_BAD_DIR)
+	$(metal_check_bad_env) WEAK_ODB=$(PNR_DIR)/12_finish.odb WEAK_DIR=$(METAL_CHECK_BAD_DIR) \
+	  $(PNR) tests/cases/metal_check_weak_driver.tcl > $(METAL_CHECK_BAD_DIR)/copy.log 2>&1 \
+	  || { tail -20 $(METAL_CHECK_BAD_DIR)/copy.log; exit 1; }
+	@grep '^weak_driver: ' $(METAL_CHECK_BAD_DIR)/copy.log
+	@log=$(METAL_CHECK_BAD_DIR)/metal_check_func.log; \
+	$(metal_check_bad_env) CHECK_MODE=func $(PNR) flow/eco/metal_check.tcl > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^eco check func: setup .* ns, hold -[0-9.]* ns, ' $$log \
+	  && grep -q 'eco check func: the patched design breaks a limit or a slack before routing' $$log; then \
+	  echo "metal check: the weakened hold path was refused: $$(grep '^eco check func: setup' $$log)"; \
+	else \
+	  tail -20 $$log; echo "metal check: the weakened hold path was not refused on its hold slack (exit code $$status)"; exit 1; \
+	fi

@@ -302,6 +302,7 @@ class Patch:
         self.reconnect = []
         self.realized = {}
         self.full_nets = set()
+        self.chain_joined = None
         self.added_loads = defaultdict(int)
         self.count = 0
 
@@ -634,7 +635,6 @@ class Patch:
         removed_masters = defaultdict(int)
         for name in self.removed_insts:
             removed_masters[self.old.instances[name].master] += 1
-        chain, position, neighbour, following, domain = self.chain_joined
         lines = [
             f"registers paired by name: {len(self.old_design.netlist.instances) and len(set(self.new.instances) & set(self.old.instances) & {n for n, i in self.new.instances.items() if self.library.kind(i.master) == 'register'})}",
             f"registers whose next state differs: {len(self.differing)}",
@@ -655,8 +655,12 @@ class Patch:
         lines.append(f"nets removed: {len(self.removed_nets)}")
         lines.append(f"nets touched (to reroute): {len(plan['touched_nets'])}")
         lines += [f"  {net}" for net in plan["touched_nets"]]
-        lines.append(f"chain {chain}: {self.added[0] if self.added else ''} at position {position}, after {neighbour},"
-                     f" before {following} (domain {domain}, {len(self.chains[chain])} flops)")
+        if self.chain_joined:
+            chain, position, neighbour, following, domain = self.chain_joined
+            lines.append(f"chain {chain}: {self.added[0] if self.added else ''} at position {position}, after {neighbour},"
+                         f" before {following} (domain {domain}, {len(self.chains[chain])} flops)")
+        else:
+            lines.append("scan chains: unchanged, no register added")
         for copy in self.new_insts:
             if copy["source"] in self.added:
                 for pin, what in (("CLK", "clock leaf"), ("SCE", "scan enable net")):

@@ -16,7 +16,10 @@ def read_rows(path):
             if len(fields) != 6:
                 raise SystemExit(f"sram_hold_summary: {path}:{number}: line not understood")
             macro, master, pin, requirement, slack, cells = fields
-            rows.append((macro, master, pin, float(requirement), float(slack), int(cells)))
+            try:
+                rows.append((macro, master, pin, float(requirement), float(slack), int(cells)))
+            except ValueError:
+                raise SystemExit(f"sram_hold_summary: {path}:{number}: line not understood")
     if not rows:
         raise SystemExit(f"sram_hold_summary: {path} lists no SRAM input")
     return rows

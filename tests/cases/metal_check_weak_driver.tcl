@@ -1,0 +1,51 @@
+# usage: WEAK_ODB=DB WEAK_DIR=WORK_DIR with the ECO stages' environment, in a layout session
+source [file join [file dirname [info script]] .. .. flow eco common.tcl]
+set work_dir $::env(WEAK_DIR)
+set plain_master sg13g2_buf_1
+file mkdir $work_dir
+
+read_libraries {slow fast}
+read_db $::env(WEAK_ODB)
+set ::env(SDC_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# DELAY CELLS OF THE WORST HOLD PATH THAT HAS ANY
+set delays {}
+foreach end [find_timing_paths -path_delay min -group_path_count 50 -sort_by_slack] {
+  foreach pin [[$end path] pins] {
+    set inst [$pin instance]
+    if {$inst ne "NULL" && [string match sg13g2_dlygate* [get_property $inst ref_name]]} {
+      lappend delays [get_full_name $inst]
+    }
+  }
+  if {$delays ne ""} {
+    set slack [sta::format_time [$end slack] 3]
+    break
+  }
+}
+if {$delays eq ""} {
+  error "weak_driver: no delay cell on the 50 worst hold paths"
+}
+
+# PLAIN BUFFERS IN THEIR PLACE
+set nets {}
+foreach name [lsort -unique $delays] {
+  set inst [$block findInst $name]
+  lappend nets [[[$inst findITerm X] getNet] getName]
+  if {![$inst swapMaster [$db findMaster $plain_master]]} {
+    error "weak_driver: $name cannot take $plain_master"
+  }
+}
+write_db $work_dir/1_patch.odb
+
+set channel [open $work_dir/plan.tsv w]
+foreach net $nets {
+  puts $channel "touched\t$net"
+}
+close $channel
+puts "weak_driver: the delay cells of a hold path of slack $slack ns ([join [lsort -unique $delays] {, }]) are $plain_master in $work_dir/1_patch.odb"
