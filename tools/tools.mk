@@ -19,12 +19,14 @@ endef
 # Lint of the RTL under the hand-written rules
 # The kit's cell models use primitives that the linter does not build, so only the ports of the cells in the RTL are taken.
 LINT_MODELS := $(SRAM_VERILOG)
+LINT_TOP ?= $(TOP)
+LINT_EXTRA_SOURCES ?=
 
 define tool_lint
 	awk '/^module (sg13g2_mux2_2|sg13g2_slgcp_1) /{keep=1; print; next} keep && /^[ \t]*(input|output)/{print} keep && /endmodule/{print; keep=0}' \
 	  $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v > $(SYN_DIR)/lint_cells.v
-	gatesyn lint --top $(TOP) --rules chip --empty-blackboxes $(DEFINE_FLAGS) --ours $(SYN_DIR)/lint_cells.v \
-	  $(foreach model,$(LINT_MODELS),--ours $(model)) $(RTL_SOURCES)
+	gatesyn lint --top $(LINT_TOP) --rules chip --empty-blackboxes $(DEFINE_FLAGS) --ours $(SYN_DIR)/lint_cells.v \
+	  $(foreach model,$(LINT_MODELS),--ours $(model)) $(RTL_SOURCES) $(LINT_EXTRA_SOURCES)
 endef
 
 # Synthesis
@@ -82,12 +84,15 @@ tool_stage_sdf = SDF_ODB=$(1) SDF_CORNER=$(2) SDF_FILE=$(3) laypnr -no_init -no_
   scripts/occ_pulses_sdf.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 
 # TRAINER UNIT BENCH
+LMS_BENCH_JOBS ?= 8
+LMS_BENCH_ARGS ?=
+
 define tool_lms_bench
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-	  --x-initial unique --x-assign unique --binary --top-module dpd_lms_tb -j 8 \
+	  --x-initial unique --x-assign unique --binary --top-module dpd_lms_tb -j $(LMS_BENCH_JOBS) \
 	  tb/kit_cells_sim.sv rtl/dpd_clkgate.sv rtl/dpd_lms.sv tb/dpd_lms_tb.sv -Mdir $(LMS_BENCH_DIR)/obj > $(LMS_BENCH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(LMS_BENCH_DIR)/build.log; exit 1; }
-	$(LMS_BENCH_DIR)/obj/Vdpd_lms_tb > $(LMS_BENCH_DIR)/run.log 2>&1; status=$$?; \
+	$(LMS_BENCH_DIR)/obj/Vdpd_lms_tb $(LMS_BENCH_ARGS) > $(LMS_BENCH_DIR)/run.log 2>&1; status=$$?; \
 	  grep -E 'FIGURE|BENCH|MISMATCH' $(LMS_BENCH_DIR)/run.log; \
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(LMS_BENCH_DIR)/run.log
 endef
@@ -183,6 +188,37 @@ ECO_REPLAYS := ec745d2:eco1:eco-proof,eco-proof-bad \
 eco-reader-replay:
 	PYTHON=$(PYTHON) tools/eqcheck/eco_replay.sh $(CURDIR)/$(BUILD)/replay $(ECO_REPLAYS)
 
+# BAD INPUTS OF THE REPLAY'S COMPARISONS
+# Each comparison of the replay (eqcheck/replay_compare.sh) runs on the
+# files that the replay left for ECO 1, where it must pass, and then on a
+# spoiled copy, where it must fail with its message: the reader's points of
+# the proof_bad report with one point dropped, and the re-derived plan.json
+# with one byte changed. It needs the checkouts of make eco-reader-replay.
+REPLAY_BAD_DIR := $(BUILD)/checks/replay_bad
+REPLAY_BAD_PNR := $(BUILD)/replay/ec745d2/build/eco1/pnr
+REPLAY_BAD_FILES := proof_bad/old_points.txt proof_bad/new_points.tsv plan.json rederived/plan.json
+
+.PHONY: eco-reader-replay-bad
+eco-reader-replay-bad:
+	@for file in $(REPLAY_BAD_FILES); do test -f $(REPLAY_BAD_PNR)/$$file \
+	  || { echo "eco replay: no $(REPLAY_BAD_PNR)/$$file, make eco-reader-replay writes it"; exit 1; }; done
+	rm -rf $(REPLAY_BAD_DIR) && mkdir -p $(REPLAY_BAD_DIR)
+	$(PYTHON) tests/cases/replay_spoiled.py drop-point $(REPLAY_BAD_PNR)/proof_bad/new_points.tsv $(REPLAY_BAD_DIR)/new_points.tsv
+	$(PYTHON) tests/cases/replay_spoiled.py change-byte $(REPLAY_BAD_PNR)/rederived/plan.json $(REPLAY_BAD_DIR)/plan.json
+	@dir=$(REPLAY_BAD_DIR); pnr=$(REPLAY_BAD_PNR); \
+	for case in "points|ec745d2 eco1 proof_bad|$$pnr/proof_bad/old_points.txt|$$pnr/proof_bad/new_points.tsv|$$dir/new_points.tsv|the points of $$dir differ from the old reader's" \
+	            "plan|ec745d2 eco1 plan.json|$$pnr/plan.json|$$pnr/rederived/plan.json|$$dir/plan.json|ec745d2 eco1 plan.json differs from the plan of the commit's own stage"; do \
+	  default_ifs=$$IFS; IFS='|'; set -- $$case; IFS=$$default_ifs; \
+	  PYTHON=$(PYTHON) tools/eqcheck/replay_compare.sh $$1 "$$2" $$3 $$4 $$dir/$$1.good.out > $$dir/$$1.good.log 2>&1 \
+	    || { cat $$dir/$$1.good.log; echo "eco replay: the $$1 comparison fails on the replay's own files"; exit 1; }; \
+	  PYTHON=$(PYTHON) tools/eqcheck/replay_compare.sh $$1 "$$2" $$3 $$5 $$dir/$$1.bad.out > $$dir/$$1.bad.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qxF "eco replay: $$6" $$dir/$$1.bad.log; then \
+	    echo "eco replay: the $$1 case was refused: $$(tail -1 $$dir/$$1.bad.log)"; \
+	  else \
+	    cat $$dir/$$1.bad.log; echo "eco replay: the $$1 case was not refused (exit code $$status)"; exit 1; \
+	  fi; \
+	done
+
 # TOOL NAMES OUTSIDE THIS FOLDER
 # Every file that the repository tracks outside tools/ is searched, by name
 # and content, for the names of the four tools, which start each of their
@@ -209,3 +245,69 @@ check-tool-names-bad:
 	if echo "$$hits" | grep -q '^$(TOOL_NAMES_BAD_DIR)/probe.txt:1:'; then \
 	  echo "$$hits"; echo "tool names: the file that names a tool was reported"; \
 	else echo "$$hits"; echo "tool names: the file that names a tool was not reported"; exit 1; fi
+
+# BAD INPUT OF THE EQUIVALENCE JOB
+# The job of make equiv runs on a copy of the synthesized netlist with the
+# first nand2 of u_ahb changed to nor2, a gate of the transfer state that
+# reaches hresp. Only the answer not equivalent (exit 1) is a refusal: no
+# answer (exit 2), a refused input, a crash or the time budget fail.
+EQUIV_BAD_DIR := $(BUILD)/checks/equiv_bad
+EQUIV_BAD_UNIT := u_ahb.
+
+.PHONY: equiv-bad
+equiv-bad: $(SYN_DIR)/$(TOP).v
+	rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)
+	$(PYTHON) scripts/eco_patch.py mutate --netlist $(SYN_DIR)/$(TOP).v --out $(EQUIV_BAD_DIR)/changed.v --unit $(EQUIV_BAD_UNIT)
+	@$(MAKE) --no-print-directory equiv EQ_NETLIST=$(EQUIV_BAD_DIR)/changed.v EQ_DIR=$(EQUIV_BAD_DIR)/eq \
+	  > $(EQUIV_BAD_DIR)/equiv.log 2>&1; status=$$?; log=$(EQUIV_BAD_DIR)/equiv.log; \
+	code=$$(sed -n 's/.*\[[^]]*: equiv\] Error \([0-9]*\)$$/\1/p' $$log | tail -1); \
+	verdict=$$(grep -o 'Verdict: .*' $$log | tail -1); \
+	if [ $$status -ne 0 ] && [ "$$code" = 1 ] && [ "$$verdict" = "Verdict: NOT-EQUIVALENT (exit 1)" ]; then \
+	  echo "equivalence: the changed gate case was refused: $$verdict"; \
+	else \
+	  grep -v 'SV-265' $$log | tail -20; \
+	  echo "equivalence: the changed gate case was not refused as not equivalent (exit code $${code:-$$status})"; exit 1; \
+	fi
+
+# BAD INPUT OF THE LINT
+# A module with one net on two drivers, which the rule set chip must refuse
+# at its own file. A module that nothing instantiates is not elaborated, so
+# the case is linted as the top, with the RTL read beside it.
+LINT_BAD_CASE := tests/cases/lint_two_drivers.sv
+LINT_BAD_DIR := $(BUILD)/checks/lint_bad
+
+.PHONY: lint-bad
+lint-bad:
+	rm -rf $(LINT_BAD_DIR) && mkdir -p $(LINT_BAD_DIR)
+	@$(MAKE) --no-print-directory lint LINT_TOP=lint_two_drivers LINT_EXTRA_SOURCES=$(LINT_BAD_CASE) \
+	  > $(LINT_BAD_DIR)/lint.log 2>&1; status=$$?; log=$(LINT_BAD_DIR)/lint.log; \
+	code=$$(sed -n 's/.*\[[^]]*: lint\] Error \([0-9]*\)$$/\1/p' $$log | tail -1); \
+	line=$$(grep -E '^ERROR: \[SV-233\] $(LINT_BAD_CASE):[0-9]+: both has more than one driver$$' $$log); \
+	if [ $$status -ne 0 ] && [ "$$code" = 1 ] && [ -n "$$line" ]; then \
+	  echo "lint: the two drivers case was refused: $$line"; \
+	else \
+	  tail -20 $$log; echo "lint: the two drivers case was not refused at $(LINT_BAD_CASE) (exit code $${code:-$$status})"; exit 1; \
+	fi
+
+# BAD INPUT OF THE TRAINER BENCH
+# The bench runs on a copy of its vectors with one word of the frac case's
+# reference buffer complemented. It must fail with mismatches of that case
+# alone.
+LMS_BAD_DIR := $(BUILD)/checks/bench_lms_bad
+LMS_BAD_DATA := frac
+LMS_BAD_WORD := 100
+
+.PHONY: bench-lms-bad
+bench-lms-bad:
+	rm -rf $(LMS_BAD_DIR) && mkdir -p $(LMS_BAD_DIR)
+	$(PYTHON) tests/cases/lms_ref_word.py tests/cases $(LMS_BAD_DIR)/cases --data $(LMS_BAD_DATA) --word $(LMS_BAD_WORD)
+	@$(MAKE) --no-print-directory bench-lms LMS_BENCH_DIR=$(LMS_BAD_DIR) LMS_BENCH_ARGS=+cases=$(LMS_BAD_DIR)/cases \
+	  > $(LMS_BAD_DIR)/bench.log 2>&1; status=$$?; run=$(LMS_BAD_DIR)/run.log; \
+	line=$$(grep -m 1 '^MISMATCH case=$(LMS_BAD_DATA) ' $$run); \
+	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL: [0-9]* mismatches$$' $$run && [ -n "$$line" ] \
+	  && ! grep '^MISMATCH ' $$run | grep -qv '^MISMATCH case=$(LMS_BAD_DATA) '; then \
+	  echo "trainer bench: the $(LMS_BAD_DATA) reference word case was refused: $$line"; \
+	else \
+	  tail -20 $$run 2>/dev/null || tail -20 $(LMS_BAD_DIR)/bench.log; \
+	  echo "trainer bench: the $(LMS_BAD_DATA) reference word case was not refused (exit code $$status)"; exit 1; \
+	fi

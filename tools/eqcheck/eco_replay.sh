@@ -15,12 +15,15 @@
 # eco_spares.py for a metal-only one), and its plan must be byte-equal to the
 # plan that the commit's stage wrote.
 # The list goes to OUT/points.rst and the comparisons to OUT/derivations.txt.
+# Both comparisons are made by replay_compare.sh, which the bad input of the
+# replay runs on its own.
 set -u
 out=$1
 shift
 here=$(pwd)
 python=${PYTHON:-python3}
 reader="$python $here/tools/eqcheck/proof_report.py"
+compare=$here/tools/eqcheck/replay_compare.sh
 mkdir -p "$out"
 rm -f "$out/points.rst" "$out/compared.txt" "$out/derivations.txt"
 fail() { echo "eco replay: $*"; exit 1; }
@@ -45,8 +48,7 @@ for replay in "$@"; do
     (cd "$tree" && $python scripts/eco_patch.py points --proof-report "build/$eco/pnr/$name/report.json" > "$proof/old_points.txt" 2>&1)
     $reader read --report "$proof/report.json" --status report --netlist "$proof/in/new.v" --out "$proof/new_points.tsv" \
       || fail "the reader refused $proof/report.json"
-    $reader compare --label "$commit $eco $name" --old "$proof/old_points.txt" --new "$proof/new_points.tsv" \
-      >> "$out/points.rst" || fail "the points of $proof differ from the old reader's"
+    "$compare" points "$commit $eco $name" "$proof/old_points.txt" "$proof/new_points.tsv" "$out/points.rst" || exit 1
     echo "$commit $eco $name" >> "$out/compared.txt"
     proofs=$((proofs + 1))
   done
@@ -74,11 +76,7 @@ for replay in "$@"; do
     files="plan.json plan.tsv derivation.txt scan_chains.txt"
   fi
   for file in $files; do
-    if cmp -s "$tree/build/$eco/pnr/$file" "$again/$file"; then
-      echo "$commit $eco $file: byte-equal ($(wc -l < "$again/$file") lines)" >> "$out/derivations.txt"
-    else
-      fail "$commit $eco $file differs from the plan of the commit's own stage"
-    fi
+    "$compare" plan "$commit $eco $file" "$tree/build/$eco/pnr/$file" "$again/$file" "$out/derivations.txt" || exit 1
   done
 done
 cat "$out/points.rst" "$out/derivations.txt"
