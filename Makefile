@@ -193,7 +193,7 @@ ci-steps-bad:
 	  $(PYTHON) scripts/ci_steps.py check-tool-names fails-on-purpose > $$log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] && grep -qE '^ci: fails-on-purpose FAILED \(exit [0-9]+\) after [0-9]+ s$$' $$log \
 	    && grep -qx 'ci: failed step fails-on-purpose' $$log && grep -qx '1 passed, 1 failed' $$log; then \
-	    grep -E '^ci: fails-on-purpose FAILED|^ci: failed step' $$log; \
+	    grep -E '^ci: fails-on-purpose FAILED|^ci: failed step' $$log | sed 's/^/ci steps: the driver printed: /'; \
 	    echo "ci steps: the failing step case was refused: $$(tail -1 $$log)"; \
 	  else \
 	    tail -20 $$log; echo "ci steps: the failing step case was not refused (exit code $$status)"; exit 1; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: lms_ref_word.py CASES_DIR OUT_DIR --data NAME --word N
+# usage: bench_ref_word.py CASES_DIR OUT_DIR --data NAME --word N
 
 import argparse
 import shutil
@@ -21,25 +21,25 @@ def main():
     target = Path(arguments.out_dir)
     vectors = sorted(source.glob("lms_*.hex"))
     if not vectors:
-        sys.exit(f"lms_ref_word: no vector files in {source}")
+        sys.exit(f"bench_ref_word: no vector files in {source}")
     target.mkdir(parents=True, exist_ok=True)
     for path in vectors:
         shutil.copyfile(path, target / path.name)
 
     name = f"lms_{arguments.data}_ref.hex"
     if not (source / name).is_file():
-        sys.exit(f"lms_ref_word: no reference file {source / name}")
+        sys.exit(f"bench_ref_word: no reference file {source / name}")
     lines = (source / name).read_text().splitlines()
     data_lines = [index for index, line in enumerate(lines) if line.strip() and not line.lstrip().startswith(("//", "@"))]
     if not 0 <= arguments.word < len(data_lines):
-        sys.exit(f"lms_ref_word: {name} has {len(data_lines)} words, no word {arguments.word}")
+        sys.exit(f"bench_ref_word: {name} has {len(data_lines)} words, no word {arguments.word}")
 
     position = data_lines[arguments.word]
     old = lines[position].strip()
     new = format(~int(old, 16) & ((1 << 4 * len(old)) - 1), f"0{len(old)}x")
     lines[position] = new
     (target / name).write_text("\n".join(lines) + "\n")
-    print(f"lms_ref_word: word {arguments.word} of {target / name} is {new}, was {old}")
+    print(f"bench_ref_word: word {arguments.word} of {target / name} is {new}, was {old}")
     return 0
 
 
