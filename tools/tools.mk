@@ -300,7 +300,7 @@ LMS_BAD_WORD := 100
 .PHONY: bench-lms-bad
 bench-lms-bad:
 	rm -rf $(LMS_BAD_DIR) && mkdir -p $(LMS_BAD_DIR)
-	$(PYTHON) tests/cases/lms_ref_word.py tests/cases $(LMS_BAD_DIR)/cases --data $(LMS_BAD_DATA) --word $(LMS_BAD_WORD)
+	$(PYTHON) tests/cases/bench_ref_word.py tests/cases $(LMS_BAD_DIR)/cases --data $(LMS_BAD_DATA) --word $(LMS_BAD_WORD)
 	@$(MAKE) --no-print-directory bench-lms LMS_BENCH_DIR=$(LMS_BAD_DIR) LMS_BENCH_ARGS=+cases=$(LMS_BAD_DIR)/cases \
 	  > $(LMS_BAD_DIR)/bench.log 2>&1; status=$$?; run=$(LMS_BAD_DIR)/run.log; \
 	line=$$(grep -m 1 '^MISMATCH case=$(LMS_BAD_DATA) ' $$run); \
