@@ -334,7 +334,7 @@ endif
 
 # BAD INPUT OF THE METAL-ONLY CHECK
 # A copy of the finished database in which the delay cells of the worst
-# hold path that has any are plain buffers (tests/cases/metal_check_weak_driver.tcl),
+# hold path that has any are plain buffers (tests/cases/metal_check_short_hold.tcl),
 # with those nets as the plan's touched nets. The check before routing must
 # refuse it in the func mode on its hold slack. It needs no change in eco/.
 METAL_CHECK_BAD_DIR := $(BUILD)/checks/metal_check_bad
@@ -345,10 +345,10 @@ metal_check_bad_env = ECO_OUT=$(METAL_CHECK_BAD_DIR) PNR_SDC=$(PNR_SDC) PLATFORM
 eco-metal-check-bad:
 	@test -f $(PNR_DIR)/12_finish.odb || { echo "no layout database $(PNR_DIR)/12_finish.odb"; exit 1; }
 	rm -rf $(METAL_CHECK_BAD_DIR) && mkdir -p $(METAL_CHECK_BAD_DIR)
-	$(metal_check_bad_env) WEAK_ODB=$(PNR_DIR)/12_finish.odb WEAK_DIR=$(METAL_CHECK_BAD_DIR) \
-	  $(PNR) tests/cases/metal_check_weak_driver.tcl > $(METAL_CHECK_BAD_DIR)/copy.log 2>&1 \
+	$(metal_check_bad_env) SHORT_ODB=$(PNR_DIR)/12_finish.odb SHORT_DIR=$(METAL_CHECK_BAD_DIR) \
+	  $(PNR) tests/cases/metal_check_short_hold.tcl > $(METAL_CHECK_BAD_DIR)/copy.log 2>&1 \
 	  || { tail -20 $(METAL_CHECK_BAD_DIR)/copy.log; exit 1; }
-	@grep '^weak_driver: ' $(METAL_CHECK_BAD_DIR)/copy.log
+	@grep '^short_hold: ' $(METAL_CHECK_BAD_DIR)/copy.log
 	@log=$(METAL_CHECK_BAD_DIR)/metal_check_func.log; \
 	$(metal_check_bad_env) CHECK_MODE=func $(PNR) flow/eco/metal_check.tcl > $$log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '^eco check func: setup .* ns, hold -[0-9.]* ns, ' $$log \

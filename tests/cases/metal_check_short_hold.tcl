@@ -1,11 +1,11 @@
-# usage: WEAK_ODB=DB WEAK_DIR=WORK_DIR with the ECO stages' environment, in a layout session
+# usage: SHORT_ODB=DB SHORT_DIR=WORK_DIR with the ECO stages' environment, in a layout session
 source [file join [file dirname [info script]] .. .. flow eco common.tcl]
-set work_dir $::env(WEAK_DIR)
+set work_dir $::env(SHORT_DIR)
 set plain_master sg13g2_buf_1
 file mkdir $work_dir
 
 read_libraries {slow fast}
-read_db $::env(WEAK_ODB)
+read_db $::env(SHORT_ODB)
 set ::env(SDC_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
@@ -29,7 +29,7 @@ foreach end [find_timing_paths -path_delay min -group_path_count 50 -sort_by_sla
   }
 }
 if {$delays eq ""} {
-  error "weak_driver: no delay cell on the 50 worst hold paths"
+  error "short_hold: no delay cell on the 50 worst hold paths"
 }
 
 # PLAIN BUFFERS IN THEIR PLACE
@@ -38,7 +38,7 @@ foreach name [lsort -unique $delays] {
   set inst [$block findInst $name]
   lappend nets [[[$inst findITerm X] getNet] getName]
   if {![$inst swapMaster [$db findMaster $plain_master]]} {
-    error "weak_driver: $name cannot take $plain_master"
+    error "short_hold: $name cannot take $plain_master"
   }
 }
 write_db $work_dir/1_patch.odb
@@ -48,4 +48,4 @@ foreach net $nets {
   puts $channel "touched\t$net"
 }
 close $channel
-puts "weak_driver: the delay cells of a hold path of slack $slack ns ([join [lsort -unique $delays] {, }]) are $plain_master in $work_dir/1_patch.odb"
+puts "short_hold: the delay cells of a hold path of slack $slack ns ([join [lsort -unique $delays] {, }]) are $plain_master in $work_dir/1_patch.odb"
