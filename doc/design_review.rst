@@ -855,3 +855,159 @@ Weaknesses of the records of release 4.2, found and fixed after it:
   read from the mutant tables of run release_4_2 and of the draws that it
   made again at ec745d2 and ce02a43, and from those of runs release_3_0,
   release_4_0 and release_4_1. No design, bench or layout file changed.
+
+Weaknesses of the checks of release 4.2, found and fixed after it:
+
+- No target handed the ECO derivation a bad proof points file, so the
+  points file's reader (``read_points`` of ``scripts/eco_patch.py``, which
+  the points command, the cell derivation and the mapping onto spares call)
+  had not been seen to refuse one in a run. Fixed: ``make eco-points-bad``
+  (CI, base) starts from the points file of ``eco-proof-reader-bad``, has
+  each of the three read it, and gives each eight spoiled copies (a line of
+  an unknown form, a second result, a point under result equal, differs
+  with no point, a point with no result, comments only, an empty field and
+  a missing file), every one refused with the line that the copy expects
+  and no plan written. Two guard cases (a point at a clock gate pin, a point
+  that is no register) stop the derivation and the mapping, and the points
+  command's three judgments (a missing expected register, no point beyond
+  the change, any point after a patch) fail (run bad_inputs_01).
+- The cell derivation stopped with a Python error on a change that added no
+  register, since its report always described the register joining a scan
+  chain. Found by the good run of ``eco-points-bad``, whose change moves one
+  register's data input. Fixed: the report says the chains are unchanged.
+  ECO 1's plan, re-derived by ``make eco-reader-replay``, is byte-equal as
+  before (run bad_inputs_01).
+- The SRAM hold summary stopped with a Python error on a slack that is not
+  a number. Fixed: it refuses that line by number like any other it cannot
+  read (``sram-hold-report-bad``, run bad_inputs_01).
+- Several checks had no bad input at all: the SRAM hold summary, the read
+  path timing of the read flop check, the metal-only check before routing,
+  the replay's comparisons, the equivalence job, the lint, the trainer
+  bench, the model tests, the CI driver and the targets that tally other
+  goals. Fixed: each has one (Own checks and their bad inputs, below).
+
+Own checks and their bad inputs
+-------------------------------
+
+Every script of scripts/ and tools/ that passes or fails a run, and every
+make recipe that judges a result except the tally of ``signoff-design``
+(below), has a target that gives it a changed input and passes only when
+the check refuses it with its own message. CI runs
+those that need no routed layout. The others need the finished database or
+the hand-off views and run with a release, and the replay's comparisons
+need the checkouts of ``make eco-reader-replay``. The figures of the new
+ones are in run bad_inputs_01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - bad input
+     - where it runs
+   * - floorplan (``check_floorplan.py``)
+     - ``check-floorplan-bad``, ``check-floorplan-master-bad``,
+       ``check-floorplan-spares-bad``
+     - CI, both designs
+   * - read flops (``check_read_flops.py``)
+     - ``check-read-flops-bad``, ``check-read-flops-fit-bad``
+     - CI, both designs
+   * - read path timing (``check_read_flops.py --timing``)
+     - ``read-flop-timing-bad``
+     - CI, both designs
+   * - stage check (``flow/check_stage.tcl``)
+     - ``check-stage-spares-bad``
+     - CI, both designs
+   * - spare cells (``flow/check_spares.tcl``)
+     - ``check-spares-bad``
+     - CI, both designs
+   * - scan shift, controller pulses, resets (``scan_shift.py``,
+       ``occ_pulses.py``, ``reset_x_check.py``)
+     - ``checks-bad`` (a broken chain, four pulse cases, a DAC data reset
+       left out)
+     - CI, both designs
+   * - proof report reader (in tools/)
+     - ``eco-proof-reader-bad``
+     - CI, base
+   * - proof points file (``eco_patch.py`` points and derive,
+       ``eco_spares.py``)
+     - ``eco-points-bad``
+     - CI, base
+   * - equivalence job (in tools/)
+     - ``equiv-bad``
+     - CI, both designs
+   * - lint
+     - ``lint-bad``
+     - CI, both designs
+   * - trainer bench
+     - ``bench-lms-bad``
+     - CI
+   * - model tests
+     - ``model-test-bad``
+     - CI
+   * - tool names (in tools/)
+     - ``check-tool-names-bad``
+     - CI
+   * - CI driver (``ci_steps.py``) and the tallies of ``signoff-own``,
+       ``check-views``, ``check-views-design``, ``check-views-release`` and
+       ``eco-signoff-own``
+     - ``tallies-bad``
+     - CI
+   * - scan_en settling (``scan_en_windows.tcl``)
+     - ``check-scan-en-bad``, ``check-scan-en-spares-bad``
+     - release
+   * - clock report (``clock_report.tcl``)
+     - ``clock-report-bad``, ``clock-report-dac-bad``
+     - release
+   * - views read-back (``check_views.py``, ``flow/views_readback.tcl``)
+     - ``check-views-bad``, ``check-views-pins-bad``,
+       ``handoff-replay-bad``, ``handoff-liberty-grades-bad`` (base)
+     - release
+   * - cell accounting (``cell_accounting.py``)
+     - ``cell-accounting-bad``
+     - release
+   * - mask list (``mask_diff.py``)
+     - ``mask-list-bad``
+     - release
+   * - power breakdown (``power_breakdown.py``)
+     - ``power-breakdown-bad``
+     - release
+   * - SRAM hold summary (``sram_hold_summary.py``)
+     - ``sram-hold-report-bad``
+     - release
+   * - metal-only check before routing (``flow/eco/metal_check.tcl``)
+     - ``eco-metal-check-bad``
+     - release
+   * - ECO proof of the change and mapping onto spares
+     - ``eco-proof-bad``, ``eco-spares-bad``
+     - with an ECO, and at ec745d2 and ce02a43 through
+       ``make eco-reader-replay``
+   * - the replay's comparisons (in tools/)
+     - ``eco-reader-replay-bad``
+     - after ``make eco-reader-replay``
+
+Not in the table: the scripts that write a file and judge nothing
+(``count_cells.py``, ``compare_reports.py``, ``derive_pins.py``,
+``strip_ports.py``, ``stage_netlist.tcl``, ``occ_pulses_sdf.tcl``,
+``read_flop_timing.tcl``, ``sram_hold_report.tcl``,
+``report_stage_timing.tcl``, the cut, mutate and rewire commands of
+``eco_patch.py``), the guards that stop a target on a missing file, an
+empty list or a rejected patch hunk, and the sign-off command's own checks.
+
+Weaknesses of these bad inputs:
+
+- The tally of ``signoff-design`` (and so of ``make signoff``) has none,
+  because it runs synthesis and the layout before it counts.
+- The pulse check runs its bad cases with zero delay. The SDF runs use the
+  same script and bench but no bad case of their own.
+- The reset check's bad case runs on the RTL. The netlist run uses the same
+  script.
+- ``tallies-bad`` gives each tally a goal that ignores its make arguments,
+  so a tally that passed the wrong grade to its goals would pass it.
+- The good run of the mapping onto spares in ``eco-points-bad`` stops after
+  the read, because its database netlist has no spares. Its mapping is run
+  only by the replay of ECO 2.
+- The equivalence job gave no answer within 7 minutes on a gate changed in
+  a u_tx FIR lane sum (exit 2, which ``equiv-bad`` refuses), so the bad
+  input changes a gate of u_ahb. The lint elaborates only the top, so
+  ``lint-bad`` lints its case as the top.

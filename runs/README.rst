@@ -409,7 +409,8 @@ outline of 360 rows and release_4_0), release_4_1 (release 4.1: the
 comparisons with release 4.0 and the mutant draws), release_4_2 (release
 4.2: the proof report reader on the ECO proofs of releases 1.1 and 2.1, a
 probe of the ECO stages on the current base, and the set-aside mutants of
-every release). runs/signoff.csv holds the figures that the sign-off
+every release), bad_inputs_01 (a bad input for every own check, on release
+4.2's layouts). runs/signoff.csv holds the figures that the sign-off
 command recorded for ilama_dpd, ilama_dpd_131 and ilama_dpd_ref64 from
 release_4_0, which release_4_1 and release_4_2 wrote again unchanged, from release_2_1 for ilama_dpd_eco2, and from release_1_1 for
 ilama_dpd_eco1.

@@ -34,10 +34,14 @@ signoff/ilama_dpd_131.toml), and the derivative, built at 124.8 MHz, by
 signoff/ilama_dpd_ref64.toml. The figures come from run release_4_2, a clean
 checkout of commit 4cb7a9e (`make signoff SIGNOFF_ARGS="-j 7 --record"`,
 then `signoff run --release` on all three configurations, `make handoff` and
-`make check-views`, all passed); the later commits change documents only,
-besides the comments and help text of the proof report reader in tools/,
-whose output is unchanged. They bring the records of the surviving mutants
-to the draws of release 4.2. The run record release_4_2 gives the
+`make check-views`, all passed). The later commits change documents,
+comments and bad inputs only, and no check's result on the release's
+inputs: they bring the records of the surviving mutants to the draws of
+release 4.2, and give every own check a bad input (run bad_inputs_01).
+That run also fixed the cell derivation, which stopped on a change without
+an added register, and the SRAM hold summary, which stopped on a slack
+that is not a number. ECO 1's plan is still re-derived byte-equal, and the
+hold summary's result on the release's tables is unchanged. The run record release_4_2 gives the
 comparisons and the replay of the ECO proofs, and ref64 the work behind the
 derivative.
 
@@ -84,7 +88,7 @@ its sources, defines and SRAM masters.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, trainer bench, the lock of the 131.04 MHz configuration and the search for tool names outside tools/ with its bad input, the bad input of the ECO proof report reader (on the base's synthesized netlist), then for each design lint, lock, design, bench, coverage and mutants, synthesis, the flow through placement with its stage check, equivalence of the stitched netlist, early sign-off, and the floorplan, read flop, spare and gate-level checks with their bad inputs |
+| `make ci` | the test command: model tests, trainer bench, the lock of the 131.04 MHz configuration and the search for tool names outside tools/, each with its bad input, the bad inputs of the CI driver and the tallies, the bad inputs of the ECO proof report reader and of the proof points file (on the base's synthesized netlist and placement), then for each design lint, lock, design, bench, coverage and mutants, synthesis, the flow through placement with its stage check, equivalence of the stitched netlist, early sign-off, and the floorplan, read flop, read path timing, spare and gate-level checks, with bad inputs of the lint, the equivalence job and each check |
 | `make signoff` | from a clean checkout, both designs side by side: synthesis and the layout of each, the sign-off runs of signoff/ilama_dpd.toml (124.8 MHz) and signoff/ilama_dpd_131.toml (131.04 MHz) on the base's layout and of signoff/ilama_dpd_ref64.toml on the derivative's, then each design's own checks |
 | `make handoff` | each design's GDS, LEF, netlist, SPEF per corner, SDC per grade and mode (each replayed alone), Liberty per mode and corner and scan chain order: the base's release 3.0 in build/handoff/3.0, the derivative's in build/ref64/handoff/4.0 |
 | `make check-views` | for each design, the LEF, Liberty views and chain order read back against the layout, and the pins against the committed pin list (flow/pins/release_1_1.pins for the base, flow/pins/ilama_dpd_ref64.pins, written by `make derive-pins`, for the derivative) |
@@ -102,8 +106,11 @@ corners (`make sram-hold-report`) and list the changed masks between two
 layouts (`make mask-list`). The ECO stages (eco-*) take a change kept as
 patches in eco/NAME, with `ECO=NAME`, and `make eco-reader-replay` runs the
 ECO stages of releases 1.1 and 2.1 at the commits that rebuild them and
-reads their proof reports with this tree's reader. Every own check has a target ending in
-`-bad` that passes only when the check rejects a changed input.
+reads their proof reports with this tree's reader. Every own check has a
+target ending in `-bad` that passes only when the check rejects a changed
+input. The Design review record lists them (Own checks and their bad
+inputs) with where each runs: CI runs those that need no routed layout, and
+the others run with a release.
 
 RTL freeze: the RTL of release 1.0 was frozen at commit 2d3cb35. ECO 1 went
 into it for release 2.0 and ECO 2 for release 3.0. The derivative's
@@ -206,6 +213,15 @@ Design and tests:
   Liberty does not state that the SRAM holds its output with its enable low.
 - The sign-off SRAM power is an estimate that multiplies pin duties. No SRAM
   clock is gated and none is credited.
+- The tally of `signoff-design` (and of `make signoff`) has no bad input,
+  since it runs synthesis and the layout before it counts. The bad input of
+  the other tallies gives them a goal that ignores its grade, so a tally
+  that passed the wrong grade would pass it. The pulse check's bad cases
+  run with zero delay, not with the SDF (Design review record, Own checks
+  and their bad inputs).
+- The equivalence job gave no answer within 7 minutes on a gate changed in
+  a u_tx FIR lane sum, so its bad input changes a u_ahb gate (run
+  bad_inputs_01).
 
 Layout and views:
 
@@ -242,7 +258,10 @@ ECO stages:
   points file, which a reader in tools/ writes from the equivalence tool's
   report. The reader was shown on the real proof reports of ECO 1 and
   ECO 2, rebuilt at commits ec745d2 and ce02a43 (`make eco-reader-replay`),
-  and its bad input runs in CI on a proof made in the same run. No change
+  and its bad input runs in CI on a proof made in the same run. The points
+  file's bad input (`make eco-points-bad`, in CI) has the points command,
+  the derivation and the mapping onto spares read that proof's points file
+  and refuse eight spoiled copies of it. No change
   is in development, so the ECO stages of this tree have run end to end
   only on a probe change that was not kept (run release_4_2), not on a
   release.
