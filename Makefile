@@ -59,9 +59,7 @@ include flow/views.mk
 EARLY_INPUT ?= $(PNR_DIR)/7_detail_place.def
 CI_LAYOUT ?=
 
-.PHONY: all lint elab synth cells equiv sim test model-test model-test-bad bench-lms signoff-quick signoff-lock-131 signoff-early check-stage check-stage-spares-bad equiv-placed equiv-final ci clean-syn readme-picture read-flop-picture \
-  fails-on-purpose ci-steps-bad signoff-own-tally-bad check-views-release-tally-bad check-views-design-tally-bad \
-  check-views-tally-bad eco-signoff-own-tally-bad tallies-bad
+.PHONY: all lint elab synth cells equiv sim test model-test model-test-bad bench-lms signoff-quick signoff-lock-131 signoff-early check-stage check-stage-spares-bad equiv-placed equiv-final ci clean-syn readme-picture read-flop-picture
 
 all: synth
 
@@ -171,113 +169,11 @@ CI_DESIGN_STEPS := signoff-quick lint lint-bad synth equiv-bad pnr-place check-s
   read-flop-timing read-flop-timing-bad check-floorplan-spares-bad check-stage-spares-bad check-spares check-spares-bad checks checks-bad
 # The bad inputs of the proof report reader and of the proof points file
 # need only the base's netlist and placement, so they run once.
-CI_STEPS := model-test model-test-bad bench-lms bench-lms-bad signoff-lock-131 check-tool-names check-tool-names-bad tallies-bad \
+CI_STEPS := model-test model-test-bad bench-lms bench-lms-bad signoff-lock-131 check-tool-names check-tool-names-bad \
   $(CI_DESIGN_STEPS) eco-proof-reader-bad eco-points-bad $(addsuffix @ilama_dpd_ref64,$(CI_DESIGN_STEPS))
 
 ci:
 	$(PYTHON) scripts/ci_steps.py $(CI_STEPS)
-
-# A GOAL THAT FAILS
-# For the bad inputs of the CI driver and of the tallies
-fails-on-purpose:
-	@echo "fails-on-purpose: this goal always fails"; exit 1
-
-# BAD INPUTS OF THE CI DRIVER
-# With a step that passes and one that fails, the driver must name the
-# failing step and fail. With no step it must exit 2.
-CI_STEPS_BAD_DIR := $(CHECK_DIR)/ci_steps_bad
-
-ci-steps-bad:
-	@rm -rf $(CI_STEPS_BAD_DIR) && mkdir -p $(CI_STEPS_BAD_DIR)
-	@log=$(CI_STEPS_BAD_DIR)/failing_step.log; \
-	  $(PYTHON) scripts/ci_steps.py check-tool-names fails-on-purpose > $$log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ] && grep -qE '^ci: fails-on-purpose FAILED \(exit [0-9]+\) after [0-9]+ s$$' $$log \
-	    && grep -qx 'ci: failed step fails-on-purpose' $$log && grep -qx '1 passed, 1 failed' $$log; then \
-	    grep -E '^ci: fails-on-purpose FAILED|^ci: failed step' $$log | sed 's/^/ci steps: the driver printed: /'; \
-	    echo "ci steps: the failing step case was refused: $$(tail -1 $$log)"; \
-	  else \
-	    tail -20 $$log; echo "ci steps: the failing step case was not refused (exit code $$status)"; exit 1; \
-	  fi
-	@log=$(CI_STEPS_BAD_DIR)/no_step.log; \
-	  $(PYTHON) scripts/ci_steps.py > $$log 2>&1; status=$$?; \
-	  if [ $$status -eq 2 ] && grep -qx 'ci: no steps given' $$log; then \
-	    echo "ci steps: the empty case was refused: $$(tail -1 $$log)"; \
-	  else \
-	    tail -20 $$log; echo "ci steps: the empty case was not refused with exit code 2 (exit code $$status)"; exit 1; \
-	  fi
-
-# BAD INPUTS OF THE TALLIES
-# Each target that tallies other goals is given check-tool-names, which
-# passes, and fails-on-purpose in place of its goals. It must fail and print
-# the lines given, the last of them its tally line. Arguments: the target,
-# its make arguments, the lines separated by |.
-TALLY_BAD_DIR := $(CHECK_DIR)/tallies_bad
-TALLY_GOALS := check-tool-names fails-on-purpose
-
-define tally_refused
-	@mkdir -p $(TALLY_BAD_DIR)
-	@log=$(TALLY_BAD_DIR)/$(1).log; expect=$(TALLY_BAD_DIR)/$(1).expect; \
-	  printf '%s\n' '$(3)' | tr '|' '\n' | sed 's/^ *//; /^$$/d' > $$expect; \
-	  $(MAKE) --no-print-directory $(2) > $$log 2>&1; status=$$?; \
-	  missing=$$(grep -vxF -f $$log $$expect); \
-	  if [ $$status -ne 0 ] && [ -z "$$missing" ]; then \
-	    refusal=$$(tail -1 $$expect); grep -xF -f $$expect $$log | grep -vxF "$$refusal" | awk '!seen[$$0]++'; \
-	    echo "$(1): the fails-on-purpose case was refused: $$refusal"; \
-	  else \
-	    tail -20 $$log; echo "$(1): the fails-on-purpose case was not refused (exit code $$status), missing:"; \
-	    echo "$$missing"; exit 1; \
-	  fi
-endef
-
-# OWN CHECKS OF A SIGN-OFF
-# The goal that passes runs once, and the one that fails at each grade.
-SIGNOFF_OWN_TALLY := $(foreach grade,$(GRADES),MISS fails-on-purpose at $(grade)|)own checks: 1 passed, $(words $(GRADES)) failed
-
-signoff-own-tally-bad:
-	$(call tally_refused,signoff-own,signoff-own SIGNOFF_OWN_ONCE=check-tool-names SIGNOFF_OWN_GRADED=fails-on-purpose,$(SIGNOFF_OWN_TALLY))
-
-# READ-BACK OF A RELEASE
-VIEWS_RELEASE_TALLY := MISS fails-on-purpose|readback of release $(RELEASE): 1 passed, 1 failed
-
-check-views-release-tally-bad:
-	$(call tally_refused,check-views-release,check-views-release VIEWS_CHECKS="$(TALLY_GOALS)",$(VIEWS_RELEASE_TALLY))
-
-# READ-BACK OF A DESIGN
-# Lines of the design given first, whose releases are given second
-views_design_tally = $(foreach release,$(2),MISS fails-on-purpose of release $(release)|)readback of $(1) release $(2) and its pins: \
-  $(words $(2)) passed, $(words $(2)) failed|
-
-check-views-design-tally-bad:
-	$(call tally_refused,check-views-design,check-views-design VIEWS_RELEASE_GOALS="$(TALLY_GOALS)",$(call views_design_tally,$(DESIGN),$(RELEASES)))
-
-# READ-BACK OF EVERY DESIGN
-# The first design is given both goals and the others only the one that
-# passes, so a miss must not be lost behind a later pass. The releases of a
-# design that is not being made are read from its settings.
-VIEWS_FIRST_FAILS := check-tool-names $$(if $$(filter $(firstword $(DESIGNS)),$$(DESIGN)),fails-on-purpose)
-releases_of = $(shell sed -n 's/^RELEASES := *//p' designs/$(1).mk)
-VIEWS_TALLY = $(foreach design,$(wordlist 2,$(words $(DESIGNS)),$(DESIGNS)),readback of $(design) release \
-  $(call releases_of,$(design)) and its pins: $(words $(call releases_of,$(design))) passed, 0 failed|) \
-  $(call views_design_tally,$(firstword $(DESIGNS)),$(call releases_of,$(firstword $(DESIGNS))))
-
-check-views-tally-bad:
-	$(call tally_refused,check-views,check-views VIEWS_RELEASE_GOALS='$(VIEWS_FIRST_FAILS)',$(VIEWS_TALLY))
-
-# OWN CHECKS OF AN ECO
-# The name has no patches in eco/, and no folder of it may be made in
-# build/, which would show that an ECO stage started.
-TALLY_ECO := tally_bad
-ECO_OWN_TALLY := MISS fails-on-purpose|own checks of $(TALLY_ECO): 1 passed, 1 failed
-
-eco-signoff-own-tally-bad:
-	@test ! -e eco/$(TALLY_ECO) || { echo "eco/$(TALLY_ECO) holds a change, so the tally cannot take that name"; exit 1; }
-	rm -rf $(BUILD)/$(TALLY_ECO)
-	$(call tally_refused,eco-signoff-own,eco-signoff-own ECO=$(TALLY_ECO) ECO_OWN="$(TALLY_GOALS)",$(ECO_OWN_TALLY))
-	@test ! -e $(BUILD)/$(TALLY_ECO) || { ls -R $(BUILD)/$(TALLY_ECO) | head; echo "eco-signoff-own: $(BUILD)/$(TALLY_ECO) was made"; exit 1; }
-
-# ALL TALLIES
-tallies-bad: ci-steps-bad signoff-own-tally-bad check-views-release-tally-bad check-views-design-tally-bad check-views-tally-bad \
-  eco-signoff-own-tally-bad
 
 clean-syn:
 	rm -rf $(SYN_DIR)

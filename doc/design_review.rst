@@ -884,15 +884,21 @@ Weaknesses of the checks of release 4.2, found and fixed after it:
   path timing of the read flop check, the metal-only check before routing,
   the replay's comparisons, the equivalence job, the lint, the trainer
   bench, the model tests, the CI driver and the targets that tally other
-  goals. Fixed: each has one (Own checks and their bad inputs, below).
+  goals. Fixed: each of the checks has one (Own checks and their bad
+  inputs, below). The bad inputs of the CI driver and of the tallies ran at
+  commit ff3ae8d (run bad_inputs_01) and were then removed, since they are
+  build scripts and the project keeps no tests of its build scripts.
 
 Own checks and their bad inputs
 -------------------------------
 
-Every script of scripts/ and tools/ that passes or fails a run, and every
-make recipe that judges a result except the tally of ``signoff-design``
-(below), has a target that gives it a changed input and passes only when
-the check refuses it with its own message. CI runs
+Every script of scripts/ and tools/ that passes or fails a run on the
+design has a target that gives it a changed input and passes only when the
+check refuses it with its own message. The CI driver (``ci_steps.py``) and
+the make recipes that tally other goals (``signoff-own``, ``signoff-design``,
+``check-views`` and its per-design and per-release recipes,
+``eco-signoff-own``) are build scripts, and keep no bad input, since the
+project keeps no tests of its build scripts. CI runs
 those that need no routed layout. The others need the finished database or
 the hand-off views and run with a release, and the replay's comparisons
 need the checkouts of ``make eco-reader-replay``. The figures of the new
@@ -948,11 +954,6 @@ ones are in run bad_inputs_01.
    * - tool names (in tools/)
      - ``check-tool-names-bad``
      - CI
-   * - CI driver (``ci_steps.py``) and the tallies of ``signoff-own``,
-       ``check-views``, ``check-views-design``, ``check-views-release`` and
-       ``eco-signoff-own``
-     - ``tallies-bad``
-     - CI
    * - scan_en settling (``scan_en_windows.tcl``)
      - ``check-scan-en-bad``, ``check-scan-en-spares-bad``
      - release
@@ -996,14 +997,10 @@ empty list or a rejected patch hunk, and the sign-off command's own checks.
 
 Weaknesses of these bad inputs:
 
-- The tally of ``signoff-design`` (and so of ``make signoff``) has none,
-  because it runs synthesis and the layout before it counts.
 - The pulse check runs its bad cases with zero delay. The SDF runs use the
   same script and bench but no bad case of their own.
 - The reset check's bad case runs on the RTL. The netlist run uses the same
   script.
-- ``tallies-bad`` gives each tally a goal that ignores its make arguments,
-  so a tally that passed the wrong grade to its goals would pass it.
 - The good run of the mapping onto spares in ``eco-points-bad`` stops after
   the read, because its database netlist has no spares. Its mapping is run
   only by the replay of ECO 2.

@@ -261,13 +261,10 @@ view_readback = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) VIEW_OUT=$(HAN
 check-views:
 	@status=0; for design in $(DESIGNS); do $(MAKE) --no-print-directory check-views-design DESIGN=$$design || status=1; done; exit $$status
 
-# Goals of each release
-VIEWS_RELEASE_GOALS := check-views-release check-views-pins
-
 check-views-design:
 	@passed=0; failed=0; \
 	for release in $(RELEASES); do \
-	  for goal in $(VIEWS_RELEASE_GOALS); do \
+	  for goal in check-views-release check-views-pins; do \
 	    if $(MAKE) --no-print-directory $$goal RELEASE=$$release; then \
 	      passed=$$((passed + 1)); \
 	    else \

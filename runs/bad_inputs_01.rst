@@ -142,6 +142,11 @@ line, only the last design's status kept), and ``tallies-bad`` failed on
 each. A tally that passes the wrong grade to its goals went unseen, since
 the goal that fails ignores its grade.
 
+``ci-steps-bad`` and ``tallies-bad`` ran at commits 3925c12 and ff3ae8d.
+They were removed after commit ff3ae8d with the goal ``fails-on-purpose``
+and the tally recipes behind them, because the CI driver and the tallies
+are build scripts and the project keeps no tests of its build scripts.
+
 Found and fixed
 ---------------
 
@@ -153,15 +158,16 @@ Found and fixed
 - The SRAM hold summary stopped with a Python error on a slack that is not
   a number. It now refuses the line by number.
 - In the first CI trial the model tests failed, since they take every file
-  of tests/cases whose name starts with ``lms_`` for a committed vector, and the
-  bench's new spoiler was named ``lms_ref_word.py``. It is now
+  of tests/cases whose name starts with ``lms_`` for a committed vector,
+  and the bench's new spoiler was named ``lms_ref_word.py``. It is now
   ``bench_ref_word.py``.
 
 Not run or left open
 --------------------
 
-- The tally of ``signoff-design`` has no bad input, since it runs synthesis
-  and the layout before it counts.
+- The tally of ``signoff-design`` had no bad input, since it runs synthesis
+  and the layout before it counts. After this run no tally keeps one (see
+  above).
 - The bad inputs that need a finished database or the hand-off views are
   not in CI. The older ones (scan_en, clock report, views, cell accounting,
   mask list, power breakdown) were not run again here, and last ran in run
