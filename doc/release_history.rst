@@ -1,13 +1,18 @@
 Ilama-DPD release history
 =========================
 
-Ilama-DPD has seven signed-off releases before release 4.2. The first four
-are signed off at 124.8 MHz, release 3.0 at 124.8 and 131.04 MHz on one
-layout, release 4.0 adds the derivative ilama_dpd_ref64 at 124.8 MHz
-beside the base of release 3.0, and release 4.1 keeps both layouts. Each
-was signed off from a clean clone of its commit, and a later commit
-rebuilds it with ``make signoff`` and ``make handoff``. Release 4.2, with
-both layouts of release 4.0 unchanged, is in the README.
+Ilama-DPD has eight signed-off releases. The first four are signed off at
+124.8 MHz, release 3.0 at 124.8 and 131.04 MHz on one layout, release 4.0
+adds the derivative ilama_dpd_ref64 at 124.8 MHz beside the base of
+release 3.0, and releases 4.1 and 4.2 keep both layouts. Each was signed
+off from a clean clone of its commit, and a later commit rebuilds it with
+``make signoff`` and ``make handoff``. Release 4.2 is the current release.
+Its section below gives its detail and open items, and the README its
+table of targets. Here a signed-off release is one whose configurations
+all give SIGNOFF PASS and whose own checks of ``make signoff`` pass. From
+release 2.0 on, the base misses the buffer target of the specification
+(Release 2.0 targets), which three attempts missed and which stays pending,
+so those releases are not signed off in full.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +62,12 @@ both layouts of release 4.0 unchanged, is in the README.
        names kept in tools/, read flop limits held inside their fit
      - b2a2eda
      - release_4_1
+     - main (both designs)
+   * - 4.2
+     - release 4.1 with both layouts unchanged: the equivalence tool's proof
+       report read in tools/, the set-aside mutant listed
+     - 4cb7a9e
+     - release_4_2
      - main (both designs)
 
 Timing in the tables below is at the slow corner (1.08 V, 125 C) with 5%
@@ -845,6 +856,247 @@ for release 4.1 with the same figures; the read flop row's limit is at most
 every layer (36 and 37 layers). Mutants caught 28 of 30 and 18 of 20 in both
 designs, the same draw as release 4.0's. The missed buffer target stayed
 open in the base (pending row buffer_count).
+
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1 with both layouts unchanged: the base of release
+3.0 and the derivative ilama_dpd_ref64 beside it. It moves the reading of
+the equivalence tool's proof report into tools/, so that the ECO stages
+read only the project's proof points file, shows that reader on the real
+proof reports of ECO 1 and ECO 2, and lists the mutant that the base's
+draw sets aside. Both synthesized netlists are byte-equal to release 4.1's
+and both GDS equal on every layer. The derivative departs from requirement
+2 (all memories 512x32) by design and in that one point, so the base stays
+the design that the exit criteria are judged on. The base's layout, built
+at 131.04 MHz, is signed off at both speed grades (signoff/ilama_dpd.toml
+and signoff/ilama_dpd_131.toml), and the derivative, built at 124.8 MHz,
+by signoff/ilama_dpd_ref64.toml. The base's missed buffer target stays
+pending, so the release is not signed off in full. The README gives the
+table of targets.
+
+The figures come from run release_4_2, a clean checkout of commit 4cb7a9e
+(``make signoff SIGNOFF_ARGS="-j 7 --record"``, then ``signoff run
+--release`` on all three configurations, ``make handoff`` and ``make
+check-views``, all passed). The later commits change documents, comments
+and bad inputs only, and no check's result on the release's inputs. They
+bring the records of the surviving mutants to the draws of release 4.2,
+and give every own check a bad input (run bad_inputs_01). That run also
+fixed the cell derivation, which stopped on a change without an added
+register, and the SRAM hold summary, which stopped on a slack that is not
+a number. ECO 1's plan is still re-derived byte-equal, and the hold
+summary's result on the release's tables is unchanged. The run record
+release_4_2 gives the comparisons and the replay of the ECO proofs, and
+ref64 the work behind the derivative.
+
+Both GDS are equal to release 4.1's on every layer, as release 4.1's were
+to release 4.0's, and the base's to release 3.0's (``make mask-list``).
+The hand-off views keep the release of their layout: build/handoff/3.0 for
+the base and build/ref64/handoff/4.0 for the derivative. Releases 4.1, 4.0
+and 3.0 are rebuilt by ``make signoff`` at the current commit, releases 2.0
+and 2.1 at commit ce02a43, and releases 1.0 and 1.1 at commit ec745d2.
+
+Building release 4.2
+~~~~~~~~~~~~~~~~~~~~
+
+Each design has a settings file, designs/NAME.mk, that names its sources,
+defines and SRAM masters. The base (``DESIGN=ilama_dpd``, the default)
+builds in build/ and the derivative (``DESIGN=ilama_dpd_ref64``) in
+build/ref64.
+
+``make ci`` is the test command. It runs the model tests, the trainer
+bench, the lock of the 131.04 MHz configuration and the search for tool
+names outside tools/, each with its bad input, and the bad inputs of the
+ECO proof report reader and of the proof points file on the base's
+synthesized netlist and placement. Then for each design it runs the lint,
+the sign-off command's lock, design and bench checks with coverage and
+mutants, synthesis, the flow through placement with its stage check,
+equivalence of the stitched netlist, early sign-off, and the floorplan,
+read flop, read path timing, spare and gate-level checks, with bad inputs
+of the lint, the equivalence job and each check.
+
+``make signoff`` starts from a clean checkout and builds both designs side
+by side: synthesis and the layout of each, the sign-off runs of
+signoff/ilama_dpd.toml (124.8 MHz) and signoff/ilama_dpd_131.toml (131.04
+MHz) on the base's layout and of signoff/ilama_dpd_ref64.toml on the
+derivative's, then each design's own checks. ``make handoff`` writes each
+design's GDS, LEF, netlist, SPEF per corner, SDC per grade and mode (each
+replayed alone), Liberty per mode and corner and scan chain order.
+``make check-views`` reads back, for each design, the LEF, the Liberty
+views and the chain order against the layout, and the pins against the
+committed pin list (flow/pins/release_1_1.pins for the base, and for the
+derivative flow/pins/ilama_dpd_ref64.pins, written by ``make
+derive-pins``).
+
+The constraints take the grade from ``SDC_GRADE`` (124.8 or 131.04),
+given on the make command line. Synthesis and the layout stages always
+read them at the design's ``LAYOUT_GRADE`` (131.04 for the base, 124.8 for
+the derivative), so a check run at another grade never rebuilds the
+layout. The layout stages run on four threads, and the thread count is
+part of each stage's key.
+
+Other targets report power by class and unit (``make power``), count
+buffers, inverters and delay cells against 7,800 (``make
+cell-accounting``), check the spare cells (``make check-spares``), report
+hold at every SRAM input at both corners (``make sram-hold-report``) and
+list the changed masks between two layouts (``make mask-list``). Every own
+check has a target ending in ``-bad`` that passes only when the check
+rejects a changed input. The Design review record lists them (Own checks
+and their bad inputs) with where each runs. CI runs those that need no
+routed layout, and the others run with a release.
+
+ECO stages
+~~~~~~~~~~
+
+The ECO stages (``eco-*``) take a change kept as patches in eco/NAME, with
+``ECO=NAME``. ``make eco-reader-replay`` runs the ECO stages of releases
+1.1 and 2.1 at the commits that rebuild them and reads their proof reports
+with this tree's reader. The derivation and the mapping onto spares read
+only the project's proof points file, which a reader in tools/ writes from
+the equivalence tool's report. The reader's bad input runs in CI on a
+proof made in the same run. The points file's bad input (``make
+eco-points-bad``, in CI) has the points command, the derivation and the
+mapping onto spares read that proof's points file and refuse eight spoiled
+copies of it.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of release 1.0 was frozen at commit 2d3cb35. ECO 1 went into it
+for release 2.0 and ECO 2 for release 3.0. The derivative's reference
+buffer went in under its own define for release 4.0, and release 4.1 moved
+the simulation-only pin check of the SRAM wrappers into a file of its own
+(one module per file), with both netlists unchanged. A later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
+
+Open items of release 4.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative (from release 4.0):
+
+- It departs from requirement 2 by design, and the base stays the design
+  that the exit criteria are judged on.
+- It is signed off at 124.8 MHz alone, so its constraints and timing views
+  exist for that grade only.
+- Its read flop limits rest on the 1.35 ps/um fit, which was made on the
+  base at 131.04 MHz, and the 512x16 bank's is held to that fit's 600 um
+  range (the budget alone would give 607 um). Its reads all lie within
+  72.6 um of their pins, so none of them tests the limits or refits the
+  slope.
+- Its committed pin list holds the signal pins only, and its supply pins
+  are compared with the final DEF alone.
+- Its worst hold is +0.043 ns at fast on R1's address pins. R0's data pins
+  are held to the 1.0 ns budget at slow, and their margin at fast rests on
+  the repair, since no budget holds it there.
+- It has 8,004 buffers, inverters and delay cells. The 7,800 target is the
+  base's, so this is reported and not judged.
+
+The base (the layout of release 3.0):
+
+- Buffers, inverters and delay cells: 8,055 against the target of 7,800
+  (release 2.0: 8,253). Timing-driven placement inserts about 3,000
+  rebuffer cells on data nets and synthesis gives 3,050 buffers and
+  inverters. Three attempts on release 2.0 missed the target (run record
+  release_2_0), and it stays open (row buffer_count of tb/pending).
+- The worst setup path at 131.04 MHz is the DAC bus (+0.170 ns), and its
+  hold to the tester in shift (+0.064 ns) shares one window with it: a DAC
+  flop moved earlier gains setup and loses that hold. The worst path
+  inside the block is the C0 port B read (+0.368 ns).
+- The read flop check's limits (230 and 89 um) follow the worst ends of
+  the read budgets, so they would fail a layout whose reads still meet
+  timing. No single-port read has been measured within 230 um before the
+  read flops were placed at their pins.
+- The clock report's DAC bound takes the 5% derate as uniform over the
+  path and the 0.57 ns of clock-to-output, port buffer and route from the
+  specification.
+
+Design and tests:
+
+- Mutants (run release_4_2): 28 of 30 (93.3%) of all and 18 of 20 (90%)
+  of control caught in both designs, the same draw as releases 4.0 and
+  4.1. Four survive in both designs: 6 and 19 (the template bank clock
+  gate held open, at its cell's enable pin and at the reset term of its
+  enable), 95 (a redundant top bound of the buffer window) and 109 in the
+  base, 107 in the derivative (``write_q`` never reset, since the register
+  is always loaded before it is read). 19 and 95 survive from release 1.0
+  (19 was mutant 18 there), 109 from release 2.0 and 6 from release 4.0,
+  where the shared pin stability check of the SRAM wrappers moved the draw
+  (release 3.0 caught 29 of 30). The Design review record gives the reason
+  for each in its table of surviving mutants (Listed weaknesses of the
+  tests), with the survivor of the draws of releases 1.0 and 1.1 that no
+  later draw makes, and the section Surviving mutants of each release
+  above lists each release's survivors.
+- One mutant of the base's draw is set aside in every release, by the
+  sign-off command's rule for changes that touch only a RAM's idle pins,
+  unused reads, order of words or scan mode, without proof, and another is
+  drawn in its place: the enable of the reference buffer's bank R1 held at
+  1 at the macro's A_MEN (``u_ref_buf.u_r1``; mutant 16, and 14 in
+  releases 1.0 and 1.1). It makes R1 read on every idle edge, which costs
+  read power that no bench run compares, so no test sees it. The
+  derivative's draw sets none aside (run release_4_2, which ran the draws
+  of releases 1.0 to 2.1 again to find it there).
+- ECO 1's and ECO 2's changes are tested by the mask_fail and unmapped
+  runs and their bad copies, which are fault entries of all three
+  configurations. The mutant draws of releases 1.1 and 2.1 landed no
+  mutant on the changed lines.
+- The unmapped run compares the buffers only at the 132 word indices that
+  its writes can reach, not every word.
+- The reset check shows that every control output is known after each
+  reset at its minimum length, not that a shorter reset fails.
+- The parabolic sub-sample lag estimate leaves up to 0.21 sample of group
+  delay in the trained set in the model study (1.43 without the
+  alignment).
+- The template bank reads that repeat the last address were sized (about
+  1.96 mW by the kit's read energy) and not removed, since the kit's
+  Liberty does not state that the SRAM holds its output with its enable
+  low.
+- The sign-off SRAM power is an estimate that multiplies pin duties. No
+  SRAM clock is gated and none is credited.
+- The CI driver and the make recipes that tally other goals are build
+  scripts and keep no bad input, since the project keeps no tests of its
+  build scripts. The pulse check's bad cases run with zero delay, not with
+  the SDF (Design review record, Own checks and their bad inputs).
+- The equivalence job gave no answer within 7 minutes on a gate changed in
+  a u_tx FIR lane sum, so its bad input changes a u_ahb gate (run
+  bad_inputs_01).
+
+Layout and views:
+
+- The router's noise estimate flags the root net of the reset tree, and
+  the sign-off command has no noise check.
+- The GDS has no metal or active fill, and no run checked density. Fill is
+  left to the top.
+- One set of timing views serves both grades. The set written at 124.8 MHz
+  equals it in every attribute with numbers compared within 1 ps (largest
+  difference 0.000 ps in release_3_0, 0.010 ps in release_3_0a), so a
+  difference under 1 ps would pass unseen.
+- The Liberty views leave out the clock-to-clock bounds of the crossings,
+  and their clock-to-output arcs carry no OCV derate, so the top applies
+  its own.
+
+ECO stages:
+
+- The metal-only mapping onto spares handles one register whose next
+  state changed, with a tree of at most four spare gates over at most four
+  database nets and spares within 500 um. A larger change stops it with a
+  message, and so does a net that would pass a limit, since the split by a
+  spare buffer is not written.
+- The mapping checks a candidate on every assignment of its sources (2**29
+  for ECO 2). A change whose next state reads many more sources would need
+  the proof alone.
+- The cell ECO derivation reuses a database net only where its logic has
+  the same structure as the new netlist's, so ECO 1 copied 178 gates for a
+  one-bit change. A functional match would copy fewer.
+- The cell ECO derivation handles registers whose data changed and
+  registers that were added. A change at a clear pin, at a clock gate or at
+  an output port, or a removed register, stops it with an error, and so
+  does a register with no clock leaf that has room.
+- The reader of the proof report was shown on the real proof reports of
+  ECO 1 and ECO 2, rebuilt at commits ec745d2 and ce02a43 (``make
+  eco-reader-replay``). No change is in development, so the ECO stages of
+  this tree have run end to end only on a probe change that was not kept
+  (run release_4_2), not on a release.
 
 Surviving mutants of each release
 ---------------------------------

@@ -178,13 +178,13 @@ all passed:
 - The route left 0 violations and 0 antenna violations, and the stages
   wrote the GDS.
 
-The same change first ran as a cell ECO and stopped, as the README's ECO
-items say a cell ECO must on a layout with spare flops ("registers removed
-by the change are not handled"). An earlier probe, one bit of the buffer
-read data inverted in u_regs, reached the mapping onto spares with 66
-sources, whose search was stopped after 5 minutes at 11.7 GB. That is the
-limit that the README states, and the probe was replaced rather than
-left to run.
+The same change first ran as a cell ECO and stopped, as the ECO items of
+the open items of release 4.2 (Ilama-DPD release history) say a cell ECO
+must on a layout with spare flops ("registers removed by the change are
+not handled"). An earlier probe, one bit of the buffer read data inverted
+in u_regs, reached the mapping onto spares with 66 sources, whose search
+was stopped after 5 minutes at 11.7 GB. That is the limit that those items
+state, and the probe was replaced rather than left to run.
 
 Set-aside mutants of every release
 ----------------------------------
