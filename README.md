@@ -53,6 +53,7 @@ and the earlier releases.
 | pins, pin order | the base's names, sides and order | 322 pins equal to release 1.1's list | same layout | 320 signal pins equal to its derived list | `make check-views` |
 | DRC, LVS, antennas, IR drop | clean, within 3% | clean, 0.092% | clean, 0.097% | clean, 0.106% | sign-off drc, lvs, antenna, ir |
 | buffers, inverters, delay cells | at most 7,800 (base) | 8,055 (missed, pending) | same layout | 8,004 (reported) | `make cell-accounting` |
+
 ## Building
 
 The project needs the installed tools named in [Tools](tools/README.rst)
@@ -105,7 +106,7 @@ release 4.2, unless another section is named.
 - Buffers, inverters and delay cells in the base: 8,055 against 7,800
   (row buffer_count of tb/pending). Three attempts on release 2.0 missed
   the target (run record release_2_0).
-- The derivative is signed off at 124.8 MHz alone, and its pin list holds
+- The derivative passes sign-off at 124.8 MHz alone, and its pin list holds
   signal pins only. Its read flop limits rest on a fit made on the base,
   and its R0 hold at the fast corner rests on the repair.
 - The base's DAC bus setup (+0.170 ns at 131.04 MHz) and its hold to the
@@ -119,6 +120,8 @@ release 4.2, unless another section is named.
   show that a shorter reset fails.
 - The template bank's repeated reads were sized and not removed, and the
   SRAM power is an estimate from pin duties.
+- The sub-sample lag estimate leaves up to 0.21 sample of group delay in
+  the trained set in the model study.
 - The CI driver and the tallies are build scripts without a kept bad
   input. The pulse check's bad cases run with zero delay, and the
   equivalence job gave no answer on a u_tx FIR mutant (run bad_inputs_01).
