@@ -279,6 +279,40 @@ cell-accounting-bad:
 	$(if $(CELL_DEF),@test -f $(CELL_DEF) || { echo "no DEF $(CELL_DEF)"; exit 1; })
 	$(PYTHON) tests/cases/cell_accounting_bad.py $(CELL_NETLIST) $(CHECK_DIR)/cell_accounting_bad $(CELL_DEF_OPTION) $(CELL_LIBS)
 
+# BUFFERS BY CAUSE
+# The cells that the cell accounting counts, each with the stage whose
+# checkpoint first holds it, what it serves, and what taking it out would
+# leave: hold slack in every mode at both corners, setup slack at the slow
+# corner, and the fanout and capacitance of the joined net. It reads the
+# stage checkpoints, the stage logs, the finished database with its
+# parasitics, the SRAM hold tables (make sram-hold-report) and the cell
+# accounting report (make cell-accounting), and is no check: it judges
+# nothing and fails only on what it can't read. Timing is at LAYOUT_GRADE.
+.PHONY: buffer-causes
+
+CAUSES_DIR := $(PNR_DIR)/buffer_causes
+CAUSES_STAGES := 1_floorplan 2_pins 3_scan_swap 4_pdn 5_place 6_scan_stitch 7_detail_place 8_cts 9_cts_repair 10_groute 11_droute 12_finish
+CAUSES_MODES := func shift capture
+CAUSES_CORNERS := slow fast
+causes_run = CAUSES_DIR=$(CAUSES_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SDC_GRADE=$(LAYOUT_GRADE) \
+  CAUSES_ODB=$(PNR_DIR)/12_finish.odb CAUSES_SPEF=$(PNR_DIR)/12_finish.spef
+
+buffer-causes:
+	@for file in $(foreach stage,$(CAUSES_STAGES),$(PNR_DIR)/$(stage).odb) $(PNR_DIR)/12_finish.spef \
+	  $(CELL_REPORT) $(foreach corner,$(CAUSES_CORNERS),$(HOLD_DIR)/$(corner).tsv); do \
+	  test -f $$file || { echo "no $$file (make pnr-final, cell-accounting and sram-hold-report write it)"; exit 1; }; done
+	rm -rf $(CAUSES_DIR) && mkdir -p $(CAUSES_DIR)
+	$(foreach stage,$(CAUSES_STAGES),CAUSES_JOB=stage CAUSES_STAGE=$(stage) CAUSES_CONNECTIONS=$(if $(filter 12_finish,$(stage)),1,0) \
+	  $(causes_run) $(PNR) scripts/buffer_causes.tcl > $(CAUSES_DIR)/stage_$(stage).log 2>&1 \
+	  || { tail -20 $(CAUSES_DIR)/stage_$(stage).log; exit 1; };)
+	awk '$$2 ~ /^sg13g2_(buf|inv|dlygate)/ { print $$1 }' $(CAUSES_DIR)/insts_12_finish.txt > $(CAUSES_DIR)/cells.txt
+	$(foreach mode,$(CAUSES_MODES),$(foreach corner,$(CAUSES_CORNERS),CAUSES_JOB=timing CAUSES_MODE=$(mode) CAUSES_CORNER=$(corner) \
+	  $(causes_run) $(PNR) scripts/buffer_causes.tcl > $(CAUSES_DIR)/timing_$(mode)_$(corner).log 2>&1 \
+	  || { tail -20 $(CAUSES_DIR)/timing_$(mode)_$(corner).log; exit 1; };))
+	$(PYTHON) scripts/buffer_causes.py --dir $(CAUSES_DIR) --pnr-dir $(PNR_DIR) $(CELL_LIBS) \
+	  $(foreach corner,$(CAUSES_CORNERS),--sram-hold $(corner)=$(HOLD_DIR)/$(corner).tsv) \
+	  --accounting $(CELL_REPORT) --grade $(LAYOUT_GRADE) --rst $(CAUSES_DIR)/buffer_causes.rst --tsv $(CAUSES_DIR)/cells.tsv
+
 # DAC OUTPUT FLOP INSERTION
 # The clock report holds the latest DAC output flop to the grade's bound. The
 # bad input is a copy of the repaired tree, before routing, with a delay cell

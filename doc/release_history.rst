@@ -828,7 +828,8 @@ derivative.
      - at most 7,800 (base)
      - 8,055 (missed, pending)
      - same layout
-     - 8,004 (reported)
+     - 7,930 (reported; 8,004 in the records before run buffers_01, the
+       count of run ref64_trial)
      - ``make cell-accounting``
 
 The base's GDS was equal to release 3.0's on every layer (``make
@@ -989,7 +990,9 @@ The derivative (from release 4.0):
 - Its worst hold is +0.043 ns at fast on R1's address pins. R0's data pins
   are held to the 1.0 ns budget at slow, and their margin at fast rests on
   the repair, since no budget holds it there.
-- It has 8,004 buffers, inverters and delay cells. The 7,800 target is the
+- It has 7,930 buffers, inverters and delay cells (run buffers_01). The
+  records of releases 4.0 to 4.2 gave 8,004, the count of run ref64_trial
+  on the outline before the one of 360 rows. The 7,800 target is the
   base's, so this is reported and not judged.
 
 The base (the layout of release 3.0):

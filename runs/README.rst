@@ -390,6 +390,17 @@ fill; utilization counts cells and the nine SRAMs over the core.
      - 0 (router and DRC deck)
      - as release_4_0
      - as release_4_0
+   * - buffers_01 (release 4.2)
+     - both designs as release_4_2, clean build of 3228daa, final netlists
+       byte-equal to the earlier build; 8,055 and 7,930 counted cells
+     - routed, filled, GDS; ``make buffer-causes``
+     - as release_4_0
+     - 0
+     - as release_4_0
+     - 0
+     - 0 (router)
+     - as release_4_0
+     - as release_4_0
 
 Records: ntaps (the choice of NTAPS), place_02 (placed timing on the designed
 floorplan), route_01 (the first routed layout and the trial clock tree),
@@ -410,7 +421,8 @@ comparisons with release 4.0 and the mutant draws), release_4_2 (release
 4.2: the proof report reader on the ECO proofs of releases 1.1 and 2.1, a
 probe of the ECO stages on the current base, and the set-aside mutants of
 every release), bad_inputs_01 (a bad input for every own check, on release
-4.2's layouts). runs/signoff.csv holds the figures that the sign-off
+4.2's layouts), buffers_01 (the buffers, inverters and delay cells by stage
+and cause, and the trials of fixes). runs/signoff.csv holds the figures that the sign-off
 command recorded for ilama_dpd, ilama_dpd_131 and ilama_dpd_ref64 from
 release_4_0, which release_4_1 and release_4_2 wrote again unchanged, from release_2_1 for ilama_dpd_eco2, and from release_1_1 for
 ilama_dpd_eco1.

@@ -1,0 +1,353 @@
+Buffers, inverters and delay cells by cause (buffers_01)
+========================================================
+
+The specification's Release 2.0 targets allow at most 7,800 buffers,
+inverters and delay cells in the base's final netlist, with the clock tree
+cells, the port buffers and the spares counted apart. Release 4.2's base has
+8,055 (row buffer_count of tb/pending). This run classes every one of those
+cells by the stage that inserted it and by what it serves, gives for each
+repair and hold cell what taking it out would leave, and records each trial
+of a fix with its count by class, both triggers of the repair on the global
+routes, setup, hold and power.
+
+The accounting
+--------------
+
+``make buffer-causes`` (scripts/buffer_causes.tcl and
+scripts/buffer_causes.py) reads, and changes nothing:
+
+- the instance list of every stage checkpoint, 1_floorplan to 12_finish,
+  and the pins and places of the finished database;
+- the finished database with its parasitics, in func, shift and capture at
+  the slow and the fast corner, each in a session of its own, at the
+  layout's grade (131.04 MHz for the base, 124.8 MHz for the derivative):
+  the worst setup and hold slack through every buffer, inverter and delay
+  cell, the arrivals at its input and output, its output slew and the
+  capacitance of its nets;
+- the stage logs (5_place, 7_detail_place, and 9_cts_repair and 10_groute of
+  each mode), for what each repair says that it did;
+- the SRAM hold tables of ``make sram-hold-report`` at both corners;
+- the report of ``make cell-accounting``, whose figure it must reproduce: it
+  counts the same cells by the same classes (those of
+  scripts/cell_accounting.py), and fails when the two figures differ.
+
+It is a report of its own, not an own check of either design, and judges
+nothing. scripts/cell_accounting.py is unchanged, so the derivative's own
+cell accounting (reported, not judged) stays as it is.
+
+The stage of a cell is the first checkpoint that holds it by its name. A
+cell that a later repair resized keeps its stage. The passes of the repair
+after the trees and of the repair on the global routes (func, then capture,
+then shift) share one checkpoint each, so the mode of a pass shows only in
+the counts of its log.
+
+What a cell serves:
+
+- A synthesis inverter is classed by its driver and loads: a polarity fix
+  when every load is a reset, set, clock gate enable, select or scan enable
+  pin; a logic inverter behind an AOI22, AOI221 or OAI21, which the kit has
+  only in the inverting form; a logic inverter behind a NAND, NOR or AOI21,
+  whose true forms (AND, OR, A21O) the kit has; the complement of a register
+  output; an inverter behind an inverter or buffer; or a logic inverter of
+  another gate.
+- A synthesis buffer is classed by the sinks behind it: over 8 is fanout,
+  8 or fewer is wire or timing, which the netlist does not tell apart.
+- A layout repair buffer belongs to a repair tree: a net with the repair
+  buffers behind it, up to the first cell that is not one. A tree's fanout
+  need is the fewest buffers that keep every driver at 8 loads or fewer,
+  ceil((sinks - 8) / 7). Its span is the half-perimeter of its driver and
+  sinks. The names and logs do not tell whether a buffer beyond the fanout
+  need was put in for slew, capacitance, wire length or setup.
+- A hold or delay cell is classed by its start (an input port, or a
+  register or macro) and by its first endpoint through buffers, inverters
+  and delay cells: an SRAM input, a register's data pin, a scan data input
+  (shift), a reset pin, or logic before a register. An SRAM input's row of
+  the SRAM hold table is added to the cell's line.
+
+What taking a cell out would leave (the removal estimate): the hold slack
+through the cell less its own delay, in each mode at each corner; the
+setup slack at the slow corner in func and capture; the fanout of the
+joined net against the limit of 8; and its capacitance, the two nets' less
+the cell's input pin, against the driver's limit in Liberty. A buffer or
+delay cell is removable by the estimate when every hold slack left is 0 or
+more, the joined net has at most 8 loads and its capacitance is within the
+limit. Each cell is judged alone: two cells on one path are each judged as
+if the other stayed. The joined net's slew and the load that the driver
+takes back are not timed, and the setup repair's margins are not applied.
+Inverters are not judged one by one, since taking one out inverts the
+signal.
+
+Two bad inputs were handed to the report once, on the base's tables: an
+accounting report with the figure lowered by one (``buffer_causes: FAIL:
+8055 cells counted here, 8054 in .../acc.rst``) and a timing table with one
+hold slack replaced by n/a (``buffer_causes: FAIL:
+.../timing_shift_fast.tsv:500: hold_slack n/a is not a number``). Both exit
+1. No bad input is kept as a target, since the report is no check.
+
+Release 4.2's base
+------------------
+
+A clean build of main at commit 3228daa, whose flow, synthesis script, RTL
+and constraints are those of release 4.2, ran ``make pnr-final`` in 2 min 2
+s with 4 threads. Its final netlist is byte-equal to the one of the earlier
+build of main that the build folder held, and it has 8,055 counted cells
+(3,068 from synthesis, 4,987 from the layout), the figure of release 4.2.
+``make sram-hold-report``, ``make cell-accounting CELL_BOUNDS=`` and
+``make buffer-causes`` then ran on it (14 s for the last).
+
+By stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - synthesis
+     - repair
+     - hold and delay
+     - planned trees
+     - other
+     - all
+   * - synthesis (1_floorplan)
+     - 3,068
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3,068
+   * - timing-driven global placement (5_place)
+     - 0
+     - 2,317
+     - 0
+     - 0
+     - 0
+     - 2,317
+   * - ties, spares, planned trees, repair after the stitch (7_detail_place)
+     - 0
+     - 235
+     - 0
+     - 1,356
+     - 0
+     - 1,591
+   * - repair after the trees (9_cts_repair)
+     - 0
+     - 407
+     - 592
+     - 0
+     - 4
+     - 1,003
+   * - repair on the global routes (10_groute)
+     - 0
+     - 0
+     - 76
+     - 0
+     - 0
+     - 76
+   * - total
+     - 3,068
+     - 2,959
+     - 668
+     - 1,356
+     - 4
+     - 8,055
+
+The four in "other" are buffers of logic that the repair rebuilt (remap).
+By cause, with the inverters and the cells removable by the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class and cause
+     - cells
+     - inverters
+     - removable by the estimate
+   * - synthesis: logic inverter behind an AOI22, AOI221 or OAI21
+     - 1,065
+     - 1,065
+     - not judged
+   * - synthesis: complement of a register output
+     - 666
+     - 666
+     - not judged
+   * - synthesis: inverter behind an inverter or buffer
+     - 644
+     - 644
+     - not judged
+   * - synthesis: logic inverter behind a NAND, NOR or AOI21
+     - 447
+     - 447
+     - not judged
+   * - synthesis: logic inverter of another gate
+     - 243
+     - 243
+     - not judged
+   * - synthesis buffers (1 over 8 sinks, 2 with 8 or fewer)
+     - 3
+     - 0
+     - 0
+   * - planned trees of scan_en and the dac_clk reset
+     - 1,356
+     - 4
+     - 8
+   * - repair trees of more than 8 sinks
+     - 2,342
+     - 1,017
+     - 209
+   * - repair trees of 8 or fewer sinks
+     - 621
+     - 92
+     - 480
+   * - hold: register or macro to SRAM input
+     - 421
+     - 0
+     - 227
+   * - hold: input port to scan data in (shift)
+     - 117
+     - 0
+     - 116
+   * - hold: input port to register
+     - 60
+     - 0
+     - 60
+   * - hold: register or macro to register
+     - 57
+     - 0
+     - 57
+   * - hold: other (input port or register to logic, a reset pin or scan
+       data in)
+     - 13
+     - 0
+     - 13
+   * - total
+     - 8,055
+     - 4,178
+     - 1,170
+
+The repair rows include the four remap buffers. Repair trees by span, with
+their fanout need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - span
+     - sinks
+     - trees
+     - cells
+     - fanout need
+     - beyond the need
+   * - up to 150 um
+     - more than 8
+     - 158
+     - 242
+     - 200
+     - 42
+   * - up to 150 um
+     - 8 or fewer
+     - 185
+     - 190
+     - 0
+     - 190
+   * - 150 to 400 um
+     - more than 8
+     - 298
+     - 742
+     - 562
+     - 180
+   * - 150 to 400 um
+     - 8 or fewer
+     - 166
+     - 173
+     - 0
+     - 173
+   * - 400 to 1,000 um
+     - more than 8
+     - 231
+     - 1,296
+     - 894
+     - 402
+   * - 400 to 1,000 um
+     - 8 or fewer
+     - 161
+     - 169
+     - 0
+     - 169
+   * - over 1,000 um
+     - more than 8
+     - 8
+     - 62
+     - 31
+     - 31
+   * - over 1,000 um
+     - 8 or fewer
+     - 82
+     - 89
+     - 0
+     - 89
+   * - total
+     -
+     - 1,289
+     - 2,963
+     - 1,687
+     - 1,276
+
+The stage logs: timing-driven placement's three repair passes added 16,433
+um2 of cells (the log gives area, not counts), which the checkpoints show as
+2,317 cells named rebuffer. The repair after the stitch put in 320 buffers
+(235 are left); the tie repair took out 232 buffers and inverters on
+constant nets and put in 45. After the trees, func's setup repair took out
+669 buffers and put in 402, and hold repair put in 414 (func), 11 (capture)
+and 167 (shift) hold buffers. On the global routes, hold repair put in 48,
+2 and 26.
+
+Both triggers of the repair on the global routes: 0 slew, capacitance and
+fanout violations, so the electrical repair did not run; a worst setup slack
+of +0.197 ns before the repair, so the setup repair (under 0.02 ns) did not
+run either.
+
+What each class could lose without breaking a limit:
+
+- Synthesis inverters, 3,065. The 1,065 behind an AOI22, AOI221 or OAI21
+  restore the polarity of an AND-OR select that the kit builds only
+  inverted; 721 of them feed a register's data pin, the hold multiplexer of
+  registers with an enable that synthesis does not gate (u_lms.energy 195,
+  u_mask.power 111, u_mask.staged_power 56, u_tx.u_fir.coef_beat 34 and
+  more). A two-input multiplexer cell does such a select in one cell. The
+  666 complements of register outputs would go into a register with an
+  inverted output (the kit's scan flop with Q and Q_N), at the area and
+  power of the larger flop. The 447 behind a NAND, NOR or AOI21 have true
+  forms in the kit; synthesis kept the inverter where both polarities are
+  read or the inverted gate is faster. No estimate is made for inverters.
+- Planned trees, 1,356: the fanout need of 4,951 and 4,436 sinks is 707 and
+  633, 1,340 in all, so at most 16 are beyond it.
+- Repair trees, 2,963: 1,687 are the fanout need; 1,276 are beyond it, 232
+  of them on trees of 150 um or less, where neither fanout nor span asks for
+  them. By the estimate, 689 repair buffers could go one by one, most on
+  trees of 8 or fewer sinks; the joined net's slew, which is what the
+  electrical repair buffered for on long nets, is not timed.
+- Hold cells, 668: by the estimate 473 could go one by one, 227 of the 421
+  at SRAM inputs (small buffers on chains with slack to spare) and nearly
+  all of those on scan inputs and between registers, which keep 0.15 ns or
+  more of hold at the fast corner without them. Why the repair put these in
+  was not found: it worked on estimated parasitics, before detailed routing,
+  and its logs give counts only. By the timing tables the longest delay cell
+  (dlygate4sd3, 378 of them) gives 0.60 to 0.93 ns at the slow corner,
+  against SRAM hold requirements of 0.24 to 0.99 ns at slow and 0.12 to
+  0.38 ns at fast (SRAM hold tables).
+
+The derivative beside it
+------------------------
+
+The same clean build made the derivative ilama_dpd_ref64 (``make pnr-final
+DESIGN=ilama_dpd_ref64``, 2 min 35 s), byte-equal to the earlier build of
+main in the build folder. It has 7,930 counted cells: 2,929 from synthesis,
+2,400 from timing-driven placement, 1,611 at detailed placement (1,358 in the
+planned trees), 929 after the trees (568 hold) and 61 hold cells on the
+global routes. By cause: 1,070 inverters behind an AOI22, AOI221 or OAI21,
+663 complements of register outputs, 493 behind inverters or buffers, 452
+behind a NAND, NOR or AOI21, 236 of other gates, 15 synthesis buffers; 3,014
+repair cells in trees whose fanout need is 1,766; 629 hold cells, 397 of
+them at SRAM inputs. Triggers on the global routes: 0 violations, setup
++0.382 ns before the repair.
+
+The records of releases 4.0 to 4.2 gave the derivative 8,004. That is the
+count of run ref64_trial, on the outline before the one of 360 rows that
+release 4.0 took; the released layout has 7,930.

@@ -29,9 +29,10 @@ derivative's layout of release 4.0, built at 124.8 MHz, at 124.8 MHz. The
 derivative departs from requirement 2 (all memories 512x32) by design, so
 the exit criteria are judged on the base. The figures come from run
 release_4_2, a clean checkout of commit 4cb7a9e. Later commits change
-documents, comments and bad inputs only (run bad_inputs_01). The [release
-history](doc/release_history.rst), section Release 4.2, gives the detail
-and the earlier releases.
+documents, comments and bad inputs (run bad_inputs_01), and add a report of
+the buffers by cause (run buffers_01); main still builds release 4.2's
+layouts. The [release history](doc/release_history.rst), section Release
+4.2, gives the detail and the earlier releases.
 
 | target | required | base, 124.8 MHz | base, 131.04 MHz | derivative, 124.8 MHz | measured by |
 |---|---|---|---|---|---|
@@ -52,7 +53,7 @@ and the earlier releases.
 | function | release 2.1's, 11 bench runs, bad copies caught | PASS, 5 of 5 | PASS, 5 of 5 | PASS, 6 of 6 | sign-off bench, faults |
 | pins, pin order | the base's names, sides and order | 322 pins equal to release 1.1's list | same layout | 320 signal pins equal to its derived list | `make check-views` |
 | DRC, LVS, antennas, IR drop | clean, within 3% | clean, 0.092% | clean, 0.097% | clean, 0.106% | sign-off drc, lvs, antenna, ir |
-| buffers, inverters, delay cells | at most 7,800 (base) | 8,055 (missed, pending) | same layout | 8,004 (reported) | `make cell-accounting` |
+| buffers, inverters, delay cells | at most 7,800 (base) | 8,055 (missed, pending) | same layout | 7,930 (reported; 8,004 before run buffers_01, a trial's count) | `make cell-accounting` |
 
 ## Building
 
@@ -71,6 +72,7 @@ build/ref64.
 | `make handoff` | each design's GDS, LEF, netlist, SPEF, SDC, Liberty and scan chain order |
 | `make check-views` | the hand-off views read back against the layout and the pin list |
 | `make power`, `make cell-accounting`, `make sram-hold-report`, `make mask-list` | power by class and unit, the buffer count, SRAM input hold, changed masks |
+| `make buffer-causes` | each counted buffer, inverter and delay cell by stage and cause, with what taking it out would leave |
 | `make eco-* ECO=NAME` | the ECO stages on a change kept as patches in eco/NAME |
 
 Every own check has a target ending in `-bad` that passes only when the
@@ -105,7 +107,8 @@ release 4.2, unless another section is named.
 
 - Buffers, inverters and delay cells in the base: 8,055 against 7,800
   (row buffer_count of tb/pending). Three attempts on release 2.0 missed
-  the target (run record release_2_0).
+  the target (run record release_2_0). Run record buffers_01 classes every
+  one by stage and cause.
 - The derivative passes sign-off at 124.8 MHz alone, and its pin list holds
   signal pins only. Its read flop limits rest on a fit made on the base,
   and its R0 hold at the fast corner rests on the repair.
