@@ -23,10 +23,13 @@ foreach master $::env(SRAM_MASTERS) {
 
 # CELLS
 # Scan flops are swapped in after the floorplan, and lgcp_1 is barred so that inferred gates take slgcp_1 like the RTL's own.
+# The AOI22 is barred because the kit has it only inverted: each select of two AND terms took an AOI22 and an inverter
+# behind it, 1,065 inverters in release 4.2's base, 721 of them the hold multiplexers of registers with an enable
+# (run record buffers_01). A two-input multiplexer, or other gates, build these selects without the inverter.
 set_dont_use {
   sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold
   sg13g2_dlygate4sd* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1
-  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdf*
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdf* sg13g2_a22oi_1
 }
 unset_dont_use sg13g2_slgcp_1
 set_thread_count $threads
