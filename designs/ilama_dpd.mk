@@ -16,3 +16,9 @@ SPARES_CLUSTERS := 31
 RELEASES := 3.0
 PINS_REFERENCE := flow/pins/release_1_1.pins
 PINS_OPTIONS :=
+
+# OWN CHECKS
+# The cell accounting holds the specification's bound of 7,800 buffers,
+# inverters and delay cells, and of 6 buffer levels on scan_en and the
+# dac_clk reset, at each make signoff.
+SIGNOFF_OWN_EXTRA := cell-accounting

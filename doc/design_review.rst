@@ -889,6 +889,93 @@ Weaknesses of the checks of release 4.2, found and fixed after it:
   commit ff3ae8d (run bad_inputs_01) and were then removed, since they are
   build scripts and the project keeps no tests of its build scripts.
 
+Review of release 5.0
+---------------------
+
+Release 5.0 is a new base layout with release 4.2's function, outline, pins
+and pin order, which meets the specification's buffer target (Budgets,
+release 2.0 targets) by fixing the classes of an accounting of every counted
+cell at their cause. Its plan was reviewed against the requirements and the
+released project with its run records before the work started. The runs
+named here are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+   * - B1
+     - Judging at placement cannot predict the final count: one slew,
+       capacitance or fanout violation on the global routes runs the
+       electrical repair on the whole design (some 300 buffers), and a setup
+       slack under 0.02 ns runs the setup repair (588 buffers in release
+       3.0), each more than the 255 to gain. A cell cut on setup slack alone
+       can carry an SRAM input's hold or a shift path.
+     - Every idea is judged on the finished netlist, with both triggers of
+       the repair on the global routes recorded. The removal estimate of
+       ``make buffer-causes`` holds hold in every mode at both corners,
+       fanout and capacitance together, and says what it does not time.
+     - Run record buffers_01, trial 1: both triggers off in both designs (0
+       violations; setup +0.223 and +0.302 ns before the repair), counts
+       taken from the finished netlists.
+   * - B2
+     - The outcome with nothing gained cannot leave main byte-equal while
+       the job's flow, synthesis or RTL changes stay, since both designs
+       share them, and finer classes in scripts/cell_accounting.py would
+       change the derivative's own check.
+     - The accounting is a report of its own (``make buffer-causes``), which
+       imports the classes of scripts/cell_accounting.py and leaves that
+       script as it was.
+     - scripts/cell_accounting.py unchanged since release 4.2 (``git
+       diff``); the report reproduces the cell accounting's figure and
+       fails when they differ (run buffers_01).
+   * - B3
+     - With the row dropped, nothing holds 7,800 any more: the base's own
+       checks (13) leave out the cell accounting, so a later flow change that
+       adds 500 buffers would still pass ``make signoff``.
+     - The cell accounting with its bound joins the base's own checks
+       (designs/ilama_dpd.mk) in the commit that drops the row buffer_count
+       from tb/pending.
+     - ``make signoff``'s own checks of the base, 14 with the cell
+       accounting, and ``cell-accounting-bad`` (a copy over the bound must
+       fail), in the release run.
+   * - B4
+     - The plan's composition of the 8,055 mixed figures of four netlists
+       (release 1.0's 712 hold cells, release 2.0's synthesis and tree
+       counts), and its example of one longer delay cell per SRAM input pin
+       could not pay for much.
+     - Every figure comes from the 8,055 layout's own accounting and SRAM
+       hold tables, and no fix was named before the accounting.
+     - Run record buffers_01: the longest delay cell gives 0.60 to 0.93 ns
+       at the slow corner on this layout, against SRAM hold requirements of
+       0.24 to 0.99 ns at slow; the largest class was the 1,065 inverters
+       behind AOI22, AOI221 and OAI21 gates, not hold.
+   * - B5
+     - A statement that requirements 1 to 11 hold on the final layout would
+       overclaim: the training latency is measured on the RTL by the trainer
+       bench, and the pulse check holds only under the specification's
+       reading (shortest low phase 3.973 ns against a half period of 4.006
+       ns at 124.8 MHz).
+     - The README's release section says what each requirement rests on,
+       with a short table in the release history.
+     - The release history's table of requirements on the current layout,
+       with its runs.
+
+Found while the accounting was made:
+
+- The records of releases 4.0 to 4.2 gave the derivative 8,004 buffers,
+  inverters and delay cells, the count of run ref64_trial on the outline
+  before the one of 360 rows. The released layout has 7,930 (run
+  buffers_01); the README and the release history now say so.
+- By the removal estimate, 473 of the 668 hold cells of release 4.2's base
+  could go one by one, nearly all of those on scan inputs and between
+  registers. The hold repair works on estimated parasitics before detailed
+  routing and its logs give counts only, so why it put them in was not
+  found; no stage takes hold cells out of the routed database.
+
 Own checks and their bad inputs
 -------------------------------
 

@@ -351,3 +351,169 @@ them at SRAM inputs. Triggers on the global routes: 0 violations, setup
 The records of releases 4.0 to 4.2 gave the derivative 8,004. That is the
 count of run ref64_trial, on the outline before the one of 360 rows that
 release 4.0 took; the released layout has 7,930.
+
+Fixes at the cause
+------------------
+
+The questions of the plan, answered from the accounting:
+
+- Does synthesis buffer nets that placement then buffers again? No: 3 of
+  the 3,068 synthesis cells are buffers; the rest are inverters. The
+  repair trees start at synthesis gates and registers.
+- Does timing-driven placement leave buffers on paths with slack to spare?
+  It put in 2,317 of the 2,959 repair cells, in passes at overflow 0.3 and
+  0.18 whose log gives area only. 1,276 repair cells lie beyond the fanout
+  need, and 689 are removable one by one by the estimate, but the estimate
+  does not time the slew of the joined net, which is what the repair
+  buffered long nets for. Not taken: placement without its repair passes
+  gave 8,404 in release 2.0 (run release_2_0), since later repairs put more
+  back.
+- Are there inverter pairs that a gate or register of the other polarity
+  would absorb? Yes, the largest class: 1,065 inverters behind an AOI22,
+  AOI221 or OAI21. Fixed in trial 1 below. The 666 register complements
+  would need the scan flop with an inverted output, larger in area and
+  power, on 4,889 registers; not tried.
+- Does a register far from its macro or port need wire buffering that a
+  placement nearer the pin removes? The SRAM read flops already stand at
+  their pins, and 62 cells are in repair trees that span over 1,000 um with
+  more than 8 sinks; no tree of a port or macro pin stands out.
+- Hold: 668 cells, of which 473 are removable one by one by the estimate.
+  They would need a stage that takes hold cells out of the routed database
+  and times every mode at both corners after each; none was built, and the
+  trial below meets the goal without it.
+
+Trial 1: synthesis without the AOI22
+------------------------------------
+
+Cause: 1,065 counted inverters stand behind an AOI22, AOI221 or OAI21, the
+kit's inverted AND-OR gates, and 721 of them restore the polarity of the
+hold multiplexer of a register with an enable. The synthesis script bars
+the AOI22 (commit 4f3f913), so that such selects take a two-input
+multiplexer or other gates. Nothing else changed: flow, constraints and RTL
+are release 4.2's.
+
+A checkout of commit d291fc8 with that one line ran ``make pnr-final`` for
+each design (4 threads, 2 and 4 minutes), ``make cell-accounting
+CELL_BOUNDS=``, ``make sram-hold-report``, ``make buffer-causes``, ``make
+equiv`` on the base (the synthesized netlist proven equal to the RTL in
+13 s), and the sign-off command's slack, electrical and power groups on
+ilama_dpd and ilama_dpd_ref64 and its slack and electrical groups on
+ilama_dpd_131, each with its own --out.
+
+Synthesis: 38,038 cells against 38,029, 1,136 two-input multiplexers and
+no AOI22 against 4,267; 3,830 buffers and inverters against 5,070 before
+the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.2, base
+     - trial 1, base
+     - release 4.2, derivative
+     - trial 1, derivative
+   * - counted buffers, inverters and delay cells
+     - 8,055
+     - 6,822
+     - 7,930
+     - 6,796
+   * - from synthesis
+     - 3,068
+     - 1,864
+     - 2,929
+     - 1,830
+   * - timing-driven placement (rebuffer)
+     - 2,317
+     - 2,278
+     - 2,400
+     - 2,238
+   * - detailed placement: repair after the stitch
+     - 235
+     - 229
+     - 253
+     - 282
+   * - detailed placement: planned trees
+     - 1,356
+     - 1,358
+     - 1,358
+     - 1,355
+   * - after the trees: repair (with remap)
+     - 411
+     - 404
+     - 361
+     - 367
+   * - after the trees: hold
+     - 592
+     - 648
+     - 568
+     - 662
+   * - global routes: hold
+     - 76
+     - 41
+     - 61
+     - 62
+   * - synthesis inverters behind an AOI22, AOI221 or OAI21
+     - 1,065
+     - 193
+     - 1,070
+     - 176
+   * - standard-cell area without fill (um2)
+     - 686,820
+     - 699,982
+     - 683,990
+     - 696,116
+   * - repair on the global routes: violations; setup before it
+     - 0; +0.197 ns
+     - 0; +0.223 ns
+     - 0; +0.382 ns
+     - 0; +0.302 ns
+
+Both triggers of the repair on the global routes stayed off in every layout
+of the trial: no slew, capacitance or fanout violation, and setup slack far
+above 0.02 ns.
+
+Sign-off groups on the trial (release 4.2's figures from runs/signoff.csv,
+run release_4_2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.2, base
+     - trial 1, base
+     - release 4.2, derivative
+     - trial 1, derivative
+   * - setup, 124.8 MHz
+     - +0.312 ns
+     - +0.362 ns
+     - +0.345 ns
+     - +0.233 ns
+   * - setup, 131.04 MHz
+     - +0.170 ns
+     - +0.221 ns
+     - not a grade of it
+     - not a grade of it
+   * - hold
+     - +0.055 ns
+     - +0.039 ns
+     - +0.043 ns
+     - +0.027 ns
+   * - electrical
+     - 28 of 28
+     - 28 of 28
+     - 28 of 28
+     - 28 of 28
+   * - power, workload run at 124.8 MHz
+     - 39.855 mW
+     - 39.481 mW
+     - 39.119 mW
+     - 39.116 mW
+
+The area grows by 1.9% in each design (13,162 and 12,126 um2), the area of
+the multiplexers over the AOI22 and inverter that they replace. The base's
+power falls by 0.37 mW and the derivative's stays. Hold falls by 16 ps in
+each and stays positive; the derivative's setup falls by 0.11 ns and
+stays positive.
+
+What was not run in the trial: the whole sign-off, the own checks, the
+hand-off views and the bad inputs. They run in the release run.

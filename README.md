@@ -28,11 +28,13 @@ release 3.0, built at 131.04 MHz, passes at both speed grades, and the
 derivative's layout of release 4.0, built at 124.8 MHz, at 124.8 MHz. The
 derivative departs from requirement 2 (all memories 512x32) by design, so
 the exit criteria are judged on the base. The figures come from run
-release_4_2, a clean checkout of commit 4cb7a9e. Later commits change
-documents, comments and bad inputs (run bad_inputs_01), and add a report of
-the buffers by cause (run buffers_01); main still builds release 4.2's
-layouts. The [release history](doc/release_history.rst), section Release
-4.2, gives the detail and the earlier releases.
+release_4_2, a clean checkout of commit 4cb7a9e, and commit d291fc8
+builds its layouts. Later commits bar the AOI22 in synthesis and add the
+cell accounting with its bound to the base's own checks, so main builds new
+layouts of both designs, not yet released: 6,822 and 6,796 buffers,
+inverters and delay cells in trial 1 of run buffers_01. The [release
+history](doc/release_history.rst), section Release 4.2, gives the detail
+and the earlier releases.
 
 | target | required | base, 124.8 MHz | base, 131.04 MHz | derivative, 124.8 MHz | measured by |
 |---|---|---|---|---|---|
@@ -105,10 +107,11 @@ review or a failing test, named in its commit.
 Each item's detail is in the release history, section Open items of
 release 4.2, unless another section is named.
 
-- Buffers, inverters and delay cells in the base: 8,055 against 7,800
-  (row buffer_count of tb/pending). Three attempts on release 2.0 missed
-  the target (run record release_2_0). Run record buffers_01 classes every
-  one by stage and cause.
+- Buffers, inverters and delay cells in release 4.2's base: 8,055 against
+  7,800. Three attempts on release 2.0 missed the target (run record
+  release_2_0). Run record buffers_01 classes every one by stage and cause;
+  main's layout has 6,822, and the row buffer_count left tb/pending when
+  the bound joined the base's own checks.
 - The derivative passes sign-off at 124.8 MHz alone, and its pin list holds
   signal pins only. Its read flop limits rest on a fit made on the base,
   and its R0 hold at the fast corner rests on the repair.
