@@ -333,9 +333,10 @@ $(ECO_TARGETS):
 endif
 
 # BAD INPUT OF THE METAL-ONLY CHECK
-# A copy of the finished database in which the delay cells of the worst
-# hold path that has any are plain buffers (tests/cases/metal_check_short_hold.tcl),
-# with those nets as the plan's touched nets. The check before routing must
+# A copy of the finished database in which the delay cells of the 50 worst
+# hold paths of each path group are plain buffers
+# (tests/cases/metal_check_short_hold.tcl), with those nets as the plan's
+# touched nets. The check before routing must
 # refuse it in the func mode on its hold slack. It needs no change in eco/.
 METAL_CHECK_BAD_DIR := $(BUILD)/checks/metal_check_bad
 metal_check_bad_env = ECO_OUT=$(METAL_CHECK_BAD_DIR) PNR_SDC=$(PNR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \

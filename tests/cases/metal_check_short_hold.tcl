@@ -14,22 +14,32 @@ estimate_parasitics -placement
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# DELAY CELLS OF THE WORST HOLD PATH THAT HAS ANY
+# DELAY CELLS OF THE WORST HOLD PATHS THAT HAVE ANY
+# Every delay cell on the 50 worst hold paths of each path group. The worst
+# path with delay cells alone may keep its hold without them, since the
+# repair can put in more delay than a path needs (0.084 ns left on release
+# 5.0's derivative), so all of them go.
 set delays {}
+set paths 0
+set slack ""
 foreach end [find_timing_paths -path_delay min -group_path_count 50 -sort_by_slack] {
+  set found 0
   foreach pin [[$end path] pins] {
     set inst [$pin instance]
     if {$inst ne "NULL" && [string match sg13g2_dlygate* [get_property $inst ref_name]]} {
       lappend delays [get_full_name $inst]
+      set found 1
     }
   }
-  if {$delays ne ""} {
-    set slack [sta::format_time [$end slack] 3]
-    break
+  if {$found} {
+    incr paths
+    if {$slack eq ""} {
+      set slack [sta::format_time [$end slack] 3]
+    }
   }
 }
 if {$delays eq ""} {
-  error "short_hold: no delay cell on the 50 worst hold paths"
+  error "short_hold: no delay cell on the 50 worst hold paths of any path group"
 }
 
 # PLAIN BUFFERS IN THEIR PLACE
@@ -48,4 +58,4 @@ foreach net $nets {
   puts $channel "touched\t$net"
 }
 close $channel
-puts "short_hold: the delay cells of a hold path of slack $slack ns ([join [lsort -unique $delays] {, }]) are $plain_master in $work_dir/1_patch.odb"
+puts "short_hold: the [llength [lsort -unique $delays]] delay cells of $paths hold paths, 50 at most in each path group, the worst of slack $slack ns, are $plain_master in $work_dir/1_patch.odb"
