@@ -939,9 +939,10 @@ named here are recorded in runs/.
      - The cell accounting with its bound joins the base's own checks
        (designs/ilama_dpd.mk) in the commit that drops the row buffer_count
        from tb/pending.
-     - ``make signoff``'s own checks of the base, 14 with the cell
-       accounting, and ``cell-accounting-bad`` (a copy over the bound must
-       fail), in the release run.
+     - ``make signoff``'s own checks of the base: 14 of 14 with the cell
+       accounting (6,822 against 7,800), and ``cell-accounting-bad`` (a
+       copy over the bound must fail) refused on both designs (run
+       release_5_0).
    * - B4
      - The plan's composition of the 8,055 mixed figures of four netlists
        (release 1.0's 712 hold cells, release 2.0's synthesis and tree
@@ -961,8 +962,9 @@ named here are recorded in runs/.
        ns at 124.8 MHz).
      - The README's release section says what each requirement rests on,
        with a short table in the release history.
-     - The release history's table of requirements on the current layout,
-       with its runs.
+     - The release history's table Requirements on the layout of release
+       5.0, with what each rests on (run release_5_0): shortest low phase
+       3.974 ns against 4.006 ns at 124.8 MHz on the new layout.
 
 Found while the accounting was made:
 
@@ -975,6 +977,14 @@ Found while the accounting was made:
   registers. The hold repair works on estimated parasitics before detailed
   routing and its logs give counts only, so why it put them in was not
   found; no stage takes hold cells out of the routed database.
+- The bad input of the metal-only check made plain buffers of the delay
+  cells of the worst hold path that has any. On release 5.0's layouts that
+  path kept its hold (+0.084 ns on the derivative, and the base's copy was
+  not refused either), since the repair had put more delay on it than it
+  needs, so ``eco-metal-check-bad`` failed at commit 2dc8ce4. Fixed: the
+  copy now makes plain buffers of every delay cell on the 50 worst hold
+  paths of each path group, and the check refuses it on both release
+  layouts (hold -0.414 and -0.351 ns, run release_5_0).
 
 Own checks and their bad inputs
 -------------------------------

@@ -12,15 +12,15 @@ Views
 -----
 
 ``make handoff`` builds the views below from a clean checkout, for release
-3.0 under build/handoff/3.0 and for the derivative under
-build/ref64/handoff/4.0. None of them is kept in the repository. The
-views of releases 2.0 and 2.1 are built at commit ce02a43, and those of
-releases 1.0 and 1.1 at commit ec745d2. Releases 4.1 and 4.2 change no
-layout: their views are those of release 3.0 (the base) and release 4.0
-(the derivative), in the same folders, and their GDS and netlists are equal
-to theirs (runs release_4_1 and release_4_2).
+5.0 under build/handoff/5.0 and for the derivative under
+build/ref64/handoff/5.0. None of them is kept in the repository. The views
+of releases 3.0 to 4.2 (the base's layout of release 3.0 and the
+derivative's of release 4.0) are built at commit d291fc8, those of releases
+2.0 and 2.1 at commit ce02a43, and those of releases 1.0 and 1.1 at commit
+ec745d2. Releases 4.1 and 4.2 changed no layout. Release 5.0 gives both
+designs new layouts (section Release 5.0 below).
 
-Release 3.0 is one layout for both speed grades of the specification
+The base's layout is one layout for both speed grades of the specification
 (Clocks). The GDS, the abstract, the netlist, the parasitics and the chain
 order serve both. The constraints depend on the grade and stand in a folder
 for each, 124.8/ and 131.04/, which hold the grade's dac_clk and adc_clk
@@ -598,3 +598,120 @@ of flops and SRAMs (clock report, run release_4_0):
      - 1.466 ns
      - 0.658 ns
      - 0.654 ns
+
+Release 5.0
+-----------
+
+Release 5.0 gives both designs new layouts with the function, ports,
+registers, outlines, pins and pin order of release 4.2: synthesis no longer
+uses the AOI22, which leaves fewer inverters in the netlist. What the top
+sees change (run release_5_0):
+
+- New views of both designs, in build/handoff/5.0 and
+  build/ref64/handoff/5.0. The abstracts keep their outlines, and their
+  pins equal the committed lists (322 pins for the base, 320 signal pins
+  for the derivative; ``make check-views``).
+- New chain orders: the tester's patterns must take them from
+  scan_chains.txt of release 5.0 of each design. The base has 32 chains of
+  92 to 158 flops, and the 31 spare clusters (29 in the derivative) stand
+  where they stood.
+- The base's DAC bus leaves +0.362 ns of setup at 124.8 MHz and +0.221 ns
+  at 131.04 MHz at slow, and +0.263 ns of hold in func at fast (clock
+  report). The DAC's clock may therefore arrive at most 0.22 ns before the
+  block's pin at 131.04 MHz (0.36 ns at 124.8 MHz) and 0.26 ns after it.
+  Its latest output flop is clocked at 1.590 ns at slow (1.514 ns before
+  derate), and the bus's hold to the tester in shift keeps +0.074 ns at
+  fast.
+- The derivative's DAC bus leaves +0.233 ns of setup at slow and +0.298 ns
+  of hold in func at fast, so the DAC's clock may arrive at most 0.23 ns
+  before the block's pin and 0.29 ns after it. Its latest output flop is
+  clocked at 1.668 ns at slow (1.589 ns before derate), and the hold to the
+  tester in shift keeps +0.142 ns at fast.
+- Power on the workload run is 39.48 mW at 124.8 MHz and 41.99 mW at
+  131.04 MHz for the base, and 39.12 mW for the derivative, at the typical
+  corner.
+
+Insertion delay inside each design at release 5.0, from the clock pin to
+the clock pins of flops and SRAMs (clock report, run release_5_0; the
+base's is the same at both grades):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - design
+     - sinks
+     - latest, slow
+     - mean, slow
+     - latest, fast
+     - mean, fast
+   * - dac_clk, func and capture
+     - base
+     - 4,652
+     - 1.846 ns
+     - 1.692 ns
+     - 0.802 ns
+     - 0.751 ns
+   * - dac_clk, func and capture
+     - derivative
+     - 4,639
+     - 1.750 ns
+     - 1.661 ns
+     - 0.764 ns
+     - 0.722 ns
+   * - adc_clk, func and capture
+     - base
+     - 167
+     - 1.323 ns
+     - 1.271 ns
+     - 0.560 ns
+     - 0.549 ns
+   * - adc_clk, func and capture
+     - derivative
+     - 167
+     - 1.231 ns
+     - 1.207 ns
+     - 0.527 ns
+     - 0.520 ns
+   * - hclk, func
+     - base
+     - 92
+     - 0.899 ns
+     - 0.889 ns
+     - 0.382 ns
+     - 0.379 ns
+   * - hclk, func
+     - derivative
+     - 92
+     - 0.958 ns
+     - 0.942 ns
+     - 0.410 ns
+     - 0.402 ns
+   * - scan_clk, shift
+     - base
+     - 4,901
+     - 1.737 ns
+     - 1.581 ns
+     - 0.755 ns
+     - 0.704 ns
+   * - scan_clk, shift
+     - derivative
+     - 4,888
+     - 1.622 ns
+     - 1.532 ns
+     - 0.710 ns
+     - 0.668 ns
+   * - scan_clk, capture (hclk flops)
+     - base
+     - 92
+     - 1.530 ns
+     - 1.519 ns
+     - 0.678 ns
+     - 0.675 ns
+   * - scan_clk, capture (hclk flops)
+     - derivative
+     - 92
+     - 1.541 ns
+     - 1.525 ns
+     - 0.684 ns
+     - 0.676 ns

@@ -1,18 +1,19 @@
 Ilama-DPD release history
 =========================
 
-Ilama-DPD has eight signed-off releases. The first four are signed off at
+Ilama-DPD has nine signed-off releases. The first four are signed off at
 124.8 MHz, release 3.0 at 124.8 and 131.04 MHz on one layout, release 4.0
 adds the derivative ilama_dpd_ref64 at 124.8 MHz beside the base of
-release 3.0, and releases 4.1 and 4.2 keep both layouts. Each was signed
-off from a clean clone of its commit, and a later commit rebuilds it with
-``make signoff`` and ``make handoff``. Release 4.2 is the current release.
-Its section below gives its detail and open items, and the README its
-table of targets. Here a signed-off release is one whose configurations
-all give SIGNOFF PASS and whose own checks of ``make signoff`` pass. From
-release 2.0 on, the base misses the buffer target of the specification
-(Release 2.0 targets), which three attempts missed and which stays pending,
-so those releases are not signed off in full.
+release 3.0, releases 4.1 and 4.2 keep both layouts, and release 5.0 gives
+both designs new layouts. Each was signed off from a clean clone of its
+commit, and a later commit rebuilds it with ``make signoff`` and ``make
+handoff``. Release 5.0 is the current release. Its section below gives its
+detail and open items, and the README its table of targets. Here a
+signed-off release is one whose configurations all give SIGNOFF PASS and
+whose own checks of ``make signoff`` pass. From release 2.0 to release 4.2
+the base missed the buffer target of the specification (Release 2.0
+targets), which three attempts missed, so those releases are not signed
+off in full. Release 5.0 meets it and is signed off in full.
 
 .. list-table::
    :header-rows: 1
@@ -50,24 +51,31 @@ so those releases are not signed off in full.
        MHz and signed off at both speed grades
      - d703436
      - release_3_0
-     - main (the base design)
+     - d291fc8
    * - 4.0
      - the derivative ilama_dpd_ref64 (reference buffer in one 512x64 and
        one 512x16 SRAM) beside the base of release 3.0
      - 5f19dbd
      - release_4_0 (run record ref64)
-     - main (both designs)
+     - d291fc8
    * - 4.1
      - release 4.0 with both layouts unchanged: one module per file, tool
        names kept in tools/, read flop limits held inside their fit
      - b2a2eda
      - release_4_1
-     - main (both designs)
+     - d291fc8
    * - 4.2
      - release 4.1 with both layouts unchanged: the equivalence tool's proof
        report read in tools/, the set-aside mutant listed
      - 4cb7a9e
      - release_4_2
+     - d291fc8
+   * - 5.0
+     - new layouts of both designs without the AOI22 in synthesis, meeting
+       the buffer target, with the cell accounting among the base's own
+       checks
+     - 2dc8ce4
+     - release_5_0 (run record buffers_01)
      - main (both designs)
 
 Timing in the tables below is at the slow corner (1.08 V, 125 C) with 5%
@@ -858,6 +866,222 @@ every layer (36 and 37 layers). Mutants caught 28 of 30 and 18 of 20 in both
 designs, the same draw as release 4.0's. The missed buffer target stayed
 open in the base (pending row buffer_count).
 
+Release 5.0
+-----------
+
+Release 5.0 gives both designs new layouts with release 4.2's function,
+outlines, pins and pin order, and meets the specification's buffer target
+(Release 2.0 targets) on the base: 6,822 buffers, inverters and delay
+cells against 7,800, from 8,055. An accounting of every counted cell by
+stage and cause (``make buffer-causes``, run record buffers_01) found the
+largest class in synthesis: 1,065 inverters behind AOI22, AOI221 and OAI21
+gates, which the kit has only in the inverting form, 721 of them in the
+hold multiplexers of registers with an enable. Synthesis now bars the AOI22
+(tools/synth.tcl), so these selects take a two-input multiplexer or other
+gates without the inverter. The standard-cell area grows by about 1.9% in
+each design and the base's power falls by 0.37 mW. The base's own checks
+gain the cell accounting with its bounds, so a later change that adds
+buffers fails ``make signoff``, and the row buffer_count left tb/pending.
+Detailed routing now clears what a route that does not close leaves: in
+the derivative one cell moved by a site, after which the router cured the
+antennas. No RTL or constraint changed.
+
+The derivative departs from requirement 2 (all memories 512x32) by design
+and in that one point, so the base stays the design that the exit criteria
+are judged on. The base's layout, built at 131.04 MHz, is signed off at
+both speed grades (signoff/ilama_dpd.toml and signoff/ilama_dpd_131.toml),
+and the derivative, built at 124.8 MHz, by signoff/ilama_dpd_ref64.toml.
+Every configuration gives SIGNOFF PASS, every own check passes and every
+target of the specification is met, so release 5.0 is signed off in full.
+The README gives the table of targets.
+
+The figures come from run release_5_0, a clean checkout of commit 2dc8ce4
+with build/ empty and the specification's lock beside it: ``make signoff
+SIGNOFF_ARGS="-j 7 --record"`` (both designs, all three configurations and
+both designs' own checks, 71 minutes 50 s), then ``signoff run --release``
+on each configuration with its own --out, ``make handoff-design`` and
+``make check-views-design`` of each design, the bad inputs, ``make
+buffer-causes`` and ``make mask-list`` against release 4.2's GDS. The run
+record release_5_0 gives the report lines. The hand-off views are in
+build/handoff/5.0 and build/ref64/handoff/5.0.
+
+Compared with release 4.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, 4.2
+     - base, 5.0
+     - derivative, 4.2
+     - derivative, 5.0
+   * - buffers, inverters and delay cells
+     - 8,055
+     - 6,822
+     - 7,930
+     - 6,796
+   * - standard-cell area (sign-off)
+     - 685,994 um2
+     - 699,007 um2
+     - 682,975 um2
+     - 695,336 um2
+   * - setup at 124.8 MHz
+     - +0.312 ns
+     - +0.362 ns
+     - +0.345 ns
+     - +0.233 ns
+   * - setup at 131.04 MHz
+     - +0.170 ns
+     - +0.221 ns
+     - not a grade of it
+     - not a grade of it
+   * - hold
+     - +0.055 ns
+     - +0.039 ns
+     - +0.043 ns
+     - +0.027 ns
+   * - power, workload run at 124.8 MHz
+     - 39.855 mW
+     - 39.481 mW
+     - 39.119 mW
+     - 39.116 mW
+   * - dac_clk skew and insertion, slow
+     - 0.453, 1.825 ns
+     - 0.570, 1.846 ns
+     - 0.436, 1.762 ns
+     - 0.472, 1.750 ns
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The layouts are new: ``make mask-list`` against release 4.2's GDS finds 18
+of 37 layers different in the base and 17 in the derivative, the device
+layers among them (run release_5_0). Release 4.2 is rebuilt by ``make
+signoff`` at commit d291fc8.
+
+Requirements on the layout of release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The implementation requirements 1 to 11 on the base's layout of release
+5.0, with what shows each (run release_5_0). Two rest on more than a
+measurement of this layout: the training latency is measured by the
+trainer bench on the RTL, and the final netlist is proven equal to the RTL;
+the controller pulse check holds under the specification's reading of a
+pulse as the high phase. The buffer target is one of the specification's
+Release 2.0 targets, beyond requirements 1 to 11, and is met: 6,822
+against 7,800 (own check ``cell-accounting``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 44 30
+
+   * - requirement
+     - holds
+     - shown by
+     - rests on
+   * - 1 function
+     - yes
+     - Sign-off bench, 17 items, and the five fault runs with their bad
+       copies; gate-level simulation of the final netlist (gatesim, 22
+       items); ``equiv-final`` proves the final netlist equal to the RTL
+     - The bench runs on the RTL; the final netlist is proven equal to it
+       with scan_en held at 0
+   * - 2 memories
+     - yes, base
+     - Floorplan check and the sign-off macros check: nine 512x32 (four
+       template banks, R0 to R2, C0 and C1)
+     - The derivative departs by design and is not judged on it
+   * - 3 size
+     - yes
+     - NTAPS 3, within 3 to 5 (run record ntaps); 38,029 cells after
+       synthesis (sign-off size)
+     - The trial synthesis of the choice of NTAPS
+   * - 4 latency
+     - yes
+     - Chip to first DAC sample 8 cycles, spread 0 (sign-off bench); capture
+       read to updated coefficient 7 cycles, accumulate and saturation in
+       one (trainer bench)
+     - Both are measured on the RTL; the final netlist is proven equal to
+       it (``equiv-final``)
+   * - 5 clocks
+     - yes
+     - The constraints' four clocks at 124.8 and 131.04 MHz (sign-off sdc,
+       clocks and constrained checks)
+     - The constraints, read by every check
+   * - 6 modes
+     - yes
+     - func, shift and capture timed at slow and fast (sign-off slack); 32
+       chains of 92 to 158 flops (floorplan check, ``check-scan-shift``);
+       register clock gates throughout
+     - Measured on this layout
+   * - 7 interfaces
+     - yes
+     - The port delays of the constraints (sign-off sdc); pin sides and
+       order equal to the committed list (``make check-views``)
+     - Measured on this layout
+   * - 8 targets
+     - yes
+     - Setup +0.362 / +0.221 ns, hold +0.196 / +0.039 ns at slow / fast
+       (sign-off slack, uncertainty in the constraints); skew 0.570 ns and
+       insertion 1.846 ns at most (clock report); utilization 52.5% on
+       2116.80 x 1417.50 um (floorplan check); signals on Metal1 to Metal5
+       and the grid above (sign-off routing, grid)
+     - Measured on this layout
+   * - 9 DAC bus
+     - yes
+     - Latest DAC output flop clock 1.514 ns before derate against 1.880
+       and 1.745 ns (clock report); DAC bus setup +0.362 / +0.221 ns
+       (sign-off slack)
+     - The clock report's bound takes the 5% derate as uniform
+   * - 10 capture closes
+     - yes
+     - Capture timed at slow and fast with every dac_clk and adc_clk flop
+       at 124.8 MHz through its controller (sign-off slack, capture mode)
+     - Measured on this layout
+   * - 11 controller pulses
+     - yes, under the specification's reading
+     - Gate-level simulation of the final netlist with and without SDF
+       (``check-occ-pulses``, ``check-occ-pulses-sdf``): two full-rate
+       pulses per capture; shortest high phase with SDF 4.015 ns against
+       half a period of 4.006 ns at 124.8 MHz, and 3.825 ns against 3.816
+       ns at 131.04 MHz (both controllers, both corners)
+     - A pulse is read as the high phase. The shortest low phase, 3.974 ns
+       at 124.8 MHz and 3.784 ns at 131.04 MHz (slow SDF), is shorter than
+       half a period
+
+Open items of release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Changed from release 4.2:
+
+- The buffer target is met (6,822 against 7,800), and the cell
+  accounting holds it at each ``make signoff``. The derivative's 6,796 is
+  reported and not judged.
+- The base's dac_clk skew at slow is 0.570 ns against the limit of 0.6 ns
+  (release 4.2: 0.453 ns), from the clock pin of bank R2 at 1.276 ns to
+  the capture buffer's read flop ``u_cap_rd.rd_data[56]`` at 1.846 ns.
+- The base's worst setup path at 131.04 MHz is the DAC bus (+0.221 ns),
+  and its hold to the tester in shift (+0.074 ns) shares one window with
+  it.
+- The base's worst hold is +0.039 ns at fast on R0's address pin
+  A_ADDR[5], and the derivative's +0.027 ns on R1's A_ADDR[4].
+- By the removal estimate of run buffers_01, most hold cells on scan
+  inputs and between registers could go one by one, and no stage takes
+  hold cells out of the routed database. The estimate judges each cell
+  alone and does not time the joined net's slew, and why the repair put
+  those cells in was not found.
+- Without the AOI22 the standard-cell area is 1.9% larger in each design.
+- ``make buffer-causes`` is a report and no check; its two bad inputs ran
+  once by hand (run record buffers_01) and are not kept as targets.
+
+Every other item of release 4.2 (section Open items of release 4.2) stands
+as it is there, with the derivative's items, the mutants (the same draw
+and survivors), the tests' weaknesses, the layout and views and the ECO
+stages.
+
 Release 4.2
 -----------
 
@@ -893,9 +1117,10 @@ ref64 the work behind the derivative.
 Both GDS are equal to release 4.1's on every layer, as release 4.1's were
 to release 4.0's, and the base's to release 3.0's (``make mask-list``).
 The hand-off views keep the release of their layout: build/handoff/3.0 for
-the base and build/ref64/handoff/4.0 for the derivative. Releases 4.1, 4.0
-and 3.0 are rebuilt by ``make signoff`` at the current commit, releases 2.0
-and 2.1 at commit ce02a43, and releases 1.0 and 1.1 at commit ec745d2.
+the base and build/ref64/handoff/4.0 for the derivative. Releases 4.2, 4.1,
+4.0 and 3.0 are rebuilt by ``make signoff`` at commit d291fc8 (before
+release 5.0, main rebuilt them), releases 2.0 and 2.1 at commit ce02a43,
+and releases 1.0 and 1.1 at commit ec745d2.
 
 Building release 4.2
 ~~~~~~~~~~~~~~~~~~~~

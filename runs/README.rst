@@ -401,6 +401,41 @@ fill; utilization counts cells and the nine SRAMs over the core.
      - 0 (router)
      - as release_4_0
      - as release_4_0
+   * - buffers_01 trial 1
+     - both designs, synthesis without the AOI22 (commit 4f3f913); 6,822
+       and 6,796 counted cells
+     - routed, filled, GDS; sign-off slack, electrical and power groups
+     - +0.221 (131.04 MHz), +0.233 (derivative)
+     - 0
+     - +0.039, +0.027 (derivative)
+     - 0
+     - 0 (router); the derivative's route left 1 Metal1 spacing
+       violation and 141 antenna violations
+     - as release_5_0
+     - as release_5_0
+   * - release_5_0a
+     - clean checkout 8fe5f32, both designs as trial 1
+     - ``make signoff --record``, stopped: ilama_dpd PASS, ilama_dpd_ref64
+       failed antenna and routing
+     - as trial 1
+     - 0
+     - as trial 1
+     - 0
+     - derivative: 1 router violation, 139 antenna nets
+     - as trial 1
+     - as trial 1
+   * - release_5_0
+     - clean checkout 2dc8ce4: both designs as trial 1, the derivative's
+       route cleared
+     - SIGNOFF PASS of all three configurations with every own check (14
+       and 10), three release runs, hand-off and read-back, bad inputs
+     - +0.362 (124.8 MHz), +0.221 (131.04 MHz), +0.233 (derivative)
+     - 0
+     - +0.039, +0.027 (derivative)
+     - 0
+     - 0 (router and DRC deck)
+     - 0.699, 0.695
+     - 52.5%, 53.5%
 
 Records: ntaps (the choice of NTAPS), place_02 (placed timing on the designed
 floorplan), route_01 (the first routed layout and the trial clock tree),
@@ -422,7 +457,8 @@ comparisons with release 4.0 and the mutant draws), release_4_2 (release
 probe of the ECO stages on the current base, and the set-aside mutants of
 every release), bad_inputs_01 (a bad input for every own check, on release
 4.2's layouts), buffers_01 (the buffers, inverters and delay cells by stage
-and cause, and the trials of fixes). runs/signoff.csv holds the figures that the sign-off
+and cause, and the trials of fixes), release_5_0 (release 5.0 from one
+clean checkout, with its comparisons and bad inputs). runs/signoff.csv holds the figures that the sign-off
 command recorded for ilama_dpd, ilama_dpd_131 and ilama_dpd_ref64 from
-release_4_0, which release_4_1 and release_4_2 wrote again unchanged, from release_2_1 for ilama_dpd_eco2, and from release_1_1 for
-ilama_dpd_eco1.
+release_5_0, for ilama_dpd_eco2 from release_2_1, and for ilama_dpd_eco1
+from release_1_1.

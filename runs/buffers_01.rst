@@ -3,9 +3,10 @@ Buffers, inverters and delay cells by cause (buffers_01)
 
 The specification's Release 2.0 targets allow at most 7,800 buffers,
 inverters and delay cells in the base's final netlist, with the clock tree
-cells, the port buffers and the spares counted apart. Release 4.2's base has
-8,055 (row buffer_count of tb/pending). This run classes every one of those
-cells by the stage that inserted it and by what it serves, gives for each
+cells, the port buffers and the spares counted apart. Release 4.2's base
+had 8,055 (row buffer_count of tb/pending until release 5.0). This run
+classes every one of those cells by the stage that inserted it and by what
+it serves, gives for each
 repair and hold cell what taking it out would leave, and records each trial
 of a fix with its count by class, both triggers of the repair on the global
 routes, setup, hold and power.
@@ -457,7 +458,8 @@ the layout.
      - 193
      - 1,070
      - 176
-   * - standard-cell area without fill (um2)
+   * - standard-cell area by the Liberty areas, without fill, decap and
+       antenna cells (um2)
      - 686,820
      - 699,982
      - 683,990
@@ -517,3 +519,51 @@ stays positive.
 
 What was not run in the trial: the whole sign-off, the own checks, the
 hand-off views and the bad inputs. They run in the release run.
+
+The first release run and the derivative's route
+------------------------------------------------
+
+A first release run started on a clean checkout of commit 8fe5f32 (``make
+signoff SIGNOFF_ARGS="-j 7 --record"``). ilama_dpd at 124.8 MHz gave
+SIGNOFF PASS (30 checks). ilama_dpd_ref64 failed two checks:
+
+::
+
+    FAIL  antenna      0 of 1 items passed
+          fail nets: 139 nets break an antenna rule: _0027_ on Metal3 at rebuffer310/A
+          (ratio 304.00, at most 200.00), ...
+    FAIL  routing      5 of 6 items passed
+          fail rules/Metal_Spacing/Metal1: 1 ...: inst:u_regs._2374_ and u_mask._1994_
+          at 1191.580 981.540 um
+
+Cause: the derivative's new route did not close. One Metal1 spacing
+violation stayed where the output pin of a mux4 (u_mask._5746_, pin X
+0.175 um from its right edge) meets the mux2 u_regs._2374_ that abuts it,
+and the router reported that it could not open it. On a route that does
+not close, the router skips its own antenna cure, which on the base put
+160 bridges on 151 nets; so 141 nets were left over their antenna ratio.
+The flow's last stage only reported them. The run was stopped once the
+cause was found, and its results are not used.
+
+Fix (commit 2dc8ce4, flow/droute.tcl): after the route, each cell that the
+violation report names moves one site into free room beside it, the
+incremental global route takes the wires of its nets away, and the route
+runs again on them and cures the antennas; antenna violations still left
+get bridges on the detailed routes, and the route runs once more. On the
+trial's derivative (3 min 26 s for the stages from detailed routing on):
+u_regs._2374_ moved by 0.48 um, the route closed, the cure put 145 bridges
+on 140 nets, one net (scan_en_tree_1_486_net) got one more bridge, and
+the router's violations and antenna violations are 0. The count stays
+6,796, since bridges are wires. The base's route closes, so none of this
+runs there: its final DEF is byte-equal to that of the stopped release
+run.
+
+Release 5.0
+-----------
+
+Run release_5_0 (commit 2dc8ce4) signed off both designs with this fix;
+its run record gives the report lines. ``make buffer-causes`` on its
+layouts gives the same tables by stage and by cause as trial 1 on both
+designs: 6,822 in the base and 6,796 in the derivative, where the one
+moved cell changed no class. The cell accounting with its bound is one of
+the base's own checks there (14 of 14 passed).

@@ -14,48 +14,55 @@ ports and register map at 124.8 MHz.
 
 ![Routed layout](doc/img/layout.png)
 
-The picture shows the routed layout of the base (release 3.0). It is drawn
+The picture shows the routed layout of the base (release 5.0). It is drawn
 by flow/picture.tcl and scaled down by `make readme-picture`. The run record
-ref64 shows the derivative's.
+ref64 shows the derivative's earlier layout.
 
-## Release 4.2
+## Release 5.0
 
-Release 4.2 is the current release. Every configuration gives SIGNOFF
-PASS and every own check of `make signoff` passes, but the release is not
-signed off in full: the base misses the specification's buffer target,
-which three attempts missed and which stays pending. The base's layout of
-release 3.0, built at 131.04 MHz, passes at both speed grades, and the
-derivative's layout of release 4.0, built at 124.8 MHz, at 124.8 MHz. The
+Release 5.0 is the current release, and it is signed off in full: every
+configuration gives SIGNOFF PASS, every own check of `make signoff` passes
+and every target of the specification is met, the buffer target of its
+Release 2.0 targets included. Both designs have new layouts with release
+4.2's function, outlines, pins and pin order: synthesis no longer uses the
+AOI22, whose inverters were the largest class of counted cells (run record
+buffers_01). The base's layout, built at 131.04 MHz, passes at both speed
+grades, and the derivative's, built at 124.8 MHz, at 124.8 MHz. The
 derivative departs from requirement 2 (all memories 512x32) by design, so
 the exit criteria are judged on the base. The figures come from run
-release_4_2, a clean checkout of commit 4cb7a9e, and commit d291fc8
-builds its layouts. Later commits bar the AOI22 in synthesis and add the
-cell accounting with its bound to the base's own checks, so main builds new
-layouts of both designs, not yet released: 6,822 and 6,796 buffers,
-inverters and delay cells in trial 1 of run buffers_01. The [release
-history](doc/release_history.rst), section Release 4.2, gives the detail
-and the earlier releases.
+release_5_0, a clean checkout of commit 2dc8ce4. Later commits change the
+metal-only check's bad input and the records only.
+
+Requirements 1 to 11 hold on the base's layout of release 5.0. Two rest on
+more than a measurement of that layout: the training latency (7 cycles) is
+measured by the trainer bench on the RTL, to which the final netlist is
+proven equal, and the controller pulse check holds under the
+specification's reading of a pulse as the high phase (shortest low phase
+3.974 ns against a half period of 4.006 ns at 124.8 MHz). The [release
+history](doc/release_history.rst), section Release 5.0, has the table of
+requirements with what shows each, the detail of the release and the
+earlier releases.
 
 | target | required | base, 124.8 MHz | base, 131.04 MHz | derivative, 124.8 MHz | measured by |
 |---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS of every configuration | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | `make signoff` |
 | release run | SIGNOFF PASS with `--release` | PASS, 31 checks, record 19 of 19 | PASS, 31 checks, record 19 of 19 | PASS, 31 checks, record 19 of 19 | `signoff run --release` |
-| own checks | every one, at each grade of the design | 13 of 13 (5 once, 4 at each grade) | | 10 of 10 (6 once, 4 at 124.8 MHz) | `make signoff` |
+| own checks | every one, at each grade of the design | 14 of 14 (6 once, 4 at each grade) | | 10 of 10 (6 once, 4 at 124.8 MHz) | `make signoff` |
 | SRAMs | nine 512x32 (requirement 2) | nine | same layout | eight: R0 512x64, R1 512x16 (departs) | floorplan check |
-| outline | 53% within 2 points on the placed DEF | 2116.80 x 1417.50 um, 52.0% | same layout | 2066.88 x 1383.48 um (at most 2,880,000 um2), 53.0% | floorplan check |
-| setup, func and capture | slack >= 0 at slow with 5% OCV | +0.312 ns (DAC bus) | +0.170 ns (DAC bus) | +0.345 ns (DAC bus) | sign-off slack |
-| hold, slow and fast | slack >= 0 | +0.174 / +0.055 ns | +0.174 / +0.055 ns | +0.153 / +0.043 ns | sign-off slack |
-| DAC bus hold to the tester in shift | slack >= 0 | +0.064 ns | +0.064 ns | +0.079 ns | sign-off slack |
-| DAC flop insertion | at most 1.88 / 1.745 ns before derate | 1.546 ns | 1.546 ns | 1.474 ns | clock report |
-| SRAM read flops | within the read budget's distance of their pins, at most 600 um | 29.1 um (R0), 65.2 um (C0) | same layout | 27.1 um (R0), 72.6 um (C0) | read flop check |
-| skew, insertion | at most 0.6 ns and 2.7 ns per domain and mode | 0.453 ns, 1.825 ns (dac_clk, slow) | same tree | 0.436 ns, 1.762 ns (dac_clk, slow) | clock report |
-| power, workload run (typical) | at most 40.5 mW at 124.8 MHz | 39.86 mW | 42.38 mW (reported) | 39.12 mW | sign-off power |
+| outline | 53% within 2 points on the placed DEF | 2116.80 x 1417.50 um, 52.5% | same layout | 2066.88 x 1383.48 um (at most 2,880,000 um2), 53.5% | floorplan check |
+| setup, func and capture | slack >= 0 at slow with 5% OCV | +0.362 ns (DAC bus) | +0.221 ns (DAC bus) | +0.233 ns (DAC bus) | sign-off slack |
+| hold, slow and fast | slack >= 0 | +0.196 / +0.039 ns | +0.196 / +0.039 ns | +0.182 / +0.027 ns | sign-off slack |
+| DAC bus hold to the tester in shift | slack >= 0 | +0.074 ns | +0.074 ns | +0.142 ns | sign-off slack |
+| DAC flop insertion | at most 1.88 / 1.745 ns before derate | 1.514 ns | 1.514 ns | 1.589 ns | clock report |
+| SRAM read flops | within the read budget's distance of their pins, at most 600 um | 30.3 um (R0), 58.0 um (C0) | same layout | 28.5 um (R0), 87.9 um (C0) | read flop check |
+| skew, insertion | at most 0.6 ns and 2.7 ns per domain and mode | 0.570 ns, 1.846 ns (dac_clk, slow) | same tree | 0.472 ns, 1.750 ns (dac_clk, slow) | clock report |
+| power, workload run (typical) | at most 40.5 mW at 124.8 MHz | 39.48 mW | 41.99 mW (reported) | 39.12 mW | sign-off power |
 | chip to first DAC sample | at most 9 cycles, equal for every packet | 8, spread 0 | 8, spread 0 | 8, spread 0 | sign-off bench |
 | capture read to updated coefficient | at most 8 cycles, accumulate and saturation in one | 7 | 7 | 7 | trainer bench |
 | function | release 2.1's, 11 bench runs, bad copies caught | PASS, 5 of 5 | PASS, 5 of 5 | PASS, 6 of 6 | sign-off bench, faults |
 | pins, pin order | the base's names, sides and order | 322 pins equal to release 1.1's list | same layout | 320 signal pins equal to its derived list | `make check-views` |
-| DRC, LVS, antennas, IR drop | clean, within 3% | clean, 0.092% | clean, 0.097% | clean, 0.106% | sign-off drc, lvs, antenna, ir |
-| buffers, inverters, delay cells | at most 7,800 (base) | 8,055 (missed, pending) | same layout | 7,930 (reported; 8,004 before run buffers_01, a trial's count) | `make cell-accounting` |
+| DRC, LVS, antennas, IR drop | clean, within 3% | clean, 0.095% | clean, 0.101% | clean, 0.113% | sign-off drc, lvs, antenna, ir |
+| buffers, inverters, delay cells | at most 7,800 (base) | 6,822 (met) | same layout | 6,796 (reported) | `make cell-accounting` |
 
 ## Building
 
@@ -105,23 +112,27 @@ review or a failing test, named in its commit.
 ## Open items
 
 Each item's detail is in the release history, section Open items of
-release 4.2, unless another section is named.
+release 5.0, and for the items that it carries over unchanged, section
+Open items of release 4.2.
 
-- Buffers, inverters and delay cells in release 4.2's base: 8,055 against
-  7,800. Three attempts on release 2.0 missed the target (run record
-  release_2_0). Run record buffers_01 classes every one by stage and cause;
-  main's layout has 6,822, and the row buffer_count left tb/pending when
-  the bound joined the base's own checks.
+- The base's dac_clk skew at slow is 0.570 ns against the limit of 0.6 ns
+  (release 4.2: 0.453 ns), between the clock pin of bank R2 and the
+  latest read flop of the capture buffer.
+- By the removal estimate of run buffers_01, most hold cells on scan
+  inputs and between registers could go, and no stage takes hold cells
+  out of the routed database. The estimate judges each cell alone and does
+  not time the joined net's slew.
+- Without the AOI22 the standard-cell area is 1.9% larger in each design.
 - The derivative passes sign-off at 124.8 MHz alone, and its pin list holds
   signal pins only. Its read flop limits rest on a fit made on the base,
   and its R0 hold at the fast corner rests on the repair.
-- The base's DAC bus setup (+0.170 ns at 131.04 MHz) and its hold to the
-  tester in shift (+0.064 ns) share one window.
+- The base's DAC bus setup (+0.221 ns at 131.04 MHz) and its hold to the
+  tester in shift (+0.074 ns) share one window.
 - The read flop limits follow the worst ends of the read budgets, and the
   clock report's DAC bound takes the 5% derate as uniform.
 - Four mutants survive in each design and one of the base's draw is set
-  aside (run release_4_2). The Design review record gives the reasons
-  (Listed weaknesses of the tests).
+  aside (run release_5_0, the draws of release 4.2). The Design review
+  record gives the reasons (Listed weaknesses of the tests).
 - The unmapped run compares 132 word indices, and the reset check does not
   show that a shorter reset fails.
 - The template bank's repeated reads were sized and not removed, and the
