@@ -56,7 +56,7 @@ First review
        of identity, and no FIR output clamps with it.
    * - DR4
      - The start reaches adc_clk at an unknown phase, so the capture begins 0
-       to 15 samples later from record to record. A fixed ``LOOP_DELAY`` pairs
+       to 8 samples later from record to record. A fixed ``LOOP_DELAY`` pairs
        r[n] with a sample up to 8 away, which a short postdistorter cannot
        absorb.
      - high

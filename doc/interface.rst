@@ -179,8 +179,10 @@ zero-wait OKAY. Only word transfers are supported:
 - Registers in the dac_clk domain, the templates and the record buffers are
   reached over a clock crossing. ``hreadyout`` is low from the data phase on
   until the access is done, which takes about 4 to 7 hclk cycles.
-- ``LINK`` answers with no wait state. From release 2.1, a transfer to an
-  address that the register map does not name gets ERROR and has no effect.
+- ``LINK`` answers with no wait state and returns ``DAC_IN_RESET`` as the
+  hclk synchronizer holds it after the edge that ends the address phase. From
+  release 2.1, a transfer to an address that the register map does not name
+  gets ERROR and has no effect.
   Up to release 2.0 it read as zero and ignored writes, with a zero-wait OKAY.
 - An ERROR response is two cycles long (``hresp`` high with ``hreadyout`` low,
   then both high), as AHB-Lite requires. ``hresp`` is low in every other
@@ -403,10 +405,10 @@ two (derivative).
 Commands
 --------
 
-A write to CMD with exactly one bit set issues that command. The write ends
-with OKAY once the dac_clk domain has taken or refused the command, so a
-STATUS read after it sees the new state. A refused command has no effect and
-sets ``STATUS.REFUSED``.
+A write to CMD with exactly one of bits 3:0 set issues that command. The
+write ends with OKAY once the dac_clk domain has taken or refused the command,
+so a STATUS read after it sees the new state. A refused command has no effect
+and sets ``STATUS.REFUSED``.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +432,10 @@ sets ``STATUS.REFUSED``.
      - not TRAINING
      - makes COEF_SW pending
 
-A CMD write with no bit or several bits set is refused.
+A CMD write with none or several of bits 3:0 set is refused.
+
+TRAINING clears 4,155 + (PASSES + 1)(3,593 + NTAPS) dac_clk edges after the
+edge that carries out TRAIN (7,751 with PASSES 0 at NTAPS 3).
 
 A monitor run takes 16,493 dac_clk cycles. MON_VALID is set at the
 16,493rd dac_clk edge after the edge that carries out the MONITOR write. From
@@ -512,14 +517,18 @@ Resets in the middle of traffic
        written
    * - adc_rst_n during a capture
      - the record ends with CAP_FAILED set and REC_VALID clear
+   * - a record that starts while adc_rst_n holds the adc_clk domain in reset
+     - the record ends with CAP_FAILED set and REC_VALID clear
    * - adc_rst_n outside a capture
      - no visible change; port A stays idle
    * - hresetn during an AHB access
      - the access is abandoned; its effect in the dac_clk domain may or may not
        have happened
    * - hresetn during training or monitoring
-     - the run is aborted, its results are discarded, ABORTED is set; pending
-       and active sets are kept
+     - the run is aborted and ABORTED is set. TRAIN_VALID or MON_VALID stays
+       clear; ERR_ENERGY keeps the passes that finished and reads 0 for the
+       others; LAG, COEF_TRAINED, POWER and MASK_FLAGS keep the previous
+       run's values; pending and active sets are kept
    * - hresetn during a monitor run (from release 1.1)
      - the aborted run does not set MASK_FAIL, and MASK_FAIL keeps its value
    * - dac_rst_n during a monitor run (from release 1.1)

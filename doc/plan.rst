@@ -147,10 +147,12 @@ beat with ``chip_last``. Blank beats between packets keep the old set.
 
 A set that became active at edge E is still read by beats accepted before E
 until edge E+7. A load sampled at any edge from E to E+7, the swap edge
-included, is held and written into the free set at edge E+8. A set written at
-an edge is used from the next beat on. A second pending set that arrives
-before the swap replaces the first one. APPLY is refused while a training run
-is active, so a trained set and an applied set never meet.
+included, is held and written into the free set at edge E+8. An APPLY carried
+out at edge L writes the free set at edge L+1, unless a swap holds it to E+8,
+so the first beat of a packet accepted at edge L+2 or later uses it. A second
+pending set that arrives before the swap replaces the first one. APPLY is
+refused while a training run is active, so a trained set and an applied set
+never meet.
 
 Transmit enable and drain
 -------------------------
@@ -159,7 +161,7 @@ Clearing ``CTRL.TX_EN`` drops ``chip_ready`` at the next edge. Let E be the
 last edge at which ``chip_ready`` was high. The pipeline keeps its clock and
 sends the beat accepted at E and the two blank beats behind it, so
 ``dac_data`` follows the pipeline up to edge E+10 and is zero from edge E+11.
-The pipeline clock is then gated off and ``STATUS.TX_DRAINED`` is set.
+At edge E+11 the pipeline clock is gated off and ``STATUS.TX_DRAINED`` is set.
 Template access is allowed only while ``TX_DRAINED`` is set. Setting
 ``TX_EN`` again restarts the clock and raises ``chip_ready``. An enable during
 the drain ends the drain without zeroing the bus. After a drain the pipeline
@@ -169,9 +171,10 @@ Preamble record
 ---------------
 
 The ARM command arms a record. The first beat accepted with ``chip_pre`` while
-armed (beat B, accepted at edge E_B) starts it. Reference word j, for j = 0 to
-511, is the ``dac_data`` value launched at edge E_B + 8 + j, whatever transmit
-does during the record. Reference sample n is lane n mod 8 of word n div 8.
+armed (beat B, accepted at edge E_B) starts it. ``STATUS.ARMED`` clears and
+``RECORDING`` is set at edge E_B + 1. Reference word j, for j = 0 to 511, is
+the ``dac_data`` value launched at edge E_B + 8 + j, whatever transmit does
+during the record. Reference sample n is lane n mod 8 of word n div 8.
 
 The three single-port reference banks are written in parallel at one address
 per cycle from their own register. R0 holds lanes 0 to 2 (bits 29:0), R1 lanes
@@ -180,16 +183,22 @@ derivative splits the word over two banks instead (Derivative
 ilama_dpd_ref64).
 
 The start also crosses to adc_clk over a four-phase request and acknowledge.
-On the request the capture writer stores 512 consecutive words of the ADC
-input row into C0 (samples 0 to 3) and C1 (samples 4 to 7), sample s in bits
-8s+7:8s of its bank, on port A. It then raises the acknowledge, which is the
-completion. The offset of the capture from the reference depends on the
-unknown adc_clk phase and varies by up to two adc_clk cycles from record to
-record. Capture sample m is sample m mod 8 of capture word m div 8.
+The capture request leaves at edge E_B + 4. On the request the capture writer
+stores 512 consecutive words of the ADC input row into C0 (samples 0 to 3)
+and C1 (samples 4 to 7), sample s in bits 8s+7:8s of its bank, on port A.
+Capture word 0 is the ``adc_data`` word taken at the third adc_clk rising edge
+after the request (the fourth when the synchronizer resolves late), one to two
+dac_clk cycles before reference word 0 is launched. The writer raises the
+acknowledge, which is the completion, 513 adc_clk edges later. The offset of
+the capture from the reference depends on the unknown adc_clk phase and varies
+by up to one adc_clk cycle (eight samples) from record to record. Capture
+sample m is sample m mod 8 of capture word m div 8.
 
 The record is complete when the reference writer and the capture have both
-finished. ``STATUS.REC_VALID`` is then set. A capture cut by an adc_clk reset
-sets ``STATUS.CAP_FAILED`` and leaves ``REC_VALID`` clear.
+finished. ``STATUS.REC_VALID`` is then set, at the fourth dac_clk edge after
+the completion (the fifth on a late resolution), about E_B + 523 when both
+clocks run at one rate. A capture cut by an adc_clk reset sets
+``STATUS.CAP_FAILED`` and leaves ``REC_VALID`` clear.
 
 Training
 --------
@@ -235,8 +244,9 @@ fit, by linear interpolation::
 
 LMS trainer. The weights W_k (k = 0 .. NTAPS-1) are 24-bit accumulators with
 1.0 = 2^20. Their coefficient view is c_k = sat12((W_k + 512) >>> 10). At the
-start of a run W_k = 1024 c_k of the active FIR set. For each of PASSES+1
-passes and each n from 8 to 3591 in order:
+start of a run W_k = 1024 c_k of the set that is active before the edge that
+carries out TRAIN. For each of PASSES+1 passes and each n from 8 to 3591 in
+order:
 
     y[n]  = sat11((sum over k of c_k a[n+d-k] + 512) >>> 10)
     e[n]  = rf[n] - y[n]
@@ -248,7 +258,9 @@ updates of n-5 to n-1 are still in flight. Every pass starts with all updates
 of the previous pass applied. The error energy of pass p, the sum of e[n]^2
 over the pass clamped to 2^32 - 1, goes to ``ERR_ENERGY[p]``. At the end the
 coefficient view of W is written to ``COEF_TRAINED`` and becomes the pending
-FIR set.
+FIR set. The trained set is written into the free set two edges after the
+edge at which ``STATUS.TRAINING`` clears, unless a swap holds it, so a
+packet's first beat uses it from the third edge on.
 
 The trainer reads one capture sample and one reference sample per cycle, so
 every sample has the same path. From the port B edge that reads a[n+d] to the
@@ -378,9 +390,9 @@ take their reset synchronously, so SRAM pins change only at clock edges.
        registers are not affected.
    * - hresetn
      - The AHB slave returns to idle and an open access is abandoned. A running
-       training or monitor run is aborted and its unfinished results are
-       discarded (``STATUS.ABORTED``), so the last good set is kept. Transmit,
-       the record, registers and coefficient sets are kept.
+       training or monitor run is aborted and ``STATUS.ABORTED`` is set
+       (interface document, Resets in the middle of traffic). Transmit, the
+       record, registers and coefficient sets are kept.
 
 Minimum reset lengths. A lone reset must last until every partner has seen
 its in-reset flag and dropped its side of every handshake, so that the
