@@ -97,6 +97,18 @@ define tool_lms_bench
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(LMS_BENCH_DIR)/run.log
 endef
 
+# REGISTER ACCESS UNIT BENCH
+# Arguments: the tree that holds the sources, the folder of the run's log.
+ACCESS_BENCH_SOURCES := tb/kit_cells_sim.sv rtl/dpd_sync.sv rtl/dpd_clkgate.sv rtl/dpd_ahb.sv rtl/dpd_regs.sv tb/dpd_access_tb.sv
+tool_access_bench = (cd $(1) && poppy sim --timescale 1ns/1ps --top dpd_access_tb --seed $(SIM_SEED) $(ACCESS_BENCH_SOURCES)) \
+  > $(2)/run.log 2>&1
+
+# RESET BENCH AT THE BLOCK'S PORTS
+# Argument: the folder of the run's log.
+RESETS_BENCH_SOURCES = $(RTL_SOURCES) tb/kit_cells_sim.sv $(SRAM_MODELS) tb/ilama_dpd_tb_pkg.sv tb/ilama_dpd_resets_tb.sv
+tool_resets_bench = poppy sim $(DEFINE_FLAGS) --threads $(SIM_THREADS) --top ilama_dpd_resets_tb --seed $(SIM_SEED) \
+  $(RESETS_BENCH_SOURCES) > $(1)/run.log 2>&1
+
 # HAND-OFF VIEWS
 # One layout session for each view, with the view and its corner and mode
 # named in the environment by flow/views.mk. The log is kept beside the views.
