@@ -59,7 +59,7 @@ include flow/views.mk
 EARLY_INPUT ?= $(PNR_DIR)/7_detail_place.def
 CI_LAYOUT ?=
 
-.PHONY: all lint elab synth cells equiv sim test model-test model-test-bad bench-lms signoff-quick signoff-lock-131 signoff-early check-stage check-stage-spares-bad equiv-placed equiv-final ci clean-syn readme-picture read-flop-picture
+.PHONY: all lint elab synth cells equiv sim test model-test model-test-bad bench-lms bench-access bench-access-bad bench-resets bench-resets-bad signoff-quick signoff-lock-131 signoff-early check-stage check-stage-spares-bad equiv-placed equiv-final ci clean-syn readme-picture read-flop-picture
 
 all: synth
 
@@ -121,6 +121,60 @@ bench-lms:
 	mkdir -p $(LMS_BENCH_DIR)
 	$(tool_lms_bench)
 
+# REGISTER ACCESS BENCH
+# The crossing of dpd_ahb and dpd_regs with the write and data wires one
+# nanosecond behind the address, so that a clear of the held fields by hresetn
+# reaches the dac_clk side at two times. The bad input is a copy of the tree
+# whose hresetn clears the fields, and the bench must see the mixed access.
+ACCESS_BENCH_DIR := $(BUILD)/bench_access
+ACCESS_BAD_DIR := $(BUILD)/checks/bench_access_bad
+
+bench-access:
+	mkdir -p $(ACCESS_BENCH_DIR)
+	@$(call tool_access_bench,.,$(ACCESS_BENCH_DIR)); status=$$?; \
+	  grep -E 'CHECK FAILED|access bench' $(ACCESS_BENCH_DIR)/run.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(ACCESS_BENCH_DIR)/run.log
+
+bench-access-bad:
+	rm -rf $(ACCESS_BAD_DIR) && mkdir -p $(ACCESS_BAD_DIR)/tree
+	cp -r rtl tb $(ACCESS_BAD_DIR)/tree/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ACCESS_BAD_DIR)/tree < tests/faults/access_fields_reset.patch
+	@$(call tool_access_bench,$(ACCESS_BAD_DIR)/tree,$(ACCESS_BAD_DIR)); status=$$?; \
+	  line=$$(grep -m 1 'CHECK FAILED: write of 00000001 to 0004.*TX_EN went from 0 to 1' $(ACCESS_BAD_DIR)/run.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ] && ! grep -q '^BENCH PASS' $(ACCESS_BAD_DIR)/run.log; then \
+	    echo "access bench: the fields cleared by hresetn were refused:$${line#*CHECK FAILED:}"; \
+	  else \
+	    tail -20 $(ACCESS_BAD_DIR)/run.log; echo "access bench: the fields cleared by hresetn were not refused (exit code $$status)"; exit 1; \
+	  fi
+
+# RESET BENCH
+# The register access raced by dac_rst_n, and TRAIN, MONITOR and the end of
+# their runs raced by hresetn, at the block's ports. The bad inputs are copies
+# of the tree with the faults that the sign-off runs plant (tests/faults), and
+# the bench must fail on each with the miss that the fault makes.
+RESETS_BENCH_DIR := $(BUILD)/bench_resets
+RESETS_BAD_DIR := $(BUILD)/checks/bench_resets_bad
+RESETS_BAD_CASES := access_rdata_reset:OKAY.with.00000000 abort_command_taken:did.not.become.0 \
+  abort_with_done:ABORTED.alone
+
+bench-resets:
+	mkdir -p $(RESETS_BENCH_DIR)
+	@$(call tool_resets_bench,$(RESETS_BENCH_DIR)); status=$$?; \
+	  grep -E 'CHECK FAILED|lone resets' $(RESETS_BENCH_DIR)/run.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(RESETS_BENCH_DIR)/run.log
+
+bench-resets-bad:
+	@rm -rf $(RESETS_BAD_DIR) && mkdir -p $(RESETS_BAD_DIR); missed=""; \
+	for case in $(RESETS_BAD_CASES); do \
+	  fault=$${case%%:*}; miss=$$(echo $${case#*:} | tr . ' '); tree=$(RESETS_BAD_DIR)/$$fault; \
+	  mkdir -p $$tree/out && cp -r rtl tb $$tree/; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s -d $$tree < tests/faults/$$fault.patch || exit 1; \
+	  (cd $$tree && $(call tool_resets_bench,out)); status=$$?; \
+	  line=$$(grep -m 1 "CHECK FAILED: .*$$miss" $$tree/out/run.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "reset bench: $$fault refused:$${line#*CHECK FAILED:}"; \
+	  else tail -5 $$tree/out/run.log; echo "reset bench: $$fault not refused (exit code $$status)"; missed="$$missed $$fault"; fi; \
+	done; test -z "$$missed"
+
 # SIGN-OFF GROUPS RUN IN CI
 SIGNOFF_QUICK_OUT := $(BUILD)/signoff/quick
 signoff-quick:
@@ -159,17 +213,17 @@ equiv-final: synth
 	$(MAKE) check-netlist CHECK_STAGE=12_finish
 	$(MAKE) equiv EQ_NETLIST=$(CHECK_DIR)/12_finish.v EQ_REMOVED_PORTS=scan_out EQ_DIR=$(BUILD)/eq_final
 
-test: model-test lint bench-lms signoff-quick signoff-lock-131
+test: model-test lint bench-lms bench-access bench-resets signoff-quick signoff-lock-131
 
 # The derivative's steps name it after an @ (scripts/ci_steps.py). Its
 # two-bank reference buffer exists only under its define, so its function
 # groups run as well as the base's.
-CI_DESIGN_STEPS := signoff-quick lint lint-bad synth equiv-bad pnr-place check-stage equiv-placed signoff-early \
+CI_DESIGN_STEPS := signoff-quick bench-resets lint lint-bad synth equiv-bad pnr-place check-stage equiv-placed signoff-early \
   check-floorplan check-floorplan-bad check-floorplan-master-bad check-read-flops check-read-flops-bad check-read-flops-fit-bad \
   read-flop-timing read-flop-timing-bad check-floorplan-spares-bad check-stage-spares-bad check-spares check-spares-bad checks checks-bad
 # The bad inputs of the proof report reader and of the proof points file
 # need only the base's netlist and placement, so they run once.
-CI_STEPS := model-test model-test-bad bench-lms bench-lms-bad signoff-lock-131 check-tool-names check-tool-names-bad \
+CI_STEPS := model-test model-test-bad bench-lms bench-lms-bad bench-access bench-access-bad bench-resets-bad signoff-lock-131 check-tool-names check-tool-names-bad \
   $(CI_DESIGN_STEPS) eco-proof-reader-bad eco-points-bad $(addsuffix @ilama_dpd_ref64,$(CI_DESIGN_STEPS))
 
 ci:

@@ -4,8 +4,9 @@ Design review record
 The plan was reviewed twice before the RTL was written, each time by readers
 who had only the requirements and the plan. Each row below is a fault shown
 with a concrete case, the change made to the plan, and the test or run that
-covers it. Test names refer to runs of the top-level testbench (``+test=``)
-or of the trainer unit testbench.
+covers it. Test names refer to runs of the top-level testbench (``+test=``),
+of the trainer unit testbench, or of the register access and reset benches
+(``make bench-access``, ``make bench-resets``).
 
 First review
 ------------
@@ -986,6 +987,81 @@ Found while the accounting was made:
   paths of each path group, and the check refuses it on both release
   layouts (hold -0.414 and -0.351 ns, run release_5_0).
 
+Review of release 5.1
+---------------------
+
+Release 5.1 mends the register access crossing and the abort of a training or
+monitor run when one domain is reset alone. The four faults were found by
+simulation against the interface document (AHB-Lite port, Resets in the middle
+of traffic) and the specification (Control and crossings). The testbench is
+fixed by the specification's lock, so each fault has a test in one of two new
+benches, and each bench fails on a copy of the tree that keeps the fault
+(``bench-access-bad``, ``bench-resets-bad`` and the faults of every sign-off
+configuration).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - id
+     - failing case
+     - fix
+     - test or run
+   * - L1
+     - ``dac_rst_n`` asserted after the dac_clk domain has answered a read
+       clears ``access_ack``, ``access_error`` and ``access_rdata``. hclk
+       still sees the acknowledge through its synchronizer for up to two
+       edges and answers OKAY with the cleared word (0), and a refused write
+       can end with OKAY the same way.
+     - ``access_rdata`` and ``access_error`` have no reset, and their clock
+       gate stays shut in reset.
+     - ``make bench-resets``: reads of STATUS and COEF_SW[1] with
+       ``dac_rst_n`` 0 to 80 ns after the edge that carries them out, in 2
+       ns steps. Before the fix 39 of the 82 reads ended with OKAY and 0.
+   * - L2
+     - ``hresetn`` clears the held address, write and write data while the
+       dac_clk side may still load them. Each bit's clear reaches its flop at
+       its own time, and no timing check bounds those arcs against dac_clk,
+       so an ARM write to CMD can be loaded as a write of 1 to CTRL.
+     - The held fields have no reset and load only on a transfer.
+     - ``make bench-access``: dpd_ahb and dpd_regs with the write and data
+       wires 1 ns behind the address, ``hresetn`` 2 ns after to 3 ns before
+       the edge that loads the fields, for an ARM with transmit off and a
+       STATUS write with transmit on. Before the fix 32 of 85 checks failed,
+       TX_EN set by the ARM among them.
+   * - L3
+     - With the fields held, a TRAIN or MONITOR carried out in the cycle in
+       which the dac_clk domain sees ``hresetn`` moves the owner state into
+       the run, which the trainer or monitor never starts because the abort
+       comes first. TRAINING or MONITORING then stays set until the next
+       reset, and every later command and buffer read is refused.
+     - TRAIN and MONITOR are not taken in the cycle of an abort, so they are
+       refused.
+     - ``make bench-resets``: TRAIN and MONITOR with ``hresetn`` 23, 20 and
+       17 ns before the edge that carries them out. Before the fix all six
+       left their run open.
+   * - L4
+     - A run whose done comes in the cycle of the abort writes its results
+       and sets TRAIN_VALID or MON_VALID (and MASK_FAIL), and ABORTED as
+       well, because the owner state still shows the run.
+     - ABORTED is not set in the cycle of the run's done.
+     - ``make bench-resets``: TRAIN with PASSES 0 and ``hresetn`` 27 to 3 ns
+       before the end of TRAINING, MONITOR 26 to 14 ns before MON_VALID.
+       Before the fix two of each were reported both ways.
+
+Weaknesses that stay:
+
+- The held fields load only on a transfer, and AHB-Lite masters drive IDLE
+  while ``hresetn`` is low. A master that drove a transfer in reset could
+  change the fields while the dac_clk side may still take the abandoned
+  request.
+- The mixed clear of L2 is shown only by the unit bench, with a skew of 1 ns
+  put on the wires. The RTL clears every bit at once, and no gate-level run
+  with the layout's delays was made on it.
+- Neither new bench is part of the testbench that the lock fixes. Both run
+  in CI and in the sign-off's faults, and the reset bench also counts for
+  the sign-off's coverage and mutants, but not in a release run.
+
 Own checks and their bad inputs
 -------------------------------
 
@@ -1044,6 +1120,12 @@ ones are in run bad_inputs_01.
      - CI, both designs
    * - trainer bench
      - ``bench-lms-bad``
+     - CI
+   * - register access bench
+     - ``bench-access-bad``
+     - CI
+   * - reset bench
+     - ``bench-resets-bad``
      - CI
    * - model tests
      - ``model-test-bad``

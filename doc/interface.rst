@@ -189,11 +189,13 @@ zero-wait OKAY. Only word transfers are supported:
   cycle.
 
 An access to the dac_clk domain gets ERROR, with no effect, when
-``LINK.DAC_IN_RESET`` is set as it starts, or when the dac_clk domain enters
-reset before the access is done. In the second case a write may or may not
-have taken effect. ``hreadyout`` is high and no transfer is taken while
-``hresetn`` is low. A transfer whose address phase is in the first cycle after
-``hresetn`` rises is served normally.
+``LINK.DAC_IN_RESET`` is set as it starts, or when ``dac_rst_n`` is asserted
+before the dac_clk edge at which the access is carried out. An access whose
+dac_clk edge has passed when ``dac_rst_n`` is asserted ends with ERROR, or
+with OKAY and, for a read, the value read. A write that ends with ERROR may
+therefore have taken effect. ``hreadyout`` is high and no transfer is taken
+while ``hresetn`` is low. A transfer whose address phase is in the first cycle
+after ``hresetn`` rises is served normally.
 
 An access to the dac_clk domain is carried out at a single rising edge of
 dac_clk, the fourth after the hclk rising edge that ends the first cycle of
@@ -508,7 +510,8 @@ Resets in the middle of traffic
    * - event
      - outcome
    * - dac_rst_n during an AHB access to the dac_clk domain
-     - the access ends with ERROR; a write may or may not have been taken
+     - the access ends with ERROR, or with OKAY once its dac_clk edge has
+       passed; a write may or may not have been taken
    * - dac_rst_n during a record
      - the record is lost (REC_VALID clear after reset); the capture on adc_clk
        is aborted and sends no completion
@@ -523,12 +526,15 @@ Resets in the middle of traffic
      - no visible change; port A stays idle
    * - hresetn during an AHB access
      - the access is abandoned; its effect in the dac_clk domain may or may not
-       have happened
+       have happened, and a TRAIN or MONITOR carried out in the cycle in which
+       the dac_clk domain sees the reset is refused
    * - hresetn during training or monitoring
      - the run is aborted and ABORTED is set. TRAIN_VALID or MON_VALID stays
        clear; ERR_ENERGY keeps the passes that finished and reads 0 for the
        others; LAG, COEF_TRAINED, POWER and MASK_FLAGS keep the previous
-       run's values; pending and active sets are kept
+       run's values; pending and active sets are kept. A run that writes
+       its results in the cycle in which the dac_clk domain sees the reset
+       completes and is not aborted
    * - hresetn during a monitor run (from release 1.1)
      - the aborted run does not set MASK_FAIL, and MASK_FAIL keeps its value
    * - dac_rst_n during a monitor run (from release 1.1)

@@ -308,7 +308,9 @@ Control and crossings
 ``dpd_ahb`` is the AHB-Lite slave on hclk. Every register but ``LINK`` lives in
 the dac_clk domain in ``dpd_regs``, and an AHB transfer to it crosses over a
 single four-phase request and acknowledge, with the address, write data and
-read data held stable while they are used. The AHB port inserts wait states
+read data held stable while they are used. These held registers have no reset,
+so a lone reset of one side cannot change them while the other side may still
+take them. The AHB port inserts wait states
 until the acknowledge returns. Configuration therefore never crosses as
 quasi-static data, and an hclk reset cannot change settings under a running
 unit.
@@ -381,9 +383,9 @@ take their reset synchronously, so SRAM pins change only at clock edges.
      - Registers, coefficient sets, owner state and status return to their
        reset values, ``chip_ready`` falls and ``dac_data`` is zero. SRAM
        contents are kept but ``REC_VALID`` is clear. An open AHB access to the
-       dac_clk domain ends with ERROR and new ones get ERROR until
-       ``LINK.DAC_IN_RESET`` clears. A running capture is aborted on adc_clk
-       and its completion is dropped.
+       dac_clk domain ends with ERROR, or with OKAY once its dac_clk edge has
+       passed, and new ones get ERROR until ``LINK.DAC_IN_RESET`` clears. A
+       running capture is aborted on adc_clk and its completion is dropped.
    * - adc_rst_n
      - The ADC input row and capture writer reset and port A stays idle. A
        running capture fails (``CAP_FAILED``). Transmit, training, monitor and
@@ -492,9 +494,9 @@ in shift. Each gate sits at the root of its own branch, so the clock tree below
 it stops with its registers, and the registers behind it have no hold
 multiplexer. A gate opens on every edge at which its registers would take a
 new value without it, so gating changes the contents of no register.
-All gates but the clock controllers' and ``u_ref_buf.u_write_gate`` are also
-open while their domain is in reset, so that a two-state simulation that
-starts in reset applies the reset values. The SRAM clocks are gated only with
+All gates but the clock controllers', ``u_ref_buf.u_write_gate`` and
+``u_regs.u_rdata_gate`` are also open while their domain is in reset, so that
+a two-state simulation that starts in reset applies the reset values. The SRAM clocks are gated only with
 the transmit pipeline (``bank_clk``). The record buffers keep their clocks,
 because the register port reads them while the writers are idle.
 
@@ -553,7 +555,7 @@ because the register port reads them while the writers are idle.
      - ``request_take``, the synchronized request seen in ``IDLE``
      - no access request is taken
    * - ``u_regs.u_rdata_gate``
-     - ``access_rdata`` (32)
+     - ``access_rdata`` and ``access_error`` (33)
      - ``EXEC``, or the end of a template or buffer read
      - no access is executed or ends
    * - ``u_regs.u_pending_gate``

@@ -118,9 +118,6 @@ module dpd_ahb (
     if (!hresetn) begin
       state <= IDLE;
       access_req <= 1'b0;
-      access_addr <= '0;
-      access_write <= 1'b0;
-      access_wdata <= '0;
       local_link <= 1'b0;
       read_data <= '0;
     end else begin
@@ -134,8 +131,6 @@ module dpd_ahb (
               state <= ERROR_FIRST;
             end else if (is_mapped && !is_link) begin
               state <= START;
-              access_addr <= haddr;
-              access_write <= hwrite;
             end else begin
               // An address that the register map does not name gets the
               // two-cycle ERROR response and has no effect.
@@ -148,7 +143,6 @@ module dpd_ahb (
         end
 
         START: begin
-          access_wdata <= hwdata;
           if (link_known && dac_in_reset_sync) begin
             state <= ERROR_FIRST;
           end else if (link_known && !ack_sync) begin
@@ -180,6 +174,26 @@ module dpd_ahb (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // HELD ACCESS FIELDS
+  // No reset here: the dac_clk side may still take an access that hresetn abandons,
+  // and a clear that reached each bit at its own time would hand it a mix of two
+  // accesses. They load only on a transfer, and AHB-Lite masters drive IDLE while
+  // hresetn is low.
+  logic field_take;
+
+  assign field_take = ((state == IDLE) || (state == LOCAL) || (state == DONE) || (state == ERROR_SECOND))
+                   && take && !bad_form && is_mapped && !is_link;
+
+  always_ff @(posedge hclk) begin
+    if (field_take) begin
+      access_addr <= haddr;
+      access_write <= hwrite;
+    end
+    if (state == START) begin
+      access_wdata <= hwdata;
     end
   end
 

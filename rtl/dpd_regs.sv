@@ -229,8 +229,9 @@ module dpd_regs #(
   assign loop_delay_ok = (loop_delay >= 8'd8) && (loop_delay <= 8'd240);
 
   assign cmd_arm = cmd_write && one_command && wdata_q[0] && owner_idle;
-  assign cmd_train = cmd_write && one_command && wdata_q[1] && owner_idle && rec_valid && loop_delay_ok;
-  assign cmd_monitor = cmd_write && one_command && wdata_q[2] && owner_idle && rec_valid;
+  // A run is not started in the cycle of an abort, which it would outlive.
+  assign cmd_train = cmd_write && one_command && wdata_q[1] && owner_idle && rec_valid && loop_delay_ok && !run_abort;
+  assign cmd_monitor = cmd_write && one_command && wdata_q[2] && owner_idle && rec_valid && !run_abort;
   assign apply_take = cmd_write && one_command && wdata_q[3] && !rec_training;
   assign command_refused = cmd_write && !(cmd_arm || cmd_train || cmd_monitor || apply_take);
 
@@ -381,7 +382,8 @@ module dpd_regs #(
         mon_valid <= 1'b1;
       end
 
-      if (run_abort && (rec_training || rec_monitoring)) begin
+      // A run whose done comes with the abort has finished, so it is not aborted.
+      if (run_abort && ((rec_training && !lms_done) || (rec_monitoring && !mask_done))) begin
         aborted <= 1'b1;
       end else if (status_clear && wdata_q[11]) begin
         aborted <= 1'b0;
@@ -520,7 +522,6 @@ module dpd_regs #(
       state <= IDLE;
       wait_count <= '0;
       access_ack <= 1'b0;
-      access_error <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -530,7 +531,6 @@ module dpd_regs #(
         end
 
         EXEC: begin
-          access_error <= refuse_error;
           if (template_go) begin
             state <= TMPL_WAIT;
           end else if (buffer_go) begin
@@ -584,7 +584,9 @@ module dpd_regs #(
 
   // ACCESS REGISTERS
   // Address and write data are clocked only when a request is taken, and the read data
-  // only in EXEC and at the end of a template or buffer read. Both gates are open in reset.
+  // only in EXEC and at the end of a template or buffer read. The request gate is open
+  // in reset. The read data and error have no reset and their gate stays shut in reset,
+  // because hclk may still take them on an acknowledge that it saw before the reset.
   logic request_clk;
   logic rdata_clk;
 
@@ -609,15 +611,14 @@ module dpd_regs #(
 
   dpd_clkgate u_rdata_gate (
     .clk         (clk),
-    .enable      (exec || template_end || buffer_end || !rst_n),
+    .enable      (exec || template_end || buffer_end),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
 
-  always_ff @(posedge rdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_rdata <= '0;
-    end else if (exec) begin
+  always_ff @(posedge rdata_clk) begin
+    if (exec) begin
+      access_error <= refuse_error;
       access_rdata <= write_q ? 32'd0 : register_value;
     end else if (template_end) begin
       access_rdata <= write_q ? 32'd0 : tmpl_rdata;

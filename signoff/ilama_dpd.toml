@@ -23,6 +23,14 @@ name = "capture"
 sdc = ["constraints/ilama_dpd.sdc"]
 vars = { SDC_GRADE = "124.8" }
 
+# BENCHES
+# The reset bench drives the block's ports with its own master and loopback, and
+# counts towards coverage and the mutants beside the testbench.
+[[extra_bench]]
+top = "ilama_dpd_resets_tb"
+files = ["tb/ilama_dpd_tb_pkg.sv", "tb/ilama_dpd_resets_tb.sv"]
+timescale = "1ns/1ps"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -71,13 +79,13 @@ reason = "four-phase request and acknowledge of the register access (hclk, dac_c
 scheme = "qualified"
 from = ["u_ahb.access_write", "u_ahb.access_wdata", "u_ahb.access_addr"]
 to = ["u_regs.write_q", "u_regs.wdata_q", "u_regs.addr_q"]
-reason = "held by the hclk side while its request is high, and taken when the synchronized request rises"
+reason = "held by the hclk side, with no reset, from before its request rises until the next transfer, and taken when the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_rdata", "u_regs.access_error"]
 to = ["u_ahb.read_data", "u_ahb.state"]
-reason = "held by the dac_clk side while its acknowledge is high, and taken when the synchronized acknowledge rises"
+reason = "held by the dac_clk side, with no reset, from before its acknowledge rises until the next access, and taken when the synchronized acknowledge rises"
 
 # RELEASE TARGETS
 # Power of the workload run over the whole run, with no [power] window
@@ -111,3 +119,28 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/unmapped_one_cycle_error.patch"
 fails = "bench"
+
+# The register access and the run abort under a lone reset: the held fields
+# cleared by hresetn, the read data cleared by dac_rst_n, a command taken in the
+# cycle of an abort, and ABORTED set beside a run's done. The register access
+# bench and the reset bench (make bench-access, make bench-resets) must fail on
+# each with the miss that it makes.
+[[fault]]
+patch = "tests/faults/access_fields_reset.patch"
+command = "make bench-access"
+says = "TX_EN went from 0 to 1"
+
+[[fault]]
+patch = "tests/faults/access_rdata_reset.patch"
+command = "make bench-resets"
+says = "OKAY with 00000000"
+
+[[fault]]
+patch = "tests/faults/abort_command_taken.patch"
+command = "make bench-resets"
+says = "did not become 0"
+
+[[fault]]
+patch = "tests/faults/abort_with_done.patch"
+command = "make bench-resets"
+says = "ABORTED alone"
