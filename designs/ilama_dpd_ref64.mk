@@ -25,7 +25,7 @@ SPARES_CLUSTERS := 29
 # RELEASES AND PINS
 # The derived pin list holds the signal pins, so the supply pins of the
 # abstract are compared with the final DEF alone.
-RELEASES := 5.0
+RELEASES := 5.1
 PINS_REFERENCE := $(PIN_LIST)
 PINS_OPTIONS := --signals
 

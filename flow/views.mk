@@ -6,16 +6,16 @@ PNR_SDC ?= constraints/ilama_dpd.sdc
 VIEW_THREADS ?= 4
 
 # RELEASES
-# Each design names its releases (designs/NAME.mk). Release 5.0 is the
+# Each design names its releases (designs/NAME.mk). Release 5.1 is the
 # layout of the release flow for both designs: the base's is built at the
 # 131.04 MHz grade and signed off at both grades, and the derivative's is
-# built and signed off at 124.8 MHz. The layouts of releases 3.0 to 4.2 are
-# rebuilt from commit d291fc8, releases 2.0 and 2.1 from commit ce02a43, and
-# releases 1.0 and 1.1 from commit ec745d2 (make signoff, make handoff). The
-# pins of release 1.1, which later releases of the base keep, stay in a
-# committed pin list, flow/pins/release_1_1.pins, which
-# scripts/check_views.py pin-list wrote from the abstract of release 1.1 at
-# that commit.
+# built and signed off at 124.8 MHz. The layouts of release 5.0 are rebuilt
+# from commit 0d62f4c, releases 3.0 to 4.2 from commit d291fc8, releases 2.0
+# and 2.1 from commit ce02a43, and releases 1.0 and 1.1 from commit ec745d2
+# (make signoff, make handoff). The pins of release 1.1, which later releases
+# of the base keep, stay in a committed pin list, flow/pins/release_1_1.pins,
+# which scripts/check_views.py pin-list wrote from the abstract of release 1.1
+# at that commit.
 RELEASE ?= $(firstword $(RELEASES))
 ifneq ($(filter $(RELEASE),$(RELEASES)),)
 HANDOFF_LAYOUT := $(PNR_DIR)
