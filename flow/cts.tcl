@@ -129,7 +129,13 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3
 # The builder ignores latency set on pins, so the lead of each SRAM clock pin
 # over the flops that take its outputs is made here. A pin that is too late
 # moves up its branch, one tree buffer at a time, and one that is too early
-# gets a buffer of its own.
+# gets a buffer of its own. A pin never joins the output net of a clock gate:
+# the gate is a weak driver, and the wire to a far macro on that net delays
+# every register of the gate's branch (1.07 ns at the derivative's template
+# banks, whose pin registers take chip_valid). A pin that climbs that far
+# takes a buffer of its own beside the gate instead, so that the long
+# wire hangs on the buffer; left on the net below, four macros gave their
+# small tree inverter 0.61 ns edges.
 set lead_low 0.25
 set lead_high 0.4
 estimate_parasitics -placement
@@ -156,6 +162,15 @@ proc capture_arrival {macro port} {
     return ""
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
 }
 
 proc driver_of {iterm} {
@@ -210,9 +225,14 @@ proc lead_of {iterm} {
 # Moving one pin changes the load on the nets it leaves and joins, and so the
 # arrivals at its neighbours, so every pin is tuned twice.
 set lead_index 0
+set gate_buffer_index 0
 foreach pass {1 2} {
   foreach iterm $sram_clock_pins {
     for {set step 0} {$step < 6 && [lead_of $iterm] < $lead_low} {incr step} {
+      set own_driver [driver_of $iterm]
+      if {$own_driver ne "" && [string match sram_clock_gate_* [[$own_driver getInst] getName]]} {
+        break
+      }
       set upper [upper_net $iterm]
       if {$upper eq ""} {
         puts "cts: [pin_name $iterm] has no tree buffer left to climb"
@@ -220,6 +240,22 @@ foreach pass {1 2} {
       }
       if {[llength [$upper getITerms]] > 8} {
         puts "cts: [pin_name $iterm] stays below [$upper getName], which drives 8 pins already"
+        break
+      }
+      set upper_driver [driver_of_net $upper]
+      if {$upper_driver eq ""} {
+        puts "cts: [pin_name $iterm] stays below [$upper getName], which has no driver"
+        break
+      }
+      if {![regexp {^sg13g2_(buf|inv)_} [[[$upper_driver getInst] getMaster] getName]]} {
+        set gate [$upper_driver getInst]
+        $iterm disconnect
+        $iterm connect $upper
+        insert_buffer -buffer_cell $leaf_cell -load_pins [pin_name $iterm] -location [inst_centre $gate] \
+          -buffer_name sram_clock_gate_$gate_buffer_index -net_name sram_clock_gate_${gate_buffer_index}_net
+        incr gate_buffer_index
+        estimate_parasitics -placement
+        puts "cts: [pin_name $iterm] takes a buffer of its own beside [$gate getName]"
         break
       }
       $iterm disconnect
@@ -233,15 +269,6 @@ foreach pass {1 2} {
       estimate_parasitics -placement
     }
   }
-}
-
-proc driver_of_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 # DAC OUTPUT BRANCH
@@ -278,10 +305,25 @@ if {$gate_driver eq "" || ![string match sg13g2_slgcp* [[[$gate_driver getInst] 
   error "cts: no clock gate above the DAC output flops"
 }
 set dac_gate [$gate_driver getInst]
-# A step that takes them below the floor is taken back, because the tester
-# strobes the DAC bus in shift against the mean of scan_clk, and their hold
-# there loses what their setup gains.
-set dac_floor 1.62
+# A step that puts them more than dac_lead_max ahead of the domain's mean
+# arrival is taken back, because the tester strobes the DAC bus in shift
+# against the mean of scan_clk, and their hold there loses what their setup
+# gains. At the fast corner the lead shrinks to about 0.45 of its slow
+# estimate, and the tester's hold slack is about 0.136 ns less that share: a
+# lead of 0.12 ns held +0.074 ns (release 5.0) and one of 0.33 ns -0.007 ns,
+# so 0.22 ns keeps about 0.03 ns.
+set dac_lead_max 0.22
+set dac_domain_pins {}
+foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] && [lsearch [get_property $clocks full_name] dac_clk] >= 0} {
+    lappend dac_domain_pins $pin
+  }
+}
+proc dac_lead {} {
+  set arrivals [lmap pin $::dac_domain_pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [dac_arrival]}]
+}
 set dac_clock [$dac_gate findITerm CLK]
 for {set step 0} {$step < 4 && [dac_arrival] > $dac_target} {incr step} {
   set upper [upper_net $dac_clock]
@@ -293,15 +335,16 @@ for {set step 0} {$step < 4 && [dac_arrival] > $dac_target} {incr step} {
   $dac_clock disconnect
   $dac_clock connect $upper
   estimate_parasitics -placement
-  if {[dac_arrival] < $dac_floor} {
+  if {[dac_lead] > $dac_lead_max} {
     $dac_clock disconnect
     $dac_clock connect $lower
     estimate_parasitics -placement
-    puts [format "cts: one more step would put the DAC output flops under %.2f ns" $dac_floor]
+    puts [format "cts: one more step would put the DAC output flops more than %.2f ns ahead of the dac_clk mean" $dac_lead_max]
     break
   }
 }
-puts [format "cts: DAC output flops at %.3f ns after %d steps of %s up the tree (target %.2f ns)" [dac_arrival] $step [$dac_gate getName] $dac_target]
+puts [format "cts: DAC output flops at %.3f ns, %.3f ns ahead of the dac_clk mean, after %d steps of %s up the tree (target %.2f ns)" \
+  [dac_arrival] [dac_lead] $step [$dac_gate getName] $dac_target]
 
 # Buffers that drive nothing, such as a tree buffer that a climbing pin has
 # left, are taken out, branch by branch.
