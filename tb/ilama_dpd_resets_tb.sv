@@ -5,13 +5,11 @@ module ilama_dpd_resets_tb;
 
   import ilama_dpd_tb_pkg::*;
 
-  localparam int  NTAPS = 3;
   localparam real DAC_PERIOD = 8.0128;
   localparam real DAC_ORIGIN = 3.0;
   localparam real HCLK_PERIOD = 20.0;
   localparam real HCLK_ORIGIN = 1.7;
   localparam real ADC_ORIGIN = 4.3;
-  localparam int  TRAIN_CYCLES = 4155 + 3593 + NTAPS;   // TRAIN to the end of TRAINING with PASSES 0
 
   // PORTS
   logic        dac_clk = 0;
@@ -46,10 +44,11 @@ module ilama_dpd_resets_tb;
 
   assign hready = hreadyout;
 
-  ilama_dpd #(.NTAPS(NTAPS)) dut (.*);
+  ilama_dpd dut (.*);
 
   int  failures = 0;
   int  checks = 0;
+  int  train_cycles;          // TRAIN to the end of TRAINING with PASSES 0
   longint dac_edge = -1;
 
   // CLOCKS
@@ -219,6 +218,18 @@ module ilama_dpd_resets_tb;
   endtask
 
   // SET-UP
+  // The design's tap count is the number of COEF_SW words that keep a write.
+  task automatic count_taps(output int taps);
+    logic [31:0] value;
+    taps = 0;
+    for (int k = 0; k < MAX_TAPS; k++) write_reg(COEF_SW + 16'(4 * k), 32'(100 + k));
+    for (int k = 0; k < MAX_TAPS; k++) begin
+      read_reg(COEF_SW + 16'(4 * k), value);
+      if (value == 32'(100 + k)) taps++;
+    end
+    for (int k = 0; k < MAX_TAPS; k++) write_reg(COEF_SW + 16'(4 * k), (k == 0) ? 32'd1024 : 32'd0);
+  endtask
+
   // Every template word is written, so that the record holds known words.
   task automatic load_templates();
     for (int word = 0; word < 512; word++)
@@ -326,7 +337,7 @@ module ilama_dpd_resets_tb;
     string what;
     busy_bit = (bits == CMD_TRAIN) ? TRAINING : MONITORING;
     valid_bit = (bits == CMD_TRAIN) ? TRAIN_VALID : MON_VALID;
-    run_cycles = (bits == CMD_TRAIN) ? TRAIN_CYCLES : MONITOR_CYCLES;
+    run_cycles = (bits == CMD_TRAIN) ? train_cycles : MONITOR_CYCLES;
     what = $sformatf("%s with hresetn %.0f ns before its end", bits == CMD_TRAIN ? "TRAIN" : "MONITOR", lead);
     write_reg(STATUS, 32'h3800);
     plan_access(data_edge, carried);
@@ -347,6 +358,7 @@ module ilama_dpd_resets_tb;
     bit ok;
     bit good;
     int misses;
+    int taps;
     $timeformat(-9, 3, " ns", 12);
     #1;
     dac_rst_n = 0;
@@ -359,6 +371,10 @@ module ilama_dpd_resets_tb;
     #2;
     hresetn = 1;
     wait_link_clear();
+    count_taps(taps);
+    check(taps >= 3 && taps <= 5, $sformatf("%0d taps found", taps));
+    train_cycles = 4155 + 3593 + taps;
+    note($sformatf("design has %0d taps", taps));
     load_templates();
 
     misses = 0;
