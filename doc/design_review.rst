@@ -307,12 +307,12 @@ Listed weaknesses of the tests
 ------------------------------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic. In the draws of release 4.2 four of them survive, in the
+control logic. In the draws of release 5.1 five of them survive, in the
 base (ilama_dpd and ilama_dpd_131 draw the same) and in the derivative
 alike, and no run at the block's ports can tell them from the design. We
 keep them as listed weaknesses, and the design and the draw stay as they
 are. The numbers and changes are those of the mutant tables of run
-release_4_2; a mutant's number is its place in its own release's draw.
+release_5_1; a mutant's number is its place in its own release's draw.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +345,9 @@ release_4_2; a mutant's number is its place in its own release's draw.
        registers hold that word where the design's hold zero, but the FIR
        takes zeros for its first three edges after reset, so ``dac_data``
        never shows it. The mutant costs power only.
-   * - 95 / 95
-     - release 1.0, and release 4.0 in the derivative
+   * - 96 / 96
+     - release 1.0 (95 up to release 5.0), and release 4.0 in the
+       derivative
      - ``rtl/dpd_regs.sv:176: 'addr_q[15:11] <= 5'b11000' stuck at 1 in
        '(addr_q[15:11] >= 5'b10100) && (addr_q[15:11] <= 5'b11000)', in the
        logic of u_regs.is_buffer``
@@ -356,10 +357,23 @@ release_4_2; a mutant's number is its place in its own release's draw.
        register bank always holds, so it is a second check of the same
        range. Addresses from 0xC800 get the unmapped answer from the slave,
        which the ``commands`` run tests.
-   * - 109 / 107
-     - release 2.0, the first draw with a mutant on ``write_q``, and
-       release 4.0 in the derivative
-     - ``rtl/dpd_regs.sv:598: u_regs.write_q is never reset``
+   * - 108 / 106
+     - release 5.1, the first draw with ``u_ahb.field_take``
+     - ``rtl/dpd_ahb.sv:188: '!bad_form' stuck at 1, in the logic of
+       u_ahb.field_take``
+     - The held access fields then also load on a transfer that gets the
+       ERROR for its size or alignment, which sends no request. Only the
+       dac_clk side reads the fields, when it takes a request, and the next
+       request loads them again in its own address and data phases. A
+       transfer is taken only in a state with no request open, and a
+       request that ``hresetn`` abandons is taken or dropped by the dac_clk
+       side within three dac_clk cycles, while ``hresetn`` stays low for at
+       least four hclk cycles and no transfer is taken then. No run at the
+       ports reaches a window in which the mutant's fields would be taken.
+   * - 110 / 108
+     - release 2.0, the first draw with a mutant on ``write_q`` (109 / 107
+       up to release 5.0), and release 4.0 in the derivative
+     - ``rtl/dpd_regs.sv:600: u_regs.write_q is never reset``
      - ``write_q`` is read only in EXEC and the states after it (the
        refusal, the write, the zero read data of a write and the template
        bank's write pin while its request is up), and the only way into
@@ -398,7 +412,7 @@ skipped check, listed here with the command's reason.
      - reason, and what would see it
    * - the enable of the reference buffer's bank R1 held at 1 at the
        macro's A_MEN (``u_ref_buf.u_r1``): mutant 14 in releases 1.0 and
-       1.1, 16 in releases 2.0 to 4.2, in ilama_dpd and ilama_dpd_131
+       1.1, 16 in releases 2.0 to 5.1, in ilama_dpd and ilama_dpd_131
      - Set aside by the command's rule ("changes only a RAM's idle pins,
        unused reads or order of words, or scan mode"), without proof. The
        macro then reads R1 on every edge of its clock while the buffer is
@@ -1061,6 +1075,9 @@ Weaknesses that stay:
 - Neither new bench is part of the testbench that the lock fixes. Both run
   in CI and in the sign-off's faults, and the reset bench also counts for
   the sign-off's coverage and mutants, but not in a release run.
+- The size and alignment term of the field load leaves a surviving mutant
+  (108 in the base's draw, 106 in the derivative's), which section Listed
+  weaknesses of the tests gives with its reason.
 
 Own checks and their bad inputs
 -------------------------------

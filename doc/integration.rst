@@ -12,13 +12,14 @@ Views
 -----
 
 ``make handoff`` builds the views below from a clean checkout, for release
-5.0 under build/handoff/5.0 and for the derivative under
-build/ref64/handoff/5.0. None of them is kept in the repository. The views
-of releases 3.0 to 4.2 (the base's layout of release 3.0 and the
-derivative's of release 4.0) are built at commit d291fc8, those of releases
-2.0 and 2.1 at commit ce02a43, and those of releases 1.0 and 1.1 at commit
-ec745d2. Releases 4.1 and 4.2 changed no layout. Release 5.0 gives both
-designs new layouts (section Release 5.0 below).
+5.1 under build/handoff/5.1 and for the derivative under
+build/ref64/handoff/5.1. None of them is kept in the repository. The views
+of release 5.0 are built at commit 0d62f4c, those of releases 3.0 to 4.2
+(the base's layout of release 3.0 and the derivative's of release 4.0) at
+commit d291fc8, those of releases 2.0 and 2.1 at commit ce02a43, and those
+of releases 1.0 and 1.1 at commit ec745d2. Releases 4.1 and 4.2 changed no
+layout. Releases 5.0 and 5.1 give both designs new layouts (sections
+Release 5.1 and Release 5.0 below).
 
 The base's layout is one layout for both speed grades of the specification
 (Clocks). The GDS, the abstract, the netlist, the parasitics and the chain
@@ -597,6 +598,126 @@ of flops and SRAMs (clock report, run release_4_0):
      - 1.474 ns
      - 1.466 ns
      - 0.658 ns
+     - 0.654 ns
+
+Release 5.1
+-----------
+
+Release 5.1 mends the register access and the run abort under a lone reset
+and gives both designs new layouts with release 5.0's ports, registers,
+outlines, pins and pin order. What the top sees change (run release_5_1):
+
+- An access whose dac_clk edge has passed when ``dac_rst_n`` is asserted
+  ends with ERROR, or with OKAY and, for a read, the value read. A TRAIN or
+  MONITOR carried out in the cycle in which the dac_clk domain sees
+  ``hresetn`` is refused, and a run that writes its results in that cycle
+  completes and is not aborted (interface document, Resets in the middle
+  of traffic).
+- New views of both designs, in build/handoff/5.1 and
+  build/ref64/handoff/5.1. The abstracts keep their outlines, and their
+  pins equal the committed lists (``make check-views``).
+- New chain orders: the tester's patterns must take them from
+  scan_chains.txt of release 5.1 of each design. The base has 32 chains of
+  92 to 158 flops, and the spare clusters stand where they stood.
+- The base's DAC bus leaves +0.301 ns of setup at 124.8 MHz and +0.160 ns
+  at 131.04 MHz at slow (sign-off slack), and +0.275 ns of hold in func at
+  fast (clock report). The DAC's clock may therefore arrive at most 0.16 ns
+  before the block's pin at 131.04 MHz (0.30 ns at 124.8 MHz) and 0.27 ns
+  after it. Its latest output flop is clocked at 1.640 ns at slow (1.562
+  ns before derate), and the bus's hold to the tester in shift keeps
+  +0.033 ns at fast.
+- The derivative's DAC bus leaves +0.247 ns of setup at slow and +0.303 ns
+  of hold in func at fast, so the DAC's clock may arrive at most 0.24 ns
+  before the block's pin and 0.30 ns after it. Its latest output flop is
+  clocked at 1.678 ns at slow (1.598 ns before derate), and the hold to the
+  tester in shift keeps +0.052 ns at fast.
+- Power on the workload run is 39.81 mW at 124.8 MHz and 42.33 mW at
+  131.04 MHz for the base, and 39.65 mW for the derivative, at the typical
+  corner.
+
+Insertion delay inside each design at release 5.1, from the clock pin to
+the clock pins of flops and SRAMs (clock report, run release_5_1; the
+base's is the same at both grades):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - design
+     - sinks
+     - latest, slow
+     - mean, slow
+     - latest, fast
+     - mean, fast
+   * - dac_clk, func and capture
+     - base
+     - 4,652
+     - 1.956 ns
+     - 1.833 ns
+     - 0.840 ns
+     - 0.811 ns
+   * - dac_clk, func and capture
+     - derivative
+     - 4,639
+     - 1.974 ns
+     - 1.841 ns
+     - 0.869 ns
+     - 0.811 ns
+   * - adc_clk, func and capture
+     - base
+     - 167
+     - 1.236 ns
+     - 1.210 ns
+     - 0.521 ns
+     - 0.516 ns
+   * - adc_clk, func and capture
+     - derivative
+     - 167
+     - 1.302 ns
+     - 1.288 ns
+     - 0.563 ns
+     - 0.555 ns
+   * - hclk, func
+     - base
+     - 92
+     - 0.874 ns
+     - 0.864 ns
+     - 0.376 ns
+     - 0.372 ns
+   * - hclk, func
+     - derivative
+     - 92
+     - 0.875 ns
+     - 0.867 ns
+     - 0.376 ns
+     - 0.374 ns
+   * - scan_clk, shift
+     - base
+     - 4,901
+     - 1.802 ns
+     - 1.698 ns
+     - 0.788 ns
+     - 0.754 ns
+   * - scan_clk, shift
+     - derivative
+     - 4,888
+     - 1.854 ns
+     - 1.711 ns
+     - 0.818 ns
+     - 0.756 ns
+   * - scan_clk, capture (hclk flops)
+     - base
+     - 92
+     - 1.473 ns
+     - 1.463 ns
+     - 0.657 ns
+     - 0.653 ns
+   * - scan_clk, capture (hclk flops)
+     - derivative
+     - 92
+     - 1.472 ns
+     - 1.464 ns
+     - 0.657 ns
      - 0.654 ns
 
 Release 5.0

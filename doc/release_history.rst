@@ -1,19 +1,19 @@
 Ilama-DPD release history
 =========================
 
-Ilama-DPD has nine signed-off releases. The first four are signed off at
+Ilama-DPD has ten signed-off releases. The first four are signed off at
 124.8 MHz, release 3.0 at 124.8 and 131.04 MHz on one layout, release 4.0
 adds the derivative ilama_dpd_ref64 at 124.8 MHz beside the base of
-release 3.0, releases 4.1 and 4.2 keep both layouts, and release 5.0 gives
-both designs new layouts. Each was signed off from a clean clone of its
-commit, and a later commit rebuilds it with ``make signoff`` and ``make
-handoff``. Release 5.0 is the current release. Its section below gives its
-detail and open items, and the README its table of targets. Here a
+release 3.0, releases 4.1 and 4.2 keep both layouts, and releases 5.0 and
+5.1 give both designs new layouts. Each was signed off from a clean clone
+of its commit, and a later commit rebuilds it with ``make signoff`` and
+``make handoff``. Release 5.1 is the current release. Its section below
+gives its detail and open items, and the README its table of targets. Here a
 signed-off release is one whose configurations all give SIGNOFF PASS and
 whose own checks of ``make signoff`` pass. From release 2.0 to release 4.2
 the base missed the buffer target of the specification (Release 2.0
 targets), which three attempts missed, so those releases are not signed
-off in full. Release 5.0 meets it and is signed off in full.
+off in full. Releases 5.0 and 5.1 meet it and are signed off in full.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +76,12 @@ off in full. Release 5.0 meets it and is signed off in full.
        checks
      - 2dc8ce4
      - release_5_0 (run record buffers_01)
+     - 0d62f4c
+   * - 5.1
+     - new layouts of both designs with the register access and the run
+       abort mended under a lone reset, and two clock tree rules
+     - 2a61c97
+     - release_5_1 (run record lone_resets_01)
      - main (both designs)
 
 Timing in the tables below is at the slow corner (1.08 V, 125 C) with 5%
@@ -865,6 +871,187 @@ for release 4.1 with the same figures; the read flop row's limit is at most
 every layer (36 and 37 layers). Mutants caught 28 of 30 and 18 of 20 in both
 designs, the same draw as release 4.0's. The missed buffer target stayed
 open in the base (pending row buffer_count).
+
+Release 5.1
+-----------
+
+Release 5.1 mends the register access and the abort of a training or
+monitor run when one domain is reset alone, and gives both designs new
+layouts with release 5.0's outlines, pins and pin order. Four faults were
+found in simulation (Design review record, Review of release 5.1): a read
+raced by ``dac_rst_n`` answered OKAY with 0, ``hresetn`` cleared the held
+access fields while the dac_clk side could still take them, a TRAIN or
+MONITOR taken in the cycle of an abort left the owner state in a run that
+never ends, and a run whose done met the abort was reported completed and
+aborted. The held fields, read data and error now have no reset, TRAIN and
+MONITOR are refused in the cycle of an abort, and ABORTED is not set in the
+cycle of a run's done. The testbench is fixed by the specification's lock,
+so the four cases stand in two new benches, ``make bench-access`` and
+``make bench-resets``, which fail on a copy with each fault and pass on the
+mended RTL (run record lone_resets_01). Every sign-off configuration plants
+the four faults again.
+
+The first layouts with the mended RTL failed sign-off: the base's DAC bus
+lost its hold to the tester in shift (-0.007 ns) and the derivative's
+template bank registers came 1.09 ns after the dac_clk mean. The clock tree
+stage now takes back a step of the DAC output gate that would put the DAC
+flops more than 0.22 ns ahead of the dac_clk mean, and an SRAM clock pin
+that climbs to a clock gate's net takes a buffer of its own beside the gate
+(run record lone_resets_01).
+
+The base's layout, built at 131.04 MHz, is signed off at both speed grades,
+and the derivative, built at 124.8 MHz, at 124.8 MHz. Every configuration
+gives SIGNOFF PASS, every own check passes and every target of the
+specification is met, so release 5.1 is signed off in full. The figures
+come from run release_5_1, a clean checkout of commit 2a61c97 with build/
+empty and the specification's lock beside it: ``make signoff
+SIGNOFF_ARGS="-j 7 --record"`` (57 minutes 57 s), then ``signoff run
+--release`` on each configuration, ``make handoff-design`` and ``make
+check-views-design`` of each design and the bad inputs. The hand-off views
+are in build/handoff/5.1 and build/ref64/handoff/5.1.
+
+Compared with release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, 5.0
+     - base, 5.1
+     - derivative, 5.0
+     - derivative, 5.1
+   * - buffers, inverters and delay cells
+     - 6,822
+     - 6,912
+     - 6,796
+     - 6,696
+   * - standard-cell area (sign-off)
+     - 699,007 um2
+     - 701,026 um2
+     - 695,336 um2
+     - 701,449 um2
+   * - setup at 124.8 MHz
+     - +0.362 ns
+     - +0.301 ns
+     - +0.233 ns
+     - +0.247 ns
+   * - setup at 131.04 MHz
+     - +0.221 ns
+     - +0.160 ns
+     - not a grade of it
+     - not a grade of it
+   * - hold
+     - +0.039 ns
+     - +0.033 ns
+     - +0.027 ns
+     - +0.052 ns
+   * - DAC bus hold to the tester in shift
+     - +0.074 ns
+     - +0.033 ns
+     - +0.142 ns
+     - +0.052 ns
+   * - power, workload run at 124.8 MHz
+     - 39.481 mW
+     - 39.810 mW
+     - 39.116 mW
+     - 39.653 mW
+   * - dac_clk skew and insertion, slow
+     - 0.570, 1.846 ns
+     - 0.558, 1.956 ns
+     - 0.472, 1.750 ns
+     - 0.500, 1.974 ns
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 17 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 17 of 20
+
+The DAC window moved: the base's worst setup and worst hold are both the
+DAC bus now, at 131.04 MHz and to the tester in shift. The layouts are new:
+``make mask-list`` against release 5.0's GDS finds 17 of 37 layers
+different in each design, the device layers among them (run release_5_1).
+Release 5.0 is rebuilt by ``make signoff`` at commit 0d62f4c.
+
+Requirements on the layout of release 5.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requirements 1 to 11 on the base's layout of release 5.1 (run
+release_5_1). They rest on what the table of release 5.0 names, with these
+figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - requirement
+     - holds
+     - shown by
+   * - 1 function
+     - yes
+     - Sign-off bench, 17 items, and the nine fault runs with their bad
+       copies, four of them the lone-reset faults caught by the register
+       access and reset benches; gatesim, 22 items; ``equiv-final``
+   * - 2 memories
+     - yes, base
+     - nine 512x32 (floorplan check, sign-off macros)
+   * - 3 size
+     - yes
+     - NTAPS 3; 38,011 cells after synthesis (sign-off size)
+   * - 4 latency
+     - yes
+     - 8 cycles, spread 0 (sign-off bench); 7 cycles (trainer bench, whose
+       unit is unchanged)
+   * - 5 clocks, 6 modes, 7 interfaces
+     - yes
+     - As in release 5.0; 32 chains of 92 to 158 flops; pins equal to the
+       committed list (``make check-views``)
+   * - 8 targets
+     - yes
+     - Setup +0.301 / +0.160 ns, hold +0.203 / +0.033 ns at slow / fast;
+       skew 0.558 ns and insertion 1.956 ns at most (clock report);
+       utilization 52.5% on 2116.80 x 1417.50 um
+   * - 9 DAC bus
+     - yes
+     - Latest DAC output flop clock 1.562 ns before derate against 1.880
+       and 1.745 ns; DAC bus setup +0.301 / +0.160 ns
+   * - 10 capture closes
+     - yes
+     - Capture timed at slow and fast (sign-off slack, capture mode)
+   * - 11 controller pulses
+     - yes, under the specification's reading
+     - Shortest high phase with SDF 4.014 ns against 4.006 ns at 124.8 MHz
+       and 3.824 ns against 3.816 ns at 131.04 MHz; shortest low phase
+       3.973 and 3.783 ns (slow SDF)
+
+Open items of release 5.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Changed from release 5.0:
+
+- The base's DAC bus setup at 131.04 MHz (+0.160 ns) and its hold to the
+  tester in shift (+0.033 ns) share one window, and both are the base's
+  worst. The clock tree stage holds the DAC flops at most 0.22 ns ahead of
+  the dac_clk mean, a lead derived from two layouts (run record
+  lone_resets_01); the derivative keeps +0.052 ns.
+- The base's dac_clk skew at slow is 0.558 ns against the limit of 0.6 ns,
+  from the port B clock pin of C1 at 1.398 ns to the controller's scan_en
+  flop at 1.956 ns.
+- The worst hold in func at fast is +0.058 ns at the base's T0 address pin
+  and +0.072 ns at the derivative's R1 address pin.
+- A fifth mutant survives in each design's draw: the size and alignment
+  term of the access field load (Design review record, Listed weaknesses
+  of the tests).
+- The register access and reset benches stand beside the locked testbench.
+  The reset bench counts for the sign-off's coverage and mutants, but not
+  in a release run, and the access bench is outside the sign-off's checks.
+- The held access fields load only on a transfer and rely on AHB-Lite
+  masters driving IDLE while ``hresetn`` is low. Their mixed clear is shown
+  only by the unit bench, with a 1 ns skew on the wires, and no gate-level
+  run with the layout's delays was made on it.
+
+Every other item of release 5.0 (section Open items of release 5.0) stands
+as it is there.
 
 Release 5.0
 -----------

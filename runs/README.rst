@@ -436,6 +436,61 @@ fill; utilization counts cells and the nine SRAMs over the core.
      - 0 (router and DRC deck)
      - 0.699, 0.695
      - 52.5%, 53.5%
+   * - lone_t1
+     - the RTL of release 5.1 (commit 8ef6013) with release 5.0's flow;
+       38,011 cells after synthesis (base), 38,318 (derivative)
+     - routed, full ``make signoff``
+     - +0.408 (124.8 MHz), +0.267 (131.04 MHz), +0.348 (derivative)
+     - 0
+     - -0.007 (DAC bus to the tester in shift), +0.002 (derivative)
+     - 0
+     - 0 (router and DRC deck)
+     - 0.701, 0.705
+     - 53.4%, 54.7% (sign-off's figure, routed)
+   * - lone_t2
+     - as lone_t1; the DAC branch stops 0.22 ns ahead of the dac_clk mean,
+       SRAM clock pins stop below a clock gate's net
+     - routed; sign-off slack, clocks and electrical
+     - +0.301, +0.160, +0.235 (derivative)
+     - 0
+     - +0.033, +0.056 (derivative)
+     - not read
+     - not read
+     - not read
+     - not read
+   * - lone_t3
+     - as lone_t2; a pin that climbs to a gate's net takes a
+       sg13g2_buf_16 beside the gate
+     - routed; as lone_t2 and the clock report
+     - +0.236 (derivative)
+     - 0
+     - +0.053 (derivative)
+     - not read
+     - not read
+     - not read
+     - not read
+   * - lone_t4
+     - as lone_t3 with sg13g2_buf_4 (commit 225b341)
+     - routed; as lone_t3
+     - +0.247 (derivative)
+     - 0
+     - +0.052 (derivative)
+     - not read
+     - not read
+     - not read
+     - not read
+   * - release_5_1
+     - clean checkout 2a61c97: the mended RTL with the flow of lone_t4;
+       38,011 cells after synthesis (base), 38,318 (derivative)
+     - SIGNOFF PASS of all three configurations with every own check (14
+       and 10), three release runs, hand-off and read-back, bad inputs
+     - +0.301 (124.8 MHz), +0.160 (131.04 MHz), +0.247 (derivative)
+     - 0
+     - +0.033, +0.052 (derivative; both the DAC bus to the tester in shift)
+     - 0
+     - 0 (router and DRC deck)
+     - 0.701, 0.701
+     - 52.5%, 53.6%
 
 Records: ntaps (the choice of NTAPS), place_02 (placed timing on the designed
 floorplan), route_01 (the first routed layout and the trial clock tree),
@@ -458,7 +513,11 @@ probe of the ECO stages on the current base, and the set-aside mutants of
 every release), bad_inputs_01 (a bad input for every own check, on release
 4.2's layouts), buffers_01 (the buffers, inverters and delay cells by stage
 and cause, and the trials of fixes), release_5_0 (release 5.0 from one
-clean checkout, with its comparisons and bad inputs). runs/signoff.csv holds the figures that the sign-off
+clean checkout, with its comparisons and bad inputs), lone_resets_01 (the
+register access and the run abort under a lone reset: the benches before
+and after the mend and the layout trials lone_t1 to lone_t4), release_5_1
+(release 5.1 from one clean checkout, with its comparisons and bad
+inputs). runs/signoff.csv holds the figures that the sign-off
 command recorded for ilama_dpd, ilama_dpd_131 and ilama_dpd_ref64 from
-release_5_0, for ilama_dpd_eco2 from release_2_1, and for ilama_dpd_eco1
+release_5_1, for ilama_dpd_eco2 from release_2_1, and for ilama_dpd_eco1
 from release_1_1.

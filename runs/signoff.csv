@@ -3,36 +3,36 @@ ilama_dpd,bench_cycles,103222
 ilama_dpd,bench_tx_chips_per_cycle,4
 ilama_dpd,bench_tx_latency_cycles,8
 ilama_dpd,bench_tx_latency_spread_cycles,0
-ilama_dpd,cell_area_um2,699007
+ilama_dpd,cell_area_um2,701026
 ilama_dpd,core_area_um2,2.92042e+06
 ilama_dpd,die_area_um2,3.00056e+06
-ilama_dpd,excepted_endpoints,19026
+ilama_dpd,excepted_endpoints,18890
 ilama_dpd,exceptions,18
-ilama_dpd,hold_slack_ns,0.038937
+ilama_dpd,hold_slack_ns,0.033405
 ilama_dpd,max_delays_ns,32.0256
 ilama_dpd,period_ns,8.0128
-ilama_dpd,power_mw,39.4813
-ilama_dpd,setup_slack_ns,0.362152
-ilama_dpd,synth_cells,38029
-ilama_dpd,timed_endpoints,44498
-ilama_dpd,wire_length_um,2.21812e+06
+ilama_dpd,power_mw,39.8095
+ilama_dpd,setup_slack_ns,0.301307
+ilama_dpd,synth_cells,38011
+ilama_dpd,timed_endpoints,44258
+ilama_dpd,wire_length_um,2.17416e+06
 ilama_dpd_131,bench_cycles,103222
 ilama_dpd_131,bench_tx_chips_per_cycle,4
 ilama_dpd_131,bench_tx_latency_cycles,8
 ilama_dpd_131,bench_tx_latency_spread_cycles,0
-ilama_dpd_131,cell_area_um2,699007
+ilama_dpd_131,cell_area_um2,701026
 ilama_dpd_131,core_area_um2,2.92042e+06
 ilama_dpd_131,die_area_um2,3.00056e+06
-ilama_dpd_131,excepted_endpoints,19026
+ilama_dpd_131,excepted_endpoints,18890
 ilama_dpd_131,exceptions,18
-ilama_dpd_131,hold_slack_ns,0.038937
+ilama_dpd_131,hold_slack_ns,0.033405
 ilama_dpd_131,max_delays_ns,31.2624
 ilama_dpd_131,period_ns,7.6312
-ilama_dpd_131,power_mw,41.9927
-ilama_dpd_131,setup_slack_ns,0.220551
-ilama_dpd_131,synth_cells,38029
-ilama_dpd_131,timed_endpoints,44498
-ilama_dpd_131,wire_length_um,2.21812e+06
+ilama_dpd_131,power_mw,42.3269
+ilama_dpd_131,setup_slack_ns,0.159707
+ilama_dpd_131,synth_cells,38011
+ilama_dpd_131,timed_endpoints,44258
+ilama_dpd_131,wire_length_um,2.17416e+06
 ilama_dpd_eco1,bench_cycles,103222
 ilama_dpd_eco1,bench_tx_chips_per_cycle,4
 ilama_dpd_eco1,bench_tx_latency_cycles,8
@@ -71,16 +71,16 @@ ilama_dpd_ref64,bench_cycles,103222
 ilama_dpd_ref64,bench_tx_chips_per_cycle,4
 ilama_dpd_ref64,bench_tx_latency_cycles,8
 ilama_dpd_ref64,bench_tx_latency_spread_cycles,0
-ilama_dpd_ref64,cell_area_um2,695336
+ilama_dpd_ref64,cell_area_um2,701449
 ilama_dpd_ref64,core_area_um2,2.78126e+06
 ilama_dpd_ref64,die_area_um2,2.85949e+06
-ilama_dpd_ref64,excepted_endpoints,18982
+ilama_dpd_ref64,excepted_endpoints,18846
 ilama_dpd_ref64,exceptions,18
-ilama_dpd_ref64,hold_slack_ns,0.026916
+ilama_dpd_ref64,hold_slack_ns,0.05214
 ilama_dpd_ref64,max_delays_ns,32.0256
 ilama_dpd_ref64,period_ns,8.0128
-ilama_dpd_ref64,power_mw,39.1159
-ilama_dpd_ref64,setup_slack_ns,0.232516
-ilama_dpd_ref64,synth_cells,37974
-ilama_dpd_ref64,timed_endpoints,44396
-ilama_dpd_ref64,wire_length_um,2.15431e+06
+ilama_dpd_ref64,power_mw,39.6535
+ilama_dpd_ref64,setup_slack_ns,0.246922
+ilama_dpd_ref64,synth_cells,38318
+ilama_dpd_ref64,timed_endpoints,44165
+ilama_dpd_ref64,wire_length_um,2.16336e+06
