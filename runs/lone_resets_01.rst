@@ -69,7 +69,10 @@ planned, 8 ns over a monitor run, so its run-end sweep missed the window in
 which done meets the abort. Its clocks now place every edge from its index,
 as the testbench's do, and the sweep hits the window as the testbench's
 copy of it did. The bench runs in the sign-off's Verilator build too, as an
-extra bench (1.0 s), with the same outcomes.
+extra bench (1.0 s), with the same outcomes. The sign-off's mutant build
+reads the design without parameters, so from commit 2a61c97 the bench
+instantiates it without one and counts its taps from the COEF_SW words
+that keep a write; it then takes 1,276 checks.
 
 Layout trials
 -------------
