@@ -38,7 +38,7 @@ built at 131.04 MHz, passes at both speed grades, and the derivative's,
 built at 124.8 MHz, at 124.8 MHz. The derivative departs from requirement 2
 (all memories 512x32) by design, so the exit criteria are judged on the
 base. The figures come from run release_5_1, a clean checkout of commit
-2a61c97.
+2a61c97. Later commits change the records only.
 
 Requirements 1 to 11 hold on the base's layout of release 5.1. Two rest on
 more than a measurement of that layout: the training latency (7 cycles) is
